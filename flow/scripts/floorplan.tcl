@@ -8,6 +8,11 @@ read_verilog $build_dir/1_synth.v
 link_design $level
 read_sdc $design_sdc
 
+# Settings of the router's own, given by the make include
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
 # Outline, tracks, macros, taps and pins of the level
 source flow/$level/floorplan.tcl
 
