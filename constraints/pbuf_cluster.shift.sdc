@@ -14,13 +14,12 @@ create_clock -name scan_clk -period 10000.0 [get_ports {core_clk port_clk}]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold   10.0 [get_clocks scan_clk]
 
-# The top balances its two scan_clk branches to this partition within a window of 50 ps, and either pin may be
-# the early one. Both pins get the whole window as source latency, so every path between the core_clk and the
-# port_clk trees is held for the offset that the top really has. Input ports see the whole window too, since
-# their launch shares no clock path with the registers.
-set shift_window 50.0
-set_clock_latency -source -early 0.0           [get_clocks scan_clk]
-set_clock_latency -source -late  $shift_window [get_clocks scan_clk]
+# The top balances its scan_clk branch to the port_clk pin against the core_clk pin, which sits on the top's core
+# tree with every core_clk neighbour of the partition, to within half a clock buffer. The port_clk pin may lie
+# up to 20 ps early or late, so that pin alone gets the offset as source latency. Paths between the two trees
+# and the port_clk ports are held for it, and the core_clk tree and its ports carry none.
+set_clock_latency -source -early -20.0 -clock scan_clk [get_ports port_clk]
+set_clock_latency -source -late   20.0 -clock scan_clk [get_ports port_clk]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

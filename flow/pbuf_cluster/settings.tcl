@@ -86,9 +86,6 @@ set setup_margin 10.0
 set hold_margin  10.0
 set hold_buffer  BUFx2_ASAP7_75t_R
 
-# Outputs hold this long for the neighbours, as the constraints give it
-set output_hold_budget 30.0
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -95,10 +95,5 @@ proc read_modes {func_sdc shift_sdc} {
     read_constraints $shift_sdc
     set_propagated_clock [all_clocks]
 
-    # The flow's timer takes the shift window off the output paths as common clock pessimism, and sign-off's
-    # timer does not, so repair sees the outputs' hold budget widened by the whole window
-    set_output_delay {*}[at_mean_arrival scan_clk] -min -add_delay \
-        [expr {-$::output_hold_budget - $::shift_window}] [all_outputs]
-
     set_mode func
 }
