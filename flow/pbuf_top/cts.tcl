@@ -58,14 +58,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Nets of a built tree, each with the net that feeds its buffer
-proc tree_parents {root_net} {
+proc tree_parents {root_net {through_gates 0}} {
     set parents [dict create [$root_net getName] ""]
     set nets    [list $root_net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $::clock_buffers} {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ($master ni $::clock_buffers && !($through_gates && [string match ICG* $master]))} {
                 continue
             }
             foreach child [output_nets $inst] {
@@ -78,37 +79,56 @@ proc tree_parents {root_net} {
 }
 
 # An SRAM clock pin loads its net with 25 fF, about ten buffer inputs, so each one gets a clock buffer of its
-# own beside it. The registers that drive the SRAM's inputs and sit on the same tree set the target: their mean
-# arrival less the lead. The buffer tries every net of that tree whose driver lies within reach, and joins the
-# one at which the pin's lead comes nearest the target. A far net would load the tree with a long spur and slow
-# every register below it.
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
+# own. The registers that drive the SRAM's inputs and sit on the same tree, behind its clock gates too, set the
+# target: the earliest of them less the lead, since the write data registers sit behind a clock gate and arrive
+# before the others. The SRAM itself joins only nets ahead of the gates. Leaf nets near an SRAM arrive with its
+# registers, so the buffer may also hang on an earlier net of the tree whose driver lies up to the far reach away. It then stands beside that driver and drives the
+# long wire itself, so the tree's own nets gain only one buffer input. The nets whose driver's arrival and
+# distance promise the target best are tried, and the one that gives the lead nearest the target is kept.
+proc earliest_arrival {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
 
-proc distance {iterm net} {
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-            set from [[$driver getInst] getBBox]
-            set to   [$iterm getBBox]
-            return [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / 1000.0}]
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
-    return 0.0
+    return ""
 }
 
-# The trees as built, before the SRAMs' own buffers join them
-set trees {}
+proc distance {from_box to_box} {
+    return [expr {(abs([$from_box xCenter] - [$to_box xCenter]) + abs([$from_box yCenter] - [$to_box yCenter])) \
+        / 1000.0}]
+}
+
+# The trees as built, before the SRAMs' own buffers join them, with each net's driver and its arrival
+set trees    {}
+set drivers  {}
+set reaches  {}
 foreach entry $sram_clock_pins {
     set root_net [lindex $entry 1]
-    if {![dict exists $trees [$root_net getName]]} {
-        dict set trees [$root_net getName] [tree_parents $root_net]
+    if {[dict exists $trees [$root_net getName]]} {
+        continue
+    }
+    dict set trees   [$root_net getName] [tree_parents $root_net]
+    dict set reaches [$root_net getName] [tree_parents $root_net 1]
+    foreach net_name [dict keys [dict get $trees [$root_net getName]]] {
+        set driver [net_driver [$block findNet $net_name]]
+        if {$driver eq ""} {
+            continue
+        }
+        set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        dict set drivers $net_name [list [[$driver getInst] getBBox] [get_property [get_pins $driver_name] arrival_max_rise]]
     }
 }
+
+# Delay of the SRAM's buffer and of its unbuffered wire, by the square of its length, which rank the nets
+# before they are tried
+set buffer_delay    20.0
+set wire_delay      0.004
+set tried_nets      10
 
 set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set leads {}
@@ -116,12 +136,10 @@ foreach entry $sram_clock_pins {
     lassign $entry iterm root_net
     set inst     [$iterm getInst]
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set parents  [dict get $trees [$root_net getName]]
+    set pin_box  [$iterm getBBox]
 
     set name      [string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]
-    set pin_box   [$iterm getBBox]
     set buffer    [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
     $buffer setPlacementStatus PLACED
     set local_net [odb::dbNet_create $block ${name}_net]
     $local_net setSigType CLOCK
@@ -135,52 +153,81 @@ foreach entry $sram_clock_pins {
             lappend inputs [get_pins [$inst getName]/[[$pin getMTerm] getName]]
         }
     }
+    set parents [dict get $trees [$root_net getName]]
+    set reached [dict get $reaches [$root_net getName]]
     set register_pins {}
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
         set start_name [get_full_name $start]
-        if {[string match */CLK $start_name] && [dict exists $parents [[[$block findITerm $start_name] getNet] getName]]} {
+        if {[string match */CLK $start_name] && [dict exists $reached [[[$block findITerm $start_name] getNet] getName]]} {
             lappend register_pins $start
         }
     }
     if {![llength $register_pins]} {
         error "cts: no register on the tree of [$root_net getName] drives [$inst getName]"
     }
+    set target [expr {[earliest_arrival $register_pins] - $sram_clock_lead}]
 
-    set best    ""
-    set nearest ""
-    foreach candidate [dict keys $parents] {
-        set net  [$block findNet $candidate]
-        set span [distance $buffer_input $net]
-        if {$nearest eq "" || $span < $nearest_span} {
-            set nearest      $candidate
-            set nearest_span $span
-        }
-        if {$span > $sram_clock_reach} {
+    # Nets ranked by the arrival that they promise at the pin
+    set ranked {}
+    foreach net_name [dict keys $parents] {
+        if {![dict exists $drivers $net_name]} {
             continue
         }
-        $buffer_input connect $net
+        lassign [dict get $drivers $net_name] driver_box driver_arrival
+        set span [distance $driver_box $pin_box]
+        if {$span > $sram_clock_far_reach} {
+            continue
+        }
+        set promise [expr {$driver_arrival + $buffer_delay + $wire_delay * $span * $span}]
+        lappend ranked [list $net_name [expr {abs($promise - $target)}] $span]
+    }
+    if {![llength $ranked]} {
+        error "cts: no net of the tree of [$root_net getName] lies within reach of $pin_name"
+    }
+    set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$tried_nets - 1}]]
+
+    set best ""
+    foreach candidate $ranked {
+        lassign $candidate net_name promise_error span
+        lassign [dict get $drivers $net_name] driver_box
+        if {$span > $sram_clock_reach} {
+            $buffer setLocation [$driver_box xCenter] [$driver_box yCenter]
+        } else {
+            $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+        }
+        $buffer_input connect [$block findNet $net_name]
         estimate_parasitics -placement
-        set lead [expr {[mean_arrival $register_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        set lead [expr {[earliest_arrival $register_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
         $buffer_input disconnect
-        if {$best eq "" || abs($lead - $sram_clock_lead) < abs($best_lead - $sram_clock_lead)} {
-            set best      $candidate
+        # A lead beyond the target can be cut with delay buffers, and one short of it cannot be mended
+        if {$best eq "" || ($best_lead < $sram_clock_lead && $lead > $best_lead) ||
+                ($lead >= $sram_clock_lead && $lead < $best_lead)} {
+            set best      $net_name
             set best_lead $lead
             set best_span $span
         }
     }
-    # A pin with no tree net within reach takes the nearest one, and its lead is what that net gives
-    if {$best eq ""} {
-        set best      $nearest
-        set best_span $nearest_span
-        $buffer_input connect [$block findNet $best]
-        estimate_parasitics -placement
-        set best_lead [expr {[mean_arrival $register_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
-        $buffer_input disconnect
+    lassign [dict get $drivers $best] driver_box
+    if {$best_span > $sram_clock_reach} {
+        $buffer setLocation [$driver_box xCenter] [$driver_box yCenter]
+    } else {
+        $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
     }
     $buffer_input connect [$block findNet $best]
+
+    # Delay buffers at the pin take an early lead back to the target
+    set delays 0
+    while {$best_lead - $sram_clock_lead > $clock_balance_step / 2} {
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell [lindex $clock_buffers 0] \
+            -location [list [expr {[$pin_box xCenter] / 1000.0}] [expr {[$pin_box yCenter] / 1000.0}]] \
+            -buffer_name ${name}_delay_$delays -net_name ${name}_delay_net_$delays
+        estimate_parasitics -placement
+        set best_lead [expr {[earliest_arrival $register_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        incr delays
+    }
     lappend leads $best_lead
-    puts [format "cts: %-48s on %-26s %5.1f um away, %3d registers, lead %6.1f ps" $pin_name $best $best_span \
-        [llength $register_pins] $best_lead]
+    puts [format "cts: %-48s on %-26s %5.1f um away, %4d registers, %d delays, lead %6.1f ps" $pin_name $best \
+        $best_span [llength $register_pins] $delays $best_lead]
 }
 global_connect
 detailed_placement

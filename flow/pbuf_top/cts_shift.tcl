@@ -22,26 +22,55 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # scan_clk reaches the scan input of every domain's clock mux, across the die from its west port. Placement
-# buffered it as a data net, so the far muxes saw it up to a hundred picoseconds late, and the tree builder would
-# balance it through the muxes against the registers of every domain. Those buffers go, and the net gets a trunk
-# of clock buffers by halving its loads until each buffer drives one or two that lie close together.
+# buffered it as a data net, with buffers and pairs of inverters, so the core tree's mux saw it hundreds of
+# picoseconds late, and the tree builder would balance it through the muxes against the registers of every
+# domain. Those cells go, each mux input joins the port's net again, and one buffer at the port drives a line of
+# clock buffers straight to each mux. Every domain is balanced to the core tree afterwards, so only the core
+# mux's line sets the shift insertion, and it takes the shortest way.
+# Each mux's scan NAND moves beside its output NAND, since placement left some of them by the scan_clk net, and
+# a small gate then drove the wire between them in shift
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\.u_nand_scan$} [$inst getName] -> mux]} {
+        set out_box [[$block findInst $mux.u_nand_out] getBBox]
+        $inst setLocation [$out_box xMax] [$out_box yMin]
+    }
+}
+
 set port_net [[$block findBTerm scan_clk] getNet]
-set nets     [list $port_net]
-set buffers  {}
+set nets     [list [list $port_net 0]]
+set removed  {}
+set loads    {}
 while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inversions
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend buffers [$inst getName]
-            lappend nets {*}[output_nets $inst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            lappend removed $inst
+            foreach output [output_nets $inst] {
+                lappend nets [list $output [expr {$inversions + [string match INV* $master]}]]
+            }
+        } elseif {$inversions % 2} {
+            error "cts: scan_clk reaches [$inst getName] inverted"
+        } else {
+            lappend loads $iterm
         }
     }
 }
-if {[llength $buffers]} {
-    remove_buffers {*}$buffers
+foreach inst $removed {
+    foreach output [output_nets $inst] {
+        odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
 }
-puts "cts: [llength $buffers] placement buffers taken off scan_clk"
+foreach iterm $loads {
+    $iterm connect $port_net
+}
+puts "cts: [llength $removed] placement buffers and inverters taken off scan_clk"
 
 # A buffer for the loads {pin x y}, at their centre unless a place is given, returned as its own input
 # {pin x y}. The tool may add a number to the name given, so the buffer is found as the new driver of the loads.
@@ -76,27 +105,7 @@ proc trunk_reach {load x y} {
     return $load
 }
 
-# Halves the loads until one or two that lie close together share a buffer
-proc trunk {loads} {
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] == 1 || ([llength $loads] == 2 && $width + $height < $::trunk_pair)} {
-        return [trunk_buffer $loads]
-    }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
-    set half   [expr {[llength $sorted] / 2}]
-    set first  [trunk [lrange $sorted 0 [expr {$half - 1}]]]
-    set second [trunk [lrange $sorted $half end]]
-    set x [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
-    set y [expr {([lindex $first 2] + [lindex $second 2]) / 2}]
-    return [trunk_buffer [list [trunk_reach $first $x $y] [trunk_reach $second $x $y]] $x $y]
-}
-
-# Two loads within the pair distance share a buffer, and no trunk wire spans more than the wire distance, in
-# microns
-set trunk_pair    40.0
+# No trunk wire spans more than the wire distance, in microns
 set trunk_wire    80.0
 set trunk_buffers 0
 set mux_pins      {}
@@ -108,7 +117,7 @@ foreach iterm [$port_net getITerms] {
 set port_box [[$block findBTerm scan_clk] getBBox]
 set port_x   [expr {[$port_box xCenter] / 1000.0}]
 set port_y   [expr {[$port_box yCenter] / 1000.0}]
-trunk_buffer [list [trunk_reach [trunk $mux_pins] $port_x $port_y]] $port_x $port_y
+trunk_buffer [lmap mux_pin $mux_pins {trunk_reach $mux_pin $port_x $port_y}] $port_x $port_y
 puts "cts: scan_clk trunk of $trunk_buffers buffers to [llength $mux_pins] clock muxes"
 
 set_propagated_clock [all_clocks]
@@ -158,22 +167,52 @@ proc balance_branch {name mux sample_pins target} {
     return $offset
 }
 
+# The core tree's own branch waits for the latest of the partitions' port_clk branches, which are the longest
+# lines of the trunk, so that every port_clk pin can reach its place after its core_clk pin by delay alone
+set partitions [lmap inst [$block getInsts] {expr {[string match u_cluster* [$inst getName]] && \
+    [[$inst getMaster] getName] eq "pbuf_cluster" ? [$inst getName] : [continue]}}]
+proc latest_port_offset {partitions} {
+    return [tcl::mathfunc::max {*}[lmap name $partitions {expr {[get_property [get_pins $name/port_clk] arrival_max_rise] \
+        - [get_property [get_pins $name/core_clk] arrival_max_rise]}}]]
+}
+set box      [[$block findInst u_core_clock_mux.u_nand_scan] getBBox]
+set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+set stages   0
+while {[latest_port_offset $partitions] > $partition_port_shift_target + $clock_balance_step / 2} {
+    insert_buffer -load_pins [list u_core_clock_mux.u_nand_scan/A] -buffer_cell [lindex $clock_buffers 0] \
+        -location $location -buffer_name core_clk_shift_delay_$stages -net_name core_clk_shift_delay_$stages
+    estimate_parasitics -placement
+    incr stages
+}
+puts [format "cts: core_clk branch waits %d stages, latest port_clk pin %+.1f ps from its core_clk pin" $stages \
+    [latest_port_offset $partitions]]
+
 set core_arrival [mean_arrival [clock_pins [clock_domain_flops core_clk]]]
 balance_branch pclk   u_apb_clock_mux [clock_pins [clock_domain_flops pclk]]   $core_arrival
-balance_branch mc_clk u_mc_clock_mux  [clock_pins [clock_domain_flops mc_clk]] $core_arrival
+balance_branch mc_clk u_mc_clock_mux  [clock_pins [clock_domain_flops mc_clk]] \
+    [expr {$core_arrival - $mc_clk_shift_lead}]
 
-# A partition's port_clk pin follows its own core_clk pin, within the window that the partition's shift
-# constraints allow on either side
+# A partition's port_clk pin follows its own core_clk pin by the target, within the offsets that the
+# partition's shift constraints allow
 foreach inst [$block getInsts] {
     if {[regexp {^u_cluster(\d+)$} [$inst getName] -> cluster]} {
         set name   [$inst getName]
-        set offset [balance_branch ${name}_port_clk u_port_clock_mux$cluster [get_pins $name/port_clk] \
-            [get_property [get_pins $name/core_clk] arrival_max_rise]]
-        if {abs($offset) > $partition_shift_window} {
-            error "cts: $name port_clk pin is [format %.1f $offset] ps from its core_clk pin in shift"
+        set core_pin [get_property [get_pins $name/core_clk] arrival_max_rise]
+        set offset   [balance_branch ${name}_port_clk u_port_clock_mux$cluster [get_pins $name/port_clk] \
+            [expr {$core_pin + $partition_port_shift_target}]]
+        set offset   [expr {$offset + $partition_port_shift_target}]
+        if {$offset < $partition_port_shift_least || $offset > $partition_port_shift_most} {
+            error "cts: $name port_clk pin is [format %.1f $offset] ps after its core_clk pin in shift"
         }
     }
 }
+
+# In the functional mode scan_clk is a plain net, and repair would buffer the balanced trunk anew
+set trunk_nets [lmap net [$block getNets] {expr {[string match scan_clk_trunk_* [$net getName]] || \
+    [string match *_shift_delay_* [$net getName]] ? [$net getName] : [continue]}}]
+lappend trunk_nets [$port_net getName]
+set_dont_touch [get_nets $trunk_nets]
+puts "cts: [llength $trunk_nets] scan_clk trunk and balance nets kept as built"
 
 detailed_placement
 check_placement -verbose

@@ -71,26 +71,31 @@ set clock_sink_slew    60.0
 set clock_balance_step 25.0
 
 # The SRAMs' typical-only view keeps its 50 ps hold at the fast corner, so their clock pins run ahead of the
-# registers that drive them, paid for from the input setup slack. They join tree nets whose driver lies within
-# the reach, in microns.
-set sram_clock_lead  40.0
-set sram_clock_reach 60.0
+# registers that drive them, paid for from the input setup slack. Their buffers join tree nets whose driver lies
+# within the far reach, in microns, and stand beside that driver when it lies beyond the near reach.
+set sram_clock_lead      40.0
+set sram_clock_reach     60.0
+set sram_clock_far_reach 160.0
 
-# Offset between a partition's two clock pins in shift that the partition's shift constraints allow
-set partition_shift_window 50.0
+# In shift a partition's port_clk pin follows its core_clk pin by the target, and the partition's shift
+# constraints allow the offsets from the least to the most. The late port branch and the early mc_clk branch
+# meet the top's egress outputs and memory-return inputs, whose hold in shift counts from the core tree's mean
+# with its early and late edges, without delay on their functional paths.
+set partition_port_shift_least  20.0
+set partition_port_shift_target 40.0
+set partition_port_shift_most   60.0
+set mc_clk_shift_lead           40.0
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# The hold margin covers what extraction after routing takes from the estimates. The top's paths hold no
+# partition's inner paths, which keep their own margin, and most of its hold ends are scan hops, so a smaller
+# margin keeps one buffer off each of them.
 set setup_margin 10.0
-set hold_margin  15.0
+set hold_margin  5.0
 set hold_buffer  BUFx2_ASAP7_75t_R
-
-# Outputs hold this long for the neighbours, as the constraints give it. The top's scan_clk enters at its own
-# port, so its shift constraints carry no window of source latency.
-set output_hold_budget 30.0
-set shift_window       0.0
 
 # ----------------------------------------------------------------------------
 # Routing
