@@ -137,7 +137,9 @@ set_output_delay {*}$apb_outside -min  -30.0 $apb_out
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 5 are the top's core_clk chains, 6 mc_clk, 7 pclk, and 8 + 4 c + k chain k of u_cluster<c>, whose
-# chain 3 runs on that partition's port clock
+# chain 3 runs on that partition's port clock. In the functional mode the scan ports carry no data, because
+# scan_en holds every flop on its functional input and the tester holds scan_in. The outside gets 100 ps of
+# the period, so that the chains of the far partitions may cross the die from the west edge.
 proc scan_clock {chain} {
     if {$chain < 6}  { return core_clk }
     if {$chain == 6} { return mc_clk }
@@ -148,9 +150,9 @@ proc scan_clock {chain} {
 
 for {set chain 0} {$chain < 40} {incr chain} {
     set chain_outside [at_mean_arrival [scan_clock $chain]]
-    set_input_delay  {*}$chain_outside -max 400.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$chain_outside -max 100.0 [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$chain_outside -min  20.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_outside -max 400.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 100.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_outside -min -30.0 [get_ports "scan_out\[$chain\]"]
 }
 

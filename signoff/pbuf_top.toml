@@ -15,13 +15,14 @@ gds   = "build/pbuf_top/7_final.gds"
 # Port budgets beyond the specification's
 # ============================================================================
 
-# Scan ports are the project's own, timed against the core clock in the functional mode and against scan_clk in
-# shift; the interfaces keep their functional budgets in shift too
+# Scan ports are the project's own, timed against their chains' clocks in the functional mode and against
+# scan_clk in shift. In the functional mode they carry no data, so the outside gets 100 ps of the period there.
+# The interfaces keep their functional budgets in shift too.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.020, 0.400]
-output_ns = [-0.030, 0.400]
+input_ns  = [0.020, 0.100]
+output_ns = [-0.030, 0.100]
 
 [[timing.port]]
 name      = "scan_*"
@@ -118,6 +119,29 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Inputs that the specification ignores
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word aligned, so the byte address bits 1:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_prot[0]", "apb_prot[1]", "apb_prot[2]"]
+reason = "PPROT is accepted and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]",
+          "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]",
+          "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]",
+          "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]",
+          "apb_wdata[31]", "apb_strb[1]", "apb_strb[2]", "apb_strb[3]"]
+reason = "the only writable field is SHARE[c] bits 6:0 in byte lane 0, so the other write data bits and byte strobes are ignored"
 
 # ============================================================================
 # Clock-domain crossings
