@@ -34,7 +34,7 @@ global_route -start_incremental
 repair_design
 # Cells that met setup keep their size, since smaller ones would only reopen hold
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
-repair_timing -hold  -hold_margin  $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 

@@ -62,6 +62,18 @@ foreach corner $corners {
 # gates only from the wrappers, and no flop without a scan twin may appear in repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*}
 
+# The kit's delay cells give about twice the hold delay of a BUFx2 for their area (HB4xp67 34 ps for 0.102 um2
+# at FF, BUFx2 13 ps for 0.073 um2). They are freed for hold repair alone, which halved the top's hold buffer
+# area after the trees.
+set hold_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+    set cells [get_lib_cells [lmap pattern $::hold_cells {string cat */ $pattern}]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}
+
 # Cells without logic, which netlists leave out
 set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
