@@ -72,8 +72,19 @@ Port               Width Use
 
 Each chain stays inside one clock domain of one level. Capture is timed on
 ``scan_clk`` with ``scan_en`` free, so both shift and capture are covered by
-the shift-mode constraints. The test ports have a budget of 5 ns on each
-side of ``scan_clk``. The netlist hand-off includes the chain order.
+the shift-mode constraints. In shift the scan ports have 400 ps outside on
+``scan_clk``, counted from the mean clock arrival at the registers, with a
+minimum of 20 ps on inputs and 30 ps of hold on outputs. In the functional
+mode they carry no data, because ``scan_en`` holds every flop on its
+functional input, and the outside gets 100 ps of the chain's clock period, so
+that the chains of the east partitions can reach the west edge. The netlist
+hand-off includes the chain order.
+
+In shift the top delivers ``scan_clk`` to each partition's ``port_clk`` pin
+20 to 60 ps after its ``core_clk`` pin (40 ps by design), and the
+partition's shift constraints hold that offset as source latency on the
+``port_clk`` port. A chip that uses the partition elsewhere must keep that
+offset too.
 
 4 Scheduler obligations
 =======================

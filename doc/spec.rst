@@ -714,12 +714,24 @@ write clocks and the ``mc_clk`` side, and the ``pclk`` tree the APB slave.
 Clock gates are wrapped integrated clock gates at both levels, with
 ``scan_en`` as their test enable.
 
-In shift, ``scan_clk`` drives every tree at both levels. The top delivers it
-to a partition's two clock pins within a stated window, using a shift-only
-delay on each ``port_clk`` branch that balances it with the core tree. The
-partition's shift constraints give both clock ports that window as source
-latency, so hold inside the partition is repaired for the offset that the top
-really has.
+In shift, ``scan_clk`` drives every tree at both levels. It enters at the
+west edge, and a line of clock buffers runs from the port to each clock
+mux. The core tree's branch waits only for the longest of these lines, and
+shift-only delay at the scan input of every other mux places that domain
+against the core tree. In shift the mean clock arrival at the top's
+registers is then about 630 ps, against about 400 ps in the functional mode.
+
+A port's hold in shift counts from that mean, with the early edge at the
+outside and the late edge at the register, so about a tenth of the latency
+is lost on every port path. Two domains are placed to absorb it without
+delay on their functional paths. Each partition's ``port_clk`` pin receives
+``scan_clk`` 40 ps after its ``core_clk`` pin, which delays the egress
+outputs, and the ``mc_clk`` tree runs 40 ps ahead of the core tree, which
+gives the memory-return inputs their hold. The partition's shift constraints
+hold its ``port_clk`` port 20 to 60 ps late as source latency, so paths
+between its two trees and its ``port_clk`` ports are repaired for that
+offset, while its ``core_clk`` tree and ports, which share the top's core
+tree with their neighbours, carry none.
 
 13 Scan
 =======
