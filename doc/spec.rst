@@ -406,8 +406,9 @@ read stage reads the SRAM word that the operation needs, and the write stage
 computes the new words, writes the SRAMs and the link table, answers a POP
 and releases a POP's or FREE's block. An operation can enter the read stage
 in every cycle, so the pipeline executes one operation per cycle. An
-operation accepted while the operation queue is empty enters the read stage
-in the same cycle. The cluster takes a POP's answer without an input
+operation accepted while the operation queue is empty starts its read in the
+same cycle and is in the read stage in the next, one cycle earlier than
+through the queue. The cluster takes a POP's answer without an input
 register and passes it straight into its head-cell lookup, because each
 cycle of the answer's path can cost the queue a read slot.
 
@@ -930,11 +931,22 @@ The protocol model runs at the smallest size at which requests collide (2
 clusters, 3 queues, share 2) and checks that no departure is covered twice,
 that every requested cell exists and arrives once with its own data, that
 blocks are neither lost nor shared, and that no state deadlocks, across
-resets of each domain and tag errors. The pointer-pipeline model follows an
-earlier pipeline cycle by cycle with all its tables, and checks list
-ownership and order. That pipeline took two cycles for each APPEND or POP,
-kept the list lengths in the head words and forwarded pending writes. The
-pipeline of section 8 has not yet been modelled. What each model leaves out is stated with it. No model result is claimed in this document.
+resets of each domain and tag errors.
+
+The pointer-pipeline model follows the pipeline of section 8 cycle by cycle,
+with two clusters on one bank, two queues each and six blocks, and checks
+block ownership, the word that each operation reads, FIFO order per queue and
+deadlock. Six blocks is the fewest at which all five stall pairs of section 8
+occur. Cover properties reach each pair, the last POP reading the tail, the
+direct start and a POP that reads the link written by the APPEND just ahead
+of it. Removing any one of the stall, its check on directly started
+operations, the last POP's tail read, the grant bypass or its pop-pending
+condition, the grant's wait in an update cycle, or either room rule of the
+cluster's operation queue gives a counterexample. The room rules matter only
+when a cluster's operation queue is short against its number of queues, so
+the model cannot tell whether eight entries at 32 queues are more than needed.
+What each model leaves out, its size and its run are stated with it under
+``formal/``.
 
 17 Estimates
 ============

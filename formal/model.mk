@@ -19,7 +19,7 @@ MODEL_CC      ?= cc
 FETCH_QUIET := TAG_ERRORS=false MC_RESETS=false
 FETCH_SMALL := QUEUES=2 WINDOW=2 NEIGHBOURS=0
 
-MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets pointer_pipeline
+MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets pointer_pipeline pointer_drain
 
 fetch_nominal_SOURCE    := formal/fetch_protocol.m
 fetch_nominal_SET       := $(FETCH_QUIET)
@@ -30,35 +30,49 @@ fetch_mc_resets_SET     := TAG_ERRORS=false MC_RESETS=true $(FETCH_SMALL)
 pointer_pipeline_SOURCE := formal/pointer_pipeline.m
 pointer_pipeline_SET    :=
 
+# The room rules of the operation queue bind only when it is short, and the
+# drain proof runs on one thread, so it runs on the smaller state space
+POINTER_SHORT := CLUSTER_OPS=2 WAIT_LIMIT=3
+
+pointer_drain_SOURCE    := formal/pointer_pipeline.m
+pointer_drain_SET       := $(POINTER_SHORT) DRAIN_PROOF=true
+
 # Rule removed, or the specification's earlier rule restored: each must fail
 MODEL_BROKEN := fetch_no_head_reserve fetch_shares_overfull \
                 fetch_no_grant_bypass fetch_reset_clears_epoch \
                 fetch_no_advance_hold fetch_no_drain_bound \
-                pointer_no_head_bypass pointer_no_tail_bypass pointer_no_link_bypass \
-                pointer_no_grant_bypass pointer_bypass_ignores_pop
+                pointer_no_stall pointer_direct_no_stall pointer_no_tail_read \
+                pointer_no_grant_bypass pointer_bypass_ignores_pop \
+                pointer_grant_ignores_update pointer_read_without_room pointer_fetch_room_one
 
-fetch_no_head_reserve_SOURCE      := formal/fetch_protocol.m
-fetch_no_head_reserve_SET         := HEAD_RESERVE=false $(FETCH_QUIET)
-fetch_shares_overfull_SOURCE      := formal/fetch_protocol.m
-fetch_shares_overfull_SET         := SHARES_FIT=false $(FETCH_QUIET)
-fetch_no_grant_bypass_SOURCE      := formal/fetch_protocol.m
-fetch_no_grant_bypass_SET         := BYPASS=false $(FETCH_QUIET)
-fetch_reset_clears_epoch_SOURCE   := formal/fetch_protocol.m
-fetch_reset_clears_epoch_SET      := RESET_ADVANCE=false TAG_ERRORS=true MC_RESETS=true $(FETCH_SMALL)
-fetch_no_advance_hold_SOURCE      := formal/fetch_protocol.m
-fetch_no_advance_hold_SET         := ADVANCE_HOLD=false TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
-fetch_no_drain_bound_SOURCE       := formal/fetch_protocol.m
-fetch_no_drain_bound_SET          := DRAIN_BOUND=false TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
-pointer_no_head_bypass_SOURCE     := formal/pointer_pipeline.m
-pointer_no_head_bypass_SET        := HEAD_BYPASS=false
-pointer_no_tail_bypass_SOURCE     := formal/pointer_pipeline.m
-pointer_no_tail_bypass_SET        := TAIL_BYPASS=false
-pointer_no_link_bypass_SOURCE     := formal/pointer_pipeline.m
-pointer_no_link_bypass_SET        := LINK_BYPASS=false
-pointer_no_grant_bypass_SOURCE    := formal/pointer_pipeline.m
-pointer_no_grant_bypass_SET       := GRANT_BYPASS=false
-pointer_bypass_ignores_pop_SOURCE := formal/pointer_pipeline.m
-pointer_bypass_ignores_pop_SET    := BYPASS_CHECKS=false
+fetch_no_head_reserve_SOURCE         := formal/fetch_protocol.m
+fetch_no_head_reserve_SET            := HEAD_RESERVE=false $(FETCH_QUIET)
+fetch_shares_overfull_SOURCE         := formal/fetch_protocol.m
+fetch_shares_overfull_SET            := SHARES_FIT=false $(FETCH_QUIET)
+fetch_no_grant_bypass_SOURCE         := formal/fetch_protocol.m
+fetch_no_grant_bypass_SET            := BYPASS=false $(FETCH_QUIET)
+fetch_reset_clears_epoch_SOURCE      := formal/fetch_protocol.m
+fetch_reset_clears_epoch_SET         := RESET_ADVANCE=false TAG_ERRORS=true MC_RESETS=true $(FETCH_SMALL)
+fetch_no_advance_hold_SOURCE         := formal/fetch_protocol.m
+fetch_no_advance_hold_SET            := ADVANCE_HOLD=false TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
+fetch_no_drain_bound_SOURCE          := formal/fetch_protocol.m
+fetch_no_drain_bound_SET             := DRAIN_BOUND=false TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
+pointer_no_stall_SOURCE              := formal/pointer_pipeline.m
+pointer_no_stall_SET                 := STALL=false
+pointer_direct_no_stall_SOURCE       := formal/pointer_pipeline.m
+pointer_direct_no_stall_SET          := DIRECT_STALL=false
+pointer_no_tail_read_SOURCE          := formal/pointer_pipeline.m
+pointer_no_tail_read_SET             := TAIL_READ=false
+pointer_no_grant_bypass_SOURCE       := formal/pointer_pipeline.m
+pointer_no_grant_bypass_SET          := GRANT_BYPASS=false
+pointer_bypass_ignores_pop_SOURCE    := formal/pointer_pipeline.m
+pointer_bypass_ignores_pop_SET       := BYPASS_POP=false
+pointer_grant_ignores_update_SOURCE  := formal/pointer_pipeline.m
+pointer_grant_ignores_update_SET     := GRANT_WAITS=false
+pointer_read_without_room_SOURCE     := formal/pointer_pipeline.m
+pointer_read_without_room_SET        := READ_ROOM=false $(POINTER_SHORT)
+pointer_fetch_room_one_SOURCE        := formal/pointer_pipeline.m
+pointer_fetch_room_one_SET           := FETCH_ROOM=1 $(POINTER_SHORT)
 
 # ----------------------------------------------------------------------------
 # Build and run

@@ -1,5 +1,5 @@
 -- ============================================================================
--- pointer_pipeline.m : head, tail and link pipeline, cycle by cycle
+-- pointer_pipeline.m : pointer operations and queue lists, cycle by cycle
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
@@ -7,167 +7,136 @@
 -- ----------------------------------------------------------------------------
 
 const
-  CLUSTERS      : 2;     -- the cycle rule is written for two
-  QUEUES        : 2;     -- per cluster
-  BLOCKS        : 4;
-  CLUSTER_OPS   : 2;     -- a cluster's own operation queue
-  OP_QUEUE      : 2;     -- the top's operation queue
+  CLUSTERS     : 2;     -- two clusters of one bank (the cycle rule is written for two)
+  QUEUES       : 2;     -- per cluster
+  BLOCKS       : 6;     -- the bank's free list
+  CLUSTER_OPS  : 3;     -- a cluster's pointer operation queue
+  REQUESTS     : 1;     -- a cluster's fetch requests not yet taken
+  OP_SLOTS     : 2;     -- the top's operation queue
+  WAIT_LIMIT   : 4;     -- cycles an operation may wait on its channel
+  DRAIN_PROOF  : false; -- prove that every state can drain (single-threaded, slow)
 
 -- ----------------------------------------------------------------------------
--- Bypasses and rules under test
+-- Rules under test
 -- ----------------------------------------------------------------------------
 
-  HEAD_BYPASS   : true;  -- head read takes the previous operation's pending head write
-  TAIL_BYPASS   : true;  -- tail read takes the previous operation's pending tail write
-  LINK_BYPASS   : true;  -- link read takes the previous operation's pending link write
-  GRANT_BYPASS  : true;  -- a grant to a queue without blocks becomes its current block
-  BYPASS_CHECKS : true;  -- the grant bypass also requires no pop pending
+  STALL        : true;  -- a read waits while the operation ahead writes its SRAM
+  DIRECT_STALL : true;  -- the same check for an operation that starts from the channel
+  TAIL_READ    : true;  -- the last POP reads the tail while the head is written
+  GRANT_BYPASS : true;  -- a grant to a queue without blocks becomes its current block
+  BYPASS_POP   : true;  -- the bypass also requires no pop pending
+  GRANT_WAITS  : true;  -- a grant waits in a cycle with a departure update
+  READ_ROOM    : true;  -- a departure needs room for its POP or FREE
+  FETCH_ROOM   : 2;     -- slots a fetch leaves beyond the reserved ones
+
+  NONE         : QUEUES;
 
 type
   cluster_t    : 0..CLUSTERS-1;
   queue_t      : 0..QUEUES-1;
+  choice_t     : 0..QUEUES;          -- a queue, or NONE
   block_t      : scalarset(BLOCKS);
   length_t     : 0..BLOCKS;
-  list_slot_t  : 0..BLOCKS-1;
-  cluster_op_t : 0..CLUSTER_OPS;
-  op_queue_t   : 0..OP_QUEUE;
+  op_count_t   : 0..CLUSTER_OPS;
+  slot_count_t : 0..OP_SLOTS;
+  request_t    : 0..REQUESTS;
+  wait_t       : 0..WAIT_LIMIT;
 
   op_kind_t : enum { APPEND, POP, FREE };
 
+  -- an operation on a next_ channel (a FREE carries no queue)
   operation_t : record
-    cluster : cluster_t;
     kind    : op_kind_t;
+    last    : boolean;
+    cluster : cluster_t;
     queue   : queue_t;
     block   : block_t;
   end;
 
-  current_t : record
-    valid : boolean;
-    block : block_t;
-  end;
-
-  cluster_state_t : record
-    current     : array [queue_t] of current_t;
-    list_length : array [queue_t] of length_t;
-    pop_pending : array [queue_t] of boolean;
-    ops         : array [0..CLUSTER_OPS-1] of operation_t;
-    op_count    : cluster_op_t;
-    appended    : array [queue_t] of array [list_slot_t] of block_t;  -- APPENDs issued, oldest first
-    appended_n  : array [queue_t] of length_t;
-  end;
-
-  -- data stage: the operation read in the previous cycle
-  data_stage_t : record
-    valid      : boolean;
-    op         : operation_t;
-    was_empty  : boolean;     -- APPEND: the list was empty at issue
-    left_empty : boolean;     -- POP: the list is empty after it
-    rdata      : block_t;     -- head (POP) or tail (APPEND) word read at issue
-  end;
-
-  -- write stage: writes pending for the next odd cycle
-  write_stage_t : record
-    valid       : boolean;
-    queue       : queue_t;
-    cluster     : cluster_t;
-    head_write  : boolean;
-    head_value  : block_t;
-    tail_write  : boolean;
-    tail_value  : block_t;
-    link_write  : boolean;
-    link_block  : block_t;
-    link_value  : block_t;
-    emptied     : boolean;    -- the list is empty: its head and tail words are dead
-  end;
-
   list_t : record
-    blocks : array [list_slot_t] of block_t;
+    blocks : array [0..BLOCKS-1] of block_t;
     length : length_t;
   end;
 
-var
-  cluster     : array [cluster_t] of cluster_state_t;
+  cluster_state_t : record
+    ops           : array [0..CLUSTER_OPS-1] of operation_t;
+    used          : op_count_t;
+    reserved      : request_t;
+    current_valid : array [queue_t] of boolean;
+    current_block : array [queue_t] of block_t;
+    list_length   : array [queue_t] of length_t;
+    pop_pending   : array [queue_t] of boolean;
+    depart_valid  : boolean;        -- a finished block is updated in this cycle
+    depart_queue  : queue_t;
+    depart_block  : block_t;
+    waited        : wait_t;
+    granted       : array [queue_t] of list_t;   -- reference of blocks granted and not finished
+  end;
 
-  -- pointer pipeline
-  head_sram   : array [cluster_t] of array [queue_t] of block_t;
-  tail_sram   : array [cluster_t] of array [queue_t] of block_t;
-  link        : array [block_t] of block_t;
-  length      : array [cluster_t] of array [queue_t] of length_t;
-  op_queue    : array [0..OP_QUEUE-1] of operation_t;
-  op_count    : op_queue_t;
-  round_robin : cluster_t;
-  odd_cycle   : boolean;
-  data_stage  : data_stage_t;
-  write_stage : write_stage_t;
+  stage_t : record
+    valid     : boolean;
+    op        : operation_t;
+    from_tail : boolean;
+  end;
+
+var
+  cluster        : array [cluster_t] of cluster_state_t;
+
+  -- channel arbitration and operation queue
+  ready          : array [cluster_t] of boolean;
+  priority       : array [cluster_t] of boolean;
+  slots          : array [0..OP_SLOTS-1] of operation_t;
+  slot_count     : slot_count_t;
+
+  -- read and write stages
+  read_stage     : stage_t;
+  write_stage    : stage_t;
+
+  -- head and tail SRAMs, their read data registers, link table
+  head_word      : array [cluster_t] of array [queue_t] of block_t;
+  tail_word      : array [cluster_t] of array [queue_t] of block_t;
+  head_rdata     : block_t;
+  tail_rdata     : block_t;
+  link           : array [block_t] of block_t;
+
+  -- pop answers and releases
+  response_valid : array [cluster_t] of boolean;
+  response_queue : queue_t;
+  response_block : block_t;
+  release_valid  : boolean;
+  release_block  : block_t;
 
   -- allocator free list
-  free        : array [block_t] of boolean;
+  free_list      : array [0..BLOCKS-1] of block_t;
+  free_count     : length_t;
 
-  -- reference lists, in execution order
-  reference   : array [cluster_t] of array [queue_t] of list_t;
+  -- reference lists in execution order
+  listed         : array [cluster_t] of array [queue_t] of list_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Lists
 -- ----------------------------------------------------------------------------
 
-procedure push_cluster_op(c : cluster_t; kind : op_kind_t; q : queue_t; b : block_t);
+procedure list_append(var list : list_t; b : block_t);
 begin
-  alias k : cluster[c] do
-    assert k.op_count < CLUSTER_OPS "cluster operation queue overflow";
-    k.ops[k.op_count].cluster := c;
-    k.ops[k.op_count].kind := kind;
-    k.ops[k.op_count].queue := q;
-    k.ops[k.op_count].block := b;
-    k.op_count := k.op_count + 1;
-  endalias;
+  assert list.length < BLOCKS "reference list overflow";
+  list.blocks[list.length] := b;
+  list.length := list.length + 1;
 end;
 
-procedure pop_cluster_op(c : cluster_t);
+procedure list_drop_first(var list : list_t);
 begin
-  alias k : cluster[c] do
-    for o : 0..CLUSTER_OPS-1 do
-      if o + 1 < k.op_count then
-        k.ops[o] := k.ops[o + 1];
-      endif;
-    endfor;
-    k.op_count := k.op_count - 1;
-    undefine k.ops[k.op_count];
-  endalias;
-end;
-
-function in_any_list(b : block_t) : boolean;
-begin
-  for c : cluster_t do
-    for q : queue_t do
-      for l : list_slot_t do
-        if l < reference[c][q].length & reference[c][q].blocks[l] = b then
-          return true;
-        endif;
-      endfor;
-    endfor;
+  for i : 0..BLOCKS-2 do
+    if i + 1 < list.length then
+      list.blocks[i] := list.blocks[i + 1];
+    endif;
   endfor;
-  return false;
+  list.length := list.length - 1;
+  undefine list.blocks[list.length];
 end;
 
-procedure release(b : block_t);
-begin
-  assert !free[b] "release of a free block";
-  assert !in_any_list(b) "freed block is still in a list";
-  for c : cluster_t do
-    for q : queue_t do
-      assert !(cluster[c].current[q].valid & cluster[c].current[q].block = b) "freed block is current";
-    endfor;
-  endfor;
-  free[b] := true;
-  undefine link[b];
-end;
-
--- ----------------------------------------------------------------------------
--- Pipeline stages
--- ----------------------------------------------------------------------------
-
--- A word never written reads as undefined
-procedure sram_read(var data : block_t; word : block_t);
+-- A word that was never written, or is dead, reads as undefined
+procedure word_copy(var data : block_t; word : block_t);
 begin
   if isundefined(word) then
     undefine data;
@@ -176,228 +145,478 @@ begin
   endif;
 end;
 
--- Odd cycle: data stage of the operation read last cycle, and write-back
--- of the one before it. Both run in the same cycle, so the data stage
--- sees the SRAM and link table without the pending writes.
-procedure data_and_write();
-var w      : write_stage_t;
-    d      : data_stage_t;
-    h      : block_t;
-    next   : block_t;
-    tail   : block_t;
+-- ----------------------------------------------------------------------------
+-- Operations
+-- ----------------------------------------------------------------------------
+
+function writes_head(op : operation_t) : boolean;
 begin
-  w := write_stage;
-  d := data_stage;
-  undefine write_stage;
-  write_stage.valid := false;
-  undefine data_stage;
-  data_stage.valid := false;
+  return (op.kind = APPEND & op.last) | (op.kind = POP & !op.last);
+end;
 
-  -- data stage
-  if d.valid then
-    alias op : d.op do
-    alias ref : reference[op.cluster][op.queue] do
-      switch op.kind
-      case APPEND:
-        if !d.was_empty then
-          if TAIL_BYPASS & w.valid & w.tail_write & w.cluster = op.cluster & w.queue = op.queue then
-            tail := w.tail_value;
-          else
-            sram_read(tail, d.rdata);
-          endif;
-          assert !isundefined(tail) & ref.length > 0 & tail = ref.blocks[ref.length - 1]
-                 "APPEND read a stale tail";
-        endif;
-        write_stage.valid := true;
-        write_stage.cluster := op.cluster;
-        write_stage.queue := op.queue;
-        write_stage.tail_write := true;
-        write_stage.tail_value := op.block;
-        write_stage.emptied := false;
-        write_stage.head_write := d.was_empty;
-        if d.was_empty then
-          write_stage.head_value := op.block;
-        endif;
-        write_stage.link_write := !d.was_empty;
-        if !d.was_empty then
-          write_stage.link_block := tail;
-          write_stage.link_value := op.block;
-        endif;
-        assert ref.length < BLOCKS "reference list overflow";
-        ref.blocks[ref.length] := op.block;
-        ref.length := ref.length + 1;
+function writes_tail(op : operation_t) : boolean;
+begin
+  return op.kind = APPEND;
+end;
 
-      case POP:
-        if HEAD_BYPASS & w.valid & w.head_write & w.cluster = op.cluster & w.queue = op.queue then
-          h := w.head_value;
-        else
-          sram_read(h, d.rdata);
-        endif;
-        assert ref.length > 0 "POP of an empty list";
-        assert !isundefined(h) & h = ref.blocks[0] "POP read a stale head";
-        if !d.left_empty then
-          if LINK_BYPASS & w.valid & w.link_write & w.link_block = h then
-            next := w.link_value;
+-- The read of op would use a port that the operation in the read stage
+-- writes in the next cycle
+function conflict(op : operation_t) : boolean;
+var head_busy : boolean;
+    tail_busy : boolean;
+begin
+  head_busy := read_stage.valid & writes_head(read_stage.op);
+  tail_busy := read_stage.valid & writes_tail(read_stage.op);
+  if op.kind = APPEND then
+    return !op.last & tail_busy;
+  elsif op.kind = POP & !op.last then
+    return head_busy;
+  elsif op.kind = POP then
+    return head_busy & tail_busy;
+  endif;
+  return false;
+end;
+
+function stall_pair(ahead_kind : op_kind_t; ahead_last : boolean;
+                    next_kind : op_kind_t; next_last : boolean;
+                    stall : boolean; next : operation_t) : boolean;
+begin
+  return stall & read_stage.valid
+         & read_stage.op.kind = ahead_kind & read_stage.op.last = ahead_last
+         & next.kind = next_kind & next.last = next_last;
+end;
+
+procedure push_op(c : cluster_t; kind : op_kind_t; last : boolean; q : queue_t; b : block_t);
+begin
+  alias k : cluster[c] do
+    assert k.used < CLUSTER_OPS "cluster operation queue overflow";
+    k.ops[k.used].kind := kind;
+    k.ops[k.used].cluster := c;
+    k.ops[k.used].block := b;
+    if kind = FREE then
+      k.ops[k.used].last := false;
+      undefine k.ops[k.used].queue;
+    else
+      k.ops[k.used].last := last;
+      k.ops[k.used].queue := q;
+    endif;
+    k.used := k.used + 1;
+  endalias;
+end;
+
+procedure pop_op(c : cluster_t);
+begin
+  alias k : cluster[c] do
+    for i : 0..CLUSTER_OPS-2 do
+      if i + 1 < k.used then
+        k.ops[i] := k.ops[i + 1];
+      endif;
+    endfor;
+    k.used := k.used - 1;
+    undefine k.ops[k.used];
+  endalias;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Write stage
+-- ----------------------------------------------------------------------------
+
+-- Checks the words that the operation read against the reference list, and
+-- returns the head and tail writes and the pop answer
+procedure write_stage_work(var head_write : boolean; var head_value : block_t;
+                           var tail_write : boolean; var popped : block_t);
+var next_head : block_t;
+begin
+  head_write := false;
+  tail_write := false;
+  undefine head_value;
+  undefine popped;
+  if write_stage.op.kind = FREE then
+    return;
+  endif;
+
+  alias op : write_stage.op do
+  alias ref : listed[op.cluster][op.queue] do
+    switch op.kind
+    case APPEND:
+      tail_write := true;
+      if op.last then
+        assert ref.length = 0 "APPEND marked last on a list that is not empty";
+        head_write := true;
+        head_value := op.block;
+      else
+        assert !isundefined(tail_rdata) "APPEND read no tail word";
+        assert ref.length > 0 "APPEND to an empty list not marked last";
+        assert tail_rdata = ref.blocks[ref.length - 1] "APPEND read a stale tail";
+        link[tail_rdata] := op.block;
+      endif;
+      list_append(ref, op.block);
+
+    case POP:
+      if write_stage.from_tail then
+        word_copy(popped, tail_rdata);
+      else
+        word_copy(popped, head_rdata);
+      endif;
+      assert !isundefined(popped) "POP read no head word";
+      assert ref.length > 0 "POP of an empty list";
+      assert popped = ref.blocks[0] "POP read a stale head";
+      if op.last then
+        assert ref.length = 1 "POP marked last on a list of several blocks";
+      else
+        assert ref.length > 1 "POP of a list of one block not marked last";
+        assert !isundefined(link[popped]) "POP read no link";
+        next_head := link[popped];
+        assert next_head = ref.blocks[1] "POP read a stale link";
+        head_write := true;
+        head_value := next_head;
+        undefine link[popped];
+      endif;
+      list_drop_first(ref);
+
+    else
+    endswitch;
+  endalias;
+  endalias;
+end;
+
+-- ----------------------------------------------------------------------------
+-- One core cycle
+-- ----------------------------------------------------------------------------
+
+procedure clock(fetch : array [cluster_t] of boolean;
+                take  : array [cluster_t] of choice_t;
+                read  : array [cluster_t] of choice_t);
+var
+  accepted        : array [cluster_t] of boolean;
+  accept          : boolean;
+  incoming        : operation_t;
+  waiting         : array [cluster_t] of boolean;
+  room            : boolean;
+  pick_found      : boolean;
+  pick            : cluster_t;
+  empty           : boolean;
+  candidate       : operation_t;
+  has_candidate   : boolean;
+  start           : boolean;
+  direct          : boolean;
+  from_tail       : boolean;
+  read_head       : boolean;
+  read_tail       : boolean;
+  head_write      : boolean;
+  head_value      : block_t;
+  tail_write      : boolean;
+  popped          : block_t;
+  next_head_rdata : block_t;
+  next_tail_rdata : block_t;
+  answer_valid    : array [cluster_t] of boolean;
+  answer_queue    : queue_t;
+  answer_block    : block_t;
+  freed_valid     : boolean;
+  freed_block     : block_t;
+  granted_block   : block_t;
+  old             : cluster_state_t;
+  pushed          : array [cluster_t] of boolean;
+  bypass          : boolean;
+  q               : queue_t;
+  b               : block_t;
+begin
+  -- registers seen by the clusters in this cycle
+  answer_valid := response_valid;
+  if exists c : cluster_t do response_valid[c] end then
+    answer_queue := response_queue;
+    answer_block := response_block;
+  else
+    undefine answer_queue;
+    undefine answer_block;
+  endif;
+  freed_valid := release_valid;
+  if release_valid then
+    freed_block := release_block;
+  else
+    undefine freed_block;
+  endif;
+
+  -- channel accept and round robin
+  accept := false;
+  undefine incoming;
+  for c : cluster_t do
+    accepted[c] := ready[c] & cluster[c].used > 0;
+    assert !ready[c] | cluster[c].used > 0 "ready without an operation";
+    if accepted[c] then
+      accept := true;
+      incoming := cluster[c].ops[0];
+    endif;
+    waiting[c] := cluster[c].used > 0 & !accepted[c];
+  endfor;
+
+  room := slot_count + (accept ? 1 : 0) < OP_SLOTS;
+
+  pick_found := false;
+  for c : cluster_t do
+    if !pick_found & waiting[c] & priority[c] then
+      pick_found := true;
+      pick := c;
+    endif;
+  endfor;
+  for c : cluster_t do
+    if !pick_found & waiting[c] then
+      pick_found := true;
+      pick := c;
+    endif;
+  endfor;
+
+  -- start of the next operation
+  empty := slot_count = 0;
+  has_candidate := !empty | accept;
+  if empty then
+    candidate := incoming;
+    start := accept & !(STALL & DIRECT_STALL & conflict(incoming));
+  else
+    candidate := slots[0];
+    start := !(STALL & conflict(slots[0]));
+  endif;
+  direct := start & empty;
+  from_tail := TAIL_READ & start & candidate.kind = POP & candidate.last
+               & read_stage.valid & writes_head(read_stage.op);
+
+  -- a stall leaves the read stage empty, so no operation waits two cycles
+  assert !has_candidate | start | read_stage.valid "an operation waited behind an empty read stage";
+
+  -- collisions that the run must reach
+  cover "a read waits for the port" has_candidate & !start;
+  cover "an operation starts from the channel" direct;
+  cover "an operation waits in the queue" accept & !direct;
+  cover "the last POP reads the tail" from_tail;
+  cover "APPEND to an empty list stalls an APPEND"
+    stall_pair(APPEND, true, APPEND, false, has_candidate & !start, candidate);
+  cover "APPEND to an empty list stalls a POP"
+    stall_pair(APPEND, true, POP, false, has_candidate & !start, candidate);
+  cover "APPEND to an empty list stalls the last POP"
+    stall_pair(APPEND, true, POP, true, has_candidate & !start, candidate);
+  cover "APPEND stalls an APPEND"
+    stall_pair(APPEND, false, APPEND, false, has_candidate & !start, candidate);
+  cover "POP stalls a POP"
+    stall_pair(POP, false, POP, false, has_candidate & !start, candidate);
+  cover "ready held back for room" pick_found & !room;
+  cover "both channels wait" waiting[0] & waiting[1];
+  cover "a channel waits the limit" exists c : cluster_t do waiting[c] & cluster[c].waited = WAIT_LIMIT - 1 end;
+  cover "two operations of one queue back to back"
+    start & read_stage.valid & candidate.kind != FREE & read_stage.op.kind != FREE
+    & candidate.cluster = read_stage.op.cluster & candidate.queue = read_stage.op.queue;
+  cover "POP reads the link that the APPEND ahead writes"
+    read_stage.valid & write_stage.valid
+    & read_stage.op.kind = POP & !read_stage.op.last & write_stage.op.kind = APPEND & !write_stage.op.last
+    & read_stage.op.cluster = write_stage.op.cluster & read_stage.op.queue = write_stage.op.queue;
+
+  -- write stage
+  head_write := false;
+  tail_write := false;
+  undefine head_value;
+  undefine popped;
+  if write_stage.valid then
+    write_stage_work(head_write, head_value, tail_write, popped);
+  endif;
+
+  -- SRAM ports, where the write stage wins
+  read_head := read_stage.valid & read_stage.op.kind = POP & !read_stage.from_tail;
+  read_tail := read_stage.valid
+               & ((read_stage.op.kind = APPEND & !read_stage.op.last) | read_stage.from_tail);
+
+  if head_write then
+    word_copy(next_head_rdata, head_word[write_stage.op.cluster][write_stage.op.queue]);
+    head_word[write_stage.op.cluster][write_stage.op.queue] := head_value;
+  elsif read_head then
+    word_copy(next_head_rdata, head_word[read_stage.op.cluster][read_stage.op.queue]);
+  else
+    undefine next_head_rdata;
+  endif;
+
+  if tail_write then
+    word_copy(next_tail_rdata, tail_word[write_stage.op.cluster][write_stage.op.queue]);
+    tail_word[write_stage.op.cluster][write_stage.op.queue] := write_stage.op.block;
+  elsif read_tail then
+    word_copy(next_tail_rdata, tail_word[read_stage.op.cluster][read_stage.op.queue]);
+  else
+    undefine next_tail_rdata;
+  endif;
+
+  -- a list that the write stage emptied has dead head and tail words
+  if write_stage.valid & write_stage.op.kind = POP & write_stage.op.last then
+    undefine head_word[write_stage.op.cluster][write_stage.op.queue];
+    undefine tail_word[write_stage.op.cluster][write_stage.op.queue];
+  endif;
+
+  word_copy(head_rdata, next_head_rdata);
+  word_copy(tail_rdata, next_tail_rdata);
+
+  -- pop answer and release registers
+  for c : cluster_t do
+    response_valid[c] := write_stage.valid & write_stage.op.kind = POP & write_stage.op.cluster = c;
+  endfor;
+  if write_stage.valid & write_stage.op.kind = POP then
+    response_queue := write_stage.op.queue;
+    response_block := popped;
+  else
+    undefine response_queue;
+    undefine response_block;
+  endif;
+  release_valid := write_stage.valid & write_stage.op.kind != APPEND;
+  if release_valid then
+    release_block := write_stage.op.block;
+  else
+    undefine release_block;
+  endif;
+
+  -- stages advance
+  write_stage := read_stage;
+  if start then
+    read_stage.valid := true;
+    read_stage.op := candidate;
+    read_stage.from_tail := from_tail;
+  else
+    undefine read_stage;
+    read_stage.valid := false;
+  endif;
+
+  -- operation queue
+  if start & !empty then
+    for i : 0..OP_SLOTS-2 do
+      if i + 1 < slot_count then
+        slots[i] := slots[i + 1];
+      endif;
+    endfor;
+    slot_count := slot_count - 1;
+    undefine slots[slot_count];
+  endif;
+  if accept & !direct then
+    assert slot_count < OP_SLOTS "operation queue overflow";
+    slots[slot_count] := incoming;
+    slot_count := slot_count + 1;
+  endif;
+
+  -- ready is registered, and its room check leaves out this cycle's start
+  for c : cluster_t do
+    ready[c] := pick_found & pick = c & room;
+  endfor;
+  if pick_found then
+    for c : cluster_t do
+      priority[c] := c > pick;
+    endfor;
+  endif;
+
+  -- cycles that each channel has waited
+  for c : cluster_t do
+    if waiting[c] then
+      assert cluster[c].waited < WAIT_LIMIT "an operation waited too long on its channel";
+      cluster[c].waited := cluster[c].waited + 1;
+    else
+      cluster[c].waited := 0;
+    endif;
+  endfor;
+
+  -- clusters
+  for c : cluster_t do
+    old := cluster[c];
+    pushed[c] := old.depart_valid | take[c] != NONE;
+    alias k : cluster[c] do
+
+      -- channel
+      if accepted[c] then
+        pop_op(c);
+      endif;
+
+      -- pop answer
+      if answer_valid[c] then
+        q := answer_queue;
+        assert old.pop_pending[q] & !old.current_valid[q] "POP answer not expected";
+        assert old.granted[q].length > 0 & answer_block = old.granted[q].blocks[0]
+               "POP answer is not the block that the reference list holds";
+        k.current_valid[q] := true;
+        k.current_block[q] := answer_block;
+        k.pop_pending[q] := false;
+      endif;
+
+      -- update after the last cell of a block was read
+      if old.depart_valid then
+        q := old.depart_queue;
+        b := old.depart_block;
+        assert old.current_valid[q] & old.current_block[q] = b "departure from a block that is not current";
+        assert old.granted[q].length > 0 & old.granted[q].blocks[0] = b "block finished out of grant order";
+        list_drop_first(k.granted[q]);
+        k.current_valid[q] := false;
+        undefine k.current_block[q];
+        if take[c] = NONE then
+          if old.list_length[q] != 0 then
+            push_op(c, POP, old.list_length[q] = 1, q, b);
+            k.list_length[q] := old.list_length[q] - 1;
+            k.pop_pending[q] := true;
           else
-            sram_read(next, link[h]);
+            push_op(c, FREE, false, q, b);
           endif;
-          assert !isundefined(next) & ref.length > 1 & next = ref.blocks[1] "POP read a stale link";
+        elsif old.list_length[q] != 0 then
+          -- the channel takes one push a cycle, and the APPEND wins
+          k.list_length[q] := old.list_length[q] - 1;
+          k.pop_pending[q] := true;
         endif;
-        write_stage.valid := true;
-        write_stage.cluster := op.cluster;
-        write_stage.queue := op.queue;
-        write_stage.tail_write := false;
-        write_stage.link_write := false;
-        write_stage.head_write := !d.left_empty;
-        write_stage.emptied := d.left_empty;
-        if !d.left_empty then
-          write_stage.head_value := next;
-        endif;
-        for l : list_slot_t do
-          if l + 1 < ref.length then
-            ref.blocks[l] := ref.blocks[l + 1];
+      endif;
+
+      -- grant taken
+      if take[c] != NONE then
+        q := take[c];
+        assert free_count > 0 "grant from an empty free list";
+        granted_block := free_list[0];
+        for i : 0..BLOCKS-2 do
+          if i + 1 < free_count then
+            free_list[i] := free_list[i + 1];
           endif;
         endfor;
-        ref.length := ref.length - 1;
-        undefine ref.blocks[ref.length];
-        release(op.block);
-
-        -- POP response, in order, to the cluster
-        alias k : cluster[op.cluster] do
-          assert k.pop_pending[op.queue] & !k.current[op.queue].valid "POP response not expected";
-          assert k.appended_n[op.queue] > 0 & k.appended[op.queue][0] = h
-                 "POP response out of append order";
-          for l : list_slot_t do
-            if l + 1 < k.appended_n[op.queue] then
-              k.appended[op.queue][l] := k.appended[op.queue][l + 1];
-            endif;
-          endfor;
-          k.appended_n[op.queue] := k.appended_n[op.queue] - 1;
-          undefine k.appended[op.queue][k.appended_n[op.queue]];
-          k.current[op.queue].valid := true;
-          k.current[op.queue].block := h;
-          k.pop_pending[op.queue] := false;
-        endalias;
-
-      case FREE:
-        release(op.block);
-      endswitch;
-    endalias;
-    endalias;
-  endif;
-
-  -- write-back
-  if w.valid then
-    if w.emptied then
-      undefine head_sram[w.cluster][w.queue];
-      undefine tail_sram[w.cluster][w.queue];
-    endif;
-    if w.head_write then
-      head_sram[w.cluster][w.queue] := w.head_value;
-    endif;
-    if w.tail_write then
-      tail_sram[w.cluster][w.queue] := w.tail_value;
-    endif;
-    if w.link_write then
-      link[w.link_block] := w.link_value;
-    endif;
-  endif;
-end;
-
--- Even cycle: issue from the operation queue, SRAM read, list length
-procedure issue();
-var op : operation_t;
-begin
-  if op_count > 0 then
-    op := op_queue[0];
-    for o : 0..OP_QUEUE-1 do
-      if o + 1 < op_count then
-        op_queue[o] := op_queue[o + 1];
-      endif;
-    endfor;
-    op_count := op_count - 1;
-    undefine op_queue[op_count];
-
-    data_stage.valid := true;
-    data_stage.op := op;
-    alias n : length[op.cluster][op.queue] do
-      switch op.kind
-      case APPEND:
-        data_stage.was_empty := n = 0;
-        if n > 0 then
-          sram_read(data_stage.rdata, tail_sram[op.cluster][op.queue]);
+        free_count := free_count - 1;
+        undefine free_list[free_count];
+        list_append(k.granted[q], granted_block);
+        bypass := GRANT_BYPASS & !old.current_valid[q] & old.list_length[q] = 0
+                  & (!BYPASS_POP | !old.pop_pending[q]);
+        cover "a grant while the queue's POP is pending" old.pop_pending[q];
+        cover "a grant in the cycle of the queue's POP answer" answer_valid[c] & answer_queue = q;
+        if bypass then
+          cover "a grant is loaded as the current block" true;
+          k.current_valid[q] := true;
+          k.current_block[q] := granted_block;
+        else
+          push_op(c, APPEND, old.list_length[q] = 0, q, granted_block);
+          k.list_length[q] := old.list_length[q] + 1;
         endif;
-        n := n + 1;
-      case POP:
-        assert n > 0 "POP issued to an empty list";
-        sram_read(data_stage.rdata, head_sram[op.cluster][op.queue]);
-        n := n - 1;
-        data_stage.left_empty := n = 0;
-      case FREE:
-      endswitch;
-    endalias;
-  endif;
-end;
-
--- Round robin: one cluster channel into the operation queue per cycle
-procedure accept();
-var chosen : cluster_t;
-    found  : boolean;
-begin
-  found := false;
-  if op_count < OP_QUEUE then
-    for step : 0..CLUSTERS-1 do
-      if !found & cluster[(round_robin + step) % CLUSTERS].op_count > 0 then
-        chosen := (round_robin + step) % CLUSTERS;
-        found := true;
+        assert k.reserved > 0 "grant without a request";
+        k.reserved := k.reserved - 1;
       endif;
-    endfor;
+
+      -- read of a block's last cell, updated in the next cycle
+      if read[c] != NONE then
+        k.depart_valid := true;
+        k.depart_queue := read[c];
+        k.depart_block := old.current_block[read[c]];
+      else
+        k.depart_valid := false;
+        undefine k.depart_queue;
+        undefine k.depart_block;
+      endif;
+
+      -- fetch request accepted
+      if fetch[c] then
+        k.reserved := k.reserved + 1;
+      endif;
+    endalias;
+  endfor;
+
+  cover "both clusters push in one cycle" pushed[0] & pushed[1];
+  cover "both clusters take a grant in one cycle" take[0] != NONE & take[1] != NONE;
+  cover "a grant in the cycle of a release" freed_valid & (take[0] != NONE | take[1] != NONE);
+
+  -- released blocks join the free list at the end of the cycle
+  if freed_valid then
+    free_list[free_count] := freed_block;
+    free_count := free_count + 1;
   endif;
-  if found then
-    op_queue[op_count] := cluster[chosen].ops[0];
-    op_count := op_count + 1;
-    pop_cluster_op(chosen);
-    round_robin := (chosen + 1) % CLUSTERS;
-  endif;
-end;
-
--- ----------------------------------------------------------------------------
--- Cluster side
--- ----------------------------------------------------------------------------
-
-procedure grant(c : cluster_t; q : queue_t; b : block_t);
-begin
-  alias k : cluster[c] do
-    free[b] := false;
-    if GRANT_BYPASS & !k.current[q].valid & k.list_length[q] = 0
-       & (!BYPASS_CHECKS | !k.pop_pending[q]) then
-      k.current[q].valid := true;
-      k.current[q].block := b;
-    else
-      push_cluster_op(c, APPEND, q, b);
-      k.list_length[q] := k.list_length[q] + 1;
-      k.appended[q][k.appended_n[q]] := b;
-      k.appended_n[q] := k.appended_n[q] + 1;
-    endif;
-  endalias;
-end;
-
--- Last cell of the current block read
-procedure finish(c : cluster_t; q : queue_t);
-var b : block_t;
-begin
-  alias k : cluster[c] do
-    b := k.current[q].block;
-    undefine k.current[q];
-    k.current[q].valid := false;
-    if k.list_length[q] > 0 then
-      push_cluster_op(c, POP, q, b);
-      k.list_length[q] := k.list_length[q] - 1;
-      k.pop_pending[q] := true;
-    else
-      push_cluster_op(c, FREE, q, b);
-    endif;
-  endalias;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -407,70 +626,96 @@ end;
 startstate
 begin
   undefine cluster;
-  undefine head_sram;
-  undefine tail_sram;
-  undefine link;
-  undefine op_queue;
-  undefine data_stage;
+  undefine slots;
+  undefine read_stage;
   undefine write_stage;
-  undefine reference;
+  undefine head_word;
+  undefine tail_word;
+  undefine head_rdata;
+  undefine tail_rdata;
+  undefine link;
+  undefine response_queue;
+  undefine response_block;
+  undefine release_block;
+  undefine free_list;
+  undefine listed;
+
   for c : cluster_t do
-    for q : queue_t do
-      cluster[c].current[q].valid := false;
-      cluster[c].list_length[q] := 0;
-      cluster[c].pop_pending[q] := false;
-      cluster[c].appended_n[q] := 0;
-      length[c][q] := 0;
-      reference[c][q].length := 0;
-    endfor;
-    cluster[c].op_count := 0;
+    alias k : cluster[c] do
+      k.used := 0;
+      k.reserved := 0;
+      k.depart_valid := false;
+      k.waited := 0;
+      for q : queue_t do
+        k.current_valid[q] := false;
+        k.list_length[q] := 0;
+        k.pop_pending[q] := false;
+        k.granted[q].length := 0;
+        listed[c][q].length := 0;
+      endfor;
+    endalias;
+    ready[c] := false;
+    priority[c] := true;
+    response_valid[c] := false;
   endfor;
-  op_count := 0;
-  round_robin := 0;
-  odd_cycle := false;
-  data_stage.valid := false;
+
+  slot_count := 0;
+  read_stage.valid := false;
   write_stage.valid := false;
+  release_valid := false;
+
+  free_count := 0;
   for b : block_t do
-    free[b] := true;
+    free_list[free_count] := b;
+    free_count := free_count + 1;
   endfor;
 end;
 
 -- ----------------------------------------------------------------------------
--- One core cycle
+-- Cycle rule
 -- ----------------------------------------------------------------------------
 
--- The allocator grants at most one block a cycle. Each cluster may finish
--- the current block of one queue. A cluster takes a grant only with room
--- for its APPEND, and finishes a block only with room for its POP or FREE.
-ruleset granting : boolean; gc : cluster_t; gq : queue_t; gb : block_t;
-        f0 : 0..QUEUES; f1 : 0..QUEUES do
-  rule "cycle"
-    (!granting | (free[gb]
-                  & cluster[gc].op_count + (gc = 0 & f0 < QUEUES ? 1 : 0)
-                    + (gc = 1 & f1 < QUEUES ? 1 : 0) < CLUSTER_OPS))
-    & (f0 = QUEUES | (cluster[0].current[f0].valid & cluster[0].op_count < CLUSTER_OPS))
-    & (f1 = QUEUES | (cluster[1].current[f1].valid & cluster[1].op_count < CLUSTER_OPS))
-  ==>
-  begin
-    -- top pipeline
-    if odd_cycle then
-      data_and_write();
-    else
-      issue();
-    endif;
-    odd_cycle := !odd_cycle;
-    accept();
+-- Each cluster may, in one cycle, accept a fetch request, take a grant for a
+-- queue and read the last cell of a queue's current block
+function fetch_allowed(c : cluster_t) : boolean;
+begin
+  return cluster[c].reserved < REQUESTS
+         & cluster[c].used + cluster[c].reserved + FETCH_ROOM <= CLUSTER_OPS;
+end;
 
-    -- cluster side
-    if f0 < QUEUES then
-      finish(0, f0);
-    endif;
-    if f1 < QUEUES then
-      finish(1, f1);
-    endif;
-    if granting then
-      grant(gc, gq, gb);
-    endif;
+function take_allowed(c : cluster_t; takes_before : 0..CLUSTERS) : boolean;
+begin
+  return cluster[c].reserved > 0 & (!GRANT_WAITS | !cluster[c].depart_valid)
+         & free_count > takes_before;
+end;
+
+function read_allowed(c : cluster_t; q : queue_t) : boolean;
+begin
+  return cluster[c].current_valid[q] & !cluster[c].depart_valid
+         & (!READ_ROOM | cluster[c].used + cluster[c].reserved < CLUSTER_OPS);
+end;
+
+ruleset fetch0 : boolean; take0 : choice_t; read0 : choice_t;
+        fetch1 : boolean; take1 : choice_t; read1 : choice_t do
+  rule "cycle"
+    (!fetch0 | fetch_allowed(0))
+    & (take0 = NONE | take_allowed(0, 0))
+    & (read0 = NONE | read_allowed(0, read0))
+    & (!fetch1 | fetch_allowed(1))
+    & (take1 = NONE | take_allowed(1, take0 = NONE ? 0 : 1))
+    & (read1 = NONE | read_allowed(1, read1))
+  ==>
+  var fetch : array [cluster_t] of boolean;
+      take  : array [cluster_t] of choice_t;
+      read  : array [cluster_t] of choice_t;
+  begin
+    fetch[0] := fetch0;
+    take[0] := take0;
+    read[0] := read0;
+    fetch[1] := fetch1;
+    take[1] := take1;
+    read[1] := read1;
+    clock(fetch, take, read);
   endrule;
 endruleset;
 
@@ -478,69 +723,90 @@ endruleset;
 -- Properties
 -- ----------------------------------------------------------------------------
 
-function ops_waiting(c : cluster_t; q : queue_t; kind : op_kind_t) : 0..8;
-var count : 0..8;
+-- Places that own a block: the free list, a queue's granted blocks (current,
+-- awaiting its POP answer or listed), a POP or FREE on its way, a release
+procedure own(var count : array [block_t] of 0..2; b : block_t);
 begin
-  count := 0;
-  for o : 0..CLUSTER_OPS-1 do
-    if o < cluster[c].op_count & cluster[c].ops[o].queue = q & cluster[c].ops[o].kind = kind then
-      count := count + 1;
-    endif;
-  endfor;
-  for o : 0..OP_QUEUE-1 do
-    if o < op_count & op_queue[o].cluster = c & op_queue[o].queue = q & op_queue[o].kind = kind then
-      count := count + 1;
-    endif;
-  endfor;
-  return count;
-end;
-
-function data_stage_holds(c : cluster_t; q : queue_t; kind : op_kind_t) : 0..1;
-begin
-  if data_stage.valid & data_stage.op.cluster = c & data_stage.op.queue = q
-     & data_stage.op.kind = kind then
-    return 1;
+  if count[b] < 2 then
+    count[b] := count[b] + 1;
   endif;
-  return 0;
 end;
 
-invariant "no operation lost: list lengths agree"
+function owned_once() : boolean;
+var count : array [block_t] of 0..2;
+begin
+  for b : block_t do
+    count[b] := 0;
+  endfor;
+  for i : 0..BLOCKS-1 do
+    if i < free_count then
+      own(count, free_list[i]);
+    endif;
+  endfor;
+  for c : cluster_t do
+    for q : queue_t do
+      for i : 0..BLOCKS-1 do
+        if i < cluster[c].granted[q].length then
+          own(count, cluster[c].granted[q].blocks[i]);
+        endif;
+      endfor;
+    endfor;
+    for i : 0..CLUSTER_OPS-1 do
+      if i < cluster[c].used & cluster[c].ops[i].kind != APPEND then
+        own(count, cluster[c].ops[i].block);
+      endif;
+    endfor;
+  endfor;
+  for i : 0..OP_SLOTS-1 do
+    if i < slot_count & slots[i].kind != APPEND then
+      own(count, slots[i].block);
+    endif;
+  endfor;
+  if read_stage.valid & read_stage.op.kind != APPEND then
+    own(count, read_stage.op.block);
+  endif;
+  if write_stage.valid & write_stage.op.kind != APPEND then
+    own(count, write_stage.op.block);
+  endif;
+  if release_valid then
+    own(count, release_block);
+  endif;
+  for b : block_t do
+    if count[b] != 1 then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+invariant "ownership: every block is free or owned exactly once"
+  owned_once();
+
+invariant "cluster list lengths agree with the reference"
   forall c : cluster_t do
     forall q : queue_t do
-      cluster[c].list_length[q] + ops_waiting(c, q, POP)
-        = length[c][q] + ops_waiting(c, q, APPEND)
-      & length[c][q] + data_stage_holds(c, q, POP)
-        = reference[c][q].length + data_stage_holds(c, q, APPEND)
+      cluster[c].granted[q].length
+        = (cluster[c].current_valid[q] ? 1 : 0) + (cluster[c].pop_pending[q] ? 1 : 0)
+          + cluster[c].list_length[q]
     end
   end;
 
-invariant "no operation lost: pop pending"
+invariant "current block is the oldest granted block"
   forall c : cluster_t do
     forall q : queue_t do
-      cluster[c].pop_pending[q]
-        = (ops_waiting(c, q, POP) + data_stage_holds(c, q, POP) = 1)
+      !cluster[c].current_valid[q]
+      | cluster[c].current_block[q] = cluster[c].granted[q].blocks[0]
     end
   end;
 
 invariant "a queue with listed blocks has a current block or a pop pending"
   forall c : cluster_t do
     forall q : queue_t do
-      cluster[c].list_length[q] = 0 | cluster[c].current[q].valid | cluster[c].pop_pending[q]
+      cluster[c].list_length[q] = 0 | cluster[c].current_valid[q] | cluster[c].pop_pending[q]
     end
   end;
 
-invariant "a block is free, current, listed or being released"
-  forall b : block_t do
-    free[b]
-    | in_any_list(b)
-    | exists c : cluster_t do
-        (exists q : queue_t do cluster[c].current[q].valid & cluster[c].current[q].block = b end)
-        | (exists o : 0..CLUSTER_OPS-1 do o < cluster[c].op_count & cluster[c].ops[o].block = b end)
-      end
-    | (exists o : 0..OP_QUEUE-1 do o < op_count & op_queue[o].block = b end)
-    | (data_stage.valid & data_stage.op.block = b)
-  end;
-
-liveness "operations drain"
-  op_count = 0 & !data_stage.valid
-  & forall c : cluster_t do cluster[c].op_count = 0 end;
+-- Every operation and POP answer holds a block, so a full free list also
+-- means that all of them have completed
+liveness "every block can return to the free list"
+  !DRAIN_PROOF | free_count = BLOCKS;
