@@ -123,8 +123,10 @@ The first review found the following faults.
        after its port clock pin, while the partition was closed with both at
        zero, so port-to-core hold fails at the top.
      - serious
-     - The top balances both pins in shift, and the partition's shift
-       constraints give both that window as source latency.
+     - The top delivers ``scan_clk`` to the port pin 0 to 100 ps after the
+       core pin in shift, places it again on the global routes and checks it
+       on the final layout, and the partition's shift constraints hold that
+       offset as source latency on its ``port_clk`` port.
      - Flat timing across the hierarchy in shift mode at the fast corner:
        open, -51.8 ps at the top's clock-tree stage.
    * - 14

@@ -81,10 +81,9 @@ that the chains of the east partitions can reach the west edge. The netlist
 hand-off includes the chain order.
 
 In shift the top delivers ``scan_clk`` to each partition's ``port_clk`` pin
-20 to 60 ps after its ``core_clk`` pin (40 ps by design), and the
-partition's shift constraints hold that offset as source latency on the
-``port_clk`` port. A chip that uses the partition elsewhere must keep that
-offset too.
+0 to 100 ps after its ``core_clk`` pin, and the partition's shift
+constraints hold that offset as source latency on the ``port_clk`` port. A
+chip that uses the partition elsewhere must keep that offset too.
 
 4 Scheduler obligations
 =======================

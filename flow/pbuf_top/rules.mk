@@ -36,3 +36,13 @@ build/pbuf_top/5_0_trees.odb: build/pbuf_top/4_place.odb flow/pbuf_top/cts.tcl f
 build/pbuf_top/5_1_cts.odb: build/pbuf_top/5_0_trees.odb flow/pbuf_top/cts_shift.tcl flow/scripts/scan.tcl \
 		$(call STAGE_SCRIPTS,pbuf_top) constraints/pbuf_top.shift.sdc
 	$(call run_layout,pbuf_top,flow/pbuf_top/cts_shift.tcl,build/pbuf_top/logs/5_1_cts_shift.log)
+
+# Global route places each partition's port_clk pin in shift again, and the final layout is held to the
+# partition's window
+build/pbuf_top/6_1_groute.odb: flow/pbuf_top/shift_balance.tcl flow/pbuf_top/shift_offsets.tcl
+
+build/pbuf_top/reports/7_final_shift_offsets.rpt: build/pbuf_top/7_final.odb flow/pbuf_top/shift_check.tcl \
+		flow/pbuf_top/shift_offsets.tcl $(call STAGE_SCRIPTS,pbuf_top) constraints/pbuf_top.shift.sdc
+	$(call run_layout,pbuf_top,flow/pbuf_top/shift_check.tcl,build/pbuf_top/logs/7_shift_check.log)
+
+build/pbuf_top/7_final.gds: build/pbuf_top/reports/7_final_shift_offsets.rpt

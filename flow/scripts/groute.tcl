@@ -31,6 +31,12 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# A level's own clock balance on the global routes
+if {[info exists groute_balance]} {
+    source $groute_balance
+}
+
 repair_design
 # Cells that met setup keep their size, since smaller ones would only reopen hold
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
