@@ -116,6 +116,19 @@ if {[catch {
             error "constraints/$level.$mode.sdc: $line"
         }
         set_propagated_clock [all_clocks]
+
+        # The partition's crossings between core_clk and its port_clk lie inside each copy, so the top's
+        # constraints have none of them. They get the bounds that the partition's own constraints give.
+        if {$level eq "pbuf_top" && $mode eq "func"} {
+            foreach copy $copies {
+                regexp {(\d+)$} $copy -> cluster
+                set port_clock [get_clocks port_clk$cluster]
+                set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to $port_clock
+                set_false_path -hold -from [get_clocks core_clk] -to $port_clock
+                set_max_delay 1000.0 -ignore_clock_latency -from $port_clock -to [get_clocks core_clk]
+                set_false_path -hold -from $port_clock -to [get_clocks core_clk]
+            }
+        }
     }
 
     # ------------------------------------------------------------------------
