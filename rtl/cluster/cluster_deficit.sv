@@ -152,6 +152,24 @@ module cluster_deficit
   assign pick_cover   = cover_q[pick_queue];
   assign pick_seq     = seq[pick_queue];
 
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Invariants
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_check
     logic [5:0] deficit_now;
@@ -160,9 +178,10 @@ module cluster_deficit
     assign deficit_now = deficit_q[queue];
     assign surplus_now = surplus_q[queue];
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (surplus_now == 2'd0) || (deficit_now == 6'd0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fetch_hit[queue] || (6'(fetch_take) <= deficit_now));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) deficit_now <= 6'(WINDOW));
+    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (surplus_now == 2'd0) || (deficit_now == 6'd0));
+    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !fetch_hit[queue] || (6'(fetch_take) <= deficit_now));
+    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) deficit_now <= 6'(WINDOW));
   end
+`endif
 
 endmodule

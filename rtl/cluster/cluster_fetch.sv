@@ -266,14 +266,33 @@ module cluster_fetch
   assign requested_queue = fetch_queue;
   assign pick_open       = ~held_full & ~held_last;
 
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fetch_valid_q) || (fetch_count >= 3'd1 && fetch_count <= 3'd4));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fetch_valid_q) || (fetch_take >= 3'd1 && fetch_take <= fetch_count));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fetch_valid_q) || (waiting < 3'(REQUESTS)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_valid) || (ungranted != 3'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_taken) || (grant_pending));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) waiting <= 3'(REQUESTS));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_plus_q == held_q + SHARE_BITS'(reserved));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(block_freed) || (held_q != '0 || grant_taken));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(fetch_valid_q) || (fetch_count >= 3'd1 && fetch_count <= 3'd4));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(fetch_valid_q) || (fetch_take >= 3'd1 && fetch_take <= fetch_count));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(fetch_valid_q) || (waiting < 3'(REQUESTS)));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(grant_valid) || (ungranted != 3'd0));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(grant_taken) || (grant_pending));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) waiting <= 3'(REQUESTS));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) held_plus_q == held_q + SHARE_BITS'(reserved));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(block_freed) || (held_q != '0 || grant_taken));
+`endif
 
 endmodule

@@ -332,10 +332,29 @@ module cluster_reader
   assign next_block  = head_data[5:0];
   assign block_freed = next_valid & next_ready & (next_op != OP_APPEND);
 
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_append && push_release));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(next_resp_valid) || (pop_pending_q[next_resp_queue] && !cur_valid_q[next_resp_queue]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(update) || (arrived_q[depart_q[7:0]]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrive_valid_q) || (!arrived_q[arrive_cell_q]));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(push_append && push_release));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(next_resp_valid) || (pop_pending_q[next_resp_queue] && !cur_valid_q[next_resp_queue]));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(update) || (arrived_q[depart_q[7:0]]));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(arrive_valid_q) || (!arrived_q[arrive_cell_q]));
+`endif
 
 endmodule

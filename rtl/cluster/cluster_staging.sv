@@ -152,8 +152,27 @@ module cluster_staging
   assign fifo_write = advance & ~discard;
   assign fifo_word  = {eop ? drain_frame[7:5] : 3'd0, eop, sop, word[{drain_ptr_q, drain_word_q}]};
 
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rdata_valid) || (fill));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(alloc) || (room));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(rdata_valid) || (fill));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(alloc) || (room));
+`endif
 
 endmodule

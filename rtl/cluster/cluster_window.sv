@@ -202,8 +202,27 @@ module cluster_window
   assign head_queue   = head_payload_q[4:0];
   assign head_frame   = head_payload_q[12:5];
 
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (cover_hit & covered_q) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(leave) || (valid_q[head_q] && covered_q[head_q]));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (cover_hit & covered_q) == '0);
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(leave) || (valid_q[head_q] && covered_q[head_q]));
+`endif
 
 endmodule

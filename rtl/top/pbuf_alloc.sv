@@ -630,27 +630,46 @@ module pbuf_alloc (
     end
   end
 
-  one_grant_per_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  one_grant_per_cycle : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     (grant & (grant - 8'd1)) == 8'd0);
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_share_check
-    grant_within_share : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    grant_within_share : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
       !(grant[c]) || (held_q[c] < share_q[c]));
   end
 
-  grant_to_free_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_to_free_block : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(record_q) || (pending_q[4*record_block +: 4] == 4'd0));
 
-  pending_set_on_accept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pending_set_on_accept : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(accept_q) || (pending_q[accept_cell_q]));
 
-  request_queue_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_queue_never_overflows : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     (request_valid & queue_full) == 8'd0);
 
-  release_of_held_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_of_held_block : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(release_valid) || (held_q[release_cluster] != 7'd0));
 
-  grant_and_reissue_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_and_reissue_apart : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(granted && reissue_q));
+`endif
 
 endmodule

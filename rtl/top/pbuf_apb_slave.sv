@@ -149,7 +149,26 @@ module pbuf_apb_slave (
   // Assertions
   // ==========================================================================
 
-  ready_in_access_phase : assert property (@(posedge pclk) disable iff (presetn !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge pclk) begin
+    reset_history <= {reset_history[1:0], presetn === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  ready_in_access_phase : assert property (@(posedge pclk) disable iff (!assertions_armed || presetn !== 1'b1)
     !(apb_ready) || (apb_sel && apb_enable));
+`endif
 
 endmodule

@@ -382,19 +382,38 @@ module pbuf_pointers (
   // Assertions
   // ==========================================================================
 
-  operation_queue_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  operation_queue_never_overflows : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(accept) || (count_q < 5'(OPERATION_SLOTS)));
 
-  operation_queue_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  operation_queue_bounded : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     count_q <= 5'(OPERATION_SLOTS));
 
-  head_port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  head_port_shared : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(read_head && write_head));
 
-  tail_port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tail_port_shared : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(read_tail && write_tail));
 
-  known_operation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  known_operation : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(write_valid_q) || (write_op_q.op == OP_APPEND || write_op_q.op == OP_POP || write_op_q.op == OP_FREE));
+`endif
 
 endmodule

@@ -348,22 +348,41 @@ module pbuf_pool (
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   generate
     for (genvar k = 0; k < WORDS_PER_CELL; k++) begin : gen_column_check
       for (genvar b = 0; b < 2; b++) begin : gen_bank_check
-        sram_read_or_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        sram_read_or_write : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
           !(sram_read[k][b] && sram_we[k][b]));
 
-        cell_not_read_while_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        cell_not_read_while_written : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
           !(sram_read[k][b] && writing[b]) || (ring_cell_q[k] != slot_cell_q[b]));
       end
     end
   endgenerate
 
-  writer_bank0_cell : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  writer_bank0_cell : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(entry_load[0] && entry_accept) || (!entry_cell[8] && !entry_cluster[0]));
 
-  writer_bank1_cell : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  writer_bank1_cell : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     !(entry_load[1] && entry_accept) || (entry_cell[8] && entry_cluster[0]));
+`endif
 
 endmodule

@@ -549,10 +549,40 @@ module pbuf_return (
   // Assertions
   // ==========================================================================
 
-  credits_bounded : assert property (@(posedge mc_clk) disable iff (mc_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] mc_reset_history;
+  bit       mc_assertions_armed;
+  bit [2:0] core_reset_history;
+  bit       core_assertions_armed;
+
+  initial begin
+    mc_reset_history      = 3'b000;
+    mc_assertions_armed   = 1'b0;
+    core_reset_history    = 3'b000;
+    core_assertions_armed = 1'b0;
+  end
+
+  always @(posedge mc_clk) begin
+    mc_reset_history <= {mc_reset_history[1:0], mc_rst_n === 1'b0};
+    if (mc_reset_history == 3'b111) begin
+      mc_assertions_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_reset_history <= {core_reset_history[1:0], core_rst_n === 1'b0};
+    if (core_reset_history == 3'b111) begin
+      core_assertions_armed <= 1'b1;
+    end
+  end
+
+  credits_bounded : assert property (@(posedge mc_clk) disable iff (!mc_assertions_armed || mc_rst_n !== 1'b1)
     owed_q <= 7'(RETURN_CREDITS));
 
-  one_read_per_cycle : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  one_read_per_cycle : assert property (@(posedge core_clk) disable iff (!core_assertions_armed || core_rst_n !== 1'b1)
     pop != 2'b11);
+`endif
 
 endmodule

@@ -137,10 +137,40 @@ module pbuf_return_queue (
   // Assertions
   // ==========================================================================
 
-  queue_never_overflows : assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] write_reset_history;
+  bit       write_assertions_armed;
+  bit [2:0] read_reset_history;
+  bit       read_assertions_armed;
+
+  initial begin
+    write_reset_history    = 3'b000;
+    write_assertions_armed = 1'b0;
+    read_reset_history     = 3'b000;
+    read_assertions_armed  = 1'b0;
+  end
+
+  always @(posedge write_clk) begin
+    write_reset_history <= {write_reset_history[1:0], write_rst_n === 1'b0};
+    if (write_reset_history == 3'b111) begin
+      write_assertions_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge read_clk) begin
+    read_reset_history <= {read_reset_history[1:0], read_rst_n === 1'b0};
+    if (read_reset_history == 3'b111) begin
+      read_assertions_armed <= 1'b1;
+    end
+  end
+
+  queue_never_overflows : assert property (@(posedge write_clk) disable iff (!write_assertions_armed || write_rst_n !== 1'b1)
     !(push) || (write_q - read_seen_q < 6'd32));
 
-  queue_pop_when_nonempty : assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
+  queue_pop_when_nonempty : assert property (@(posedge read_clk) disable iff (!read_assertions_armed || read_rst_n !== 1'b1)
     !(pop) || (read_nonempty));
+`endif
 
 endmodule

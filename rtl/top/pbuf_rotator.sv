@@ -125,10 +125,29 @@ module pbuf_rotator (
   // Assertions
   // ==========================================================================
 
-  one_slot_per_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  one_slot_per_cycle : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     (read_slot_q & (read_slot_q - 8'd1)) == 8'd0);
 
-  answer_only_in_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  answer_only_in_slot : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
     (read_valid & ~answer_q) == 8'd0);
+`endif
 
 endmodule

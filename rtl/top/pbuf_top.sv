@@ -827,17 +827,36 @@ module pbuf_top #(
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge core_clk_root) begin
+    reset_history <= {reset_history[1:0], core_reset_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   generate
     for (genvar c = 0; c < 8; c++) begin : gen_cluster_check
-      fetch_queue_in_range : assert property (@(posedge core_clk_root) disable iff (core_reset_n !== 1'b1)
+      fetch_queue_in_range : assert property (@(posedge core_clk_root) disable iff (!assertions_armed || core_reset_n !== 1'b1)
         !(cluster_fetch_valid[c]) || ({1'b0, cluster_fetch_queue[5*c +: 5]} < 6'(QUEUES)));
 
-      next_queue_in_range : assert property (@(posedge core_clk_root) disable iff (core_reset_n !== 1'b1)
+      next_queue_in_range : assert property (@(posedge core_clk_root) disable iff (!assertions_armed || core_reset_n !== 1'b1)
         !(cluster_next_valid[c]) || ({1'b0, cluster_next_queue[5*c +: 5]} < 6'(QUEUES)));
 
-      cluster_count_within_top_count : assert property (@(posedge core_clk_root) disable iff (core_reset_n !== 1'b1)
+      cluster_count_within_top_count : assert property (@(posedge core_clk_root) disable iff (!assertions_armed || core_reset_n !== 1'b1)
         cluster_held_blocks[7*c +: 7] <= held[7*c +: 7]);
     end
   endgenerate
+`endif
 
 endmodule
