@@ -187,11 +187,12 @@ as section 8 states.
 
 At each ``read_slot`` the reader starts a read in the next cycle when the
 head entry is valid and covered, its queue has a current block, the cell
-{block, index} has arrived, a staging slot is free and the port is not in
-reset. The read clears the arrived bit and advances the index. After the last
-fetched cell of the block it issues POP if the list length is non-zero and
-FREE otherwise. Each APPEND and POP carries ``next_last``, which the reader
-takes from the list length (section 8).
+{block, index} has arrived, a staging slot is free or released in that cycle
+(section 4.6) and the port is not in reset. The read clears the arrived bit
+and advances the index. After the last fetched cell of the block it issues
+POP if the list length is non-zero and FREE otherwise. Each APPEND and POP
+carries ``next_last``, which the reader takes from the list length (section
+8).
 
 4.6 cluster_staging
 -------------------
@@ -201,6 +202,14 @@ The staging buffer holds two cells in flops. The words of a read arrive with
 that read. A slot drains into the egress FIFO one word a cycle with its
 framing. Word 0 carries sop when the entry has sop, word ``last`` carries eop
 and empty when the entry has eop, and words after ``last`` are not sent.
+
+A slot is released in the cycle in which word ``last`` leaves it for the
+egress FIFO. When that word leaves before the cell is complete, the slot is
+released in the cycle after the eighth word arrives. A read takes its slot in
+the cycle after its ``read_slot``, so a slot released in the ``read_slot``
+cycle counts as free for that read. The drain of the older cell often trails
+its fill by a few cycles of egress back-pressure, and a release one cycle
+later would cost a cluster that reads in every slot the third of them.
 
 4.7 cluster_egress
 ------------------
@@ -726,13 +735,16 @@ A port's hold in shift counts from that mean, with the early edge at the
 outside and the late edge at the register, so about a tenth of the latency
 is lost on every port path. Two domains are placed to absorb it without
 delay on their functional paths. Each partition's ``port_clk`` pin receives
-``scan_clk`` 40 ps after its ``core_clk`` pin, which delays the egress
-outputs, and the ``mc_clk`` tree runs 40 ps ahead of the core tree, which
-gives the memory-return inputs their hold. The partition's shift constraints
-hold its ``port_clk`` port 20 to 60 ps late as source latency, so paths
-between its two trees and its ``port_clk`` ports are repaired for that
-offset, while its ``core_clk`` tree and ports, which share the top's core
-tree with their neighbours, carry none.
+``scan_clk`` after its ``core_clk`` pin, which delays the egress outputs,
+and the ``mc_clk`` tree runs 40 ps ahead of the core tree, which gives the
+memory-return inputs their hold. The partition's shift constraints hold its
+``port_clk`` port 0 to 100 ps late as source latency, so paths between its
+two trees and its ``port_clk`` ports are repaired for that offset, while its
+``core_clk`` tree and ports, which share the top's core tree with their
+neighbours, carry none. The top places each ``port_clk`` pin 30 ps late on
+the global routes, because extraction after detailed routing has put these
+branches up to 53 ps later still, and the final layout is held to the
+partition's window at both corners.
 
 13 Scan
 =======

@@ -46,11 +46,10 @@ module cluster_staging
   logic                                at_last;
   logic                                discard;
   logic                                advance;
+  logic                                last_out;
   logic                                release_slot;
   logic                                sop;
   logic                                eop;
-
-  assign room = ~busy_q[alloc_ptr_q];
 
   // ==========================================================================
   // Fill from the pool
@@ -88,11 +87,19 @@ module cluster_staging
   assign drain_frame  = frame_q[drain_ptr_q];
   assign word_ready   = busy_q[drain_ptr_q] & ~drain_done_q & ({1'b0, drain_word_q} < filled_q[drain_ptr_q]);
   assign at_last      = drain_word_q == drain_frame[4:2];
-  assign release_slot = busy_q[drain_ptr_q] & drain_done_q & filled_q[drain_ptr_q][3];
 
   // A cell that started while the port was down is discarded whole
   assign discard = port_down | ((drain_word_q != 3'd0) & cell_discard_q);
   assign advance = word_ready & (discard | ~fifo_full);
+
+  // A filled slot is released in the cycle its last word moves on
+  assign last_out     = advance & at_last;
+  assign release_slot = busy_q[drain_ptr_q] & filled_q[drain_ptr_q][3] & (drain_done_q | last_out);
+
+  // A read decided now takes its slot in the next cycle, so a slot released now is free for it. The older
+  // cell's drain often trails its fill under egress back-pressure, and a later release would lose the third
+  // of three back-to-back reads.
+  assign room = ~busy_q[alloc_ptr_q] | (release_slot & (drain_ptr_q == alloc_ptr_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,6 +180,8 @@ module cluster_staging
   // Invariants
   assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(rdata_valid) || (fill));
   assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(alloc) || (room));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
+                   !(alloc && release_slot) || (alloc_ptr_q != drain_ptr_q));
 `endif
 
 endmodule
