@@ -26,20 +26,23 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
-# Settings in the router's own commands, which the floorplan stage sources and the database keeps
+# Settings in the router's own commands, which the floorplan stage sources and the database keeps, and flow
+# steps in its own commands, which every stage may call
 LAYOUT_SETTINGS := tools/layout_settings.tcl
+LAYOUT_HOOKS    := tools/layout_hooks.tcl
 
 # $(call run_layout,LEVEL,SCRIPT,LOG[,VARIABLES])
 define run_layout
 	mkdir -p $(dir $(3))
-	$(4) LEVEL=$(1) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(LAYOUT) -threads $(TOOL_THREADS) -exit $(2) > $(3) 2>&1 \
+	$(4) LEVEL=$(1) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -threads $(TOOL_THREADS) \
+	    -exit $(2) > $(3) 2>&1 \
 	    || { tail -30 $(3); exit 1; }
 endef
 
 # The same command line for a caller that keeps the log and the exit status itself
 # $(call layout_command,LEVEL,SCRIPT,THREADS[,VARIABLES])
 define layout_command
-$(4) LEVEL=$(1) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(LAYOUT) -threads $(3) -exit $(2)
+$(4) LEVEL=$(1) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -threads $(3) -exit $(2)
 endef
 
 # ----------------------------------------------------------------------------
