@@ -54,7 +54,7 @@ views:     build/$(LEVEL)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),build/$(
 .SECONDEXPANSION:
 
 # Each stage's database stays, also where a later stage fails, so that a run restarts from the stage that changed
-.PRECIOUS: build/%/5_1_cts.odb build/%/6_1_groute.odb build/%/7_final.def \
+.PRECIOUS: build/%/5_1_cts.odb build/%/6_1_groute.odb build/%/6_3_eco.odb build/%/7_final.def \
            build/$(LEVEL)/$(LEVEL)_%.lib
 
 build/%/1_synth.v: $$(SOURCES_$$*) constraints/%.func.sdc $(SYNTH_TCL)
@@ -90,8 +90,13 @@ build/%/6_1_groute.odb: build/%/5_cts.odb flow/scripts/groute.tcl flow/scripts/c
 build/%/6_route.odb: build/%/6_1_groute.odb flow/scripts/route.tcl flow/scripts/checks.tcl $$(call STAGE_SCRIPTS,$$*)
 	$(call run_layout,$*,flow/scripts/route.tcl,build/$*/logs/6_2_route.log)
 
+# Repair of the last misses on the extracted wires
+build/%/6_3_eco.odb: build/%/6_route.odb flow/scripts/eco.tcl flow/scripts/checks.tcl $$(call STAGE_SCRIPTS,$$*) \
+		$(LAYOUT_HOOKS) constraints/%.func.sdc constraints/%.shift.sdc
+	$(call run_layout,$*,flow/scripts/eco.tcl,build/$*/logs/6_3_eco.log)
+
 # Final database, netlist and parasitics, then its timing in both modes
-build/%/7_final.odb build/%/7_final.def build/%/7_final.v: build/%/6_route.odb flow/scripts/final.tcl \
+build/%/7_final.odb build/%/7_final.def build/%/7_final.v: build/%/6_3_eco.odb flow/scripts/final.tcl \
 		flow/scripts/report.tcl $$(call STAGE_SCRIPTS,$$*)
 	$(call run_layout,$*,flow/scripts/final.tcl,build/$*/logs/7_final.log)
 	$(call run_report,$*,7_final)

@@ -4,7 +4,7 @@
 
 source flow/scripts/load.tcl
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_3_eco.odb
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches
 write_db      $build_dir/7_final.odb

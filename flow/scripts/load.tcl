@@ -8,6 +8,11 @@ set platform  $::env(PLATFORM_DIR)
 
 source flow/$level/settings.tcl
 
+# Steps that are the router's own commands, given by the make include
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------

@@ -1,0 +1,30 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+set corners {slow fast}
+source flow/scripts/load.tcl
+source flow/scripts/checks.tcl
+
+read_db $build_dir/6_route.odb
+read_modes $design_sdc $shift_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The last misses that the global routes' estimates hid are repaired on the extracted wires, with the delay
+# cells freed for hold as in the earlier stages. Fillers make room for the new cells and come back after.
+if {![llength [info procs repair_routed]]} {
+    error "eco: no routed repair; the make include's hooks define it"
+}
+remove_fillers
+set cells [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+unset_dont_use $cells
+repair_routed 0.0 0.0
+set_dont_use $cells
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies {VDD VSS}
+
+write_db $build_dir/6_3_eco.odb
