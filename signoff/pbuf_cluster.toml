@@ -5,6 +5,9 @@
 include = "signoff/pbuf_cluster.limits.toml"
 design  = "designs/pbuf_cluster.json"
 
+# In shift the copy of scan_clk on the port_clk port is a clock of its own, in step with scan_clk
+related_clocks = [["scan_clk", "scan_port_clk"]]
+
 [files]
 synth = "build/pbuf_cluster/1_synth.v"
 def   = "build/pbuf_cluster/7_final.def"
@@ -35,6 +38,17 @@ input_ns  = [0.020, 0.400]
 output_ns = [-0.030, 0.400]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 2
+
+# ============================================================================
+# Clocks beyond the specification's
+# ============================================================================
+
+# The shift mode's copy of scan_clk on the port_clk port keeps scan_clk's limits
+[[timing.clock]]
+name           = "scan_port_clk"
+modes          = ["shift"]
+period_ns      = 10.000
+uncertainty_ns = [0.010, 0.300]
 
 # ============================================================================
 # Modes

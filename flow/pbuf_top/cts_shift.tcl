@@ -49,10 +49,10 @@ while {[llength $nets]} {
         }
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        if {[string match BUF* $master] || [string match *INV* $master]} {
             lappend removed $inst
             foreach output [output_nets $inst] {
-                lappend nets [list $output [expr {$inversions + [string match INV* $master]}]]
+                lappend nets [list $output [expr {$inversions + [string match *INV* $master]}]]
             }
         } elseif {$inversions % 2} {
             error "cts: scan_clk reaches [$inst getName] inverted"

@@ -55,13 +55,5 @@ proc column_region {name west_column pattern} {
 }
 
 column_region desc_first  0                                    {u_desc_pipe.stage1_q*}
-
-# The first stage's wires enter its channel along the west partition's edge, where detailed routing once left
-# 65 faults within a micron of that edge with the flops packed against it. A soft blockage 1.08 um wide, four
-# rows' height, keeps the placer's cells off that strip.
-set strip     [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set strip_low [dict get $columns [lindex $column_west 0]]
-[odb::dbBlockage_create $block $strip_low [$core yMin] [expr {$strip_low + $strip}] $partition_top] setSoft
-
 column_region desc_second [expr {[llength $column_west] - 1}] {u_desc_pipe.stage2_q*}
 
