@@ -54,10 +54,16 @@ set core_inputs [get_ports {core_rst_n sched_valid sched_entry* grant_* next_rea
 set_input_delay  {*}$core_outside -max 400.0 $core_inputs
 set_input_delay  {*}$core_outside -min  20.0 $core_inputs
 
-set core_outputs [get_ports {sched_credit sched_drop fetch_* next_valid next_op* next_queue* next_block* next_last \
-                             read_valid read_cell* egress_drop held_blocks* scan_out[0] scan_out[1] scan_out[2]}]
+set core_outputs [get_ports {sched_credit sched_drop fetch_* read_valid read_cell* egress_drop held_blocks* \
+                             scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_outside -max 400.0 $core_outputs
 set_output_delay {*}$core_outside -min -30.0 $core_outputs
+
+# The pointer operations cross the top to its pointer pipeline and pass its round-robin acceptance, which
+# take 600 ps of the period
+set next_outputs [get_ports {next_valid next_op* next_queue* next_block* next_last}]
+set_output_delay {*}$core_outside -max 600.0 $next_outputs
+set_output_delay {*}$core_outside -min -30.0 $next_outputs
 
 # ----------------------------------------------------------------------------
 # port_clk interfaces

@@ -75,10 +75,13 @@ set core_inputs [get_ports {core_rst_n sched_valid sched_entry* grant_* next_rea
 set_input_delay  {*}$scan_outside -max 400.0 $core_inputs
 set_input_delay  {*}$scan_outside -min  20.0 $core_inputs
 
-set core_outputs [get_ports {sched_credit sched_drop fetch_* next_valid next_op* next_queue* next_block* next_last \
-                             read_valid read_cell* egress_drop held_blocks*}]
+set core_outputs [get_ports {sched_credit sched_drop fetch_* read_valid read_cell* egress_drop held_blocks*}]
 set_output_delay {*}$scan_outside -max 400.0 $core_outputs
 set_output_delay {*}$scan_outside -min -30.0 $core_outputs
+
+set next_outputs [get_ports {next_valid next_op* next_queue* next_block* next_last}]
+set_output_delay {*}$scan_outside -max 600.0 $next_outputs
+set_output_delay {*}$scan_outside -min -30.0 $next_outputs
 
 set port_inputs [get_ports egress_ready]
 set_input_delay  {*}$scan_outside -max 570.0 $port_inputs

@@ -32,6 +32,13 @@ output_ns = [-0.030, 0.650]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 2
 
+# The pointer operations cross the top to its pointer pipeline and its round-robin acceptance
+[[timing.port]]
+name      = "next_*"
+output_ns = [-0.030, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 2
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.020, 0.400]

@@ -21,6 +21,13 @@ early_views:
 # The placement regions are made at the start of the placement stage
 build/pbuf_top/4_place.odb build/pbuf_top/4_place.def build/pbuf_top/4_place.v: flow/pbuf_top/regions.tcl
 
+# The top is laid out on the partition's hand-off views: its abstract from the floorplan on, its timing views
+# from placement on
+PARTITION_VIEWS := $(foreach corner,slow typical fast,build/pbuf_cluster/pbuf_cluster_$(corner).lib)
+
+build/pbuf_top/2_floorplan.odb build/pbuf_top/2_floorplan.def: build/pbuf_cluster/pbuf_cluster.lef
+build/pbuf_top/4_place.odb build/pbuf_top/4_place.def build/pbuf_top/4_place.v: $(PARTITION_VIEWS)
+
 # Global route on a copy of the placement, to judge it by paths and congestion
 .PHONY: place_trial
 
