@@ -274,3 +274,65 @@ each fix was worked through the same cases again.
      - The cluster tells the top whether a list was or becomes empty, and
        operations on different SRAMs overlap, one per cycle.
      - ``+test=workload`` figure, 754 before and 844 after.
+   * - 8
+     - A staging slot was freed one cycle after its last word left, so a
+       read in that cycle found no room. Of 660 read slots lost by
+       unblocked clusters in the workload, 385 were this.
+     - moderate
+     - The slot is released with its last word, and a read decided then
+       may take it.
+     - ``+test=workload`` figure, 844 before and about 950 after.
+
+4 Faults found in layout and sign-off
+=====================================
+
+Laying out both levels and reading the sign-off command's reports found
+the following faults in the clocking plan and in the flow. The shift
+clocking that they changed was reviewed again by working its cases through
+at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - The partition held its outputs for a 50 ps shift window twice, and
+       its egress clock-to-output of 510 to 600 ps at SS left the top
+       100 to 330 ps short of the 550 ps egress budget.
+     - serious
+     - Only the ``port_clk`` pin carries the shift offset, on a clock of
+       its own, and the flow adds no second padding.
+     - Partition sign-off in shift; top sign-off of ``egress_*``.
+   * - 2
+     - ``scan_clk`` reached the core clock mux through placement's
+       inverters and a small gate, about 600 ps late. Each port's hold in
+       shift counts from the mean arrival with early and late edges, so
+       about a tenth of a nanosecond of latency was lost on every port.
+     - serious
+     - Lines of clock buffers from the port to each mux, the scan NAND by
+       its output NAND, the core branch waiting only for the longest line.
+       The partitions' port pins sit late and the ``mc_clk`` tree early in
+       shift, so egress outputs and memory-return inputs meet hold.
+     - Top sign-off, hold in shift at SS and FF.
+   * - 3
+     - The SRAM clock lead counted from the registers on ungated tree
+       nets, but the pool's write data registers sit behind clock gates
+       and arrive about 60 ps earlier, so ``wd_in`` missed hold by 79 ps
+       before repair.
+     - moderate
+     - The lead counts from the earliest register that drives the SRAM,
+       behind clock gates too.
+     - Hold-buffer report by cause (macro pin share).
+   * - 4
+     - The partitions' ``port_clk`` pins, balanced in shift on placement
+       estimates, lay -82 to +14 ps from their ``core_clk`` pins after
+       routing, outside the partition's window.
+     - serious
+     - The pins are placed again on the global routes, the window is 0 to
+       100 ps, and a stage holds the routed layout to it at both corners.
+     - Flow stage ``7_final_shift_offsets``; flat timing in shift.

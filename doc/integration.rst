@@ -81,9 +81,11 @@ that the chains of the east partitions can reach the west edge. The netlist
 hand-off includes the chain order.
 
 In shift the top delivers ``scan_clk`` to each partition's ``port_clk`` pin
-0 to 100 ps after its ``core_clk`` pin, and the partition's shift
-constraints hold that offset as source latency on the ``port_clk`` port. A
-chip that uses the partition elsewhere must keep that offset too.
+0 to 100 ps after its ``core_clk`` pin, counted from the port pin's early
+edge against the core pin's late one to its late edge against the core
+pin's early one, and the partition's shift constraints hold that offset as
+the source latency of ``scan_port_clk``. A chip that uses the partition
+elsewhere must keep that offset too.
 
 4 Scheduler obligations
 =======================
@@ -160,15 +162,20 @@ checkout.
 View       ``pbuf_cluster``                          ``pbuf_top``
 ========== ========================================= =========================================
 GDS        partition layout                          top layout with the partitions merged
-LEF        abstract, pins on M5, obstruction to M6   abstract, pins on the outline, to M7
-Liberty    SS and FF, func and shift                 SS and FF, func and shift
+LEF        abstract, pins on M5, obstruction to M6   not made
+Liberty    SS, TT and FF, functional mode            not made
 Netlist    routed Verilog with scan chains           routed Verilog with scan chains
-SPEF       SS and FF extraction                      SS and FF extraction
+SPEF       SS, TT and FF extraction                  SS, TT and FF extraction
 SDC        func and shift                            func and shift
 ========== ========================================= =========================================
 
-The partition's timing views are made from its constraints without the lines
-that name the slow library's driving cell, so that they hold at every corner.
+The partition's timing views are made from its functional constraints
+without the lines that name the slow library's driving cell, so that they
+hold at every corner. There is no shift-mode view, so the top's shift timing
+does not see ``scan_en`` and the chain heads into the partitions (8 of the 40
+``scan_in`` ports). At the 10 ns scan clock no such path is near its limit,
+and the project's flat timing, which reads the partitions' netlists, covers
+them.
 The sign-off record states for each level whether it has signed off.
 
 8 Hold-buffer report

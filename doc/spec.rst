@@ -725,26 +725,30 @@ Clock gates are wrapped integrated clock gates at both levels, with
 ``scan_en`` as their test enable.
 
 In shift, ``scan_clk`` drives every tree at both levels. It enters at the
-west edge, and a line of clock buffers runs from the port to each clock
-mux. The core tree's branch waits only for the longest of these lines, and
-shift-only delay at the scan input of every other mux places that domain
-against the core tree. In shift the mean clock arrival at the top's
-registers is then about 630 ps, against about 400 ps in the functional mode.
+west edge, and a line of clock buffers runs from the port to the core,
+``mc_clk`` and ``pclk`` clock muxes. Shift-only delay at the scan input of
+the ``mc_clk`` and ``pclk`` muxes places those trees against the core tree.
+Each partition's ``port_clk`` mux takes ``scan_clk`` from the core tree's
+net at that partition's ``core_clk`` pin, through a tap buffer beside the
+pin, so the two pins share the whole tree and differ only by the short
+branch to the mux.
 
-A port's hold in shift counts from that mean, with the early edge at the
-outside and the late edge at the register, so about a tenth of the latency
-is lost on every port path. Two domains are placed to absorb it without
-delay on their functional paths. Each partition's ``port_clk`` pin receives
-``scan_clk`` after its ``core_clk`` pin, which delays the egress outputs,
-and the ``mc_clk`` tree runs 40 ps ahead of the core tree, which gives the
-memory-return inputs their hold. The partition's shift constraints hold its
-``port_clk`` port 0 to 100 ps late as source latency, so paths between its
-two trees and its ``port_clk`` ports are repaired for that offset, while its
-``core_clk`` tree and ports, which share the top's core tree with their
-neighbours, carry none. The top places each ``port_clk`` pin 30 ps late on
-the global routes, because extraction after detailed routing has put these
-branches up to 53 ps later still, and the final layout is held to the
-partition's window at both corners.
+A port's hold in shift counts from the mean clock arrival with the early
+edge outside and the late edge at the register, so part of the latency is
+lost on every port path. Two domains are placed to absorb it without delay
+on their functional paths. Each partition's ``port_clk`` pin receives
+``scan_clk`` about 60 ps after its ``core_clk`` pin, which delays the egress
+outputs, and the ``mc_clk`` tree is placed 40 ps ahead of the core tree on
+placement estimates, which gives the memory-return inputs their hold. The
+partition's shift constraints create ``scan_clk`` on ``core_clk`` and a
+second clock, ``scan_port_clk``, on ``port_clk``, in step with it, whose
+source latency holds the port pin 0 to 100 ps late, from its early edge
+against the core pin's late one to its late edge against the core pin's
+early one. Paths between the two trees and the ``port_clk`` ports are
+repaired for that offset, while the ``core_clk`` tree and ports, which share
+the top's core tree with their neighbours, carry none. The top places each
+port pin again on the global routes and holds the routed layout to the
+window at both corners.
 
 13 Scan
 =======

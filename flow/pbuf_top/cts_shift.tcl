@@ -109,10 +109,18 @@ proc trunk_reach {load x y} {
 set trunk_wire    80.0
 set trunk_buffers 0
 set mux_pins      {}
+set port_mux_pins {}
 foreach iterm [$port_net getITerms] {
+    if {[string match u_port_clock_mux* [[$iterm getInst] getName]]} {
+        lappend port_mux_pins $iterm
+        continue
+    }
     set box [[$iterm getInst] getBBox]
     lappend mux_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
         [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+}
+foreach iterm $port_mux_pins {
+    $iterm disconnect
 }
 set port_box [[$block findBTerm scan_clk] getBBox]
 set port_x   [expr {[$port_box xCenter] / 1000.0}]
@@ -167,52 +175,61 @@ proc balance_branch {name mux sample_pins target} {
     return $offset
 }
 
-# The core tree's own branch waits for the latest of the partitions' port_clk branches, which are the longest
-# lines of the trunk, so that every port_clk pin can reach its place after its core_clk pin by delay alone
-set partitions [lmap inst [$block getInsts] {expr {[string match u_cluster* [$inst getName]] && \
-    [[$inst getMaster] getName] eq "pbuf_cluster" ? [$inst getName] : [continue]}}]
-proc latest_port_offset {partitions} {
-    return [tcl::mathfunc::max {*}[lmap name $partitions {expr {[get_property [get_pins $name/port_clk] arrival_max_rise] \
-        - [get_property [get_pins $name/core_clk] arrival_max_rise]}}]]
-}
-set box      [[$block findInst u_core_clock_mux.u_nand_scan] getBBox]
-set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
-set stages   0
-while {[latest_port_offset $partitions] > $partition_port_shift_target + $clock_balance_step / 2} {
-    insert_buffer -load_pins [list u_core_clock_mux.u_nand_scan/A] -buffer_cell [lindex $clock_buffers 0] \
-        -location $location -buffer_name core_clk_shift_delay_$stages -net_name core_clk_shift_delay_$stages
-    estimate_parasitics -placement
-    incr stages
-}
-puts [format "cts: core_clk branch waits %d stages, latest port_clk pin %+.1f ps from its core_clk pin" $stages \
-    [latest_port_offset $partitions]]
-
 set core_arrival [mean_arrival [clock_pins [clock_domain_flops core_clk]]]
 balance_branch pclk   u_apb_clock_mux [clock_pins [clock_domain_flops pclk]]   $core_arrival
 balance_branch mc_clk u_mc_clock_mux  [clock_pins [clock_domain_flops mc_clk]] \
     [expr {$core_arrival - $mc_clk_shift_lead}]
 
-# A partition's port_clk pin follows its own core_clk pin by the target, within the offsets that the
-# partition's shift constraints allow
-foreach inst [$block getInsts] {
-    if {[regexp {^u_cluster(\d+)$} [$inst getName] -> cluster]} {
-        set name   [$inst getName]
-        set core_pin [get_property [get_pins $name/core_clk] arrival_max_rise]
-        set offset   [balance_branch ${name}_port_clk u_port_clock_mux$cluster [get_pins $name/port_clk] \
-            [expr {$core_pin + $partition_port_shift_target}]]
-        set offset   [expr {$offset + $partition_port_shift_target}]
-        if {$offset < $partition_port_shift_least || $offset > $partition_port_shift_most} {
-            error "cts: $name port_clk pin is [format %.1f $offset] ps after its core_clk pin in shift"
-        }
+# A partition's port_clk mux takes scan_clk from the core tree's net at that partition's core_clk pin, through a
+# tap buffer beside the pin and delay stages at the mux, so that the two pins share the whole tree and differ
+# only by the short branch. Their offset then varies little with the corner and with the early and late edges,
+# which the partition's shift constraints can hold. In the functional mode the mux's select blocks the branch.
+source flow/pbuf_top/shift_offsets.tcl
+set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+foreach iterm $port_mux_pins {
+    regexp {u_port_clock_mux(\d+)} [[$iterm getInst] getName] -> cluster
+    set partition u_cluster$cluster
+    set core_pin  [$block findITerm $partition/core_clk]
+    set pin_box   [$core_pin getBBox]
+    set tap       [odb::dbInst_create $block $master ${partition}_port_clk_tap]
+    $tap setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block ${partition}_port_clk_tap_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect [$core_pin getNet]
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+}
+estimate_parasitics -placement
+
+foreach iterm $port_mux_pins {
+    regexp {u_port_clock_mux(\d+)} [[$iterm getInst] getName] -> cluster
+    set partition u_cluster$cluster
+    set box       [[$iterm getInst] getBBox]
+    set location  [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+    set stages    0
+    while {[port_offset $partition slow] < $partition_port_shift_target - $clock_balance_step / 2} {
+        insert_buffer -load_pins [list u_port_clock_mux$cluster.u_nand_scan/A] -buffer_cell [lindex $clock_buffers 0] \
+            -location $location -buffer_name ${partition}_port_clk_shift_delay_$stages \
+            -net_name ${partition}_port_clk_shift_delay_$stages
+        estimate_parasitics -placement
+        incr stages
+    }
+    lassign [port_window $partition slow] least most
+    puts [format "cts: %s port_clk pin %+.1f to %+.1f ps after its core_clk pin in shift, %d stages" $partition \
+        $least $most $stages]
+    if {$least < $partition_port_shift_least || $most > $partition_port_shift_most} {
+        error "cts: $partition port_clk pin lies outside the partition's window in shift"
     }
 }
 
 # In the functional mode scan_clk is a plain net, and repair would buffer the balanced trunk anew
 set trunk_nets [lmap net [$block getNets] {expr {[string match scan_clk_trunk_* [$net getName]] || \
-    [string match *_shift_delay_* [$net getName]] ? [$net getName] : [continue]}}]
+    [string match *_shift_delay_* [$net getName]] || [string match *_port_clk_tap_net [$net getName]] ?
+    [$net getName] : [continue]}}]
 lappend trunk_nets [$port_net getName]
 set_dont_touch [get_nets $trunk_nets]
-puts "cts: [llength $trunk_nets] scan_clk trunk and balance nets kept as built"
+puts "cts: [llength $trunk_nets] scan_clk trunk, tap and balance nets kept as built"
 
 detailed_placement
 check_placement -verbose

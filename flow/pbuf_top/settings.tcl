@@ -82,13 +82,11 @@ set sram_clock_far_reach 160.0
 # meet the top's egress outputs and memory-return inputs, whose hold in shift counts from the core tree's mean
 # with its early and late edges, without delay on their functional paths.
 set partition_port_shift_least   0.0
-set partition_port_shift_target 30.0
+set partition_port_shift_target 60.0
 set partition_port_shift_most   100.0
 set mc_clk_shift_lead           40.0
 
-# Routes move the shift branches, so the port_clk pins are placed again on the global routes. Extraction after
-# detailed routing put them another 6 to 53 ps later than the global routes did, so the target lies low in
-# the partition's window.
+# Routes move the shift branches, so the port_clk pins are placed again on the global routes
 set groute_balance flow/pbuf_top/shift_balance.tcl
 
 # ----------------------------------------------------------------------------

@@ -13,11 +13,11 @@ source flow/pbuf_top/shift_offsets.tcl
 set block    [ord::get_db_block]
 set master   [lindex $clock_buffers 0]
 set step     [expr {$clock_balance_step / 2}]
-foreach inst [$block getInsts] {
-    if {![regexp {^u_cluster(\d+)$} [$inst getName] -> cluster] || [[$inst getMaster] getName] ne "pbuf_cluster"} {
-        continue
-    }
-    set partition [$inst getName]
+# The partitions by name, since removing a stage destroys instances while the loop runs
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "pbuf_cluster" ?
+    [$inst getName] : [continue]}}]
+foreach partition $partitions {
+    regexp {(\d+)$} $partition -> cluster
     set mux_pin   [$block findITerm u_port_clock_mux$cluster.u_nand_scan/A]
     set box       [[$mux_pin getInst] getBBox]
     set location  [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
