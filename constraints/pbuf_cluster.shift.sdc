@@ -16,13 +16,13 @@ create_clock -name scan_port_clk -period 10000.0 [get_ports port_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks {scan_clk scan_port_clk}]
 set_clock_uncertainty -hold   10.0 [get_clocks {scan_clk scan_port_clk}]
 
-# In shift the top delivers scan_clk to the port_clk pin 0 to 100 ps after the core_clk pin, which sits on the
+# In shift the top delivers scan_clk to the port_clk pin 20 to 80 ps after the core_clk pin, which sits on the
 # top's core tree with every core_clk neighbour of the partition. The late port branch keeps the egress outputs
 # clear of the top's hold budget without delay on their functional paths. Its clock alone gets the offset as
 # source latency, so paths between the two trees and the port_clk ports are held for it, and the core_clk tree
 # and its ports carry none.
-set_clock_latency -source -early   0.0 [get_clocks scan_port_clk]
-set_clock_latency -source -late  100.0 [get_clocks scan_port_clk]
+set_clock_latency -source -early 20.0 [get_clocks scan_port_clk]
+set_clock_latency -source -late  80.0 [get_clocks scan_port_clk]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

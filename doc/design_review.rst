@@ -123,7 +123,7 @@ The first review found the following faults.
        after its port clock pin, while the partition was closed with both at
        zero, so port-to-core hold fails at the top.
      - serious
-     - The top delivers ``scan_clk`` to the port pin 0 to 100 ps after the
+     - The top delivers ``scan_clk`` to the port pin 20 to 80 ps after the
        core pin in shift, places it again on the global routes and checks it
        on the final layout, and the partition's shift constraints hold that
        offset as source latency on its ``port_clk`` port.

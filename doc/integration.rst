@@ -81,7 +81,7 @@ that the chains of the east partitions can reach the west edge. The netlist
 hand-off includes the chain order.
 
 In shift the top delivers ``scan_clk`` to each partition's ``port_clk`` pin
-0 to 100 ps after its ``core_clk`` pin, counted from the port pin's early
+20 to 80 ps after its ``core_clk`` pin, counted from the port pin's early
 edge against the core pin's late one to its late edge against the core
 pin's early one, and the partition's shift constraints hold that offset as
 the source latency of ``scan_port_clk``. A chip that uses the partition

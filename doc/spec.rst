@@ -742,7 +742,7 @@ outputs, and the ``mc_clk`` tree is placed 40 ps ahead of the core tree on
 placement estimates, which gives the memory-return inputs their hold. The
 partition's shift constraints create ``scan_clk`` on ``core_clk`` and a
 second clock, ``scan_port_clk``, on ``port_clk``, in step with it, whose
-source latency holds the port pin 0 to 100 ps late, from its early edge
+source latency holds the port pin 20 to 80 ps late, from its early edge
 against the core pin's late one to its late edge against the core pin's
 early one. Paths between the two trees and the ``port_clk`` ports are
 repaired for that offset, while the ``core_clk`` tree and ports, which share

@@ -81,9 +81,9 @@ set sram_clock_far_reach 160.0
 # constraints allow the offsets from the least to the most. The late port branch and the early mc_clk branch
 # meet the top's egress outputs and memory-return inputs, whose hold in shift counts from the core tree's mean
 # with its early and late edges, without delay on their functional paths.
-set partition_port_shift_least   0.0
-set partition_port_shift_target 60.0
-set partition_port_shift_most   100.0
+set partition_port_shift_least  20.0
+set partition_port_shift_target 55.0
+set partition_port_shift_most   80.0
 set mc_clk_shift_lead           40.0
 
 # Routes move the shift branches, so the port_clk pins are placed again on the global routes

@@ -158,9 +158,12 @@ if {[catch {
     # sinks of the tree.
     set_mode func
     set sinks {}
+    # A flop that core_clk reaches only through a clock mux that the mode holds on another input (the partitions'
+    # port_clk muxes take their scan input from the core tree) carries no core_clk arrival and is no sink.
     foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         set master [get_property [get_property [get_property $pin instance] liberty_cell] name]
-        if {[regexp {^(SDF|DFF)} $master]} {
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {[regexp {^(SDF|DFF)} $master] && "core_clk" in $clocks} {
             lappend sinks $pin
         }
     }

@@ -18,7 +18,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "rd_out"}
 
 # Cells that pass the scan data straight through, and those that invert it
 PASSING = re.compile(r"^(BUF|HB)")
-INVERTING = re.compile(r"^INV")
+INVERTING = re.compile(r"^(INV|CKINVDC)")
 LATCH = re.compile(r"^(DLL|DHL)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
