@@ -100,6 +100,16 @@ set setup_margin 10.0
 set hold_margin  5.0
 set hold_buffer  BUFx2_ASAP7_75t_R
 
+# scan_en and test_mode fan out across the die to every partition and clock mux. Their ports get a buffer of
+# their own, and every repair takes their trees too: a small inverter that setup repair left on them drove
+# 100 um with 520 ps of slew.
+set case_port_buffers {scan_en test_mode}
+set case_port_buffer  BUFx4_ASAP7_75t_R
+set repair_case_ports 1
+
+# Routed repair aims above zero, since sign-off's extraction read an egress output 15 ps worse than the flow's
+set eco_setup_margin 15.0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -83,7 +83,8 @@ set_mode func
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+# A level may ask for the trees of its inputs under case analysis again, which later stages leave alone otherwise
+repair_design {*}[expr {[info exists repair_case_ports] ? "-case_ports" : ""}]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

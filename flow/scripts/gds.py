@@ -41,5 +41,8 @@ empty = [layout.cell(index).name for index in design.each_child_cell()
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout, such as {empty[0]}")
 
-layout.write(gds_file)
+# No time stamps, so that a rebuild from the same layout writes the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file} with {layout.cells()} cells")

@@ -37,7 +37,8 @@ if {[info exists groute_balance]} {
     source $groute_balance
 }
 
-repair_design
+# A level may ask for the trees of its inputs under case analysis again, which later stages leave alone otherwise
+repair_design {*}[expr {[info exists repair_case_ports] ? "-case_ports" : ""}]
 # Cells that met setup keep their size, since smaller ones would only reopen hold
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
 repair_hold $hold_margin

@@ -42,6 +42,16 @@ estimate_parasitics -placement
 # Every port that switches meets a buffer of its own, so the parent sees one load and one driver at each
 buffer_ports -inputs -outputs
 
+# Inputs under case analysis get no port buffer above, so a level that names them gives each its own at its pin
+if {[info exists case_port_buffers]} {
+    foreach port_name $case_port_buffers {
+        set port_box [[$block findBTerm $port_name] getBBox]
+        insert_buffer -net [[[$block findBTerm $port_name] getNet] getName] -buffer_cell $case_port_buffer \
+            -location [list [expr {[$port_box xCenter] / 1000.0}] [expr {[$port_box yCenter] / 1000.0}]] \
+            -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port_net
+    }
+}
+
 # scan_en and test_mode are under case analysis in the functional constraints, so their trees are asked for here
 repair_design -case_ports
 
