@@ -5,7 +5,7 @@
 # Timing repair on the routed wires: repair on extracted parasitics, route the changes, extract again, and undo
 # a round that made things worse. Six rounds and the further ones that a closing miss earns: on the top, three
 # left -19.5 ps where each had gained 16 to 25 ps.
-proc repair_routed {setup_margin hold_margin} {
+proc repair_routed {setup_margin hold_margin {design_args {}}} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds 6 -more_rounds \
-        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] -design_args $design_args
 }
