@@ -107,8 +107,16 @@ set case_port_buffers {scan_en test_mode}
 set case_port_buffer  BUFx4_ASAP7_75t_R
 set repair_case_ports 1
 
-# Routed repair aims above zero, since sign-off's extraction read an egress output 15 ps worse than the flow's
+# Their values in each mode, as the constraints set them
+set case_port_values {
+    func  {test_mode 0 scan_en 0}
+    shift {test_mode 1}
+}
+
+# Routed repair aims above zero, since sign-off's extraction read an egress output 15 ps worse than the flow's,
+# and a shift hold path at the slow corner 15 ps worse
 set eco_setup_margin 15.0
+set eco_hold_margin  5.0
 
 # ----------------------------------------------------------------------------
 # Routing

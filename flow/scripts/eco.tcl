@@ -19,7 +19,8 @@ if {![llength [info procs repair_routed]]} {
 remove_fillers
 set cells [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
 unset_dont_use $cells
-repair_routed [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}] 0.0 \
+repair_routed [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}] \
+    [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0.0}] \
     [expr {[info exists repair_case_ports] ? "-case_ports" : ""}]
 set_dont_use $cells
 

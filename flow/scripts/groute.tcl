@@ -37,8 +37,29 @@ if {[info exists groute_balance]} {
     source $groute_balance
 }
 
-# A level may ask for the trees of its inputs under case analysis again, which later stages leave alone otherwise
-repair_design {*}[expr {[info exists repair_case_ports] ? "-case_ports" : ""}]
+# A level may ask for the trees of its inputs under case analysis again, which later stages leave alone
+# otherwise. The timer judges no slew on a net that case analysis holds constant, and sign-off does, so for
+# that repair the mode inputs switch, and they take the constraints' values again after it.
+if {[info exists repair_case_ports]} {
+    set mode_ports [get_ports $case_port_buffers]
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach port $mode_ports {
+            catch {unset_case_analysis $port}
+        }
+    }
+    set_mode func
+    repair_design -case_ports
+    foreach {mode values} $case_port_values {
+        set_mode $mode
+        dict for {name value} $values {
+            set_case_analysis $value [get_ports $name]
+        }
+    }
+    set_mode func
+} else {
+    repair_design
+}
 # Cells that met setup keep their size, since smaller ones would only reopen hold
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
 repair_hold $hold_margin
