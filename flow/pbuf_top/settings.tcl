@@ -118,6 +118,10 @@ set case_port_values {
 set eco_setup_margin 15.0
 set eco_hold_margin  5.0
 
+# Sign-off's timer read the hold of the core-domain inputs in shift up to 22 ps worse than the flow's on the
+# same layout (desc_in[66] into the first descriptor stage, -17 ps at SS), so the flow holds them 25 ps longer
+set shift_input_allowance {{desc_in* sched_valid* sched_entry*} 25.0}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -112,5 +112,12 @@ proc read_modes {func_sdc shift_sdc} {
     read_constraints $shift_sdc
     set_propagated_clock [all_clocks]
 
+    # A level may hold some inputs in shift to a smaller minimum delay than its constraints, where sign-off's
+    # timer reads their hold worse than the flow's
+    if {[info exists ::shift_input_allowance]} {
+        lassign $::shift_input_allowance patterns allowance
+        set_input_delay {*}[at_mean_arrival scan_clk] -min -add_delay [expr {20.0 - $allowance}] [get_ports $patterns]
+    }
+
     set_mode func
 }
