@@ -336,3 +336,28 @@ at both corners.
      - The pins are placed again on the global routes, the window is 0 to
        100 ps, and a stage holds the routed layout to it at both corners.
      - Flow stage ``7_final_shift_offsets``; flat timing in shift.
+   * - 5
+     - The top has no ``port_clk`` registers of its own, so its egress
+       budgets count from the port clock at its port, while the port
+       registers sit about 200 ps deeper inside the partitions. Counted from
+       their mean arrival, as flat timing counts it, ``egress_ready`` into
+       the egress registers misses setup at SS.
+     - moderate
+     - Open. The partition's shift window was narrowed to 20 to 80 ps, which
+       took its hold delay on that path down, and the rest is listed.
+     - Flat timing in the functional mode at SS: open, -11.6 ps.
+   * - 6
+     - The ``mc_clk`` tree, placed 40 ps ahead of the core tree in shift on
+       placement estimates, runs about 110 ps ahead after routing.
+     - minor
+     - None needed: every path between the two trees keeps its hold in
+       shift. The routed lead is reported with the window check.
+     - Top sign-off, hold in shift; the window check's report.
+   * - 7
+     - The partition's timing views are made from its functional
+       constraints, so the top's shift timing does not see ``scan_en`` and
+       the chain heads into the partitions.
+     - minor
+     - The integration notes say so, and flat timing, which reads the
+       partitions' netlists, covers those paths in shift.
+     - Flat timing in shift at SS and FF.

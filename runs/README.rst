@@ -26,6 +26,10 @@ R05   pbuf_top     6ad9a31  4_place      -387 raw,     -19,902 raw,  -          
 R06   pbuf_top     scratch  6_route      -347          -             -25 shift  0     65       17,823 hold buffers
 R07   pbuf_cluster 03b2945  signoff      +46.1         0             +7.8       0     0        3,347 um2, 20,359
 R07   pbuf_top     03b2945  signoff      -361          -150,123      -20.5      0     0        11,867 um2
+R08   pbuf_top     16a73e0  7_final      +2.9          0             +9.3       0     0        8,655 to 14,352
+                                                                                                hold buffers
+R09   pbuf_cluster 86b6bf1  signoff      +24.6         0             +8.2       0     0        3,224 um2, 16,834
+R09   pbuf_top     86b6bf1  signoff      +29.9         0             +10.4      0     0        8,070 um2
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
@@ -36,4 +40,5 @@ Run   Commit   Change                                         cells_per_kcycle
 B01   5f020d7  first RTL, one fetch outstanding per cluster   762
 B02   47b8f9c  four fetches outstanding per cluster           754
 B03   d99377e  overlapped pointer operations, next_last       844
+B04   df782be  staging slot released with its last word       958
 ===== ======== ============================================== ======================

@@ -1,17 +1,29 @@
 name,figure,value
-pbuf_cluster,cell_area_um2,3346.88
+pbuf_cluster,bench_cells_per_kcycle,958
+pbuf_cluster,cell_area_um2,3224.26
 pbuf_cluster,core_area_um2,5164.82
 pbuf_cluster,die_area_um2,5486.75
-pbuf_cluster,hold_slack_ns,0.007807
+pbuf_cluster,excepted_endpoints,166
+pbuf_cluster,exceptions,11
+pbuf_cluster,hold_slack_ns,0.008215
+pbuf_cluster,max_delays_ns,2.176
 pbuf_cluster,period_ns,1
-pbuf_cluster,setup_slack_ns,0.046135
-pbuf_cluster,synth_cells,16477
-pbuf_cluster,wire_length_um,81942.1
-pbuf_top,cell_area_um2,11867.3
+pbuf_cluster,power_mw,4.2665
+pbuf_cluster,setup_slack_ns,0.024575
+pbuf_cluster,synth_cells,16834
+pbuf_cluster,timed_endpoints,24082
+pbuf_cluster,wire_length_um,87416.7
+pbuf_top,bench_cells_per_kcycle,958
+pbuf_top,cell_area_um2,8069.87
 pbuf_top,core_area_um2,109847
 pbuf_top,die_area_um2,112908
-pbuf_top,hold_slack_ns,-0.020532
+pbuf_top,excepted_endpoints,360
+pbuf_top,exceptions,15
+pbuf_top,hold_slack_ns,0.010381
+pbuf_top,max_delays_ns,1
 pbuf_top,period_ns,1
-pbuf_top,setup_slack_ns,-0.360827
-pbuf_top,synth_cells,30217
-pbuf_top,wire_length_um,1.11534e+06
+pbuf_top,power_mw,160.658
+pbuf_top,setup_slack_ns,0.029892
+pbuf_top,synth_cells,30253
+pbuf_top,timed_endpoints,63593
+pbuf_top,wire_length_um,941657
