@@ -49,11 +49,12 @@ The top's run on commit c77fc5f gave these lines::
     OPEN  goals        bench_cells_per_kcycle 958 (at least 1000)
     SIGNOFF FAIL pbuf_top (not signed off): 27 passed
 
-The gate-level failure came from leaving scan mode with the resets
+The gate-level failure was taken to come from leaving scan mode with the resets
 released: unknown values in a partition's reset registers reset it while
 the top's logic still ran on its shifted state. The testbench now asserts
-every reset as test mode ends (36b06f0). Its gate-level rerun had not
-finished when this record was written, so the item stays open. The
+every reset as test mode ends (36b06f0), but a gate-level rerun with it
+failed the same way at 52 ns from seed 2, so the cause is not yet found and
+the item stays open. The
 project's own checks on the same layouts passed but for flat timing,
 -11.6 ps of setup at SS on ``egress_ready`` (design review, section 4,
 case 5).

@@ -24,7 +24,7 @@ The RTL is frozen at commit df782be. The outlines in the table below stand
 from then on, and later changes go in as ECOs.
 
 The partition `pbuf_cluster` is signed off: the sign-off command gave
-SIGNOFF PASS on it in full (run R09 in [runs/](runs/README.rst)). The top `pbuf_top` is not signed off: its last full run (R09) passed 27 checks and failed gate-level simulation on one run from one random start, which a testbench change since addresses but whose rerun had not finished, and its throughput goal stays open.
+SIGNOFF PASS on it in full (run R09 in [runs/](runs/README.rst)). The top `pbuf_top` is not signed off: its last full run (R09) passed 27 checks and failed gate-level simulation on one run from one random start, which a testbench change since did not cure, and its throughput goal stays open.
 What is open stands in [signoff/pending](signoff/pending). The figures
 below come from commit c77fc5f (layouts) and 36b06f0 (testbench), the sign-off runs R09 and the
 project's own checks (`make own-checks`) on the same layouts. Figures that
