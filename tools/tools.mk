@@ -69,8 +69,8 @@ EQCHECK_LIBS  := $(foreach vt,RVT LVT SLVT,asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.
 # the scan outputs, and scan_en and test_mode are held at 0, so the functional logic is compared. Registers are
 # compared free (mode replace), since not every register of the layout netlist pairs by name. With two clocks the
 # guard against pulses on clocks and crossings cannot be kept (control_rule off). Only exit 0 passes.
-# $(call run_eqcheck,TOP,NETLIST,SOURCES,HINTS,CLOCKS)
-define run_eqcheck
+# $(call run_equiv,TOP,NETLIST,SOURCES,HINTS,CLOCKS)
+define run_equiv
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck/in/lib
 	for library in $(EQCHECK_LIBS); do \
