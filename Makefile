@@ -72,7 +72,7 @@ ci-cluster-function:
 
 ci-cluster-flow:
 	$(MAKE) LEVEL=pbuf_cluster place check_floorplan
-	$(MAKE) LEVEL=pbuf_cluster eqcheck EQCHECK_STAGE=4_place
+	$(MAKE) LEVEL=pbuf_cluster equiv EQUIV_STAGE=4_place
 	signoff run signoff/pbuf_cluster.toml --early build/pbuf_cluster/4_place.def --out $(CI_OUT)/pbuf_cluster_early
 
 ci-top-early:

@@ -136,15 +136,15 @@ check_floorplan: build/$(LEVEL)/4_place.odb
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The netlist of the last stage run in CI, or EQCHECK_STAGE=7_final for the routed one
-EQCHECK_STAGE ?= 4_place
+# The netlist of the last stage run in CI, or EQUIV_STAGE=7_final for the routed one
+EQUIV_STAGE ?= 4_place
 
 CLOCKS_pbuf_cluster := core_clk port_clk
 
-.PHONY: eqcheck
+.PHONY: equiv
 
-eqcheck: build/$(LEVEL)/$(EQCHECK_STAGE).v
-	$(call run_eqcheck,$(LEVEL),$<,$(SOURCES_$(LEVEL)),build/$(LEVEL)/reports/stages,$(CLOCKS_$(LEVEL)))
+equiv: build/$(LEVEL)/$(EQUIV_STAGE).v
+	$(call run_equiv,$(LEVEL),$<,$(SOURCES_$(LEVEL)),build/$(LEVEL)/reports/stages,$(CLOCKS_$(LEVEL)))
 
 -include flow/pbuf_top/rules.mk
 
