@@ -2,10 +2,16 @@
 # views.tcl : abstract and timing view of one corner
 # ============================================================================
 
-# One corner a session: with several loaded, every view would take the slow corner's clock-to-output
+# One corner a session: with several loaded, every view would take the slow corner's clock-to-output. At the
+# top, load.tcl reads the partition's own view of the same corner, so the partitions are timed as the parent
+# will time them.
 set corner  $::env(CORNER)
 set corners [list $corner]
 source flow/scripts/load.tcl
+
+if {![info exists asynchronous_ports] || ![llength $asynchronous_ports]} {
+    error "views: the settings of $level name no asynchronous_ports"
+}
 
 read_db $build_dir/7_final.odb
 
@@ -28,10 +34,11 @@ read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/7_final_$corner.spef
 
-write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+set library $build_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $library
 
 source flow/scripts/liberty.tcl
-recovery_arcs $build_dir/${level}_$corner.lib $asynchronous_ports
+recovery_arcs $library $asynchronous_ports
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
