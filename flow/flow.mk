@@ -152,8 +152,14 @@ equiv: build/$(LEVEL)/$(EQUIV_STAGE).v
 # Layout picture
 # ----------------------------------------------------------------------------
 
+PICTURE_pbuf_top             := doc/layout_top.png
+PICTURE_pbuf_cluster         := doc/layout_cluster.png
+PICTURE_OPTIONS_pbuf_cluster := -rd by_module=1 -rd pin_names=1
+
 .PHONY: picture
 
-picture: build/$(LEVEL)/7_final.def
-	QT_QPA_PLATFORM=offscreen LEVEL=$(LEVEL) PICTURE=build/$(LEVEL)/layout.png \
-	    openroad -no_splash -exit flow/scripts/picture.tcl > build/$(LEVEL)/logs/picture.log 2>&1
+picture: build/$(LEVEL)/7_final.def flow/scripts/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/scripts/picture.py -rd def_file=$< \
+	    -rd lef_files="$(GDS_LEFS) $(MACRO_LEFS_$(LEVEL))" -rd memory_cells="fakeram* fakeregfile*" \
+	    -rd picture=$(PICTURE_$(LEVEL)) $(PICTURE_OPTIONS_$(LEVEL)) \
+	    > build/$(LEVEL)/logs/picture.log 2>&1 || { tail -20 build/$(LEVEL)/logs/picture.log; exit 1; }
