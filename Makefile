@@ -23,15 +23,82 @@ all:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
+HANDOFF        := build/handoff
+HANDOFF_WORK   := build/handoff_work
+HANDOFF_LEVELS := pbuf_cluster pbuf_top
+HANDOFF_MODES  := func shift
+
+.PHONY: handoff-files
+
+# Every file of a level's hand-off
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
+                    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+                    $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc $(foreach corner,$(VIEW_CORNERS),.$(mode).$(corner).sdc))) \
+                $(HANDOFF)/$(1)/$(1).hold_buffers.rpt
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 handoff: all
-	for level in pbuf_cluster pbuf_top; do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/7_final.gds build/$$level/7_final.v build/$$level/7_final_*.spef $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	$(MAKE) LEVEL=pbuf_top views
+	$(MAKE) handoff-files
+	@for file in $(HANDOFF_FILES); do \
+	    test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
-	cp build/pbuf_cluster/pbuf_cluster.lef build/pbuf_cluster/pbuf_cluster_*.lib $(HANDOFF)/pbuf_cluster/
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+handoff-files: $(HANDOFF_FILES)
+
+# A resolved copy of a mode's constraints is written, moved by the clock reconvergence credit, and checked
+# against the source's slack at every port
+# $(call resolve_step,LEVEL,MODE,CORNER,STEP)
+resolve_step = $(call run_layout,$(1),flow/scripts/resolve_constraints.tcl,$(HANDOFF_WORK)/$(1)/$(2).$(3).$(4).log,\
+                   CORNER=$(3) MODE=$(2) RESOLVE_STEP=$(4) RESOLVED_SDC=$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3).sdc)
+
+RESOLVE_INPUTS_pbuf_top = build/pbuf_cluster/pbuf_cluster_$(1).lib
+
+# $(call handoff_rules,LEVEL)
+define handoff_rules
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/7_final.gds
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/$(1).lef
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/7_final.v
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/7_final_%.spef
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	mkdir -p $$(dir $$@) && cp $$< $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),
+$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc: build/$(1)/7_final.odb build/$(1)/7_final_$(corner).spef \
+		constraints/$(1).$(mode).sdc flow/scripts/resolve_constraints.tcl $(call RESOLVE_INPUTS_$(1),$(corner))
+	mkdir -p $(HANDOFF_WORK)/$(1) $$(dir $$@)
+	$(call resolve_step,$(1),$(mode),$(corner),write)
+	$(call resolve_step,$(1),$(mode),$(corner),adjust)
+	$(call resolve_step,$(1),$(mode),$(corner),check)
+	@grep -h '^PASS' $(HANDOFF_WORK)/$(1)/$(mode).$(corner).check.log
+	cp $(HANDOFF_WORK)/$(1)/$(1).$(mode).$(corner).sdc $$@
+))
+
+# The project's own hold-buffer check writes the report. A level over its budget still gets its report, with
+# the check's result line at the end, and a check that ends without a report fails the hand-off.
+$(HANDOFF)/$(1)/$(1).hold_buffers.rpt: build/$(1)/7_final.odb
+	mkdir -p $$(dir $$@)
+	-$(MAKE) --no-print-directory own-check-hold_buffers-$(1)
+	cp build/$(1)/reports/hold_buffers.rpt $$@
+	echo >> $$@ && cat build/$(1)/checks/hold_buffers.result >> $$@
+
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, then the project's own checks

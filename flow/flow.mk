@@ -117,12 +117,15 @@ build/%/7_final.gds: build/%/7_final.def flow/scripts/gds.py $$(GDS_BLOCKS_$$*)
 	    -rd cell_gds_files="$(GDS_CELL_GDS) $(GDS_BLOCKS_$*)" -rd empty_cells="$(GDS_EMPTY_$*)" \
 	    > build/$*/logs/7_gds.log 2>&1 || { tail -20 build/$*/logs/7_gds.log; exit 1; }
 
-# Hand-off views, one corner a session; the abstract comes with the slow one
+# Hand-off views, one corner a session; the abstract comes with the slow one. The top's session reads the
+# partition's view of the same corner.
+VIEW_BLOCKS_pbuf_top := build/pbuf_cluster/pbuf_cluster_@.lib build/pbuf_cluster/pbuf_cluster.lef
+
 build/%.lef: build/%_slow.lib ;
 
-build/$(LEVEL)/$(LEVEL)_%.lib: build/$(LEVEL)/7_final.odb flow/scripts/views.tcl flow/scripts/liberty.tcl \
-		$(call STAGE_SCRIPTS,$(LEVEL)) \
-		constraints/$(LEVEL).func.sdc
+build/$(LEVEL)/$(LEVEL)_%.lib: build/$(LEVEL)/7_final.odb build/$(LEVEL)/7_final_%.spef flow/scripts/views.tcl \
+		flow/scripts/liberty.tcl $(call STAGE_SCRIPTS,$(LEVEL)) constraints/$(LEVEL).func.sdc \
+		$$(subst @,$$*,$$(VIEW_BLOCKS_$(LEVEL)))
 	$(call run_layout,$(LEVEL),flow/scripts/views.tcl,build/$(LEVEL)/logs/8_views_$*.log,CORNER=$*)
 
 # ----------------------------------------------------------------------------
