@@ -16,6 +16,11 @@ set step    [expr {[info exists ::env(RESOLVE_STEP)] ? $::env(RESOLVE_STEP) : "w
 set corners [list $corner]
 source flow/scripts/load.tcl
 
+# The sign-off command names its mode and corner to the constraints, which may read them
+set ::env(SIGNOFF_MODE)   $mode
+set ::env(SIGNOFF_CORNER) [dict get {slow SS typical TT fast FF} $corner]
+set ::env(SIGNOFF_ROLE)   $corner
+
 set source_sdc [dict get [list func $design_sdc shift $shift_sdc] $mode]
 set slack_file [file rootname $output].slacks
 
