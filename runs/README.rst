@@ -30,6 +30,7 @@ R08   pbuf_top     16a73e0  7_final      +2.9          0             +9.3       
                                                                                                 hold buffers
 R09   pbuf_cluster 86b6bf1  signoff      +24.6         0             +8.2       0     0        3,224 um2, 16,834
 R09   pbuf_top     86b6bf1  signoff      +29.9         0             +10.4      0     0        8,070 um2
+R10   pbuf_top     5aaea8b  views        -             -             -          -     -        -
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
