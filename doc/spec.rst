@@ -85,7 +85,9 @@ shift    1             1 to shift, 0 to capture    ``scan_clk`` at every root
 The shift constraints set only ``test_mode`` by case analysis and leave
 ``scan_en`` free. Both the scan input and the functional input of every scan
 flop are then timed on ``scan_clk``, which covers shift and capture. In shift
-mode every synchronized reset is held inactive.
+mode every reset synchronizer's output is held inactive. The register stages
+that follow it (section 10.1) are on the chains, so in shift they hold chain
+data. Section 13.1 gives the order in which the mode changes.
 
 3 Data flow
 ===========
@@ -778,6 +780,31 @@ the chains above none is needed.
 
 In shift, every domain boundary and chain hop is a hold path on
 ``scan_clk``, so hold is repaired in both modes.
+
+13.1 Entering and leaving test mode
+-----------------------------------
+
+``test_mode`` changes only while every clock at the pins is stopped low, so
+that no clock mux makes an edge or a short pulse at its root. Test mode is
+entered from any state. It is left only through the power-up reset, in the
+following order.
+
+1. ``scan_en`` falls and ``scan_clk`` stops low.
+2. Every reset pin is asserted. The synchronizers clear, and their outputs
+   stay inactive until ``test_mode`` falls.
+3. Every functional clock stops low.
+4. ``test_mode`` falls, and every synchronized reset becomes active at once.
+5. The functional clocks start again. Each reset is held for its minimum
+   length (section 10.3), counted from the first edge of its clock.
+
+Shifting leaves every flop in any state, the reset register stages and the
+partitions' inputs from the top included. The block's state is therefore
+undefined from the first ``scan_clk`` edge until the reset has reached every
+flop. That is the third ``core_clk`` edge after ``test_mode`` falls in the
+core domain, where the reset passes the top stage and the partition stage, and
+the first edge of its own clock in every other domain. No port and no
+invariant is judged in that time. An edge in test mode is never counted as an
+edge of a reset.
 
 14 Power
 ========
