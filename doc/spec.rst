@@ -840,20 +840,39 @@ across the block, or 512 Gb/s. Each egress port carries 64 bits per
 above the 50 Gb/s line rate. In steady state the port sets the pace, and the
 core side refills a port's FIFO after a stall.
 
-The workload run prints ``FIGURE cells_per_kcycle N``, defined on the ports
-as follows. A cell enters staging when its departure's ``sched_credit`` pulse
-is seen. A cluster is blocked by its port in a core cycle in which it holds 3
-or more cells whose credit has been seen and whose last word has not yet
-left ``egress_*``, which is two staging cells and the FIFO's 8 words. Then
+The workload run prints ``FIGURE cells_per_kcycle N``, which counts the
+read slots that the port leaves open, as seen at the ports. Each cluster has
+a read slot every 8 core cycles, at a phase fixed from the core reset, and a
+departure read at slot T pulses ``sched_credit`` in cycle T + 3. A cell sends
+``last`` + 1 words. Egress holds at most 9 words, the FIFO's 8 entries and
+the output register, and the FIFO's writer sees a word taken at a
+``port_clk`` edge from the second core cycle after that edge.
 
-  cells_per_kcycle = sum over clusters c of 1000 x credits_c / unblocked_cycles_c
+A read at slot T needs a free staging slot (section 4.6). With the cells read
+at T - 16 and T - 8 in staging, the older one frees its slot only when its
+last word enters the FIFO, so slot T is blocked by the port when
 
-over the measured window after a warm-up, with every clock at its nominal
-period and no drops. The goal is 1,000 at least. Note that 1,000 is also the
-most that the read slots allow, so the goal is met only when no read slot of
-an unblocked cluster is lost. The run also prints the egress utilization,
-beats (valid and ready) per ``port_clk`` cycle with ready high, averaged
-over the ports.
+  W(T) = words of the cells credited in cycles up to T - 8
+         - words taken on egress at ``port_clk`` edges before cycle T - 1
+
+exceeds 9. Then
+
+  cells_per_kcycle = sum over clusters c of 125 x reads_c / open_slots_c
+
+where open_slots_c counts the slots that are not blocked and reads_c the reads
+at those slots, over the measured window after a warm-up, with every clock at
+its nominal period and no drops. A blocked slot leaves both counts. The goal
+is 1,000 at least. A read path that reads at every open slot gives exactly
+1,000, and one that loses one open slot in n gives 1000 (1 - 1/n). The rule
+is exact when the cluster read at T - 8. After a slot without a read it
+counts one cell too many and can call a slot blocked that had room.
+
+The run also prints the figure of the earlier definition, credits per core
+cycle with fewer than 3 credited cells outstanding, for comparison only. It
+counts reads made in cycles that it calls blocked, so 1,000 is not its
+ceiling. The run also prints the egress utilization,
+beats (valid and ready) per ``port_clk`` cycle with ready high, averaged over
+the ports.
 
 15.2 Bandwidth
 --------------
