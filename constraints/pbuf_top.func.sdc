@@ -57,14 +57,39 @@ source /opt/signoff/sdc.tcl
 # Egress, south, port_clk0 to port_clk7
 # ----------------------------------------------------------------------------
 
+# The egress budgets count from the port registers' mean clock arrival, and at this level those registers sit
+# inside the partitions, behind each partition's port_clk pin by the partition's own insertion delay (165.8 ps at
+# SS, 123.5 at TT, 100.1 at FF in the partition's own run). Counted from the port clock, as the -min input and
+# -max output budgets are below, the input setup and output hold checks would be that insertion too kind. Those
+# two budgets therefore count from the partition's port_clk pin plus its insertion, and the other two stay
+# stricter than the requirement. Sign-off times one corner a session and names its role; a session with several
+# corners takes the slow insertion for the input setup budget and the fast one for the output hold budget.
+set port_insertion {slow 165.8 typical 123.5 fast 100.1}
+set partition_macro [llength [get_lib_cells -quiet */pbuf_cluster]]
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set late_insertion  [dict get $port_insertion $::env(SIGNOFF_ROLE)]
+    set early_insertion $late_insertion
+} else {
+    set late_insertion  [dict get $port_insertion slow]
+    set early_insertion [dict get $port_insertion fast]
+}
+
 for {set cluster 0} {$cluster < 8} {incr cluster} {
     set port_outside [at_mean_arrival port_clk$cluster]
+    set register_outside $port_outside
+    set late  0.0
+    set early 0.0
+    if {$partition_macro} {
+        set register_outside [list -clock port_clk$cluster -reference_pin [get_pins u_cluster$cluster/port_clk]]
+        set late  $late_insertion
+        set early $early_insertion
+    }
     set low  [expr {64 * $cluster}]
     set high [expr {64 * $cluster + 63}]
 
     set egress_in [get_ports "egress_ready\[$cluster\]"]
-    set_input_delay  {*}$port_outside -max 470.0 $egress_in
-    set_input_delay  {*}$port_outside -min  20.0 $egress_in
+    set_input_delay  {*}$register_outside -max [expr {470.0 + $late}] $egress_in
+    set_input_delay  {*}$port_outside     -min 20.0 -add_delay $egress_in
 
     set egress_names [list "egress_valid\[$cluster\]" "egress_sop\[$cluster\]" "egress_eop\[$cluster\]"]
     for {set bit $low} {$bit <= $high} {incr bit} {
@@ -74,8 +99,8 @@ for {set cluster 0} {$cluster < 8} {incr cluster} {
         lappend egress_names "egress_empty\[$bit\]"
     }
     set egress_out [get_ports $egress_names]
-    set_output_delay {*}$port_outside -max 550.0 $egress_out
-    set_output_delay {*}$port_outside -min -30.0 $egress_out
+    set_output_delay {*}$port_outside     -max 550.0 $egress_out
+    set_output_delay {*}$register_outside -min [expr {-30.0 - $early}] -add_delay $egress_out
 }
 
 # ----------------------------------------------------------------------------
