@@ -132,10 +132,10 @@ ci: doc
 	$(MAKE) -j4 ci-top-function ci-cluster-function ci-cluster-flow ci-top-early
 
 ci-top-function:
-	signoff run signoff/pbuf_top.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/pbuf_top_function
+	signoff run signoff/pbuf_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/pbuf_top_function
 
 ci-cluster-function:
-	signoff run signoff/pbuf_cluster.toml --only lock,design,bench -j 2 --out $(CI_OUT)/pbuf_cluster_function
+	signoff run signoff/pbuf_cluster.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/pbuf_cluster_function
 
 ci-cluster-flow:
 	$(MAKE) LEVEL=pbuf_cluster place check_floorplan
