@@ -343,9 +343,15 @@ at both corners.
        their mean arrival, as flat timing counts it, ``egress_ready`` into
        the egress registers misses setup at SS.
      - moderate
-     - Open. The partition's shift window was narrowed to 20 to 80 ps, which
-       took its hold delay on that path down, and the rest is listed.
-     - Flat timing in the functional mode at SS: open, -11.6 ps.
+     - The top's input setup and output hold budgets on ``egress_*`` count
+       from each partition's ``port_clk`` pin plus the partition's own
+       insertion to its port registers (165.8 ps at SS, 100.1 at FF), so
+       the top's flow repairs them as flat timing reads them. The input hold
+       and output setup budgets stay counted from the port clock, which is
+       stricter, since the sign-off command judges budgets from the mean
+       arrival at the level's own registers.
+     - Flat timing in the functional mode at SS, TT and FF: +22.6 ps at
+       SS after the change (R11).
    * - 6
      - The ``mc_clk`` tree, placed 40 ps ahead of the core tree in shift on
        placement estimates, runs about 110 ps ahead after routing.
@@ -361,3 +367,73 @@ at both corners.
      - The integration notes say so, and flat timing, which reads the
        partitions' netlists, covers those paths in shift.
      - Flat timing in shift at SS and FF.
+   * - 8
+     - Leaving test mode while the functional clocks run, with the resets
+       asserted in the same instant, gives the core domain two edges on the
+       shifted state before the reset passes the top and partition register
+       stages. Chain data in those register stages can also look like reset
+       edges to the partitions' checks, which then judge a mixed state (one
+       gate-level run of the top, 51.5 ns).
+     - moderate
+     - The specification defines test-mode entry and exit (section 13.1):
+       clocks stopped low while ``test_mode`` changes, resets first, and the
+       state undefined until the reset has reached every flop. The bench
+       follows that order.
+     - Gate-level run ``latency`` on both netlists, three random starts and
+       all ones (R11).
+
+5 Review of the next-block register
+===================================
+
+The fourth change for throughput keeps each queue's next block in the
+cluster, so that the POP for the block after it is answered while the next
+block is read, and the POP round trip leaves the read path. The top, both
+pointer SRAMs and the pointer channel stay as they are. The change was
+reviewed on the specification and its description, by working the cases
+below through it, before its RTL was written. Its pointer-pipeline model
+found the same fault as the review (finding 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - A one-cell next block is finished while the POP answer for its
+       successor is late, so the queue holds no block with one answer
+       pending. A grant in that state became an APPEND, and from then on
+       every block change of the queue waited for a POP round trip.
+     - moderate
+     - A grant to an empty list takes the first free place, the next block
+       when one place is taken by a pending answer.
+     - Pointer-pipeline model invariants; bench case ``shortq`` with a
+       one-cell block behind a four-cell block.
+   * - 2
+     - The text said that an answer is needed only when the next block is
+       finished, which does not hold while the queue has no current block.
+     - minor
+     - The specification states when an answer is on the read path.
+     - Review of the text.
+   * - 3
+     - The text said that the head SRAM holds the block beyond current and
+       next, ignoring answers in flight.
+     - minor
+     - The head SRAM holds the first block beyond the current block, the
+       next block and the blocks of answers not yet received.
+     - Model invariant on the list length.
+   * - 4
+     - The interface text for a grant next to a POP of the same queue left
+       out the pending-answer and empty-list conditions.
+     - minor
+     - The interface text gives the full grant conditions.
+     - Model cover for a grant with one answer pending.
+
+Cases worked without a fault: ordinary traffic, one-block, two-block and
+three-block queues, a grant one cycle either side of the last read, two
+answers outstanding, APPEND and POP of one queue in the top's pipeline, each
+reset in mid-operation, the grant and fetch latency budgets and the block
+accounting. The change is not yet in the RTL of this design (see the README).
