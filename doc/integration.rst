@@ -8,11 +8,87 @@ memory controller and sends them to eight MACs. These notes give what the
 chip must provide and what it receives. Port and register details are in the
 interface description, and the behaviour behind them in the specification.
 
-1 Clocks
+1 Floorplan and pins
+====================
+
+The top is a 475.2 by 237.6 um block with its eight partitions (90.72 by
+60.48 um each) and 27 SRAMs inside. The partitions are hardened once and
+placed eight times, so a chip that uses the top needs the partition's views
+only to time or check the top again. The following table gives the pin map
+of the top, read from the routed layout of run R09. Positions are in um along
+the edge, from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 7 14 37
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+     - Placement
+   * - ``mcr_data[511:0]``
+     - north
+     - M5
+     - 29.6 to 353.1
+     - word k above pool column k
+   * - ``mc_clk``, ``mc_rst_n``, ``core_clk``, ``core_rst_n``
+     - north
+     - M5
+     - 191.7 to 192.0
+     - side by side at the middle
+   * - ``mcr_valid``, ``mcr_tag``, ``mcr_credit``
+     - north
+     - M5
+     - 384.2 to 387.4
+     - above the tag SRAM
+   * - ``fetch_valid``, ``fetch_data``
+     - north
+     - M5
+     - 405.3 to 409.9
+     - above the allocator
+   * - ``pclk``, ``presetn``, APB
+     - west
+     - M4
+     - 207.4 to 215.9
+     - north-west corner
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - 137.2 to 145.1
+     - beside the SRAM band
+   * - ``desc_in[319:0]``
+     - west
+     - M4
+     - 92.9 to 123.6
+     - beside the partitions
+   * - ``desc_out[319:0]``
+     - east
+     - M4
+     - 92.9 to 123.6
+     - facing ``desc_in``
+   * - ``sched_*``
+     - east
+     - M4
+     - 137.2 to 150.9
+     - cluster by cluster
+   * - ``port_clk[i]``, ``port_rst_n[i]``, egress port i
+     - south
+     - M5
+     - 46.8 to 373.3
+     - below partition i, cluster 0 in the west
+
+The partition's pins are all on M5. The pins from the top are on its north
+edge, and ``port_clk``, ``port_rst_n`` and the egress port on its south edge
+(44.4 to 60.9 um). The interface description gives each port's function.
+
+2 Clocks
 ========
 
 The block needs the following clocks. Clocks of different sources are
-asynchronous to each other, and the block synchronizes every crossing.
+asynchronous to each other, and the block synchronizes every crossing. Every
+clock root at the top passes a test clock mux that selects ``scan_clk`` when
+``test_mode`` is 1.
 
 ================= ========= ================= ===================================================
 Clock             Frequency Source            Requirement
@@ -26,37 +102,237 @@ Clock             Frequency Source            Requirement
 ``scan_clk``      100 MHz   tester            used only when ``test_mode`` is 1
 ================= ========= ================= ===================================================
 
-The top's ``core_clk`` tree has at most 600 ps insertion delay from the top's
-root and 100 ps skew across both levels. The port budgets count from the
-mean clock arrival at the block's port registers.
+Every port budget counts from the mean clock arrival at the block's own port
+registers. The chip must therefore deliver each clock so that the
+neighbour's registers on an interface see it at the block's mean arrival,
+which is the latency that the block expects at that clock port. The
+following table gives that latency from each clock port, as the sign-off
+runs of R09 measured it. The core_clk tree of the top has at most 600 ps of
+insertion from the top's root and 100 ps of skew across both levels, and
+the project's own check read 395.6 ps and 50.4 ps at SS (R09).
 
-2 Resets
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 10 10 42
+
+   * - Level
+     - Clock port
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Counted at
+   * - ``pbuf_top``
+     - ``core_clk``
+     - 373.0
+     - 276.9
+     - 224.6
+     - the top's core_clk registers
+   * - ``pbuf_top``
+     - ``mc_clk``
+     - 200.7
+     - 148.0
+     - 119.3
+     - the return FIFO's write side
+   * - ``pbuf_top``
+     - ``pclk``
+     - 142.5
+     - 105.5
+     - 85.4
+     - the APB slave
+   * - ``pbuf_top``
+     - ``scan_clk``
+     - 500.2
+     - 376.5
+     - 306.8
+     - every top register, shift mode
+   * - ``pbuf_top``
+     - ``port_clk[i]``
+     - 213 to 222
+     - 158 to 166
+     - 128 to 134
+     - partition i's egress registers: the top's branch to the partition pin plus the partition's own insertion
+   * - ``pbuf_cluster``
+     - ``core_clk``
+     - 164.1
+     - 119.2
+     - 94.8
+     - the partition's core_clk registers
+   * - ``pbuf_cluster``
+     - ``port_clk``
+     - 166.6
+     - 124.1
+     - 100.5
+     - the egress registers
+
+The top's ``port_clk`` branches reach the partition pins in 41.8 to 61.1 ps
+at SS, 30.7 to 45.1 ps at TT and 24.7 to 36.6 ps at FF, early to late (run R10, resolved
+constraints). The figures in the table add the partition's own port_clk
+insertion to the middle of each partition's range.
+
+In shift mode the tester's ``scan_clk`` drives every tree at both levels,
+through the test clock mux at each root. The chip's scan clock must reach
+every neighbour's registers on an interface 500.2 ps (SS) and 306.8 ps (FF)
+after the top's ``scan_clk`` port, so that the shift-mode port budgets hold
+at every clock root. Inside the top, each partition's ``port_clk`` pin
+receives ``scan_clk`` 20 to 80 ps after its ``core_clk`` pin, from its
+early edge against the core pin's late one to its late edge against the core
+pin's early one. A chip that uses the partition elsewhere must keep that
+offset, which the partition's shift constraints hold as the source latency
+of ``scan_port_clk``. The partition's shift-mode latencies are those of its
+functional clocks, with 50 ps of that offset on ``port_clk`` (216.6 ps at SS).
+
+3 Resets
 ========
 
 Each reset is active low and may be asserted asynchronously in any cycle.
-The block synchronizes its release. The minimum lengths are the following.
+The block releases it through a two-stage synchronizer in its own domain. The
+following table gives each reset's minimum length and what it clears. The
+specification (section 10) gives the derivation.
 
-================= ======================= ======================================================
-Reset             Minimum length          Shared with
-================= ======================= ======================================================
-``core_rst_n``    64 ``core_clk`` cycles  the scheduler and the controller's sequence numbering
-``mc_rst_n``      32 ``mc_clk`` cycles    the memory controller
-``port_rst_n[i]`` 32 ``port_clk`` cycles  MAC i
-``presetn``       8 ``pclk`` cycles       the APB bus
-================= ======================= ======================================================
+================= ======================= ===========================================================
+Reset             Minimum length          Clears
+================= ======================= ===========================================================
+``core_rst_n``    64 ``core_clk`` cycles  every core flop: windows, counters, pool, free lists,
+                                          pointers, pending bits and registers; both two-clock
+                                          FIFOs as a whole; advances the epoch
+``mc_rst_n``      32 ``mc_clk`` cycles    the return FIFO and the credit count; advances the epoch
+                                          when it ends
+``port_rst_n[i]`` 32 ``port_clk`` cycles  the egress FIFO and staging buffer of cluster i
+``presetn``       8 ``pclk`` cycles       the APB slave and its crossing, not the registers
+================= ======================= ===========================================================
 
 The clocks of the other domains must run during a reset. Resets may overlap
-in any order. A core reset advances the epoch, so the block drops late cells
-of the previous core session. The epoch is 4 bits wide, so the chip must
-keep the memory controller's longest drain time between any sixteen
-consecutive epoch advances. Each core reset and each tag parity error
-advances the epoch once.
+in any order and end in the state of the later one alone, so the chip needs
+no release order. The core domain leaves reset at the fourth or fifth
+``core_clk`` edge after ``core_rst_n`` rises, and the other domains at the
+second or third edge of their clock. The scheduler and the memory controller
+share ``core_rst_n`` and ``mc_rst_n`` as the obligations below state. The
+epoch is 4 bits wide, so the chip must keep the memory controller's longest
+drain time between any sixteen consecutive epoch advances (core resets,
+``mc_clk`` resets and tag errors). The reset ports carry no delay budget.
+Their wire to the synchronizer is bounded by one period of the fastest
+clock.
 
-3 Test
+4 Port budgets
+==============
+
+The following table gives the external delays that the block's constraints
+allow, counted from the mean clock arrival of section 2. Every input has a
+minimum delay of 20 ps, and every output holds 30 ps for the neighbour
+(a minimum output delay of -30 ps), so the neighbour's registers must not
+take a hold requirement beyond 30 ps past the clock at the block's mean
+arrival, and must launch no input change sooner than 20 ps after it. An
+input delay is the latest arrival that the neighbour may give, and an output
+delay is the setup time that the neighbour's capture may take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 20 20
+
+   * - Interface
+     - Side
+     - Clock
+     - Input delay
+     - Output delay
+   * - Egress
+     - south
+     - ``port_clk[i]``
+     - 470 ps
+     - 550 ps
+   * - Memory return
+     - north
+     - ``mc_clk``
+     - 500 ps
+     - 500 ps
+   * - Fetch
+     - north
+     - ``core_clk``
+     - 
+     - 450 ps
+   * - Schedule
+     - east
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - Descriptor
+     - in west, out east
+     - ``core_clk``
+     - 440 ps
+     - 440 ps
+   * - APB
+     - north-west corner
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - Test (shift mode)
+     - west
+     - ``scan_clk``
+     - 400 ps
+     - 400 ps
+
+In shift mode every functional interface keeps its budget on ``scan_clk``.
+In the functional mode the scan ports carry no data and get 100 ps of their
+chain's clock period. The partition's own budgets are 400 ps for its
+``core_clk`` inputs and outputs, 600 ps for the pointer operations
+(``next_*``), 570 ps for ``egress_ready`` and 650 ps for its egress outputs,
+with the same 20 ps and -30 ps minimums.
+
+5 Descriptor bus
+================
+
+The descriptor bus passes from ``desc_in`` on the west edge to ``desc_out``
+on the east edge through exactly two registers of 320 bits on ``core_clk``
+(``u_desc_pipe``, stages 1 and 2), with no reset and no enable. A word that
+enters on one edge leaves after the second edge. Each side has 440 ps of the
+period outside the block, in both modes. Its first stage holds the latest
+core_clk pin of the top (395.6 ps at SS, run R09).
+
+6 Power and layers
+==================
+
+The block has one supply, VDD at 0.63 V (SS) with VSS. The top's supply pins
+are its M9 straps, 1.6 um wide at a pitch of 10.8 um over the whole core. The
+grid below them has straps on M8 at 10.8 um and on M5 to M7 at 5.4 um, and
+the cell rails on M1 and M2. The partition's supply pins are its M6
+straps (0.288 um at 10.8 um), which the top's M7 straps join. The static
+IR-drop limit of 3% per rail is shared between the levels because their drops
+add. The following table gives each level's share and the drop that the
+sign-off runs of R09 read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Level
+     - Share
+     - Drop (R09)
+     - Supply pins
+   * - ``pbuf_cluster``
+     - 0.5%
+     - 0.25% (1.74 mV)
+     - M6 straps
+   * - ``pbuf_top``
+     - 2.5%
+     - 1.80% (12.59 mV)
+     - M9 straps
+
+The two shares take the whole 3%, so any drop in the chip's grid above the
+top's M9 straps comes out of the margin that the measured drops leave (0.95%
+of the 3%). The top's drop was read with the supply applied over all of its
+M9 straps, and its power (160.7 mW at R09's workload, 134.9 mW
+of it in the SRAMs) rests on the SRAM powers that the specification gives.
+
+The partition's abstract obstructs M1 to M6 over its whole outline, and the
+top routes over it on M7 only. The top's abstract obstructs M1 to M9 over
+its whole outline, so the chip may route no signal and place no cell over
+the top. Its SRAMs keep a halo of 1.08 um at their sides and 0.54 um at their
+ends inside the top.
+
+7 Test
 ======
 
-Test uses the following ports. ``test_mode`` is static and 1 for the whole
-of a scan test. In that mode ``scan_clk`` drives every clock tree and every
+Test uses the following ports. ``test_mode`` is static for the whole of a
+scan test, and in that mode ``scan_clk`` drives every clock tree and every
 synchronized reset is held inactive.
 
 ================== ===== ===========================================================
@@ -71,23 +347,20 @@ Port               Width Use
 ================== ===== ===========================================================
 
 Each chain stays inside one clock domain of one level. Capture is timed on
-``scan_clk`` with ``scan_en`` free, so both shift and capture are covered by
-the shift-mode constraints. In shift the scan ports have 400 ps outside on
-``scan_clk``, counted from the mean clock arrival at the registers, with a
-minimum of 20 ps on inputs and 30 ps of hold on outputs. In the functional
-mode they carry no data, because ``scan_en`` holds every flop on its
-functional input, and the outside gets 100 ps of the chain's clock period, so
-that the chains of the east partitions can reach the west edge. The netlist
-hand-off includes the chain order.
+``scan_clk`` with ``scan_en`` free, so shift and capture are both covered by
+the shift-mode constraints. The netlist hand-off includes the chain order.
 
-In shift the top delivers ``scan_clk`` to each partition's ``port_clk`` pin
-20 to 80 ps after its ``core_clk`` pin, counted from the port pin's early
-edge against the core pin's late one to its late edge against the core
-pin's early one, and the partition's shift constraints hold that offset as
-the source latency of ``scan_port_clk``. A chip that uses the partition
-elsewhere must keep that offset too.
+The clock mux at each root is a plain NAND select that expects a static
+``test_mode``. To enter test mode, the chip stops every functional clock and
+``scan_clk`` low, sets ``test_mode`` to 1, and then starts ``scan_clk`` with
+``scan_en`` at 1 for shift. From then on every synchronized reset is held
+inactive, so the chains are not reset while they shift.
 
-4 Scheduler obligations
+**Test-mode exit (placeholder, to be completed).** The sequence for leaving
+test mode, its order against the resets and the clocks, and the state the
+block is in afterwards are not yet written here.
+
+8 Scheduler obligations
 =======================
 
 The egress scheduler must keep the following rules for each cluster c.
@@ -111,7 +384,7 @@ The egress scheduler must keep the following rules for each cluster c.
 An entry that arrives at a full window is dropped and counted, and returns no
 credit. Only a scheduler that breaks rule 1 can cause it.
 
-5 Memory controller obligations
+9 Memory controller obligations
 ===============================
 
 The memory controller must keep the following rules.
@@ -142,61 +415,105 @@ block then requests every pending cell again under a new epoch. Only a faulty
 controller sends a cell that was not requested, and such a cell is dropped
 and counted.
 
-6 APB and descriptor bus
-========================
+10 APB
+======
 
 The registers occupy 4 KB of the APB address space at the block's base
 address. Each access completes within 16 ``pclk`` cycles while the core is
-running. An access while the core is in reset ends with PSLVERR. The
-descriptor bus passes from ``desc_in`` on the west to ``desc_out`` on the
-east through exactly two ``core_clk`` registers, with no reset, and each side
-has a 440 ps budget.
+running. An access while the core is in reset ends with PSLVERR.
 
-7 Hand-off views
-================
+11 Hand-off views
+=================
 
-The Makefile builds the following views for each level from a clean
-checkout.
+``make handoff`` builds the following files for each level in
+``build/handoff/LEVEL/`` after ``make all``, and fails if any of them is
+missing or empty.
 
-========== ========================================= =========================================
-View       ``pbuf_cluster``                          ``pbuf_top``
-========== ========================================= =========================================
-GDS        partition layout                          top layout with the partitions merged
-LEF        abstract, pins on M5, obstruction to M6   not made
-Liberty    SS, TT and FF, functional mode            not made
-Netlist    routed Verilog with scan chains           routed Verilog with scan chains
-SPEF       SS, TT and FF extraction                  SS, TT and FF extraction
-SDC        func and shift                            func and shift
-========== ========================================= =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
 
-The partition's timing views are made from its functional constraints
-without the lines that name the slow library's driving cell, so that they
-hold at every corner. There is no shift-mode view, so the top's shift timing
-does not see ``scan_en`` and the chain heads into the partitions (8 of the 40
-``scan_in`` ports). At the 10 ns scan clock no such path is near its limit,
-and the project's flat timing, which reads the partitions' netlists, covers
-them.
-The sign-off record states for each level whether it has signed off.
+   * - File
+     - Purpose
+   * - ``LEVEL.gds``
+     - layout; the top's holds the partitions merged, with the SRAMs as the kit's empty abstracts
+   * - ``LEVEL.lef``
+     - abstract: the partition's pins on M5 and obstruction to M6, the top's pins on M4 and M5 and obstruction to M9
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing view at SS, TT and FF, functional mode, one corner a session; the top's reads the partitions' own views
+   * - ``LEVEL.v``
+     - routed netlist with scan chains
+   * - ``LEVEL_CORNER.spef``
+     - parasitics of the routed layout, one file a corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the project's constraints as sign-off reads them; they need the sign-off command's SDC procedures to find their reference arrivals
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - the same constraints for any timer, flat, with each port delay as a number against the clock at the port for that corner
+   * - ``LEVEL.hold_buffers.rpt``
+     - hold-buffer area by cause against the budget, with the check's result line
 
-8 Hold-buffer report
-====================
+The resolved constraints are written by ``flow/scripts/resolve_constraints.tcl``
+from the routed layout at each corner. Each port delay holds the clock
+arrival at the register that sign-off counts from, and also the clock
+reconvergence credit of the port's worst path, so the copy gives the
+source's slack at every port. The build checks that to 0.5 ps, and run R10
+read 0.00 ps at both levels. A copy serves only the layout that it was
+written from, and its clocks must be propagated.
 
-The flow reports the area of hold buffers for each level, mode and corner,
-with one line per cause, against the limits of 8% of standard-cell area in
-the partition and 10% at the top. A hold buffer is given to the cause of the
-path that it repairs, as follows.
+The timing views hold the block's own 5% on-chip variation in their setup and
+hold checks, and none in their clock-to-output arcs (run R10). The parent
+must therefore derate the clock-to-output arcs as it derates any cell, and
+must not derate the checks again. With that, the top's views matched flat
+timing at the egress, fetch, memory-return and schedule pins within 2 ps at
+SS and FF (run R10). There is no shift-mode view, so the top's shift timing
+does not see ``scan_en`` and the chain heads into the partitions (8 of the
+40 ``scan_in`` ports). The project's flat timing, which reads the partitions'
+netlists, covers them. The sign-off record states for each level whether it
+has signed off.
 
-============== ===========================================================
-Cause          Paths
-============== ===========================================================
-Macro pin      the endpoint is an SRAM input pin
-Domain         the launch and capture clocks differ in function mode, or
-crossing       the path crosses a partition's clock boundary in shift mode
-Scan           the path exists only in shift (scan inputs, chain hops and
-               lockup latches)
-Other          every remaining path inside one clock domain
-============== ===========================================================
+12 Hold buffers
+===============
 
-Figures of the macro-pin line rest on the typical-only SRAM model and are
-estimates. This document gives no figures, and the report comes from the
-routed database of the run that it names.
+The project's own check reports the area of hold buffers in each level
+against the limits of 8% of standard-cell area in the partition and 10% at
+the top. Each chain of hold buffers is given to one cause, from the worst
+hold path through its first buffer over both modes and the slow and fast
+corners, in the order of the following table.
+
+========================= ===========================================================
+Cause                     Paths
+========================= ===========================================================
+Scan                      ends at a scan input or scan output, or starts at a scan
+                          input port
+Macro pin                 starts or ends at an SRAM pin
+Level or partition port   starts at an input port, ends at an output port, or meets
+                          a partition pin at the top
+Domain crossing           launch and capture on the trees of different functional
+                          clock ports
+Other                     every remaining path
+========================= ===========================================================
+
+The following table gives the shares of standard-cell area on the layouts of
+run R09, as the check read them again in run R10.
+
+========================= ================ ================
+Cause                     ``pbuf_cluster`` ``pbuf_top``
+========================= ================ ================
+Domain crossing           0.04%            0.00%
+Macro pin                 0.00%            3.16%
+Scan                      1.96%            3.86%
+Level or partition port   0.17%            1.58%
+Other                     0.49%            0.19%
+Total                     2.65% (1,129)    8.78% (8,974)
+Limit                     8%               10%
+========================= ================ ================
+
+13 Estimates
+============
+
+The kit's SRAMs have a typical-only timing model, which the constraints
+derate by 10% at every corner, and their power comes from the
+specification's figures. The following figures rest on that model and are
+estimates: the top's setup and hold slack on SRAM paths, its macro-pin hold
+buffers (3.16%), the early clocks of its SRAMs, its power and its IR drop. The partition
+holds no SRAM, so its figures are not affected.
