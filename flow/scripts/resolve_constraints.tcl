@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The constraints count each port budget from the clock arrival at one register, which the sign-off command's
-# helper finds (at_mean_arrival). A timer without that helper gets this copy instead: every delay with a reference
+# SDC procedure finds (at_mean_arrival). A timer without that procedure gets this copy instead: every delay with a reference
 # pin becomes a number against the clock at the port, for one corner of the routed layout. Three sessions make it.
 # The first writes the copy from the reference pin's arrival and keeps the slack of every port. The second reads
 # the copy and moves each port's delay by what its slack lost, which is the clock reconvergence credit that the
