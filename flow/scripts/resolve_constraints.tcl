@@ -2,12 +2,12 @@
 # resolve_constraints.tcl : a mode's constraints with numeric port delays
 # ============================================================================
 
-# The constraints count each port budget from the clock arrival at one register, which the sign-off command's
-# SDC procedure finds (at_mean_arrival). A timer without that procedure gets this copy instead: every delay with a reference
-# pin becomes a number against the clock at the port, for one corner of the routed layout. Three sessions make it.
-# The first writes the copy from the reference pin's arrival and keeps the slack of every port. The second reads
-# the copy and moves each port's delay by what its slack lost, which is the clock reconvergence credit that the
-# reference pin's shared tree gave its worst path. The third reads the result and must see the first one's slack
+# The constraints count each port budget from the clock arrival at one register, which the sign-off command's SDC
+# procedure finds (at_mean_arrival). A timer without that procedure gets this copy instead: every delay with a
+# reference pin becomes a number against the clock at the port, for one corner of the routed layout. Three sessions
+# make it. The first writes the copy from the reference pin's arrival and keeps the slack of every port. The second
+# reads the copy and moves each port's delay by what its slack lost, which is the clock reconvergence credit that
+# the reference pin's shared tree gave its worst path. The third reads the result and must see the first one's slack
 # at every port.
 set corner  $::env(CORNER)
 set mode    $::env(MODE)
