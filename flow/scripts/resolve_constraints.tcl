@@ -198,7 +198,8 @@ set file [open $output w]
 puts $file "# $level, mode $mode, corner $corner: constraints for a timer without the sign-off command"
 puts $file "# Written by flow/scripts/resolve_constraints.tcl from $source_sdc and the routed layout."
 puts $file "# Port delays count from the clock at the port. Each one that the source counts from a register's"
-puts $file "# clock arrival holds that arrival at this corner, late for -max and early for -min (ps):"
+puts $file "# clock arrival holds that arrival at this corner: the late one for an input's -max and an output's -min"
+puts $file "# delay, the early one for the other two. Register clock pins and their early and late arrivals (ps):"
 dict for {clock pins} $arrivals {
     dict for {pin times} $pins {
         puts $file [format "#   %-14s %-60s %9.2f %9.2f" $clock $pin {*}$times]
