@@ -9,6 +9,9 @@
 set design_sdc constraints/pbuf_top.func.sdc
 set shift_sdc  constraints/pbuf_top.shift.sdc
 
+# Ports asserted asynchronously, whose view arcs are recovery and removal checks
+set asynchronous_ports {core_rst_n mc_rst_n presetn port_rst_n*}
+
 # The partition's abstract and timing views come from PARTITION_VIEWS when it is set. Otherwise the partition's
 # hand-off views are taken once they exist, and the early views of its placed database until then.
 if {[info exists ::env(PARTITION_VIEWS)]} {
