@@ -1,5 +1,5 @@
 name,figure,value
-pbuf_cluster,bench_cells_per_kcycle,958
+pbuf_cluster,bench_cells_per_kcycle,910
 pbuf_cluster,cell_area_um2,3224.26
 pbuf_cluster,core_area_um2,5164.82
 pbuf_cluster,die_area_um2,5486.75
