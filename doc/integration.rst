@@ -225,6 +225,15 @@ arrival, and must launch no input change sooner than 20 ps after it. An
 input delay is the latest arrival that the neighbour may give, and an output
 delay is the setup time that the neighbour's capture may take.
 
+At the top the egress port registers sit inside the partitions, so the mean
+arrival of ``port_clk[i]`` at them is the arrival at the partition's
+``port_clk`` pin plus the partition's own insertion (165.8 ps at SS, 123.5 ps
+at TT and 100.1 ps at FF). The top's constraints count the egress input
+setup and output hold budgets from that point. They count the egress input
+hold and output setup budgets from the clock at the top's port, which is
+stricter, because the sign-off command judges budgets from the level's own
+registers.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 22 18 20 20
@@ -356,9 +365,16 @@ The clock mux at each root is a plain NAND select that expects a static
 ``scan_en`` at 1 for shift. From then on every synchronized reset is held
 inactive, so the chains are not reset while they shift.
 
-**Test-mode exit (placeholder, to be completed).** The sequence for leaving
-test mode, its order against the resets and the clocks, and the state the
-block is in afterwards are not yet written here.
+Test mode is left only through the power-up reset (specification, section
+13.1). The chip stops ``scan_clk`` low with ``scan_en`` at 0, asserts every
+reset pin, stops every functional clock low, sets ``test_mode`` to 0, and
+then starts the functional clocks again, holding each reset for its minimum
+length from the first edge of its clock. Shifting leaves every flop in any
+state, the reset register stages included, so the block's outputs are
+undefined until the reset has reached every flop: the third ``core_clk``
+edge after ``test_mode`` falls in the core domain, and the first edge of its
+own clock in every other domain. The chip must not judge or use any output
+of the block in that time.
 
 8 Scheduler obligations
 =======================

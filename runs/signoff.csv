@@ -13,17 +13,17 @@ pbuf_cluster,setup_slack_ns,0.024575
 pbuf_cluster,synth_cells,16834
 pbuf_cluster,timed_endpoints,24082
 pbuf_cluster,wire_length_um,87416.7
-pbuf_top,bench_cells_per_kcycle,958
-pbuf_top,cell_area_um2,8069.87
+pbuf_top,bench_cells_per_kcycle,910
+pbuf_top,cell_area_um2,8067.84
 pbuf_top,core_area_um2,109847
 pbuf_top,die_area_um2,112908
 pbuf_top,excepted_endpoints,360
 pbuf_top,exceptions,15
-pbuf_top,hold_slack_ns,0.010381
+pbuf_top,hold_slack_ns,0.011677
 pbuf_top,max_delays_ns,1
 pbuf_top,period_ns,1
-pbuf_top,power_mw,160.658
-pbuf_top,setup_slack_ns,0.029892
+pbuf_top,power_mw,160.429
+pbuf_top,setup_slack_ns,0.041352
 pbuf_top,synth_cells,30253
 pbuf_top,timed_endpoints,63593
-pbuf_top,wire_length_um,941657
+pbuf_top,wire_length_um,909735
