@@ -346,7 +346,7 @@ Port                  Dir Width Side Meaning
 ``next_ready``        in  1     N    operation accepted this cycle
 ``next_resp_valid``   in  1     N    answer to a POP, in POP order
 ``next_resp_queue``   in  5     N
-``next_resp_block``   in  6     N    block popped, becomes the queue's current block
+``next_resp_block``   in  6     N    block popped, the queue's next block, or its current block when it has none
 ``arrive_valid``      in  1     N    a cell of this cluster was written, at most one per 2 cycles
 ``arrive_cell``       in  8     N    bank-local cell
 ``read_slot``         in  1     N    pulse once every 8 cycles
@@ -376,12 +376,23 @@ Wherever two requests can meet on one address or resource, the outcome is
 given below, or the order is stated to be free.
 
 Same queue granted and popped in adjacent cycles
-  If the grant comes first and the queue has a current block, the grant is
-  an APPEND and raises the cluster's list length, so the POP that follows is
-  issued behind it and executes after it. If the pop comes first, a POP is
-  pending and the grant becomes an APPEND behind it, and the APPEND then
-  finds an empty list and writes the head. If the block ended with FREE, the
-  grant is bypassed into the current-block flops.
+  A grant never meets the update of a read, because it waits one cycle in an
+  update cycle. A grant to a queue whose list is empty takes the current
+  block when the queue has no current block and no POP answer pending, and
+  the next block when exactly one of the two is present and the queue has no
+  next block. Every other grant is an APPEND and raises the cluster's list
+  length, so a POP that follows is issued behind it and executes after it.
+  For example, a grant to a queue with a current block and one answer
+  pending is an APPEND that finds an empty list and writes the head, and the
+  answer becomes the next block. A grant to a queue with no current block
+  and one answer pending becomes the next block, and the answer becomes the
+  current block.
+
+POP answer and read of one queue in one cycle
+  The cluster registers the answer and applies it after the cycle's update.
+  If the update finished the current block and the queue held no next block,
+  the answer becomes the current block, otherwise the next block. An answer
+  never arrives while the queue holds both.
 
 APPEND and POP of one queue
   They execute in the cluster's issue order. A POP is issued only when the

@@ -128,7 +128,8 @@ Unit                State                                        Latency
 ``cluster_deficit`` deficit, surplus, avail, seq per queue       1 cycle
 ``cluster_rank``    requested flags, rank pipeline               2 cycles
 ``cluster_fetch``   fetch register, held count                   1 cycle
-``cluster_reader``  current block, list length, arrived bitmap   answers read_slot
+``cluster_reader``  current and next block, list length,         answers read_slot
+                    arrived bitmap
 ``cluster_staging`` two cells of 512 bits                        8 cycles per cell
 ``cluster_egress``  8-entry async FIFO, port output register     2-flop crossings
 =================== ============================================ ==================
@@ -182,19 +183,22 @@ every outstanding request as a held block.
 ------------------
 
 For each queue the reader keeps the current block (valid, block, index), the
-list length (blocks appended and not yet popped) and a pop-pending flag. For
-each bank-local block it keeps the number of cells fetched into it (1 to 4),
-and for each bank-local cell an arrived bit. A grant is bypassed or appended
-as section 8 states.
+next block (valid, block), the list length (blocks in the top's list) and the
+number of POP answers pending (0 to 2). For each bank-local block it keeps
+the number of cells fetched into it (1 to 4), and for each bank-local cell an
+arrived bit. A grant is loaded into the queue's own flops or appended as
+section 8 states.
 
 At each ``read_slot`` the reader starts a read in the next cycle when the
 head entry is valid and covered, its queue has a current block, the cell
 {block, index} has arrived, a staging slot is free or released in that cycle
 (section 4.6) and the port is not in reset. The read clears the arrived bit
-and advances the index. After the last fetched cell of the block it issues
-POP if the list length is non-zero and FREE otherwise. Each APPEND and POP
-carries ``next_last``, which the reader takes from the list length (section
-8).
+and advances the index. When the last fetched cell of the current block has
+been read, the next block becomes the current block at index 0 in the same
+update, or the queue has no current block when it holds no next block. The
+reader then issues POP for the finished block if the list length is non-zero
+and FREE otherwise. Each APPEND and POP carries ``next_last``, which the
+reader takes from the list length (section 8).
 
 4.6 cluster_staging
 -------------------
@@ -384,9 +388,10 @@ pending (section 9.2).
 8 Pointer operations
 ====================
 
-Each queue's blocks form a list. The cluster keeps the current block in
-flops. The head SRAM holds each queue's first block beyond the current one,
-the tail SRAM its last block, and a 128-entry link table in flops the
+Each queue's blocks form a list. The cluster keeps the current and the next
+block in flops. The head SRAM holds each queue's first block beyond these two
+and the blocks whose POP answers are on their way, the tail SRAM its last
+block, and a 128-entry link table in flops the
 successor of each block. Both SRAMs are 256x32 and addressed by the global
 queue, with the block in bits [6:0]. Neither SRAM is cleared by reset, and
 the top keeps no list length. The cluster counts the length of each list
@@ -419,9 +424,7 @@ and releases a POP's or FREE's block. An operation can enter the read stage
 in every cycle, so the pipeline executes one operation per cycle. An
 operation accepted while the operation queue is empty starts its read in the
 same cycle and is in the read stage in the next, one cycle earlier than
-through the queue. The cluster takes a POP's answer without an input
-register and passes it straight into its head-cell lookup, because each
-cycle of the answer's path can cost the queue a read slot.
+through the queue.
 
 The SRAMs are single-port. An operation waits one cycle at the head of the
 queue when its read would use an SRAM that the operation ahead of it writes
@@ -443,20 +446,63 @@ POP with last = 0                         POP with last = 0
 ========================================= ===================================
 
 A POP's answer returns on ``next_resp_*`` in POP order, two cycles after
-its read stage, and its block becomes the queue's
-current block. A release returns the block to its bank's free list and
-decrements the allocator's held count, at most one a cycle.
+its read stage. The cluster registers it at its input and applies it after
+the same cycle's update of the queue. The block becomes the current block
+when the queue has none after that update, and the next block otherwise. The
+answer is needed only when the queue's current block is finished, at least 8
+cycles after the POP is issued. An answer that arrives after the current
+block has finished becomes the current block and is on the read path, two
+cycles later than an answer without the input register. This happens only
+when the answer is late behind a next block of one cell. A release returns the block to its bank's
+free list and decrements the allocator's held count, at most one a cycle.
 
 The operations of one cluster are issued and executed in order, and the
 cluster counts the list length when it issues. A POP is therefore never
 issued ahead of the APPEND that gave the list its block, and always finds
 that block.
 
-A grant for a queue that has no current block, an empty list and no pop
-pending is loaded straight into the current-block flops, with no APPEND.
-When that block has been read, the list is still empty, so the cluster
-issues FREE and no POP. A queue that never holds more than one block thus
-costs one FREE per block. Every other grant issues APPEND.
+A queue has two places in the cluster, the current and the next block, and
+each POP answer pending takes the place that its block will fill. A grant to
+a queue with an empty list takes the first free place, with no APPEND: the
+current-block flops when the queue has no current block and no answer
+pending, and the next-block flops when exactly one place is taken, by the
+current block or by a pending answer. In the second case the answer still
+becomes the current block, because it is older. Every other grant issues
+APPEND. A queue lists blocks in the top only while both of its places are
+taken. When a block has been read and the list is empty, the cluster issues
+FREE and no POP, so a queue that never holds more than two blocks costs one
+FREE per block.
+
+The following table gives the state of one queue and its rules in one
+cycle. A grant still waits in a cycle with a departure update, so it never
+meets an update.
+
+======================================= ==========================================
+Event                                   Effect
+======================================= ==========================================
+grant, list empty, no place taken       current block = grant, index 0
+grant, list empty, one place taken      next block = grant
+grant, otherwise                        list length + 1, APPEND (last when empty)
+last cell of the current block read     current = next (index 0) or none, next
+                                        cleared, then POP (last when the list
+                                        holds one block) and list length - 1,
+                                        answers pending + 1, or FREE
+POP answer                              after the update, current block when the
+                                        queue has none, else next block, answers
+                                        pending - 1
+======================================= ==========================================
+
+The following properties hold in every cycle and are checked by assertions
+in the reader and in the pointer-pipeline model (section 16). The blocks
+granted to a queue and not yet finished are, in grant order, the current
+block, the next block or the pending answers, and the top's list.
+
+* The current block, the next block and the pending answers take at most
+  two places.
+* A next block without a current block has exactly one answer ahead of it.
+* An answer never arrives while the queue holds both a current and a next
+  block.
+* The list length is non-zero only when both places are taken.
 
 9 Return path, epoch and reissue
 ================================
@@ -584,7 +630,9 @@ The following table gives what each reset does when it is asserted alone.
 Reset             Effect alone
 ================= ===========================================================
 ``core_rst_n``    All core state restarts: windows, counters, pool state, free
-                  lists, pointers, pending bits and registers. Both two-clock
+                  lists, pointers, current and next blocks, answer counts,
+                  pending bits and registers. A POP or answer in flight is
+                  lost together with both ends. Both two-clock
                   FIFOs are emptied as a whole. The epoch advances by one.
                   Entries dropped from the return FIFO are credited. The
                   scheduler's credits restart at 32 and sequence numbers at
@@ -905,7 +953,9 @@ SRAM the same for each POP that leaves a block behind, 0.5 accesses per
 cycle each. In round robin over 32 queues the average request is about 1.3
 cells. Without the bypass each such grant would cost an APPEND and a FREE,
 1.5 operations at 0.75 grants per cycle. The bypass leaves one FREE per
-block, 0.75 operations per cycle.
+block, 0.75 operations per cycle. The lines for lists are upper bounds,
+because a queue that holds at most two blocks needs FREE only, and a longer
+queue lists only its blocks beyond the two places of section 8.
 
 15.3 Fetch latency
 ------------------
@@ -977,7 +1027,9 @@ bank queues of 32, and the credits are 32 in total (section 15.4).
 
 The pointer SRAMs hold one global queue per word, 256 words for 8 x 32
 queues, which is why ``QUEUES`` stays at 32 or below. The top keeps no list
-length, because every APPEND and POP carries ``next_last``. The link
+length, because every APPEND and POP carries ``next_last``. Each cluster
+keeps a next block of 7 flops (valid and block) and a 2-bit answer count per
+queue, and a 12-flop answer register. The link
 table holds a bank-local successor for each of the 128 blocks (768 flops).
 The allocator keeps a 7-bit owner queue and a 16-bit first sequence number
 per block (2,944 flops), because the owner's cluster parity is the block's
@@ -1007,8 +1059,15 @@ condition, the grant's wait in an update cycle, or either room rule of the
 cluster's operation queue gives a counterexample. The room rules matter only
 when a cluster's operation queue is short against its number of queues, so
 the model cannot tell whether eight entries at 32 queues are more than needed.
-What each model leaves out, its size and its run are stated with it under
-``formal/``.
+The model holds the cluster's two places per queue (current and next block)
+with the answer count and input register of section 8, and checks the
+properties listed there. With two places, six blocks no longer give two
+queues lists long enough for the stall pairs, and seven blocks do not finish
+in the time limit, so the pipeline's collisions are reached in a second run
+with one place per queue, the earlier rule. A grant loaded as the next block
+regardless of a pending answer, or an answer placed by the state before the
+cycle's update, each gives a counterexample. What each model leaves out,
+its size and its run are stated with it under ``formal/``.
 
 17 Estimates
 ============

@@ -19,7 +19,7 @@ MODEL_CC      ?= cc
 FETCH_QUIET := TAG_ERRORS=false MC_RESETS=false
 FETCH_SMALL := QUEUES=2 WINDOW=2 NEIGHBOURS=0
 
-MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets pointer_pipeline pointer_drain
+MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets pointer_pipeline pointer_one_place pointer_drain
 
 fetch_nominal_SOURCE    := formal/fetch_protocol.m
 fetch_nominal_SET       := $(FETCH_QUIET)
@@ -29,6 +29,15 @@ fetch_mc_resets_SOURCE  := formal/fetch_protocol.m
 fetch_mc_resets_SET     := TAG_ERRORS=false MC_RESETS=true $(FETCH_SMALL)
 pointer_pipeline_SOURCE := formal/pointer_pipeline.m
 pointer_pipeline_SET    :=
+
+# With a current and a next block per queue, six blocks leave no queue a
+# list long enough for the stall pairs, and seven do not finish in time. The
+# top's pipeline is unchanged, so its collisions are reached with the
+# earlier rule of one block per queue in the cluster.
+POINTER_ONE := PLACES=1 LIST_COVERS=true
+
+pointer_one_place_SOURCE := formal/pointer_pipeline.m
+pointer_one_place_SET    := $(POINTER_ONE)
 
 # The room rules of the operation queue bind only when it is short, and the
 # drain proof runs on one thread, so it runs on the smaller state space
@@ -43,7 +52,8 @@ MODEL_BROKEN := fetch_no_head_reserve fetch_shares_overfull \
                 fetch_no_advance_hold fetch_no_drain_bound \
                 pointer_no_stall pointer_direct_no_stall pointer_no_tail_read \
                 pointer_no_grant_bypass pointer_bypass_ignores_pop \
-                pointer_grant_ignores_update pointer_read_without_room pointer_fetch_room_one
+                pointer_grant_ignores_update pointer_read_without_room pointer_fetch_room_one \
+                pointer_next_bypass_ignores_pop pointer_answer_to_next
 
 fetch_no_head_reserve_SOURCE         := formal/fetch_protocol.m
 fetch_no_head_reserve_SET            := HEAD_RESERVE=false $(FETCH_QUIET)
@@ -58,11 +68,11 @@ fetch_no_advance_hold_SET            := ADVANCE_HOLD=false TAG_ERRORS=true MC_RE
 fetch_no_drain_bound_SOURCE          := formal/fetch_protocol.m
 fetch_no_drain_bound_SET             := DRAIN_BOUND=false TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
 pointer_no_stall_SOURCE              := formal/pointer_pipeline.m
-pointer_no_stall_SET                 := STALL=false
+pointer_no_stall_SET                 := STALL=false $(POINTER_ONE)
 pointer_direct_no_stall_SOURCE       := formal/pointer_pipeline.m
-pointer_direct_no_stall_SET          := DIRECT_STALL=false
+pointer_direct_no_stall_SET          := DIRECT_STALL=false $(POINTER_ONE)
 pointer_no_tail_read_SOURCE          := formal/pointer_pipeline.m
-pointer_no_tail_read_SET             := TAIL_READ=false
+pointer_no_tail_read_SET             := TAIL_READ=false $(POINTER_ONE)
 pointer_no_grant_bypass_SOURCE       := formal/pointer_pipeline.m
 pointer_no_grant_bypass_SET          := GRANT_BYPASS=false
 pointer_bypass_ignores_pop_SOURCE    := formal/pointer_pipeline.m
@@ -73,6 +83,10 @@ pointer_read_without_room_SOURCE     := formal/pointer_pipeline.m
 pointer_read_without_room_SET        := READ_ROOM=false $(POINTER_SHORT)
 pointer_fetch_room_one_SOURCE        := formal/pointer_pipeline.m
 pointer_fetch_room_one_SET           := FETCH_ROOM=1 $(POINTER_SHORT)
+pointer_next_bypass_ignores_pop_SOURCE := formal/pointer_pipeline.m
+pointer_next_bypass_ignores_pop_SET    := NEXT_BYPASS_POP=false
+pointer_answer_to_next_SOURCE        := formal/pointer_pipeline.m
+pointer_answer_to_next_SET           := ANSWER_ORDER=false
 
 # ----------------------------------------------------------------------------
 # Build and run

@@ -15,6 +15,8 @@ const
   OP_SLOTS     : 2;     -- the top's operation queue
   WAIT_LIMIT   : 4;     -- cycles an operation may wait on its channel
   DRAIN_PROOF  : false; -- prove that every state can drain (single-threaded, slow)
+  PLACES       : 2;     -- blocks a queue holds in the cluster (1 is the earlier rule)
+  LIST_COVERS  : false; -- require the collisions that need listed blocks in two queues
 
 -- ----------------------------------------------------------------------------
 -- Rules under test
@@ -25,6 +27,8 @@ const
   TAIL_READ    : true;  -- the last POP reads the tail while the head is written
   GRANT_BYPASS : true;  -- a grant to a queue without blocks becomes its current block
   BYPASS_POP   : true;  -- the bypass also requires no pop pending
+  NEXT_BYPASS_POP : true; -- a grant loaded as the next block also requires no pop pending
+  ANSWER_ORDER : true;  -- an answer is placed after the same cycle's update
   GRANT_WAITS  : true;  -- a grant waits in a cycle with a departure update
   READ_ROOM    : true;  -- a departure needs room for its POP or FREE
   FETCH_ROOM   : 2;     -- slots a fetch leaves beyond the reserved ones
@@ -40,6 +44,7 @@ type
   op_count_t   : 0..CLUSTER_OPS;
   slot_count_t : 0..OP_SLOTS;
   request_t    : 0..REQUESTS;
+  pending_t    : 0..2;
   wait_t       : 0..WAIT_LIMIT;
 
   op_kind_t : enum { APPEND, POP, FREE };
@@ -64,8 +69,13 @@ type
     reserved      : request_t;
     current_valid : array [queue_t] of boolean;
     current_block : array [queue_t] of block_t;
+    next_valid    : array [queue_t] of boolean;
+    next_block    : array [queue_t] of block_t;
     list_length   : array [queue_t] of length_t;
-    pop_pending   : array [queue_t] of boolean;
+    pop_pending   : array [queue_t] of pending_t;
+    answer_valid  : boolean;        -- POP answer register at the partition input
+    answer_queue  : queue_t;
+    answer_block  : block_t;
     depart_valid  : boolean;        -- a finished block is updated in this cycle
     depart_queue  : queue_t;
     depart_block  : block_t;
@@ -309,26 +319,35 @@ var
   popped          : block_t;
   next_head_rdata : block_t;
   next_tail_rdata : block_t;
-  answer_valid    : array [cluster_t] of boolean;
-  answer_queue    : queue_t;
-  answer_block    : block_t;
+  returned_valid  : array [cluster_t] of boolean;
+  returned_queue  : queue_t;
+  returned_block  : block_t;
+  to_current      : boolean;
+  position        : length_t;
   freed_valid     : boolean;
   freed_block     : block_t;
   granted_block   : block_t;
   old             : cluster_state_t;
   pushed          : array [cluster_t] of boolean;
   bypass          : boolean;
+  next_bypass     : boolean;
+  seen_next_current : boolean;
+  seen_two_pending  : boolean;
+  seen_answer_ahead : boolean;
+  seen_answer_next  : boolean;
+  seen_grant_next   : boolean;
+  seen_grant_behind : boolean;
   q               : queue_t;
   b               : block_t;
 begin
   -- registers seen by the clusters in this cycle
-  answer_valid := response_valid;
+  returned_valid := response_valid;
   if exists c : cluster_t do response_valid[c] end then
-    answer_queue := response_queue;
-    answer_block := response_block;
+    returned_queue := response_queue;
+    returned_block := response_block;
   else
-    undefine answer_queue;
-    undefine answer_block;
+    undefine returned_queue;
+    undefine returned_block;
   endif;
   freed_valid := release_valid;
   if release_valid then
@@ -387,24 +406,24 @@ begin
   cover "a read waits for the port" has_candidate & !start;
   cover "an operation starts from the channel" direct;
   cover "an operation waits in the queue" accept & !direct;
-  cover "the last POP reads the tail" from_tail;
-  cover "APPEND to an empty list stalls an APPEND"
+  cover "the last POP reads the tail" !LIST_COVERS | from_tail;
+  cover "APPEND to an empty list stalls an APPEND" !LIST_COVERS |
     stall_pair(APPEND, true, APPEND, false, has_candidate & !start, candidate);
-  cover "APPEND to an empty list stalls a POP"
+  cover "APPEND to an empty list stalls a POP" !LIST_COVERS |
     stall_pair(APPEND, true, POP, false, has_candidate & !start, candidate);
   cover "APPEND to an empty list stalls the last POP"
     stall_pair(APPEND, true, POP, true, has_candidate & !start, candidate);
-  cover "APPEND stalls an APPEND"
+  cover "APPEND stalls an APPEND" !LIST_COVERS |
     stall_pair(APPEND, false, APPEND, false, has_candidate & !start, candidate);
-  cover "POP stalls a POP"
+  cover "POP stalls a POP" !LIST_COVERS |
     stall_pair(POP, false, POP, false, has_candidate & !start, candidate);
   cover "ready held back for room" pick_found & !room;
   cover "both channels wait" waiting[0] & waiting[1];
-  cover "a channel waits the limit" exists c : cluster_t do waiting[c] & cluster[c].waited = WAIT_LIMIT - 1 end;
-  cover "two operations of one queue back to back"
+  cover "a channel waits the limit" !LIST_COVERS | exists c : cluster_t do waiting[c] & cluster[c].waited = WAIT_LIMIT - 1 end;
+  cover "two operations of one queue back to back" !LIST_COVERS |
     start & read_stage.valid & candidate.kind != FREE & read_stage.op.kind != FREE
     & candidate.cluster = read_stage.op.cluster & candidate.queue = read_stage.op.queue;
-  cover "POP reads the link that the APPEND ahead writes"
+  cover "POP reads the link that the APPEND ahead writes" !LIST_COVERS |
     read_stage.valid & write_stage.valid
     & read_stage.op.kind = POP & !read_stage.op.last & write_stage.op.kind = APPEND & !write_stage.op.last
     & read_stage.op.cluster = write_stage.op.cluster & read_stage.op.queue = write_stage.op.queue;
@@ -516,6 +535,12 @@ begin
   endfor;
 
   -- clusters
+  seen_next_current := false;
+  seen_two_pending := false;
+  seen_answer_ahead := false;
+  seen_answer_next := false;
+  seen_grant_next := false;
+  seen_grant_behind := false;
   for c : cluster_t do
     old := cluster[c];
     pushed[c] := old.depart_valid | take[c] != NONE;
@@ -526,39 +551,76 @@ begin
         pop_op(c);
       endif;
 
-      -- pop answer
-      if answer_valid[c] then
-        q := answer_queue;
-        assert old.pop_pending[q] & !old.current_valid[q] "POP answer not expected";
-        assert old.granted[q].length > 0 & answer_block = old.granted[q].blocks[0]
-               "POP answer is not the block that the reference list holds";
-        k.current_valid[q] := true;
-        k.current_block[q] := answer_block;
-        k.pop_pending[q] := false;
-      endif;
-
-      -- update after the last cell of a block was read
+      -- update after the last cell of a block was read: the next block
+      -- becomes current
       if old.depart_valid then
         q := old.depart_queue;
         b := old.depart_block;
         assert old.current_valid[q] & old.current_block[q] = b "departure from a block that is not current";
         assert old.granted[q].length > 0 & old.granted[q].blocks[0] = b "block finished out of grant order";
         list_drop_first(k.granted[q]);
-        k.current_valid[q] := false;
-        undefine k.current_block[q];
+        if old.next_valid[q] then
+          seen_next_current := true;
+          k.current_valid[q] := true;
+          k.current_block[q] := old.next_block[q];
+        else
+          k.current_valid[q] := false;
+          undefine k.current_block[q];
+        endif;
+        k.next_valid[q] := false;
+        undefine k.next_block[q];
         if take[c] = NONE then
           if old.list_length[q] != 0 then
+            assert old.pop_pending[q] < 2 "more than two POP answers pending";
             push_op(c, POP, old.list_length[q] = 1, q, b);
             k.list_length[q] := old.list_length[q] - 1;
-            k.pop_pending[q] := true;
+            k.pop_pending[q] := old.pop_pending[q] + 1;
+            seen_two_pending := seen_two_pending | old.pop_pending[q] = 1;
           else
             push_op(c, FREE, false, q, b);
           endif;
         elsif old.list_length[q] != 0 then
           -- the channel takes one push a cycle, and the APPEND wins
           k.list_length[q] := old.list_length[q] - 1;
-          k.pop_pending[q] := true;
+          k.pop_pending[q] := old.pop_pending[q] + 1;
         endif;
+      endif;
+
+      -- pop answer from the input register, placed after the update
+      if old.answer_valid then
+        q := old.answer_queue;
+        assert old.pop_pending[q] > 0 & !(old.current_valid[q] & old.next_valid[q]) "POP answer not expected";
+        position := k.current_valid[q] ? 1 : 0;
+        assert position < k.granted[q].length "POP answer for a queue without blocks";
+        assert old.answer_block = k.granted[q].blocks[position]
+               "POP answer is not the block that the reference list holds";
+        if ANSWER_ORDER then
+          to_current := !k.current_valid[q];
+        else
+          to_current := !old.current_valid[q];
+        endif;
+        cover "an answer in the update cycle of its queue"
+          PLACES = 1 | old.depart_valid & old.depart_queue = q;
+        if to_current then
+          assert !k.current_valid[q] "POP answer with a valid current block";
+          seen_answer_ahead := seen_answer_ahead | k.next_valid[q];
+          k.current_valid[q] := true;
+          k.current_block[q] := old.answer_block;
+        else
+          seen_answer_next := true;
+          assert !k.next_valid[q] "POP answer with a valid next block";
+          k.next_valid[q] := true;
+          k.next_block[q] := old.answer_block;
+        endif;
+        k.pop_pending[q] := k.pop_pending[q] - 1;
+      endif;
+      k.answer_valid := returned_valid[c];
+      if returned_valid[c] then
+        k.answer_queue := returned_queue;
+        k.answer_block := returned_block;
+      else
+        undefine k.answer_queue;
+        undefine k.answer_block;
       endif;
 
       -- grant taken
@@ -575,13 +637,23 @@ begin
         undefine free_list[free_count];
         list_append(k.granted[q], granted_block);
         bypass := GRANT_BYPASS & !old.current_valid[q] & old.list_length[q] = 0
-                  & (!BYPASS_POP | !old.pop_pending[q]);
-        cover "a grant while the queue's POP is pending" old.pop_pending[q];
-        cover "a grant in the cycle of the queue's POP answer" answer_valid[c] & answer_queue = q;
+                  & (!BYPASS_POP | old.pop_pending[q] = 0);
+        -- the grant takes the second place when exactly one place ahead of it
+        -- is taken, by the current block or by a pending answer
+        next_bypass := PLACES = 2 & !old.next_valid[q] & old.list_length[q] = 0
+                       & (old.current_valid[q] | old.pop_pending[q] != 0)
+                       & (!NEXT_BYPASS_POP | (old.current_valid[q] ? 1 : 0) + old.pop_pending[q] = 1);
+        cover "a grant while the queue's POP is pending" old.pop_pending[q] > 0;
+        cover "a grant in the cycle of the queue's POP answer" old.answer_valid & old.answer_queue = q;
         if bypass then
           cover "a grant is loaded as the current block" true;
           k.current_valid[q] := true;
           k.current_block[q] := granted_block;
+        elsif next_bypass then
+          seen_grant_next := true;
+          seen_grant_behind := seen_grant_behind | !old.current_valid[q];
+          k.next_valid[q] := true;
+          k.next_block[q] := granted_block;
         else
           push_op(c, APPEND, old.list_length[q] = 0, q, granted_block);
           k.list_length[q] := old.list_length[q] + 1;
@@ -609,6 +681,12 @@ begin
   endfor;
 
   cover "both clusters push in one cycle" pushed[0] & pushed[1];
+  cover "the next block becomes current" PLACES = 1 | seen_next_current;
+  cover "two POP answers pending for one queue" PLACES = 1 | seen_two_pending;
+  cover "an answer goes ahead of a granted next block" PLACES = 1 | seen_answer_ahead;
+  cover "an answer is loaded as the next block" PLACES = 1 | seen_answer_next;
+  cover "a grant is loaded as the next block" PLACES = 1 | seen_grant_next;
+  cover "a grant is loaded as the next block behind a pending answer" PLACES = 1 | seen_grant_behind;
   cover "both clusters take a grant in one cycle" take[0] != NONE & take[1] != NONE;
   cover "a grant in the cycle of a release" freed_valid & (take[0] != NONE | take[1] != NONE);
 
@@ -645,11 +723,13 @@ begin
       k.used := 0;
       k.reserved := 0;
       k.depart_valid := false;
+      k.answer_valid := false;
       k.waited := 0;
       for q : queue_t do
         k.current_valid[q] := false;
+        k.next_valid[q] := false;
         k.list_length[q] := 0;
-        k.pop_pending[q] := false;
+        k.pop_pending[q] := 0;
         k.granted[q].length := 0;
         listed[c][q].length := 0;
       endfor;
@@ -786,8 +866,8 @@ invariant "cluster list lengths agree with the reference"
   forall c : cluster_t do
     forall q : queue_t do
       cluster[c].granted[q].length
-        = (cluster[c].current_valid[q] ? 1 : 0) + (cluster[c].pop_pending[q] ? 1 : 0)
-          + cluster[c].list_length[q]
+        = (cluster[c].current_valid[q] ? 1 : 0) + (cluster[c].next_valid[q] ? 1 : 0)
+          + cluster[c].pop_pending[q] + cluster[c].list_length[q]
     end
   end;
 
@@ -799,10 +879,35 @@ invariant "current block is the oldest granted block"
     end
   end;
 
-invariant "a queue with listed blocks has a current block or a pop pending"
+invariant "next block is the second granted block"
   forall c : cluster_t do
     forall q : queue_t do
-      cluster[c].list_length[q] = 0 | cluster[c].current_valid[q] | cluster[c].pop_pending[q]
+      !cluster[c].next_valid[q]
+      | (cluster[c].granted[q].length > 1 & cluster[c].next_block[q] = cluster[c].granted[q].blocks[1])
+    end
+  end;
+
+invariant "a queue holds at most its places of blocks and answers in its own flops"
+  forall c : cluster_t do
+    forall q : queue_t do
+      (cluster[c].current_valid[q] ? 1 : 0) + (cluster[c].next_valid[q] ? 1 : 0)
+        + cluster[c].pop_pending[q] <= PLACES
+    end
+  end;
+
+invariant "a next block without a current block waits behind one pending answer"
+  forall c : cluster_t do
+    forall q : queue_t do
+      !cluster[c].next_valid[q] | cluster[c].current_valid[q] | cluster[c].pop_pending[q] = 1
+    end
+  end;
+
+invariant "a queue lists blocks only when its own places are full"
+  forall c : cluster_t do
+    forall q : queue_t do
+      cluster[c].list_length[q] = 0
+      | (cluster[c].current_valid[q] ? 1 : 0) + (cluster[c].next_valid[q] ? 1 : 0)
+        + cluster[c].pop_pending[q] = PLACES
     end
   end;
 
