@@ -61,12 +61,16 @@ module cluster_reader
 
   logic                   arrive_valid_q;
   logic [7:0]             arrive_cell_q;
-  logic                   resp_head;
+  logic                   answer_valid_q;
+  logic [QUEUE_BITS-1:0]  answer_queue_q;
+  logic [5:0]             answer_block_q;
   logic [QUEUES-1:0]      cur_valid_q;
   logic [5:0]             cur_block_q  [QUEUES];
   logic [1:0]             cur_index_q  [QUEUES];
+  logic [QUEUES-1:0]      nxt_valid_q;
+  logic [5:0]             nxt_block_q  [QUEUES];
   logic [5:0]             list_len_q   [QUEUES];
-  logic [QUEUES-1:0]      pop_pending_q;
+  logic [1:0]             pop_pending_q [QUEUES];
   logic [1:0]             last_index_q [BANK_BLOCKS];
   logic [255:0]           arrived_q;
   logic                   near_ready_q;
@@ -93,6 +97,12 @@ module cluster_reader
   logic [QUEUE_BITS-1:0]  depart_queue;
   logic                   depart_last;
   logic                   bypass;
+  logic                   next_bypass;
+  logic [QUEUES-1:0]      advance;
+  logic [QUEUES-1:0]      finish;
+  logic [QUEUES-1:0]      granted;
+  logic [QUEUES-1:0]      answered;
+  logic [QUEUES-1:0]      answer_to_current;
   logic                   push_append;
   logic                   push_release;
   logic                   pop_list;
@@ -104,18 +114,20 @@ module cluster_reader
   // Input registers
   // ==========================================================================
 
-  // POP answers are taken without a register, because each cycle of the
-  // answer's path can cost the queue a read slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrive_valid_q <= 1'b0;
+      answer_valid_q <= 1'b0;
     end else begin
       arrive_valid_q <= arrive_valid;
+      answer_valid_q <= next_resp_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    arrive_cell_q <= arrive_cell;
+    arrive_cell_q  <= arrive_cell;
+    answer_queue_q <= next_resp_queue;
+    answer_block_q <= next_resp_block;
   end
 
   // ==========================================================================
@@ -125,23 +137,20 @@ module cluster_reader
   // Two stages after the head register: the queue's current cell, then its arrival.
   // Every input only turns ready on, except a departure, after which settle_q
   // masks the three stages until they have been refilled.
-  // An answer to the head's POP enters the lookup in the cycle it arrives
-  assign resp_head = next_resp_valid & (next_resp_queue == head_queue);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       near_ready_q <= 1'b0;
       ready_q      <= 1'b0;
     end else begin
-      near_ready_q <= head_valid & head_covered & (cur_valid_q[head_queue] | resp_head);
+      near_ready_q <= head_valid & head_covered & cur_valid_q[head_queue];
       ready_q      <= near_ready_q & arrived_q[{near_block_q, near_index_q}];
     end
   end
 
   always_ff @(posedge clk) begin
     near_queue_q <= head_queue;
-    near_block_q <= resp_head ? next_resp_block : cur_block_q[head_queue];
-    near_index_q <= resp_head ? 2'd0 : cur_index_q[head_queue];
+    near_block_q <= cur_block_q[head_queue];
+    near_index_q <= cur_index_q[head_queue];
     near_frame_q <= head_frame;
     candidate_q  <= {near_frame_q, near_index_q == last_index_q[near_block_q], near_queue_q, near_block_q, near_index_q};
   end
@@ -215,52 +224,94 @@ module cluster_reader
 
   // A grant waits one cycle when a departure updates the queue state
   assign grant_taken = grant_pending & ~update;
-  assign bypass      = ~cur_valid_q[grant_queue] & (list_len_q[grant_queue] == 6'd0) & ~pop_pending_q[grant_queue];
   assign pop_list    = list_len_q[depart_queue] != 6'd0;
+
+  // A queue has two places, current and next, and each pending answer holds
+  // the place that its block will fill. A grant to an empty list takes the
+  // first free place, and a grant behind one pending answer goes to next,
+  // because the answer is older and will become current.
+  assign bypass      = ~cur_valid_q[grant_queue] & (list_len_q[grant_queue] == 6'd0)
+                     & (pop_pending_q[grant_queue] == 2'd0);
+  assign next_bypass = ~nxt_valid_q[grant_queue] & (list_len_q[grant_queue] == 6'd0)
+                     & (cur_valid_q[grant_queue] ? (pop_pending_q[grant_queue] == 2'd0)
+                                                 : (pop_pending_q[grant_queue] == 2'd1));
+
+  // An answer is placed after the same cycle's update of its queue
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      advance[queue]           = update & (depart_queue == QUEUE_BITS'(queue));
+      finish[queue]            = advance[queue] & depart_last;
+      granted[queue]           = grant_taken & (grant_queue == QUEUE_BITS'(queue));
+      answered[queue]          = answer_valid_q & (answer_queue_q == QUEUE_BITS'(queue));
+      answer_to_current[queue] = answered[queue] & (finish[queue] ? ~nxt_valid_q[queue] : ~cur_valid_q[queue]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid_q   <= '0;
-      pop_pending_q <= '0;
+      cur_valid_q <= '0;
+      nxt_valid_q <= '0;
       for (int queue = 0; queue < QUEUES; queue++) begin
-        list_len_q[queue] <= '0;
+        list_len_q[queue]    <= '0;
+        pop_pending_q[queue] <= '0;
       end
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        if (update && depart_queue == QUEUE_BITS'(queue) && depart_last) begin
-          cur_valid_q[queue] <= 1'b0;
+        if (finish[queue]) begin
+          cur_valid_q[queue] <= nxt_valid_q[queue];
+          nxt_valid_q[queue] <= 1'b0;
           if (pop_list) begin
-            list_len_q[queue]    <= list_len_q[queue] - 6'd1;
-            pop_pending_q[queue] <= 1'b1;
+            list_len_q[queue] <= list_len_q[queue] - 6'd1;
           end
         end
-        if (grant_taken && grant_queue == QUEUE_BITS'(queue)) begin
+        if (granted[queue]) begin
           if (bypass) begin
             cur_valid_q[queue] <= 1'b1;
+          end else if (next_bypass) begin
+            nxt_valid_q[queue] <= 1'b1;
           end else begin
             list_len_q[queue] <= list_len_q[queue] + 6'd1;
           end
         end
-        if (next_resp_valid && next_resp_queue == QUEUE_BITS'(queue)) begin
-          cur_valid_q[queue]   <= 1'b1;
-          pop_pending_q[queue] <= 1'b0;
+        if (answer_to_current[queue]) begin
+          cur_valid_q[queue] <= 1'b1;
+        end else if (answered[queue]) begin
+          nxt_valid_q[queue] <= 1'b1;
         end
+        pop_pending_q[queue] <= pop_pending_q[queue]
+                              + {1'b0, finish[queue] & pop_list}
+                              - {1'b0, answered[queue]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      if (update && depart_queue == QUEUE_BITS'(queue) && !depart_last) begin
+      if (advance[queue] && !depart_last) begin
         cur_index_q[queue] <= cur_index_q[queue] + 2'd1;
       end
-      if (grant_taken && bypass && grant_queue == QUEUE_BITS'(queue)) begin
+      if (finish[queue] && nxt_valid_q[queue]) begin
+        cur_block_q[queue] <= nxt_block_q[queue];
+        cur_index_q[queue] <= 2'd0;
+      end
+      if (granted[queue] && bypass) begin
         cur_block_q[queue] <= grant_block;
         cur_index_q[queue] <= 2'd0;
       end
-      if (next_resp_valid && next_resp_queue == QUEUE_BITS'(queue)) begin
-        cur_block_q[queue] <= next_resp_block;
+      if (answer_to_current[queue]) begin
+        cur_block_q[queue] <= answer_block_q;
         cur_index_q[queue] <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      if (granted[queue] && next_bypass) begin
+        nxt_block_q[queue] <= grant_block;
+      end
+      if (answered[queue] && !answer_to_current[queue]) begin
+        nxt_block_q[queue] <= answer_block_q;
       end
     end
   end
@@ -296,7 +347,7 @@ module cluster_reader
   // Pointer operations
   // ==========================================================================
 
-  assign push_append  = grant_taken & ~bypass;
+  assign push_append  = grant_taken & ~bypass & ~next_bypass;
   assign push_release = update & depart_last;
   assign push         = push_append | push_release;
 
@@ -352,9 +403,18 @@ module cluster_reader
 
   // Invariants
   assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(push_append && push_release));
-  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(next_resp_valid) || (pop_pending_q[next_resp_queue] && !cur_valid_q[next_resp_queue]));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(answer_valid_q) || (pop_pending_q[answer_queue_q] != 2'd0 && !(cur_valid_q[answer_queue_q] && nxt_valid_q[answer_queue_q])));
   assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(update) || (arrived_q[depart_q[7:0]]));
   assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(arrive_valid_q) || (!arrived_q[arrive_cell_q]));
+
+  // Places of each queue
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_places
+    wire [2:0] taken = {2'b00, cur_valid_q[queue]} + {2'b00, nxt_valid_q[queue]} + {1'b0, pop_pending_q[queue]};
+
+    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) taken <= 3'd2);
+    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(nxt_valid_q[queue]) || (cur_valid_q[queue] || pop_pending_q[queue] == 2'd1));
+    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (list_len_q[queue] == 6'd0) || (taken == 3'd2));
+  end
 `endif
 
 endmodule
