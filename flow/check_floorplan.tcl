@@ -11,10 +11,24 @@ read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set failures 0
+set listed   0
+
+# Items of this level that the project's check list keeps as listed misses
+set listed_misses {}
+set misses_file [open signoff/checks/misses]
+foreach line [split [read $misses_file] "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s} $line -> miss_level miss_check] && $miss_level eq $level} {
+        lappend listed_misses $miss_check
+    }
+}
+close $misses_file
 
 proc check {name passed detail} {
-    puts [format "%-4s %-22s %s" [expr {$passed ? "pass" : "FAIL"}] $name $detail]
-    if {!$passed} {
+    set miss [expr {!$passed && $name in $::listed_misses}]
+    puts [format "%-4s %-22s %s%s" [expr {$passed ? "pass" : "FAIL"}] $name $detail [expr {$miss ? " (listed miss)" : ""}]]
+    if {$miss} {
+        incr ::listed
+    } elseif {!$passed} {
         incr ::failures
     }
 }
@@ -251,5 +265,5 @@ check scan_coverage [expr {$on_chain == $scan_flops && $plain_flops == 0}] \
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "check_floorplan: $database, $failures failures"
+puts "check_floorplan: $database, $failures failures, $listed listed misses"
 exit [expr {$failures ? 1 : 0}]

@@ -49,6 +49,12 @@ set core_height [expr {ceil(($die_height - 2 * $core_margin) / $rail_pitch) * $r
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set width_grid  [expr {8 * $site_width}]
 set die_width   [expr {round($outline_aspect * $die_height / $width_grid) * $width_grid}]
+
+# The outline frozen at RTL freeze stands once it is set, whatever the netlist's area since
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline die_width die_height
+    set core_height [expr {$die_height - 2 * $core_margin}]
+}
 set core_width  [expr {$die_width - 2 * $core_margin}]
 
 initialize_floorplan \

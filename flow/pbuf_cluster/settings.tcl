@@ -25,6 +25,9 @@ set pin_layer        M5
 set pin_corner_gap   2.0
 set tap_distance     25
 
+# Die width and height fixed at RTL freeze (commit df782be), which the area goal of the limits holds
+set frozen_outline   {90.72 60.48}
+
 # Edge of each port, the first pattern that matches. The MAC side enters from the south: its clock, its reset and
 # the egress port. egress_drop is a core_clk count for the register file, so it goes north with the other ports
 # from the top.

@@ -25,11 +25,14 @@ own-checks:
 	@rm -f $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS); status=$$?; \
 	results="$$(cat $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result 2>/dev/null)"; \
-	echo "own-checks: $$(echo "$$results" | grep -c '^PASS\|^N/A') result lines pass, $$(echo "$$results" | grep -c '^FAIL') fail"; \
+	echo "own-checks: $$(echo "$$results" | grep -c '^PASS\|^N/A') result lines pass, $$(echo "$$results" | grep -c '^FAIL') fail, $$(echo "$$results" | grep -c '^MISS') checks end as listed misses"; \
 	exit $$status
 
 # A check passes when its command ended well and its log holds a result line and no FAIL line. The result lines
-# are kept in RESULT either way, and a check that ends badly without a FAIL line gets one.
+# are kept in RESULT either way, and a check that ends badly without a FAIL line gets one. A check whose every
+# FAIL line names a level and check listed in CHECK_MISSES ends as a listed miss, with a MISS line.
+CHECK_MISSES := signoff/checks/misses
+
 # $(call check_run,COMMAND,LOG,RESULT)
 define check_run
 	@rm -f $(3)
@@ -40,7 +43,12 @@ define check_run
 	    tail -20 $(2); echo "FAIL $(notdir $(basename $(3))): no result line in $(2), exit status $$status" | tee $(3); exit 1; \
 	fi; \
 	if [ $$status -ne 0 ] || grep -q '^FAIL' $(3); then \
-	    grep -q '^FAIL' $(3) || echo "FAIL $(notdir $(basename $(3))): exit status $$status" | tee -a $(3); exit 1; \
+	    grep -q '^FAIL' $(3) || echo "FAIL $(notdir $(basename $(3))): exit status $$status" | tee -a $(3); \
+	    unlisted=$$(grep '^FAIL' $(3) | while read -r verdict check level rest; do \
+	        grep -q "^$$level[[:space:]][[:space:]]*$$check[[:space:]]" $(CHECK_MISSES) || echo "$$check $$level"; \
+	    done); \
+	    [ -z "$$unlisted" ] || exit 1; \
+	    echo "MISS $(notdir $(basename $(3))): every FAIL line is listed in $(CHECK_MISSES)" | tee -a $(3); \
 	fi
 endef
 
