@@ -410,8 +410,12 @@ found the same fault as the review (finding 1).
      - moderate
      - A grant to an empty list takes the first free place, the next block
        when one place is taken by a pending answer.
-     - Pointer-pipeline model invariants; bench case ``shortq`` with a
-       one-cell block behind a four-cell block.
+     - Pointer-pipeline model invariants (model case 18); the reader's
+       assertion that blocks are listed only while both places are taken,
+       which failed in ``workload`` with seed 1 on a copy without the fix
+       (top-level bench notes, section 4). The ``shortq`` case with a
+       one-cell block behind a four-cell block did not reach the failing
+       state.
    * - 2
      - The text said that an answer is needed only when the next block is
        finished, which does not hold while the queue has no current block.
@@ -430,10 +434,12 @@ found the same fault as the review (finding 1).
        out the pending-answer and empty-list conditions.
      - minor
      - The interface text gives the full grant conditions.
-     - Model cover for a grant with one answer pending.
+     - Model cover for a grant with one answer pending; bench case
+       ``shortq`` with a grant at 12 offsets around the POP of a block
+       change.
 
 Cases worked without a fault: ordinary traffic, one-block, two-block and
 three-block queues, a grant one cycle either side of the last read, two
 answers outstanding, APPEND and POP of one queue in the top's pipeline, each
 reset in mid-operation, the grant and fetch latency budgets and the block
-accounting. The change is not yet in the RTL of this design (see the README).
+accounting. The change is in the RTL of the cluster reader.
