@@ -415,7 +415,7 @@ found the same fault as the review (finding 1).
        which failed in ``workload`` with seed 1 on a copy without the fix
        (top-level bench notes, section 4). The ``shortq`` case with a
        one-cell block behind a four-cell block did not reach the failing
-       state.
+       state with seeds 1 and 2.
    * - 2
      - The text said that an answer is needed only when the next block is
        finished, which does not hold while the queue has no current block.
