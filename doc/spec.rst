@@ -1005,6 +1005,18 @@ This leaves 19 cycles for the controller between receiving a credit and
 presenting the next cell. The 32 credits also fit the return FIFO's worst
 mix, because one bank queue alone has 32 entries.
 
+The plan assumes that no cell waits in its bank queue. Each bank's pool
+writer takes a cell every two cycles, so the FIFO is read at one cell per
+cycle only while both bank queues hold entries (section 9.1). A stretch of
+returns to one bank leaves a backlog of B cells, each holding its credit, and
+the loop then takes 13 + c + B cycles for a controller that presents the next
+cell c cycles after a credit. The controller waits for credits once that
+exceeds 32, and the backlog drains only when the demand falls below one cell
+per cycle. At the read rate of section 15.1 the demand stays near one cell
+per cycle for long stretches, so the loop has no margin for an unbalanced
+return order at full rate. No cell is lost, because the credits are the
+return path's flow control, but the controller is held back.
+
 15.5 Sizes and margins
 ----------------------
 
