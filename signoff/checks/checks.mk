@@ -25,7 +25,9 @@ own-checks:
 	@rm -f $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS); status=$$?; \
 	results="$$(cat $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result 2>/dev/null)"; \
-	echo "own-checks: $$(echo "$$results" | grep -c '^PASS\|^N/A') result lines pass, $$(echo "$$results" | grep -c '^FAIL') fail, $$(echo "$$results" | grep -c '^MISS') checks end as listed misses"; \
+	listed="$$(grep -l '^MISS' $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result 2>/dev/null \
+	    | xargs -r cat | grep -c '^FAIL')"; \
+	echo "own-checks: $$(echo "$$results" | grep -c '^PASS\|^N/A') result lines pass, $$(echo "$$results" | grep -c '^FAIL') fail, $$listed of them listed misses"; \
 	exit $$status
 
 # A check passes when its command ended well and its log holds a result line and no FAIL line. The result lines
