@@ -58,13 +58,13 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 
 # The egress budgets count from the port registers' mean clock arrival, and at this level those registers sit
-# inside the partitions, behind each partition's port_clk pin by the partition's own insertion delay (165.8 ps at
-# SS, 123.5 at TT, 100.1 at FF in the partition's own run). Counted from the port clock, as the -min input and
+# inside the partitions, behind each partition's port_clk pin by the partition's own insertion delay (182.7 ps at
+# SS, 136.2 at TT, 110.5 at FF in the partition's own run). Counted from the port clock, as the -min input and
 # -max output budgets are below, the input setup and output hold checks would be that insertion too kind. Those
 # two budgets therefore count from the partition's port_clk pin plus its insertion, and the other two stay
 # stricter than the requirement. Sign-off times one corner a session and names its role; a session with several
 # corners takes the slow insertion for the input setup budget and the fast one for the output hold budget.
-set port_insertion {slow 165.8 typical 123.5 fast 100.1}
+set port_insertion {slow 182.7 typical 136.2 fast 110.5}
 set partition_macro [llength [get_lib_cells -quiet */pbuf_cluster]]
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set late_insertion  [dict get $port_insertion $::env(SIGNOFF_ROLE)]

@@ -227,8 +227,8 @@ delay is the setup time that the neighbour's capture may take.
 
 At the top the egress port registers sit inside the partitions, so the mean
 arrival of ``port_clk[i]`` at them is the arrival at the partition's
-``port_clk`` pin plus the partition's own insertion (165.8 ps at SS, 123.5 ps
-at TT and 100.1 ps at FF). The top's constraints count the egress input
+``port_clk`` pin plus the partition's own insertion (182.7 ps at SS, 136.2 ps
+at TT and 110.5 ps at FF). The top's constraints count the egress input
 setup and output hold budgets from that point. They count the egress input
 hold and output setup budgets from the clock at the top's port, which is
 stricter, because the sign-off command judges budgets from the level's own

@@ -1,18 +1,18 @@
 name,figure,value
-pbuf_cluster,bench_cells_per_kcycle,910
-pbuf_cluster,cell_area_um2,3224.26
+pbuf_cluster,bench_cells_per_kcycle,1000
+pbuf_cluster,cell_area_um2,3478.95
 pbuf_cluster,core_area_um2,5164.82
 pbuf_cluster,die_area_um2,5486.75
 pbuf_cluster,excepted_endpoints,166
 pbuf_cluster,exceptions,11
-pbuf_cluster,hold_slack_ns,0.008215
+pbuf_cluster,hold_slack_ns,0.008422
 pbuf_cluster,max_delays_ns,2.176
 pbuf_cluster,period_ns,1
-pbuf_cluster,power_mw,4.2665
-pbuf_cluster,setup_slack_ns,0.024575
-pbuf_cluster,synth_cells,16834
-pbuf_cluster,timed_endpoints,24082
-pbuf_cluster,wire_length_um,87416.7
+pbuf_cluster,power_mw,4.70397
+pbuf_cluster,setup_slack_ns,0.046975
+pbuf_cluster,synth_cells,17803
+pbuf_cluster,timed_endpoints,25422
+pbuf_cluster,wire_length_um,91587.5
 pbuf_top,bench_cells_per_kcycle,910
 pbuf_top,cell_area_um2,8067.84
 pbuf_top,core_area_um2,109847
