@@ -235,45 +235,4 @@ estimate_parasitics -placement
 puts [format "cts: SRAM clock pins lead their registers by %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
-# ----------------------------------------------------------------------------
-# Partition clock pins
-# ----------------------------------------------------------------------------
-
-# The tree builder left the partitions' core_clk pins up to 46 ps apart, most of them early against the top's
-# registers, and every path between a partition and the top takes hold buffers for that. A partition's registers
-# sit its own insertion behind its pin, so delay buffers bring each early pin to within half a step of the top
-# registers' mean arrival less that insertion. A late pin is left as it is.
-proc slow_arrival {pin_name} {
-    expr {[get_property [get_pins $pin_name] arrival_max_rise]}
-}
-set top_clock_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    set name [get_full_name $pin]
-    if {![string match u_cluster* $name] && ![string match *u_macro* $name]} {
-        lappend top_clock_pins $name
-    }
-}
-set top_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap name $top_clock_pins {slow_arrival $name}]]]
-                    / [llength $top_clock_pins]}]
-set partition_target [expr {$top_mean - $partition_core_insertion}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pbuf_cluster"} {
-        continue
-    }
-    set pin_name [$inst getName]/core_clk
-    set pin_box  [[$block findITerm $pin_name] getBBox]
-    set location [list [expr {[$pin_box xCenter] / 1000.0}] [expr {[$pin_box yCenter] / 1000.0}]]
-    set delays   0
-    while {[slow_arrival $pin_name] < $partition_target - $clock_balance_step / 2} {
-        insert_buffer -load_pins [list $pin_name] -buffer_cell [lindex $clock_buffers 0] -location $location \
-            -buffer_name [$inst getName]_core_clk_delay_$delays -net_name [$inst getName]_core_clk_delay_net_$delays
-        estimate_parasitics -placement
-        incr delays
-    }
-    puts [format "cts: %-20s at %6.1f ps against %6.1f ps, %d delays" $pin_name [slow_arrival $pin_name] \
-        $partition_target $delays]
-}
-detailed_placement
-estimate_parasitics -placement
-
 write_db $build_dir/5_0_trees.odb

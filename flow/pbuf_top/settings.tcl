@@ -80,10 +80,6 @@ set sram_clock_lead      40.0
 set sram_clock_reach     60.0
 set sram_clock_far_reach 160.0
 
-# core_clk insertion from a partition's pin to the mean of its registers at SS, as the top's flat timing read
-# it (run R12)
-set partition_core_insertion 134.6
-
 # In shift a partition's port_clk pin follows its core_clk pin by the target, and the partition's shift
 # constraints allow the offsets from the least to the most. The late port branch and the early mc_clk branch
 # meet the top's egress outputs and memory-return inputs, whose hold in shift counts from the core tree's mean
