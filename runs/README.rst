@@ -33,6 +33,8 @@ R09   pbuf_top     86b6bf1  signoff      +29.9         0             +10.4      
 R10   pbuf_top     5aaea8b  views        -             -             -          -     -        -
 R11   pbuf_cluster ffc316b  signoff      +24.6         0             +8.2       0     0        3,224 um2, 16,834
 R11   pbuf_top     2a4ee41  signoff      +41.4         0             +11.7      0     0        8,068 um2
+R12   pbuf_cluster d37f31d  signoff      +47.0         0             +8.4       0     0        3,479 um2, 17,803
+R12   pbuf_top     b04e0ad  signoff      +19.0         0             +11.2      0     0        8,077 um2
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
@@ -45,8 +47,10 @@ B02   47b8f9c  four fetches outstanding per cluster           754
 B03   d99377e  overlapped pointer operations, next_last       844
 B04   df782be  staging slot released with its last word       958
 B05   57f33ee  figure counted per unblocked read slot         910
+B06   758756d  next block held per queue in the reader        1000
 ===== ======== ============================================== ======================
 
 B05 changed the figure's definition, not the design: from B05 on the figure
 counts reads per unblocked read slot (R11), and the RTL of B04 reads 910 on
-it.
+it. B06 is the one RTL change after the freeze (R12), and it reads 1000
+with seeds 1 to 12 in both simulators.
