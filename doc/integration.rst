@@ -15,8 +15,8 @@ The top is a 475.2 by 237.6 um block with its eight partitions (90.72 by
 60.48 um each) and 27 SRAMs inside. The partitions are hardened once and
 placed eight times, so a chip that uses the top needs the partition's views
 only to time or check the top again. The following table gives the pin map
-of the top, read from the routed layout of run R09. Positions are in um along
-the edge, from the die's lower left corner.
+of the top, read from the routed layout of the release run R13. Positions
+are in um along the edge, from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +30,12 @@ the edge, from the die's lower left corner.
    * - ``mcr_data[511:0]``
      - north
      - M5
-     - 29.6 to 353.1
+     - 29.9 to 353.1
      - word k above pool column k
    * - ``mc_clk``, ``mc_rst_n``, ``core_clk``, ``core_rst_n``
      - north
      - M5
-     - 191.7 to 192.0
+     - 191.4 to 191.7
      - side by side at the middle
    * - ``mcr_valid``, ``mcr_tag``, ``mcr_credit``
      - north
@@ -60,12 +60,12 @@ the edge, from the die's lower left corner.
    * - ``desc_in[319:0]``
      - west
      - M4
-     - 92.9 to 123.6
+     - 94.3 to 124.9
      - beside the partitions
    * - ``desc_out[319:0]``
      - east
      - M4
-     - 92.9 to 123.6
+     - 94.2 to 124.8
      - facing ``desc_in``
    * - ``sched_*``
      - east
@@ -75,12 +75,13 @@ the edge, from the die's lower left corner.
    * - ``port_clk[i]``, ``port_rst_n[i]``, egress port i
      - south
      - M5
-     - 46.8 to 373.3
+     - 52.2 to 389.0
      - below partition i, cluster 0 in the west
 
 The partition's pins are all on M5. The pins from the top are on its north
 edge, and ``port_clk``, ``port_rst_n`` and the egress port on its south edge
-(44.4 to 60.9 um). The interface description gives each port's function.
+(35.9 to 87.9 um, run R13). The interface description gives each port's
+function.
 
 2 Clocks
 ========
@@ -107,9 +108,9 @@ registers. The chip must therefore deliver each clock so that the
 neighbour's registers on an interface see it at the block's mean arrival,
 which is the latency that the block expects at that clock port. The
 following table gives that latency from each clock port, as the sign-off
-runs of R09 measured it. The core_clk tree of the top has at most 600 ps of
+runs of R13 measured it. The core_clk tree of the top has at most 600 ps of
 insertion from the top's root and 100 ps of skew across both levels, and
-the project's own check read 395.6 ps and 50.4 ps at SS (R09).
+the project's own check read 462.0 ps and 63.9 ps at SS (R13).
 
 .. list-table::
    :header-rows: 1
@@ -123,63 +124,65 @@ the project's own check read 395.6 ps and 50.4 ps at SS (R09).
      - Counted at
    * - ``pbuf_top``
      - ``core_clk``
-     - 373.0
-     - 276.9
-     - 224.6
+     - 431.8
+     - 325.0
+     - 266.4
      - the top's core_clk registers
    * - ``pbuf_top``
      - ``mc_clk``
-     - 200.7
-     - 148.0
-     - 119.3
+     - 205.3
+     - 151.9
+     - 122.9
      - the return FIFO's write side
    * - ``pbuf_top``
      - ``pclk``
-     - 142.5
-     - 105.5
-     - 85.4
+     - 138.0
+     - 102.4
+     - 82.9
      - the APB slave
    * - ``pbuf_top``
      - ``scan_clk``
-     - 500.2
-     - 376.5
-     - 306.8
+     - 549.1
+     - 419.5
+     - 346.0
      - every top register, shift mode
    * - ``pbuf_top``
      - ``port_clk[i]``
-     - 213 to 222
-     - 158 to 166
-     - 128 to 134
+     - 228 to 241
+     - 169 to 180
+     - 137 to 146
      - partition i's egress registers: the top's branch to the partition pin plus the partition's own insertion
    * - ``pbuf_cluster``
      - ``core_clk``
-     - 164.1
-     - 119.2
-     - 94.8
+     - 170.8
+     - 123.5
+     - 97.8
      - the partition's core_clk registers
    * - ``pbuf_cluster``
      - ``port_clk``
-     - 166.6
-     - 124.1
-     - 100.5
+     - 182.7
+     - 136.2
+     - 110.5
      - the egress registers
 
-The top's ``port_clk`` branches reach the partition pins in 41.8 to 61.1 ps
-at SS, 30.7 to 45.1 ps at TT and 24.7 to 36.6 ps at FF, early to late (run R10, resolved
-constraints). The figures in the table add the partition's own port_clk
-insertion to the middle of each partition's range.
+The top's ``port_clk`` branches reach the partition pins in 40.8 to 63.7 ps
+at SS, 30.0 to 47.5 ps at TT and 24.2 to 38.8 ps at FF, early to late (run
+R13, resolved constraints). The figures in the table add the partition's own
+port_clk insertion to the middle of each partition's range.
 
 In shift mode the tester's ``scan_clk`` drives every tree at both levels,
 through the test clock mux at each root. The chip's scan clock must reach
-every neighbour's registers on an interface 500.2 ps (SS) and 306.8 ps (FF)
+every neighbour's registers on an interface 549.1 ps (SS) and 346.0 ps (FF)
 after the top's ``scan_clk`` port, so that the shift-mode port budgets hold
 at every clock root. Inside the top, each partition's ``port_clk`` pin
-receives ``scan_clk`` 20 to 80 ps after its ``core_clk`` pin, from its
-early edge against the core pin's late one to its late edge against the core
-pin's early one. A chip that uses the partition elsewhere must keep that
-offset, which the partition's shift constraints hold as the source latency
-of ``scan_port_clk``. The partition's shift-mode latencies are those of its
-functional clocks, with 50 ps of that offset on ``port_clk`` (216.6 ps at SS).
+receives ``scan_clk`` 20 to 80 ps after its ``core_clk`` pin, from its early
+edge against the core pin's late one to its late edge against the core pin's
+early one (run R13 read 48.9 to 69.9 ps at SS and 27.9 to 40.0 ps at FF). A
+chip that uses the partition elsewhere must keep that offset, which the
+partition's shift constraints hold as the source latency of
+``scan_port_clk``. The partition's shift-mode latencies are those of its
+functional clocks, with 50 ps of that offset on ``port_clk`` (232.7 ps at SS,
+run R13).
 
 3 Resets
 ========
@@ -294,7 +297,7 @@ on the east edge through exactly two registers of 320 bits on ``core_clk``
 (``u_desc_pipe``, stages 1 and 2), with no reset and no enable. A word that
 enters on one edge leaves after the second edge. Each side has 440 ps of the
 period outside the block, in both modes. Its first stage holds the latest
-core_clk pin of the top (395.6 ps at SS, run R09).
+core_clk pin of the top (462.0 ps at SS, run R13).
 
 6 Power and layers
 ==================
@@ -306,7 +309,7 @@ the cell rails on M1 and M2. The partition's supply pins are its M6
 straps (0.288 um at 10.8 um), which the top's M7 straps join. The static
 IR-drop limit of 3% per rail is shared between the levels because their drops
 add. The following table gives each level's share and the drop that the
-sign-off runs of R09 read.
+sign-off runs of R13 read.
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +317,11 @@ sign-off runs of R09 read.
 
    * - Level
      - Share
-     - Drop (R09)
+     - Drop (R13)
      - Supply pins
    * - ``pbuf_cluster``
      - 0.5%
-     - 0.25% (1.74 mV)
+     - 0.28% (1.94 mV)
      - M6 straps
    * - ``pbuf_top``
      - 2.5%
@@ -326,9 +329,9 @@ sign-off runs of R09 read.
      - M9 straps
 
 The two shares take the whole 3%, so any drop in the chip's grid above the
-top's M9 straps comes out of the margin that the measured drops leave (0.95%
+top's M9 straps comes out of the margin that the measured drops leave (0.92%
 of the 3%). The top's drop was read with the supply applied over all of its
-M9 straps, and its power (160.7 mW at R09's workload, 134.9 mW
+M9 straps, and its power (164.1 mW at R13's workload, 138.4 mW
 of it in the SRAMs) rests on the SRAM powers that the specification gives.
 
 The partition's abstract obstructs M1 to M6 over its whole outline, and the
@@ -468,24 +471,27 @@ missing or empty.
    * - ``LEVEL.hold_buffers.rpt``
      - hold-buffer area by cause against the budget, with the check's result line
 
-The resolved constraints are written by ``flow/scripts/resolve_constraints.tcl``
-from the routed layout at each corner. Each port delay holds the clock
-arrival at the register that sign-off counts from, and also the clock
-reconvergence credit of the port's worst path, so the copy gives the
-source's slack at every port. The build checks that to 0.5 ps, and run R10
-read 0.00 ps at both levels. A copy serves only the layout that it was
-written from, and its clocks must be propagated.
+The resolved constraints are written by
+``flow/scripts/resolve_constraints.tcl`` from the routed layout at each
+corner. Each port delay holds the clock arrival at the register that sign-off
+counts from, and also the clock reconvergence credit of the port's worst
+path, so the copy gives the source's slack at every port. The build checks
+that to 0.5 ps, and run R13 read 0.00 ps at both levels, in both modes and at
+every corner. A copy serves only the layout that it was written from, and its
+clocks must be propagated.
 
 The timing views hold the block's own 5% on-chip variation in their setup and
-hold checks, and none in their clock-to-output arcs (run R10). The parent
-must therefore derate the clock-to-output arcs as it derates any cell, and
-must not derate the checks again. With that, the top's views matched flat
-timing at the egress, fetch, memory-return and schedule pins within 2 ps at
-SS and FF (run R10). There is no shift-mode view, so the top's shift timing
-does not see ``scan_en`` and the chain heads into the partitions (8 of the
-40 ``scan_in`` ports). The project's flat timing, which reads the partitions'
-netlists, covers them. The sign-off record states for each level whether it
-has signed off.
+hold checks, and none in their clock-to-output arcs. The parent must
+therefore derate the clock-to-output arcs as it derates any cell, and must
+not derate the checks again. With that, the top's views matched flat timing
+at the egress, fetch, memory-return and schedule pins within 2 ps at SS and
+FF. These two findings come from run R10, on the layouts of R09. The
+comparison was not repeated on the release layouts of R13, whose views were
+written by the same script. There is no shift-mode view, so the top's shift
+timing does not see ``scan_en`` and the chain heads into the partitions (8 of
+the 40 ``scan_in`` ports). The project's flat timing, which reads the
+partitions' netlists, covers them. The sign-off record states for each level
+whether it has signed off.
 
 12 Hold buffers
 ===============
@@ -509,27 +515,31 @@ Domain crossing           launch and capture on the trees of different functiona
 Other                     every remaining path
 ========================= ===========================================================
 
-The following table gives the shares of standard-cell area on the layouts of
-run R09, as the check read them again in run R10.
+The following table gives the shares of standard-cell area on the release
+layouts of run R13, with the number of buffers in the totals.
 
 ========================= ================ ================
 Cause                     ``pbuf_cluster`` ``pbuf_top``
 ========================= ================ ================
-Domain crossing           0.04%            0.00%
-Macro pin                 0.00%            3.16%
-Scan                      1.96%            3.86%
-Level or partition port   0.17%            1.58%
-Other                     0.49%            0.19%
-Total                     2.65% (1,129)    8.78% (8,974)
+Domain crossing           0.20%            0.00%
+Macro pin                 0.00%            3.84%
+Scan                      2.91%            3.61%
+Level or partition port   0.11%            2.44%
+Other                     0.59%            0.23%
+Total                     3.81% (1,744)    10.12% (10,314)
 Limit                     8%               10%
 ========================= ================ ================
+
+The top is over its 10% limit by 0.12 point, so its check fails. The miss is
+listed with its cause in ``signoff/checks/misses``. The partition is within
+its limit.
 
 13 Estimates
 ============
 
 The kit's SRAMs have a typical-only timing model, which the constraints
-derate by 10% at every corner, and their power comes from the
-specification's figures. The following figures rest on that model and are
-estimates: the top's setup and hold slack on SRAM paths, its macro-pin hold
-buffers (3.16%), the early clocks of its SRAMs, its power and its IR drop. The partition
-holds no SRAM, so its figures are not affected.
+derate by 10% at every corner, and their power comes from the specification's
+figures. The following figures rest on that model and are estimates: the
+top's setup and hold slack on SRAM paths, its macro-pin hold buffers (3.84%),
+the early clocks of its SRAMs, its power and its IR drop. The partition holds
+no SRAM, so its figures are not affected.

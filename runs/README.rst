@@ -35,6 +35,8 @@ R11   pbuf_cluster ffc316b  signoff      +24.6         0             +8.2       
 R11   pbuf_top     2a4ee41  signoff      +41.4         0             +11.7      0     0        8,068 um2
 R12   pbuf_cluster d37f31d  signoff      +47.0         0             +8.4       0     0        3,479 um2, 17,803
 R12   pbuf_top     b04e0ad  signoff      +19.0         0             +11.2      0     0        8,077 um2
+R13   pbuf_cluster 2c8de48  release      +47.0         0             +8.4       0     0        3,479 um2, 17,803
+R13   pbuf_top     2c8de48  release      +19.0         0             +11.2      0     0        8,077 um2
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.

@@ -12,8 +12,8 @@ ASAP7 at 1.0 GHz.
 
 The picture shows the top's placement without wiring: the eight partitions,
 the 27 SRAMs and the standard cells, each in its own colour and labelled. It
-is written by `make LEVEL=pbuf_top picture` from the final layout of the R09
-run, and `doc/layout_cluster.png` is the partition's.
+is written by `make LEVEL=pbuf_top picture` from the final layout of the
+release run R13, and `doc/layout_cluster.png` is the partition's.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -21,82 +21,117 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen at commit df782be, and no RTL has changed since. The
-outlines in the table below stand from then on, and later changes go in as
-ECOs. After the freeze the specification gained the order of test-mode entry
-and exit (section 13.1), the bench follows it, and the throughput figure is
-now counted per unblocked read slot (section 15.1), so that a read path that
-loses no slot reads exactly 1,000.
+The RTL was frozen at commit df782be. One change followed, for the
+throughput goal alone: the reader keeps each queue's next block (commit
+758756d, specification section 8), so that the POP round trip leaves the read
+path. The outlines stand as frozen, and the partition's cells now fill 61.6%
+of its core against the 58% at which it was sized. After the freeze the
+specification also gained the order of test-mode entry and exit (section
+13.1), and the throughput figure is counted per unblocked read slot (section
+15.1), so that a read path that loses no slot reads exactly 1,000.
 
-The partition `pbuf_cluster` is signed off: the sign-off command gave
-SIGNOFF PASS on it in full (run R11 in [runs/](runs/README.rst)). The top
-`pbuf_top` is not signed off. Its last full run (R11) passed 27 checks with
-every gate-level run passing; it failed only on a stale pending row for the
-earlier gate-level miss, which was then removed, and its throughput goal is
-open. With that row gone a run of the gate-level check alone passed 24 of
-24, so the top stands at SIGNOFF OPEN, which no full run has yet read. No clean-checkout `make signoff` has been run on this commit.
+Both levels are signed off: from a clean checkout of commit 2c8de48,
+`make signoff` gave SIGNOFF PASS on `pbuf_cluster` and on `pbuf_top` (run
+R13 in [runs/](runs/README.rst)). Two targets that the sign-off command does
+not judge are missed, and the project's own checks list them as misses
+([signoff/checks/misses](signoff/checks/misses)):
 
-Throughput is the one open target: 910 on the slot figure, so about 9% of
-the unblocked read slots are lost, about 90% of them to the POP round trip.
-A fourth attempt keeps each queue's next block in the cluster, so that the
-POP leaves the read path. It was reviewed (design review, section 5) and its
-pointer-pipeline model passes, and its RTL passed the twelve testbench runs
-outside this design, but it is not in the design: its assertions were not
-yet seen to fail, and both levels would need a new layout. What is open
-stands in [signoff/pending](signoff/pending).
+- The partition's utilization, 61.6% at floorplan against 58%, because the
+  next-block change added 174 um2 of cells after the outline was frozen.
+- The top's hold buffers, 10.12% of its cell area against 10%. Two layouts
+  that delayed the partitions' early core_clk pins brought it to 9.49% and
+  10.15%, and the first of them failed flat timing by 12.4 ps on the
+  descriptor inputs (run R12).
 
-The mutant check passes on both levels under the sign-off command's bar, but
-mutants survive that still need better tests: eight in the partition's run
-(among them `cluster_reader.sv:182`, `cluster_egress.sv:83`,
-`cluster_rank.sv:61`, `cluster_staging.sv:92` and `cluster_deficit.sv:101`)
-and two in the top's (`pbuf_return.sv:320` and `cluster_op_queue.sv:40`), as
-the R11 logs list them.
+Other weaknesses are open. The workload's return-credit check fails with
+seeds 6 and 8 in Verilator and 6 and 10 in the simulator: at the full read
+rate a stretch of returns to one bank leaves cells waiting with their
+credits until the controller runs out (specification section 15.4). No
+cell is lost, and the check stays in. Mutants survive that no port check
+can catch, five in the partition and one in the top, each argued in
+[tb/README.rst](tb/README.rst) section 4.1.
 
-The hand-off (`make handoff`) was built on copies of the R09 layouts while
-the layouts were rebuilt. It has not yet been built from a clean checkout,
-and there is no release yet.
-
-The figures below come from the sign-off runs R11 on the partition's layout
-of commit c77fc5f (rebuilt unchanged since) and the top's layout of commit
-2a4ee41, with the testbench of commit 57f33ee, and from the project's own
-checks (`make own-checks`) on the same layouts. Figures that depend on the
-SRAMs rest on their typical-only model and are estimates.
+The figures below come from run R13, the clean-checkout `make signoff` of
+commit 2c8de48, and from the project's own checks (`make own-checks`) in the
+same run. Figures that depend on the SRAMs rest on their typical-only model
+and are estimates.
 
 | Target | Limit | Partition | Top | Met |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +24.6 ps | +41.4 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +8.2 ps | +11.7 ps | yes |
-| Hold buffers, share of cell area (own check) | 8% / 10% | 2.65% | 9.42% | yes |
-| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 14.2 ps | 45.9 ps | yes |
-| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 171 ps | 409.5 ps | yes |
-| Flat timing across the hierarchy (own check) | >= 0 | +21.1 ps setup, +9.2 ps hold | +22.6 ps setup, +9.2 ps hold | yes |
-| SLVT share of cells | <= 25% | 0.2% | 6.3% | yes |
-| Outline (die area goal of the limits) | 3:2 at 58% / 2:1 | die 90.72 x 60.48 um, core 88.56 x 58.32 um | die 475.2 x 237.6 um, core 470.88 x 233.28 um | yes |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +47.0 ps | +19.0 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +8.4 ps | +11.2 ps | yes |
+| Hold buffers, share of cell area (own check) | 8% / 10% | 3.81% | 10.12% | top no, listed |
+| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 9.4 ps | 63.9 ps | yes |
+| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 176.5 ps | 462.0 ps | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +39.7 ps setup, +9.2 ps hold | +16.0 ps setup, +9.2 ps hold | yes |
+| SLVT share of cells | <= 25% | 0.3% | 5.6% | yes |
+| Outline (die area goal of the limits) | frozen at RTL freeze | die 90.72 x 60.48 um, core 88.56 x 58.32 um | die 475.2 x 237.6 um, core 470.88 x 233.28 um | yes |
+| Partition utilization at floorplan (own check) | 58% | 61.6% | | no, listed |
 | Routing layers | M6 / M7 | M6 | M7 | yes |
-| Static IR drop | 0.5% / 2.5% | 0.25% | 1.80% | yes |
+| Static IR drop | 0.5% / 2.5% | 0.28% | 1.80% | yes |
 | Router violations, DRC, LVS | none | none | none | yes |
 | Fetch latency without contention | <= 12 cycles | 11 cycles | | yes |
 | One grant per cycle with share check | 1 per cycle | 64 grants in 64 cycles | | yes |
-| Throughput, cells per 1,000 cycles (slot figure) | >= 1000 | 910 | | no |
-| Cells after synthesis (estimate) | 22,000 / 17,640 | 16,834 | 30,253 | estimates corrected |
-| Testbench, coverage, mutants | pass | pass, 8 survivors listed | pass, 2 survivors listed | yes, survivors open |
+| Throughput, cells per 1,000 cycles (slot figure) | >= 1000 | 1000 | | yes |
+| Cells after synthesis (estimate) | 22,000 / 17,640 | 17,803 | 30,253 | estimates corrected |
+| Testbench, coverage (lines, branches) | pass | pass, 100%, 100% | pass, 99.7%, 99.8% | yes |
+| Mutants caught | 85% | 86.7% | 96.7% | yes, survivors argued |
 | Gate-level simulation, 3 random starts and all ones | pass | 24 of 24 | 24 of 24 | yes |
 
 Hold buffers by cause, as shares of each level's standard-cell area, from
-the project's own check on the same layouts:
+the project's own check in the same run:
 
 | Level | Crossing | Macro pin | Scan | Port | Other | Total | Limit |
 |---|---|---|---|---|---|---|---|
-| pbuf_cluster | 0.04% | 0.00% | 1.96% | 0.17% | 0.49% | 2.65% | 8% |
-| pbuf_top | 0.00% | 3.13% | 3.79% | 2.31% | 0.19% | 9.42% | 10% |
+| pbuf_cluster | 0.20% | 0.00% | 2.91% | 0.11% | 0.59% | 3.81% | 8% |
+| pbuf_top | 0.00% | 3.84% | 3.61% | 2.44% | 0.23% | 10.12% | 10% |
 
-The top's share rose from 8.8% (R09) once its egress input setup budget
-counted from the partitions' port registers. Its egress input hold budget
-still counts from the port clock, as the sign-off command judges it, and
-that holds the port share at 2.3%.
+The top's share was 9.42% on the partition before the next-block change
+(R11). Its tree came out with the partitions' clock pins 43 ps apart, most
+of them early against the top's registers, and the macro-pin and scan shares
+rose with it. Delaying the early pins to the top's registers saved hold
+buffers but moved the mean arrival that the descriptor inputs' budget counts
+from, and flat timing then failed (run R12).
 
-The outlines are derived from the partition's synthesized area at 58% and
+The outlines were derived from the partition's synthesized area at 58% and
 3:2, and from the top's contents at 2:1, and stand from the RTL freeze on.
+
+## Release 1.0
+
+Release 1.0 is commit 2c8de48 (tag `release-1.0`). Its design, constraints,
+scripts and testbench are those of the release run R13 in
+[runs/r13_release.rst](runs/r13_release.rst); later commits change
+documents only. From a clean checkout, `make signoff` (72 min 34 s) and
+`make handoff` (36 files in build/handoff) ran once, and then
+`signoff run --release` on each level. The verdict lines were:
+
+    make signoff:  SIGNOFF PASS pbuf_cluster: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    make signoff:  SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    --release:     SIGNOFF PASS pbuf_cluster: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    --release:     SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks:    own-checks: 12 result lines pass, 2 fail, 2 of them listed misses
+
+The figures are those of the table under Status. Open items, each with its
+reason:
+
+- Partition utilization, 61.6% at floorplan against 58%: the next-block
+  change after the freeze added 174 um2 of cells, and the outline stays as
+  frozen, which the limits' area goal holds.
+- Top hold buffers, 10.12% of cell area against 10%: the tree builder left
+  the partitions' clock pins 43 ps apart, and delaying the early pins cost
+  flat timing more than it saved (run R12).
+- The workload's return-credit check fails with seeds 6, 8 and 10: at the
+  full read rate a stretch of returns to one bank holds credits until the
+  controller runs out (specification section 15.4). The sign-off's bench
+  runs seed 1, which passes.
+- Mutant survivors that no port check can catch: five in the partition and
+  one in the top, argued in the testbench notes, section 4.1.
+- The comparison of the top's views with flat timing was made on the R09
+  layouts (R10) and not repeated on the release layouts.
+- The sign-off's bench runs take 44 s, over the command's guide of 40 s.
+- `make ci` fails on the release commit itself, at its document check, on a
+  table of the model notes that overran its column. Commit 530e410 mends
+  only that table, and `make ci` passed on it.
 
 ## Building and testing
 
@@ -107,8 +142,9 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants) on both levels, the partition's flow through placement with its
 floorplan and scan check, an equivalence proof of the placed partition
-against the RTL, and the early sign-off of both levels. It took 17 min 48 s
-on this machine for commit 84db8f0, with other runs beside it. Other
+against the RTL, and the early sign-off of both levels. It took 12 min 6 s
+on this machine for commit 530e410, at a lowered priority beside the release
+run. Other
 targets:
 
 | Target | Result |
