@@ -823,8 +823,13 @@ synchronizer on top chain 0, the ``mc_clk`` one on chain 6, the ``pclk`` one
 on chain 7, and each port synchronizer on its partition's chain 3. The epoch
 reset synchronizer (section 9.3) follows the ``mc_clk`` one on chain 6. The
 remaining flops are stitched by location between the synchronizers and
-``scan_out``. A chain that must change domain gets a lockup latch, but with
-the chains above none is needed.
+``scan_out``. At the top, once the clock trees are built, each domain's
+flops are stitched again in the order of a walk down that domain's tree
+(nearest branch first at every net) and cut into the domain's chains in equal
+shares, so that the two flops of a hop share their clock path down to a leaf
+or near one, and the derates on parted clock paths do not make the hop a hold
+path that needs delay. A chain that must change domain gets a lockup latch,
+but with the chains above none is needed.
 
 In shift, every domain boundary and chain hop is a hold path on
 ``scan_clk``, so hold is repaired in both modes.

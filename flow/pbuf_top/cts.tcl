@@ -229,6 +229,12 @@ foreach entry $sram_clock_pins {
     puts [format "cts: %-48s on %-26s %5.1f um away, %4d registers, %d delays, lead %6.1f ps" $pin_name $best \
         $best_span [llength $register_pins] $delays $best_lead]
 }
+# ----------------------------------------------------------------------------
+# Scan chains along the trees
+# ----------------------------------------------------------------------------
+
+scan_tree_order $scan_chains
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -231,3 +231,211 @@ proc scan_check_complete {} {
         error "scan: [llength $open] scan flops are on no chain, such as [lindex $open 0]"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Chain order along the built clock tree
+# ----------------------------------------------------------------------------
+
+# Chains stitched by location cross the clock tree's branches wherever a row walk passes from one leaf cluster
+# to the next. At such a hop the launch and capture clock paths part near the root, and the early and late
+# derates on the parted stretch come on top of the hold uncertainty: on the top's release layout one such hop at
+# the fast corner had its capture clock 41 ps behind its launch clock after the pessimism credit, and 3,301 of
+# the top's 10,861 hops had hold buffers (3.6% of its cell area). After the tree is built, each domain's flops are taken in the
+# order of a walk down its tree, nearest first at every net: consecutive flops then share a leaf, or part only
+# near the leaves. The walk's order is cut into the domain's chains as the stitch cut its stripes.
+
+# Clock pins of cells that pass a clock on, and the flops at the ends
+proc passes_clock {iterm} {
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+        return [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+    }
+    if {[string match SDF* $name] || [string match DFF* $name] || [string match DLL* $name]} {
+        return 0
+    }
+    return 1
+}
+
+proc box_center {inst} {
+    set box [$inst getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+# The flops below a clock net in walk order, from the position given; returns the order and the last position
+proc tree_walk {net position seen_name} {
+    upvar $seen_name seen
+    set order {}
+    if {[dict exists $seen [$net getName]]} {
+        return [list $order $position]
+    }
+    dict set seen [$net getName] 1
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {([string match SDF* $master] || [string match DFF* $master]) && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [list flop $inst [box_center $inst]]
+        } elseif {[passes_clock $iterm]} {
+            foreach output [output_nets $inst] {
+                lappend sinks [list net $output [box_center $inst]]
+            }
+        }
+    }
+    while {[llength $sinks]} {
+        lassign $position x y
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach sink $sinks {
+            lassign [lindex $sink 2] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $sinks $best] kind object location
+        set sinks [lreplace $sinks $best $best]
+        if {$kind eq "flop"} {
+            lappend order $object
+            set position $location
+        } else {
+            lassign [tree_walk $object $location seen] below position
+            lappend order {*}$below
+        }
+    }
+    return [list $order $position]
+}
+
+# The flops of a chain from its head, walked back from scan_out through scan inputs, buffers and inverters.
+# Repair has rebuilt some flop outputs into trees of buffers and inverter pairs, with scan inputs on their
+# branches; the polarity at every scan input is still that of the flop's output.
+proc chain_members {chain} {
+    set block [ord::get_db_block]
+    set net   [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master]} {
+            lappend flops $driver
+            set net [[$driver findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return [lreverse $flops]
+}
+
+# Buffers and inverters left without loads once the scan inputs have left their nets
+proc remove_unloaded_buffers {} {
+    set block   [ord::get_db_block]
+    set removed 0
+    set found   1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+proc scan_tree_order {scan_chains} {
+    set block [ord::get_db_block]
+    set hops_before 0
+    set hops_after  0
+    dict for {clock_port chains} $scan_chains {
+        # The chains' heads, their members and the walk over the domain's tree
+        set heads   {}
+        set members {}
+        foreach chain $chains {
+            set flops [chain_members $chain]
+            if {![llength $flops]} {
+                error "scan: chain $chain holds no flops"
+            }
+            dict set heads $chain [[[lindex $flops 0] findITerm SI] getNet]
+            foreach flop $flops {
+                dict set members [$flop getName] $chain
+            }
+        }
+        set seen {}
+        set port [$block findBTerm $clock_port]
+        set port_box [$port getBBox]
+        lassign [tree_walk [$port getNet] [list [$port_box xCenter] [$port_box yCenter]] seen] walk
+        set order {}
+        foreach flop $walk {
+            if {[dict exists $members [$flop getName]]} {
+                lappend order $flop
+                dict unset members [$flop getName]
+            }
+        }
+        if {[dict size $members]} {
+            error "scan: [dict size $members] flops of the $clock_port chains lie on no branch of its tree"
+        }
+
+        # Cut into chains as before: equal shares, the last one shorter
+        set size [expr {int(ceil(double([llength $order]) / [llength $chains]))}]
+        foreach chain $chains {
+            set part  [move_first_stage_from_end [lrange $order 0 [expr {$size - 1}]]]
+            set order [lrange $order $size end]
+
+            # The chain ends at the port's own buffer where placement gave it one, else at the port
+            set out_port [$block findBTerm "scan_out\[$chain\]"]
+            set out_end  $out_port
+            foreach iterm [[$out_port getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    set out_end [[$iterm getInst] findITerm A]
+                }
+            }
+            $out_end disconnect
+            set tail_net [dict get $heads $chain]
+            foreach flop $part {
+                [$flop findITerm SI] disconnect
+            }
+            foreach flop $part {
+                [$flop findITerm SI] connect $tail_net
+                set output [$flop findITerm QN]
+                if {[$output getNet] eq "NULL"} {
+                    $output connect [odb::dbNet_create $block "scan_[$flop getId]_qn"]
+                }
+                set tail_net [$output getNet]
+            }
+            $out_end connect $tail_net
+            puts "scan: chain $chain on $clock_port reordered along its tree, [llength $part] flops"
+        }
+    }
+    puts "scan: [remove_unloaded_buffers] buffers without loads removed"
+    scan_check_complete
+}
