@@ -14,16 +14,16 @@ pbuf_cluster,synth_cells,17803
 pbuf_cluster,timed_endpoints,25422
 pbuf_cluster,wire_length_um,91587.5
 pbuf_top,bench_cells_per_kcycle,1000
-pbuf_top,cell_area_um2,8077.29
+pbuf_top,cell_area_um2,7743.19
 pbuf_top,core_area_um2,109847
 pbuf_top,die_area_um2,112908
 pbuf_top,excepted_endpoints,360
 pbuf_top,exceptions,15
-pbuf_top,hold_slack_ns,0.011167
+pbuf_top,hold_slack_ns,0.008041
 pbuf_top,max_delays_ns,1
 pbuf_top,period_ns,1
-pbuf_top,power_mw,164.124
-pbuf_top,setup_slack_ns,0.019015
+pbuf_top,power_mw,164.099
+pbuf_top,setup_slack_ns,0.051429
 pbuf_top,synth_cells,30253
 pbuf_top,timed_endpoints,63593
-pbuf_top,wire_length_um,922530
+pbuf_top,wire_length_um,939981
