@@ -15,7 +15,7 @@ The top is a 475.2 by 237.6 um block with its eight partitions (90.72 by
 60.48 um each) and 27 SRAMs inside. The partitions are hardened once and
 placed eight times, so a chip that uses the top needs the partition's views
 only to time or check the top again. The following table gives the pin map
-of the top, read from the routed layout of the release run R13. Positions
+of the top, read from the routed layout of the release run R15. Positions
 are in um along the edge, from the die's lower left corner.
 
 .. list-table::
@@ -80,7 +80,7 @@ are in um along the edge, from the die's lower left corner.
 
 The partition's pins are all on M5. The pins from the top are on its north
 edge, and ``port_clk``, ``port_rst_n`` and the egress port on its south edge
-(35.9 to 87.9 um, run R13). The interface description gives each port's
+(35.9 to 87.9 um, run R15). The interface description gives each port's
 function.
 
 2 Clocks
@@ -108,9 +108,9 @@ registers. The chip must therefore deliver each clock so that the
 neighbour's registers on an interface see it at the block's mean arrival,
 which is the latency that the block expects at that clock port. The
 following table gives that latency from each clock port, as the sign-off
-runs of R13 measured it. The core_clk tree of the top has at most 600 ps of
+runs of R15 measured it. The core_clk tree of the top has at most 600 ps of
 insertion from the top's root and 100 ps of skew across both levels, and
-the project's own check read 462.0 ps and 63.9 ps at SS (R13).
+the project's own check read 480.7 ps and 84.1 ps at SS (R15).
 
 .. list-table::
    :header-rows: 1
@@ -124,27 +124,27 @@ the project's own check read 462.0 ps and 63.9 ps at SS (R13).
      - Counted at
    * - ``pbuf_top``
      - ``core_clk``
-     - 431.8
-     - 325.0
+     - 431.3
+     - 324.9
      - 266.4
      - the top's core_clk registers
    * - ``pbuf_top``
      - ``mc_clk``
-     - 205.3
-     - 151.9
-     - 122.9
+     - 204.2
+     - 151.0
+     - 122.0
      - the return FIFO's write side
    * - ``pbuf_top``
      - ``pclk``
-     - 138.0
-     - 102.4
-     - 82.9
+     - 137.0
+     - 101.8
+     - 82.5
      - the APB slave
    * - ``pbuf_top``
      - ``scan_clk``
-     - 549.1
-     - 419.5
-     - 346.0
+     - 555.0
+     - 425.4
+     - 351.6
      - every top register, shift mode
    * - ``pbuf_top``
      - ``port_clk[i]``
@@ -165,24 +165,24 @@ the project's own check read 462.0 ps and 63.9 ps at SS (R13).
      - 110.5
      - the egress registers
 
-The top's ``port_clk`` branches reach the partition pins in 40.8 to 63.7 ps
-at SS, 30.0 to 47.5 ps at TT and 24.2 to 38.8 ps at FF, early to late (run
-R13, resolved constraints). The figures in the table add the partition's own
+The top's ``port_clk`` branches reach the partition pins in 40.5 to 63.5 ps
+at SS, 29.8 to 47.4 ps at TT and 24.0 to 38.7 ps at FF, early to late (run
+R15, resolved constraints). The figures in the table add the partition's own
 port_clk insertion to the middle of each partition's range.
 
 In shift mode the tester's ``scan_clk`` drives every tree at both levels,
 through the test clock mux at each root. The chip's scan clock must reach
-every neighbour's registers on an interface 549.1 ps (SS) and 346.0 ps (FF)
+every neighbour's registers on an interface 555.0 ps (SS) and 351.6 ps (FF)
 after the top's ``scan_clk`` port, so that the shift-mode port budgets hold
 at every clock root. Inside the top, each partition's ``port_clk`` pin
 receives ``scan_clk`` 20 to 80 ps after its ``core_clk`` pin, from its early
 edge against the core pin's late one to its late edge against the core pin's
-early one (run R13 read 48.9 to 69.9 ps at SS and 27.9 to 40.0 ps at FF). A
+early one (run R15 read 48.7 to 72.4 ps at SS and 27.8 to 41.8 ps at FF). A
 chip that uses the partition elsewhere must keep that offset, which the
 partition's shift constraints hold as the source latency of
 ``scan_port_clk``. The partition's shift-mode latencies are those of its
 functional clocks, with 50 ps of that offset on ``port_clk`` (232.7 ps at SS,
-run R13).
+run R15).
 
 3 Resets
 ========
@@ -296,8 +296,10 @@ The descriptor bus passes from ``desc_in`` on the west edge to ``desc_out``
 on the east edge through exactly two registers of 320 bits on ``core_clk``
 (``u_desc_pipe``, stages 1 and 2), with no reset and no enable. A word that
 enters on one edge leaves after the second edge. Each side has 440 ps of the
-period outside the block, in both modes. Its first stage holds the latest
-core_clk pin of the top (462.0 ps at SS, run R13).
+period outside the block, in both modes. Its first stage lies near the end
+of the top's core_clk tree: it held the top's latest core_clk pin in run R13
+(462.0 ps at SS), and in run R15 an allocator register behind a clock gate is
+the latest (480.7 ps at SS).
 
 6 Power and layers
 ==================
@@ -309,7 +311,7 @@ the cell rails on M1 and M2. The partition's supply pins are its M6
 straps (0.288 um at 10.8 um), which the top's M7 straps join. The static
 IR-drop limit of 3% per rail is shared between the levels because their drops
 add. The following table gives each level's share and the drop that the
-sign-off runs of R13 read.
+sign-off runs of R15 read.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +319,7 @@ sign-off runs of R13 read.
 
    * - Level
      - Share
-     - Drop (R13)
+     - Drop (R15)
      - Supply pins
    * - ``pbuf_cluster``
      - 0.5%
@@ -331,7 +333,7 @@ sign-off runs of R13 read.
 The two shares take the whole 3%, so any drop in the chip's grid above the
 top's M9 straps comes out of the margin that the measured drops leave (0.92%
 of the 3%). The top's drop was read with the supply applied over all of its
-M9 straps, and its power (164.1 mW at R13's workload, 138.4 mW
+M9 straps, and its power (164.1 mW at R15's workload, 138.4 mW
 of it in the SRAMs) rests on the SRAM powers that the specification gives.
 
 The partition's abstract obstructs M1 to M6 over its whole outline, and the
@@ -476,22 +478,23 @@ The resolved constraints are written by
 corner. Each port delay holds the clock arrival at the register that sign-off
 counts from, and also the clock reconvergence credit of the port's worst
 path, so the copy gives the source's slack at every port. The build checks
-that to 0.5 ps, and run R13 read 0.00 ps at both levels, in both modes and at
+that to 0.5 ps, and run R15 read 0.00 ps at both levels, in both modes and at
 every corner. A copy serves only the layout that it was written from, and its
 clocks must be propagated.
 
 The timing views hold the block's own 5% on-chip variation in their setup and
 hold checks, and none in their clock-to-output arcs. The parent must
 therefore derate the clock-to-output arcs as it derates any cell, and must
-not derate the checks again. With that, the top's views matched flat timing
-at the egress, fetch, memory-return and schedule pins within 2 ps at SS and
-FF. These two findings come from run R10, on the layouts of R09. The
-comparison was not repeated on the release layouts of R13, whose views were
-written by the same script. There is no shift-mode view, so the top's shift
-timing does not see ``scan_en`` and the chain heads into the partitions (8 of
-the 40 ``scan_in`` ports). The project's flat timing, which reads the
-partitions' netlists, covers them. The sign-off record states for each level
-whether it has signed off.
+not derate the checks again. Both findings were first made in run R10, on
+the layouts of R09, and the comparison with flat timing was repeated on the
+release layouts of R15 at the egress, fetch, memory-return and schedule pins.
+There the clock-to-output arcs of the top's views were within 1.6 ps of flat
+timing without derate at SS and 1.0 ps at FF, and their setup and hold checks
+within 0.1 ps of flat timing with the 5% derate. There is no shift-mode view,
+so the top's shift timing does not see ``scan_en`` and the chain heads into
+the partitions (8 of the 40 ``scan_in`` ports). The project's flat timing,
+which reads the partitions' netlists, covers them. The sign-off record states
+for each level whether it has signed off.
 
 12 Hold buffers
 ===============
@@ -516,23 +519,21 @@ Other                     every remaining path
 ========================= ===========================================================
 
 The following table gives the shares of standard-cell area on the release
-layouts of run R13, with the number of buffers in the totals.
+layouts of run R15, with the number of buffers in the totals.
 
 ========================= ================ ================
 Cause                     ``pbuf_cluster`` ``pbuf_top``
 ========================= ================ ================
 Domain crossing           0.20%            0.00%
-Macro pin                 0.00%            3.84%
-Scan                      2.91%            3.61%
-Level or partition port   0.11%            2.44%
-Other                     0.59%            0.23%
-Total                     3.81% (1,744)    10.12% (10,314)
+Macro pin                 0.00%            3.27%
+Scan                      2.91%            0.02%
+Level or partition port   0.11%            2.19%
+Other                     0.59%            0.21%
+Total                     3.81% (1,744)    5.69% (5,371)
 Limit                     8%               10%
 ========================= ================ ================
 
-The top is over its 10% limit by 0.12 point, so its check fails. The miss is
-listed with its cause in ``signoff/checks/misses``. The partition is within
-its limit.
+Both levels are within their limits, so both checks pass.
 
 13 Estimates
 ============
@@ -540,6 +541,6 @@ its limit.
 The kit's SRAMs have a typical-only timing model, which the constraints
 derate by 10% at every corner, and their power comes from the specification's
 figures. The following figures rest on that model and are estimates: the
-top's setup and hold slack on SRAM paths, its macro-pin hold buffers (3.84%),
+top's setup and hold slack on SRAM paths, its macro-pin hold buffers (3.27%),
 the early clocks of its SRAMs, its power and its IR drop. The partition holds
 no SRAM, so its figures are not affected.
