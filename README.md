@@ -153,9 +153,8 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants) on both levels, the partition's flow through placement with its
 floorplan and scan check, an equivalence proof of the placed partition
-against the RTL, and the early sign-off of both levels. It took 12 min 11 s
-on this machine for commit 96add98, and 12 min 6 s for commit 530e410 at a
-lowered priority beside the release run. Other
+against the RTL, and the early sign-off of both levels. It took 12 min 24 s
+on this machine for commit 9ed7898, with an empty home folder. Other
 targets:
 
 | Target | Result |
