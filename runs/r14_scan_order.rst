@@ -95,7 +95,32 @@ with 2.1 fF of load, from a slow edge on the long net of that gate's tree.
 The tree is built before the chains change, so the routes of that net are
 the likely cause; it was not traced further.
 
-4 Not run
+4 Partition area trials
+=======================
+
+The partition's utilization, 61.6% at floorplan against 58% +- 1, needs its
+synthesized area to fall from 2,818.7 um2 to 2,684 um2 or less (4.8%), since
+the scan flops that the floorplan swaps in add 363 um2 whatever the netlist.
+Five scratch syntheses of the partition's RTL (unchanged since release 1.0),
+the first with the project's synthesis script as it is and the others with it
+changed in one place each, read:
+
+============================================ ========== ============
+Synthesis                                    Area um2   Against R13
+============================================ ========== ============
+As in the flow (high effort, balanced)       2,818.7    0
+Goal area                                    2,828.4    +0.3%
+Highest effort                               2,818.7    0
+Clock loosened to 1,150 ps (met 1,208 ps)    2,812.5    -0.2%
+Registers not kept (the sign-off's register  2,806.7    -0.4%
+check could not follow such a netlist)
+============================================ ========== ============
+
+Flops take 1,452 um2 of the netlist and are kept, so the design's area does
+not depend on how it is synthesized, and none of these was taken into the
+flow. The item stays a listed miss.
+
+5 Not run
 =========
 
 The partition was not laid out again. The macro-pin share, now the largest,

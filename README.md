@@ -41,8 +41,9 @@ not judge is missed, and the project's own checks list it as a miss
   next-block change added 174 um2 of cells after the outline was frozen.
   Synthesis does not close the gap: built for area, at a looser clock or
   without kept registers, the partition's netlist moved by +0.3%, -0.2% and
-  -0.4% of its 2,819 um2, where 4.8% would be needed. The outline could only
-  grow against the limits' area goal, which holds the outline of the freeze.
+  -0.4% of its 2,819 um2, where 4.8% would be needed (run R14, section 4).
+  The outline could only grow against the limits' area goal, which holds the
+  outline of the freeze.
 
 The top's hold buffers, 10.12% of its cell area in R13, are 5.69% since its
 scan chains are stitched again along its clock trees (run R14).
