@@ -33,81 +33,122 @@ module cluster_deficit
   output logic [SEQ_BITS-1:0]   pick_seq
 );
 
-  // deficit: uncovered entries, cover: tag of the first uncovered entry,
+  // deficit: uncovered entries, first: tag of the first uncovered entry,
   // surplus: fetched cells beyond the entries, avail: known cells beyond those
-  logic [5:0]          deficit_q  [QUEUES];
-  logic [4:0]          cover_q    [QUEUES];
-  logic [1:0]          surplus_q  [QUEUES];
-  logic [1:0]          avail_q    [QUEUES];
-  logic [5:0]          deficit_d  [QUEUES];
-  logic [4:0]          cover_d    [QUEUES];
-  logic [1:0]          surplus_d  [QUEUES];
-  logic [1:0]          avail_d    [QUEUES];
+  typedef struct packed {
+    logic [5:0] deficit;
+    logic [4:0] first;
+    logic [1:0] surplus;
+    logic [1:0] avail;
+  } counts_t;
+
+  counts_t             counts     [QUEUES];
+  counts_t             fetch_next;
+  counts_t             entry_next;
   logic [2:0]          deficit_sat[QUEUES];
   logic [SEQ_BITS-1:0] seq        [QUEUES];
   logic [QUEUES-1:0]   fetch_hit;
   logic [QUEUES-1:0]   entry_hit;
+  logic [QUEUES-1:0]   counts_load;
+  logic [QUEUES-1:0]   counts_clk;
   logic [QUEUES-1:0]   seq_load;
   logic [QUEUES-1:0]   seq_clk;
-  logic [2:0]          take       [QUEUES];
-  logic [1:0]          extra      [QUEUES];
-  logic [QUEUES-1:0]   spare;
-  logic [QUEUES-1:0]   grow;
-  logic [QUEUES-1:0]   use_spare;
   logic                fetch_same;
+  logic                entry_same;
+  logic                fetch_spare;
+  logic                fetch_grow;
+  logic                fetch_use;
+  logic                entry_spare;
+  logic                entry_grow;
+  counts_t             fetch_counts;
+
+  // An entry replaces its queue's avail, so the old one is never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  counts_t             entry_counts;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Cover check of a new entry
   // ==========================================================================
 
   // A fetch of the same queue in this cycle adds its spare cells at once
+  assign entry_counts  = counts[entry_queue];
   assign fetch_same    = fetch_valid & (fetch_queue == entry_queue) & (fetch_extra != 2'd0);
-  assign entry_covered = (surplus_q[entry_queue] != 2'd0) | fetch_same;
-  assign entry_tag     = cover_q[entry_queue] + deficit_q[entry_queue][4:0];
+  assign entry_spare   = entry_counts.surplus != 2'd0;
+  assign entry_grow    = ~entry_spare;
+  assign entry_covered = entry_spare | fetch_same;
+  assign entry_tag     = entry_counts.first + entry_counts.deficit[4:0];
 
   // ==========================================================================
   // Counter updates
   // ==========================================================================
 
-  // Each queue repeats the cover check locally, which keeps the lookup off these paths
+  // The fetch queue's new counters include an entry of the same queue in this cycle
+  assign fetch_counts = counts[fetch_queue];
+  assign entry_same   = entry_valid & (entry_queue == fetch_queue);
+  assign fetch_spare  = (fetch_counts.surplus != 2'd0) | (fetch_extra != 2'd0);
+  assign fetch_grow   = entry_same & ~fetch_spare;
+  assign fetch_use    = entry_same & fetch_spare;
+
   always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      fetch_hit[queue] = fetch_valid & (fetch_queue == QUEUE_BITS'(queue));
-      entry_hit[queue] = entry_valid & (entry_queue == QUEUE_BITS'(queue));
-      take[queue]      = fetch_hit[queue] ? fetch_take : 3'd0;
-      extra[queue]     = fetch_hit[queue] ? fetch_extra : 2'd0;
-      spare[queue]     = (surplus_q[queue] != 2'd0) | (fetch_hit[queue] & (fetch_extra != 2'd0));
-      grow[queue]      = entry_hit[queue] & ~spare[queue];
-      use_spare[queue] = entry_hit[queue] & spare[queue];
-      deficit_d[queue] = deficit_q[queue] - 6'(take[queue]) + 6'(grow[queue]);
-      cover_d[queue]   = cover_q[queue] + 5'(take[queue]) + 5'(use_spare[queue]);
-      surplus_d[queue] = surplus_q[queue] + extra[queue] - 2'(use_spare[queue]);
-      if (entry_hit[queue]) begin
-        avail_d[queue] = (entry_more > surplus_d[queue]) ? entry_more - surplus_d[queue] : 2'd0;
-      end else if (avail_q[queue] > extra[queue]) begin
-        avail_d[queue] = avail_q[queue] - extra[queue];
-      end else begin
-        avail_d[queue] = 2'd0;
-      end
+    fetch_next.deficit = fetch_counts.deficit - 6'(fetch_take) + 6'(fetch_grow);
+    fetch_next.first   = fetch_counts.first + 5'(fetch_take) + 5'(fetch_use);
+    fetch_next.surplus = fetch_counts.surplus + fetch_extra - 2'(fetch_use);
+    if (entry_same) begin
+      fetch_next.avail = (entry_more > fetch_next.surplus) ? entry_more - fetch_next.surplus : 2'd0;
+    end else if (fetch_counts.avail > fetch_extra) begin
+      fetch_next.avail = fetch_counts.avail - fetch_extra;
+    end else begin
+      fetch_next.avail = 2'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        deficit_q[queue] <= '0;
-        cover_q[queue]   <= '0;
-        surplus_q[queue] <= '0;
-        avail_q[queue]   <= '0;
-      end
-    end else begin
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        deficit_q[queue] <= deficit_d[queue];
-        cover_q[queue]   <= cover_d[queue];
-        surplus_q[queue] <= surplus_d[queue];
-        avail_q[queue]   <= avail_d[queue];
+  // An entry of another queue than the fetch's
+  always_comb begin
+    entry_next.deficit = entry_counts.deficit + 6'(entry_grow);
+    entry_next.first   = entry_counts.first + 5'(entry_spare);
+    entry_next.surplus = entry_counts.surplus - 2'(entry_spare);
+    entry_next.avail   = (entry_more > entry_next.surplus) ? entry_more - entry_next.surplus : 2'd0;
+  end
+
+  // Counters of each queue
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_counts
+    logic [5:0] deficit_q;
+    logic [4:0] cover_q;
+    logic [1:0] surplus_q;
+    logic [1:0] avail_q;
+
+    assign fetch_hit[queue]   = fetch_valid & (fetch_queue == QUEUE_BITS'(queue));
+    assign entry_hit[queue]   = entry_valid & (entry_queue == QUEUE_BITS'(queue));
+    assign counts_load[queue] = fetch_hit[queue] | entry_hit[queue] | ~rst_n;
+
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counts_load[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (counts_clk[queue])
+    );
+
+    always_ff @(posedge counts_clk[queue]) begin
+      if (!rst_n) begin
+        deficit_q <= '0;
+        cover_q   <= '0;
+        surplus_q <= '0;
+        avail_q   <= '0;
+      end else if (fetch_hit[queue]) begin
+        deficit_q <= fetch_next.deficit;
+        cover_q   <= fetch_next.first;
+        surplus_q <= fetch_next.surplus;
+        avail_q   <= fetch_next.avail;
+      end else begin
+        deficit_q <= entry_next.deficit;
+        cover_q   <= entry_next.first;
+        surplus_q <= entry_next.surplus;
+        avail_q   <= entry_next.avail;
       end
     end
+
+    assign counts[queue] = {deficit_q, cover_q, surplus_q, avail_q};
   end
 
   // ==========================================================================
@@ -143,13 +184,13 @@ module cluster_deficit
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      deficit_sat[queue] = (deficit_q[queue][5:2] != 4'd0) ? 3'd4 : {1'b0, deficit_q[queue][1:0]};
+      deficit_sat[queue] = (counts[queue].deficit[5:2] != 4'd0) ? 3'd4 : {1'b0, counts[queue].deficit[1:0]};
     end
   end
 
   assign pick_deficit = deficit_sat[pick_queue];
-  assign pick_avail   = avail_q[pick_queue];
-  assign pick_cover   = cover_q[pick_queue];
+  assign pick_avail   = counts[pick_queue].avail;
+  assign pick_cover   = counts[pick_queue].first;
   assign pick_seq     = seq[pick_queue];
 
 `ifndef SYNTHESIS
@@ -175,8 +216,8 @@ module cluster_deficit
     logic [5:0] deficit_now;
     logic [1:0] surplus_now;
 
-    assign deficit_now = deficit_q[queue];
-    assign surplus_now = surplus_q[queue];
+    assign deficit_now = counts[queue].deficit;
+    assign surplus_now = counts[queue].surplus;
 
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (surplus_now == 2'd0) || (deficit_now == 6'd0));
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !fetch_hit[queue] || (6'(fetch_take) <= deficit_now));

@@ -69,7 +69,10 @@ module cluster_reader
   logic [1:0]             cur_index_q  [QUEUES];
   logic [QUEUES-1:0]      nxt_valid_q;
   logic [5:0]             nxt_block_q  [QUEUES];
-  logic [5:0]             list_len_q   [QUEUES];
+  logic [5:0]             list_len     [QUEUES];
+  logic [5:0]             list_len_next;
+  logic [QUEUES-1:0]      list_load;
+  logic [QUEUES-1:0]      list_clk;
   logic [1:0]             pop_pending_q [QUEUES];
   logic [1:0]             last_index_q [BANK_BLOCKS];
   logic [255:0]           arrived_q;
@@ -224,15 +227,15 @@ module cluster_reader
 
   // A grant waits one cycle when a departure updates the queue state
   assign grant_taken = grant_pending & ~update;
-  assign pop_list    = list_len_q[depart_queue] != 6'd0;
+  assign pop_list    = list_len[depart_queue] != 6'd0;
 
   // A queue has two places, current and next, and each pending answer holds
   // the place that its block will fill. A grant to an empty list takes the
   // first free place, and a grant behind one pending answer goes to next,
   // because the answer is older and will become current.
-  assign bypass      = ~cur_valid_q[grant_queue] & (list_len_q[grant_queue] == 6'd0)
+  assign bypass      = ~cur_valid_q[grant_queue] & (list_len[grant_queue] == 6'd0)
                      & (pop_pending_q[grant_queue] == 2'd0);
-  assign next_bypass = ~nxt_valid_q[grant_queue] & (list_len_q[grant_queue] == 6'd0)
+  assign next_bypass = ~nxt_valid_q[grant_queue] & (list_len[grant_queue] == 6'd0)
                      & (cur_valid_q[grant_queue] ? (pop_pending_q[grant_queue] == 2'd0)
                                                  : (pop_pending_q[grant_queue] == 2'd1));
 
@@ -252,7 +255,6 @@ module cluster_reader
       cur_valid_q <= '0;
       nxt_valid_q <= '0;
       for (int queue = 0; queue < QUEUES; queue++) begin
-        list_len_q[queue]    <= '0;
         pop_pending_q[queue] <= '0;
       end
     end else begin
@@ -260,17 +262,12 @@ module cluster_reader
         if (finish[queue]) begin
           cur_valid_q[queue] <= nxt_valid_q[queue];
           nxt_valid_q[queue] <= 1'b0;
-          if (pop_list) begin
-            list_len_q[queue] <= list_len_q[queue] - 6'd1;
-          end
         end
         if (granted[queue]) begin
           if (bypass) begin
             cur_valid_q[queue] <= 1'b1;
           end else if (next_bypass) begin
             nxt_valid_q[queue] <= 1'b1;
-          end else begin
-            list_len_q[queue] <= list_len_q[queue] + 6'd1;
           end
         end
         if (answer_to_current[queue]) begin
@@ -316,6 +313,33 @@ module cluster_reader
     end
   end
 
+  // List lengths. A grant never meets a departure update, so at most one
+  // list changes in a cycle and one adder serves every queue.
+  assign list_len_next = update ? list_len[depart_queue] - 6'd1 : list_len[grant_queue] + 6'd1;
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_list
+    logic [5:0] list_len_q;
+
+    assign list_load[queue] = (finish[queue] & pop_list) | (granted[queue] & push_append) | ~rst_n;
+
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (list_load[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk[queue])
+    );
+
+    always_ff @(posedge list_clk[queue]) begin
+      if (!rst_n) begin
+        list_len_q <= '0;
+      end else begin
+        list_len_q <= list_len_next;
+      end
+    end
+
+    assign list_len[queue] = list_len_q;
+  end
+
   // Index of the last cell fetched into each block
   always_ff @(posedge clk) begin
     for (int block = 0; block < BANK_BLOCKS; block++) begin
@@ -355,9 +379,9 @@ module cluster_reader
   // and a POP when it takes the list's only block
   always_comb begin
     if (push_append) begin
-      push_data = {OP_APPEND, list_len_q[grant_queue] == 6'd0, grant_queue, grant_block};
+      push_data = {OP_APPEND, list_len[grant_queue] == 6'd0, grant_queue, grant_block};
     end else if (pop_list) begin
-      push_data = {OP_POP, list_len_q[depart_queue] == 6'd1, depart_queue, depart_block};
+      push_data = {OP_POP, list_len[depart_queue] == 6'd1, depart_queue, depart_block};
     end else begin
       push_data = {OP_FREE, 1'b0, depart_queue, depart_block};
     end
@@ -413,7 +437,7 @@ module cluster_reader
 
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) taken <= 3'd2);
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(nxt_valid_q[queue]) || (cur_valid_q[queue] || pop_pending_q[queue] == 2'd1));
-    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (list_len_q[queue] == 6'd0) || (taken == 3'd2));
+    assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) (list_len[queue] == 6'd0) || (taken == 3'd2));
   end
 `endif
 
