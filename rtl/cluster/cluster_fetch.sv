@@ -64,8 +64,8 @@ module cluster_fetch
   output logic                   pick_open
 );
 
-  // Fields: next seq, seq, tags, enables, extra, take, count, queue
-  localparam int FIELD_BITS = 2 * SEQ_BITS + 20 + 4 + 2 + 3 + 3 + QUEUE_BITS;
+  // Fields: seq, tags, enables, extra, take, count, queue
+  localparam int FIELD_BITS = SEQ_BITS + 20 + 4 + 2 + 3 + 3 + QUEUE_BITS;
   localparam int REQUESTS   = 4;
 
   logic                  fetch_valid_q;
@@ -171,7 +171,7 @@ module cluster_fetch
     end
   end
 
-  assign field_d = {pick_seq + SEQ_BITS'(count), pick_seq,
+  assign field_d = {pick_seq,
                     pick_cover + 5'd3, pick_cover + 5'd2, pick_cover + 5'd1, pick_cover,
                     take >= 3'd4, take >= 3'd3, take >= 3'd2, take >= 3'd1,
                     2'(count - take), take, count, pick_queue};
@@ -201,7 +201,9 @@ module cluster_fetch
   assign cover_enable   = field_q[16:13];
   assign cover_tags     = field_q[36:17];
   assign fetch_seq      = field_q[52:37];
-  assign fetch_seq_next = field_q[68:53];
+
+  // The queue's next sequence number is formed after the register, off the ranking path
+  assign fetch_seq_next = fetch_seq + SEQ_BITS'(fetch_count);
 
   // ==========================================================================
   // Outstanding requests
