@@ -83,9 +83,12 @@ set clock_balance_step 20.0
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Setup margin: the repair stops at this slack. The counter lookups of the fetch stage leave many paths within
+# 25 ps of the clock after synthesis, and a margin of 10 ps left the routed partition at 14 ps. At 50 ps it keeps
+# the setup slack of the release before the lookups, for no more cell area.
 # Hold margin: 5 ps that flat timing with the top costs, and 5 ps for what extraction after routing takes from
 # the estimates of the global routes
-set setup_margin 10.0
+set setup_margin 50.0
 set hold_margin  10.0
 set hold_buffer  BUFx2_ASAP7_75t_R
 
