@@ -443,3 +443,54 @@ three-block queues, a grant one cycle either side of the last read, two
 answers outstanding, APPEND and POP of one queue in the top's pipeline, each
 reset in mid-operation, the grant and fetch latency budgets and the block
 accounting. The change is in the RTL of the cluster reader.
+
+6 Review of the area recovery
+=============================
+
+The partition's area was taken back in its RTL after the freeze (run R17).
+The deficit unit forms one counter update for the fetch's queue and one for
+an entry of another queue and loads each queue's counters through a clock
+gate, and the reader's list lengths share one adder behind a clock gate per
+queue. The change was reviewed on the specification and the change alone,
+by working the cases below through the old and the new code cycle by cycle,
+and by running both units side by side on random inputs with resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - The counter registers now take the lookups of the fetch's and the
+       entry's queue ahead of their D pins, 23 generic gate levels from the
+       fetch register against 16 before, where the release had kept the
+       lookups off these paths. No violation was shown.
+     - moderate
+     - The routed partition was timed. The fetch's take and extra come from
+       the request register, and the entry's queue from the window's input
+       register, so no path crosses a cycle or a port budget. The repair's
+       setup margin was raised to 50 ps.
+     - Sign-off of R17: setup +54.2 ps at the slow corner, against +47.0 ps
+       in release 1.1.
+   * - 2
+     - Benches, formal harnesses or scripts that name the moved registers
+       by hierarchical path would break.
+     - minor
+     - None needed: no bench, model, script or constraint names them.
+     - Search of the project's files.
+
+Cases worked without a fault: an entry alone, with and without a spare cell;
+a fetch alone; an entry and a fetch of the same queue in one cycle, with and
+without spare cells; an entry and a fetch of different queues; saturation of
+avail; grants to an empty list that take the current or the next place, and
+grants that append; the last cell of a block with POP and with FREE; a POP
+answer in the cycle in which the same queue finishes a block; resets in
+mid-operation and the first cycle after them, also after test mode; the scan
+test enable of the new gates; the grant and latency budgets. A width fault in
+the first version of the entry update (an inversion inside a size cast) was
+found by the testbench before the review, and the reviewed version has the
+fix (run R17, section 3).
