@@ -13,21 +13,22 @@ CHECK_STAGE_pbuf_top     ?= 7_final
 CHECK_THREADS            := 4
 CHECK_SEED               ?= 1
 
-CHECK_NAMES_LEVEL := hold_buffers flat_timing slvt_share utilization scan_shift
+CHECK_NAMES_LEVEL := hold_buffers flat_timing slvt_share utilization scan_shift clock_slew
 CHECK_TARGETS     := $(foreach level,$(CHECK_LEVELS),$(foreach check,$(CHECK_NAMES_LEVEL),own-check-$(check)-$(level))) \
-                     own-check-reset_xsim own-check-clock_slew
+                     own-check-reset_xsim
 
 .PHONY: own-checks $(CHECK_TARGETS) $(foreach level,$(CHECK_LEVELS),own-check-netlist-$(level))
 
 # Every check runs, also after one fails, and the target fails if any did. The checks read what the flow built
-# and never start the flow: a missing database, netlist or SPEF fails the check that needs it.
+# and never start the flow: a missing database, netlist or SPEF fails the check that needs it. An N/A line is
+# counted apart and never as a pass.
 own-checks:
 	@rm -f $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS); status=$$?; \
 	results="$$(cat $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result 2>/dev/null)"; \
 	listed="$$(grep -l '^MISS' $(foreach level,$(CHECK_LEVELS),build/$(level)/checks/*.result) build/checks/*.result 2>/dev/null \
 	    | xargs -r cat | grep -c '^FAIL')"; \
-	echo "own-checks: $$(echo "$$results" | grep -c '^PASS\|^N/A') result lines pass, $$(echo "$$results" | grep -c '^FAIL') fail, $$listed of them listed misses"; \
+	echo "own-checks: $$(echo "$$results" | grep -c '^PASS') result lines pass, $$(echo "$$results" | grep -c '^N/A') N/A, $$(echo "$$results" | grep -c '^FAIL') fail, $$listed of them listed misses"; \
 	exit $$status
 
 # A check passes when its command ended well and its log holds a result line and no FAIL line. The result lines
@@ -102,6 +103,11 @@ own-check-slvt_share-$(1): own-check-netlist-$(1)
 own-check-utilization-$(1):
 	$$(call check_run,python3 signoff/checks/utilization.py $(1) $$(CHECK_STAGE_$(1)),build/$(1)/checks/utilization.log,build/$(1)/checks/utilization.result)
 
+# Slew at every pin of the clock network at every corner in both modes, on the extracted layout or, before
+# routing, on the stage's estimate
+own-check-clock_slew-$(1): own-check-netlist-$(1)
+	$$(call check_run,python3 signoff/checks/clock_slew.py $(1) $$(CHECK_STAGE_$(1)) '$$(call layout_command,$(1),signoff/checks/clock_slew.tcl,$(CHECK_THREADS),STAGE=$$(CHECK_STAGE_$(1)))',build/$(1)/checks/clock_slew.log,build/$(1)/checks/clock_slew.result)
+
 # Chains are traced in the netlists, then a pattern is shifted through all of them in Verilator
 own-check-scan_shift-$(1): own-check-netlist-$(1) $$(if $$(filter pbuf_top,$(1)),own-check-netlist-pbuf_cluster) $(SCAN_CELLS)
 	@rm -rf build/$(1)/checks/scan_verilator
@@ -129,6 +135,3 @@ own-check-reset_xsim:
 	@mkdir -p build/checks
 	@printf '%s\n' $(RESET_XSIM_FILES) > build/checks/reset_xsim.f
 	$(call check_run,$(call run_sim,build/checks/reset_xsim.f,pbuf_reset_xsim_tb,$(CHECK_SEED),),build/checks/reset_xsim.log,build/checks/reset_xsim.result)
-
-own-check-clock_slew:
-	$(call check_run,python3 signoff/checks/clock_slew.py,build/checks/clock_slew.log,build/checks/clock_slew.result)
