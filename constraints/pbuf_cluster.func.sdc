@@ -15,6 +15,9 @@ set_clock_uncertainty -setup 30.0 [get_clocks core_clk]
 set_clock_uncertainty -setup 35.3 [get_clocks port_clk]
 set_clock_uncertainty -hold  10.0 [get_clocks {core_clk port_clk}]
 
+# Clock path transition limit of the specification, at every pin of the clock network
+set_max_transition -clock_path 80.0 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

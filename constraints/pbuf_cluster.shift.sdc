@@ -16,6 +16,9 @@ create_clock -name scan_port_clk -period 10000.0 [get_ports port_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks {scan_clk scan_port_clk}]
 set_clock_uncertainty -hold   10.0 [get_clocks {scan_clk scan_port_clk}]
 
+# Clock path transition limit of the specification, at every pin of the clock network
+set_max_transition -clock_path 80.0 [all_clocks]
+
 # In shift the top delivers scan_clk to the port_clk pin 20 to 80 ps after the core_clk pin, which sits on the
 # top's core tree with every core_clk neighbour of the partition. The late port branch keeps the egress outputs
 # clear of the top's hold budget without delay on their functional paths. Its clock alone gets the offset as

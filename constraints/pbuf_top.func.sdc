@@ -20,6 +20,9 @@ set_clock_uncertainty -setup 300.0 [get_clocks pclk]
 set_clock_uncertainty -setup  35.3 [get_clocks port_clk*]
 set_clock_uncertainty -hold   10.0 [all_clocks]
 
+# Clock path transition limit of the specification, at every pin of the clock network
+set_max_transition -clock_path 100.0 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

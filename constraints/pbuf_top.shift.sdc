@@ -14,6 +14,9 @@ create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold   10.0 [get_clocks scan_clk]
 
+# Clock path transition limit of the specification, at every pin of the clock network
+set_max_transition -clock_path 100.0 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
