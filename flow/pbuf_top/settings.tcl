@@ -73,6 +73,9 @@ set clock_max_skew     30.0
 set clock_sink_slew    60.0
 set clock_balance_step 25.0
 
+# The last net above a clock gate's leaves reaches no leaf beyond this span, in microns, unbuffered
+set clock_gate_reach 50.0
+
 # The SRAMs' typical-only view keeps its 50 ps hold at the fast corner, so their clock pins run ahead of the
 # registers that drive them, paid for from the input setup slack. Their buffers join tree nets whose driver lies
 # within the far reach, in microns, and stand beside that driver when it lies beyond the near reach.
