@@ -800,6 +800,36 @@ the top's core tree with their neighbours, carry none. The top places each
 port pin again on the global routes and holds the routed layout to the
 window at both corners.
 
+12.1 Clock transition
+---------------------
+
+Every pin of a clock network is held to a transition limit at every corner
+in both modes: the buffers, clock gates and clock muxes, and every register,
+SRAM and partition clock pin. The constraints of both modes set it on every
+clock with ``set_max_transition -clock_path``, and the tree builder aims
+its leaves below it. The following table gives the limits.
+
+============ ====== ===================================================
+Level        Limit  Worst pin of release 1.1, SS
+============ ====== ===================================================
+Partition    80 ps  52.3 ps, a clock gate's output
+Top          100 ps 87.2 ps on the trunk, 160.9 ps at an SRAM clock pin
+============ ====== ===================================================
+
+The kit's cells are characterised for input transitions of 5 to 320 ps, in
+steps that double from 40 to 80 and 160 ps, and the SRAMs' clock pins for
+9 to 227 ps. The partition's limit stays at the 80 ps point, 8% of the
+``core_clk`` period, below the coarse last steps of the tables, and keeps
+27.7 ps over its worst pin. The top's trunk crosses the die between the
+partitions and its SRAM clock pins sit up to 160 um from a tree net of the
+right arrival, so its limit is 10% of the period, 12.8 ps over the worst
+pin of its tree. Release 1.1 had the SRAM pins and one clock gate's far
+leaves (153.0 ps) over that, and the top's clock-tree stage now puts
+repeaters on those wires: on an SRAM's wire every 60 um, and on the last net
+above a clock gate's leaves halfway to each leaf that lies more than 50 um
+from its driver. The release figures were measured on the final layouts of
+run R15 with the extracted parasitics (run R16).
+
 13 Scan
 =======
 
