@@ -74,7 +74,10 @@ set place_density 0.68
 # port registers' 30 ps window around the mean arrival, which is tighter than the specification's 80 ps.
 set clock_buffers   {BUFx12f_ASAP7_75t_L}
 set clock_max_skew  30.0
-set clock_sink_slew 60.0
+
+# Once the constraints limit the clock path, the tree's leaves aim at four fifths of the sink slew instead of the
+# libraries' own 37.5 ps, so the sink slew keeps the aim near that one
+set clock_sink_slew 45.0
 
 # Delay of one clock buffer at the port_clk root, about 20 ps at the slow corner
 set clock_balance_step 20.0

@@ -111,8 +111,8 @@ proc distance {from_box to_box} {
 # lie apart, the last buffer above the leaves drives them all over one long wire, which the estimate times well
 # but the router may lead far round a crowded channel, and the scan hops that this stage stitches along the
 # trees crowd the channels most. Each leaf that lies beyond the reach of its driver therefore gets a repeater
-# halfway to it, shared with the other far leaves of that net. Higher nets of a gate's tree are balanced by the
-# tree builder and stay as built.
+# halfway to it, shared with the far leaves of that net that lie near it. Higher nets of a gate's tree are
+# balanced by the tree builder and stay as built.
 proc gated_tree_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -150,26 +150,42 @@ foreach net [gated_tree_nets] {
         continue
     }
     set driver_box [[$driver getInst] getBBox]
-    set far_pins {}
-    set far_x    0.0
-    set far_y    0.0
+
+    # Far leaves that lie within half the reach of each other share a repeater: {x y pins} per group
+    set groups {}
     foreach iterm [$net getITerms] {
         set box [[$iterm getInst] getBBox]
-        if {[$iterm isInputSignal] && [distance $driver_box $box] > $clock_gate_reach} {
-            lappend far_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            set far_x [expr {$far_x + [$box xCenter] / 1000.0}]
-            set far_y [expr {$far_y + [$box yCenter] / 1000.0}]
+        if {![$iterm isInputSignal] || [distance $driver_box $box] <= $clock_gate_reach} {
+            continue
+        }
+        set x   [expr {[$box xCenter] / 1000.0}]
+        set y   [expr {[$box yCenter] / 1000.0}]
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set index 0
+        set found -1
+        foreach group $groups {
+            lassign $group group_x group_y
+            if {abs($group_x - $x) + abs($group_y - $y) <= $clock_gate_reach / 2} {
+                set found $index
+                break
+            }
+            incr index
+        }
+        if {$found < 0} {
+            lappend groups [list $x $y [list $pin]]
+        } else {
+            lset groups $found 2 end+1 $pin
         }
     }
-    if {![llength $far_pins]} {
-        continue
+    foreach group $groups {
+        lassign $group x y pins
+        set location [list [expr {([$driver_box xCenter] / 1000.0 + $x) / 2}] \
+            [expr {([$driver_box yCenter] / 1000.0 + $y) / 2}]]
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $clock_buffers 0] -location $location \
+            -buffer_name clock_gate_repeater_$gate_repeaters -net_name clock_gate_repeater_net_$gate_repeaters
+        puts [format "cts: repeater at %.1f %.1f for %d loads of %s" {*}$location [llength $pins] [$net getName]]
+        incr gate_repeaters
     }
-    set location [list [expr {([$driver_box xCenter] / 1000.0 + $far_x / [llength $far_pins]) / 2}] \
-        [expr {([$driver_box yCenter] / 1000.0 + $far_y / [llength $far_pins]) / 2}]]
-    insert_buffer -load_pins [get_pins $far_pins] -buffer_cell [lindex $clock_buffers 0] -location $location \
-        -buffer_name clock_gate_repeater_$gate_repeaters -net_name clock_gate_repeater_net_$gate_repeaters
-    puts [format "cts: repeater at %.1f %.1f for %d loads of %s" {*}$location [llength $far_pins] [$net getName]]
-    incr gate_repeaters
 }
 estimate_parasitics -placement
 puts "cts: $gate_repeaters repeaters on long branches behind clock gates"

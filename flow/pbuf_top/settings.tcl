@@ -70,8 +70,12 @@ set place_setup_margin 10.0
 # shift.
 set clock_buffers      {BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30.0
-set clock_sink_slew    60.0
 set clock_balance_step 25.0
+
+# Once the constraints limit the clock path, the tree's leaves aim at four fifths of the sink slew instead of the
+# libraries' own 33 ps. At 60 ps that aim of 48 ps left register clock pins at 70 ps at TT, over the 60 ps that
+# sign-off allows them, so the sink slew keeps the aim near the libraries' one.
+set clock_sink_slew 40.0
 
 # The last net above a clock gate's leaves reaches no leaf beyond this span, in microns, unbuffered
 set clock_gate_reach 50.0
