@@ -40,6 +40,7 @@ R13   pbuf_top     2c8de48  release      +19.0         0             +11.2      
 R14   pbuf_top     d7db3cb  signoff      +51.4         0             +8.0       0     0        7,743 um2
 R15   pbuf_cluster 973f802  release      +47.0         0             +8.4       0     0        3,479 um2, 17,803
 R15   pbuf_top     973f802  release      +51.4         0             +8.0       0     0        7,743 um2
+R16   pbuf_top     2bc7750  7_final      +20.2         0             +10.1      0     0        7,713 um2
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
