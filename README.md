@@ -98,7 +98,12 @@ the hop a hold path (3.61% of the cell area in R13). The top's clock-tree
 stage now stitches them again in the order of a walk down each domain's
 tree (specification section 13), and the scan share fell to 0.02% (run R14).
 The skew rose from 63.9 to 84.1 ps at SS with it, on one gated branch whose
-leaf buffer sees a slow edge; that was not traced further.
+leaf buffer sees a slow edge. Run R16 traces that edge to the scan wiring
+that the re-stitch put into the channel between two partitions, round which
+the router took the gate's net, and sets the clock path transition limits
+(specification section 12.1). The top laid out again with repeaters on such
+branches and on the long SRAM clock wires (skew 54.5 ps at SS) is not yet
+signed off, so the figures below remain those of release 1.1.
 
 The outlines were derived from the partition's synthesized area at 58% and
 3:2, and from the top's contents at 2:1, and stand from the RTL freeze on.
