@@ -103,93 +103,6 @@ proc distance {from_box to_box} {
         / 1000.0}]
 }
 
-# ----------------------------------------------------------------------------
-# Long branches behind the clock gates
-# ----------------------------------------------------------------------------
-
-# The tree builder gives the registers behind each clock gate a small tree of their own. Where those registers
-# lie apart, the last buffer above the leaves drives them all over one long wire, which the estimate times well
-# but the router may lead far round a crowded channel, and the scan hops that this stage stitches along the
-# trees crowd the channels most. Each leaf that lies beyond the reach of its driver therefore gets a repeater
-# halfway to it, shared with the far leaves of that net that lie near it. Higher nets of a gate's tree are
-# balanced by the tree builder and stay as built.
-proc gated_tree_nets {} {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend nets {*}[output_nets $inst]
-        }
-    }
-    set tree_nets {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        lappend tree_nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::clock_buffers} {
-                lappend nets {*}[output_nets $inst]
-            }
-        }
-    }
-    return $tree_nets
-}
-
-set gate_repeaters 0
-foreach net [gated_tree_nets] {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-        continue
-    }
-    set leaf_net 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
-            set leaf_net 0
-        }
-    }
-    if {!$leaf_net} {
-        continue
-    }
-    set driver_box [[$driver getInst] getBBox]
-
-    # Far leaves that lie within half the reach of each other share a repeater: {x y pins} per group
-    set groups {}
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        if {![$iterm isInputSignal] || [distance $driver_box $box] <= $clock_gate_reach} {
-            continue
-        }
-        set x   [expr {[$box xCenter] / 1000.0}]
-        set y   [expr {[$box yCenter] / 1000.0}]
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set index 0
-        set found -1
-        foreach group $groups {
-            lassign $group group_x group_y
-            if {abs($group_x - $x) + abs($group_y - $y) <= $clock_gate_reach / 2} {
-                set found $index
-                break
-            }
-            incr index
-        }
-        if {$found < 0} {
-            lappend groups [list $x $y [list $pin]]
-        } else {
-            lset groups $found 2 end+1 $pin
-        }
-    }
-    foreach group $groups {
-        lassign $group x y pins
-        set location [list [expr {([$driver_box xCenter] / 1000.0 + $x) / 2}] \
-            [expr {([$driver_box yCenter] / 1000.0 + $y) / 2}]]
-        insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $clock_buffers 0] -location $location \
-            -buffer_name clock_gate_repeater_$gate_repeaters -net_name clock_gate_repeater_net_$gate_repeaters
-        puts [format "cts: repeater at %.1f %.1f for %d loads of %s" {*}$location [llength $pins] [$net getName]]
-        incr gate_repeaters
-    }
-}
-estimate_parasitics -placement
-puts "cts: $gate_repeaters repeaters on long branches behind clock gates"
-
 # The trees as built, before the SRAMs' own buffers join them, with each net's driver and its arrival
 set trees    {}
 set drivers  {}
@@ -302,33 +215,6 @@ foreach entry $sram_clock_pins {
     }
     $buffer_input connect [$block findNet $best]
 
-    # A buffer beside a far driver drives the long wire to the pin, whose edge would be slower than the clock
-    # path limit allows. Repeaters from the pin back towards the buffer keep each stretch of that wire within
-    # the near reach.
-    set repeaters 0
-    if {$best_span > $sram_clock_reach} {
-        set buffer_box [$buffer getBBox]
-        set buffer_x   [expr {[$buffer_box xCenter] / 1000.0}]
-        set buffer_y   [expr {[$buffer_box yCenter] / 1000.0}]
-        set load       $pin_name
-        set load_x     [expr {[$pin_box xCenter] / 1000.0}]
-        set load_y     [expr {[$pin_box yCenter] / 1000.0}]
-        set span       [expr {abs($load_x - $buffer_x) + abs($load_y - $buffer_y)}]
-        while {$span > $sram_clock_reach} {
-            set step   [expr {$sram_clock_reach / $span}]
-            set load_x [expr {$load_x + ($buffer_x - $load_x) * $step}]
-            set load_y [expr {$load_y + ($buffer_y - $load_y) * $step}]
-            insert_buffer -load_pins [get_pins $load] -buffer_cell [lindex $clock_buffers 0] \
-                -location [list $load_x $load_y] -buffer_name ${name}_repeater_$repeaters \
-                -net_name ${name}_repeater_net_$repeaters
-            set load "[[[net_driver [[$block findITerm $load] getNet]] getInst] getName]/A"
-            set span [expr {abs($load_x - $buffer_x) + abs($load_y - $buffer_y)}]
-            incr repeaters
-        }
-        estimate_parasitics -placement
-        set best_lead [expr {[earliest_arrival $register_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
-    }
-
     # Delay buffers at the pin take an early lead back to the target
     set delays 0
     while {$best_lead - $sram_clock_lead > $clock_balance_step / 2} {
@@ -340,8 +226,8 @@ foreach entry $sram_clock_pins {
         incr delays
     }
     lappend leads $best_lead
-    puts [format "cts: %-48s on %-26s %5.1f um away, %4d registers, %d repeaters, %d delays, lead %6.1f ps" \
-        $pin_name $best $best_span [llength $register_pins] $repeaters $delays $best_lead]
+    puts [format "cts: %-48s on %-26s %5.1f um away, %4d registers, %d delays, lead %6.1f ps" $pin_name $best \
+        $best_span [llength $register_pins] $delays $best_lead]
 }
 # ----------------------------------------------------------------------------
 # Scan chains along the trees

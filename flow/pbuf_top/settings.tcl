@@ -73,12 +73,9 @@ set clock_max_skew     30.0
 set clock_balance_step 25.0
 
 # Once the constraints limit the clock path, the tree's leaves aim at four fifths of the sink slew instead of the
-# libraries' own 33 ps. At 60 ps that aim of 48 ps left register clock pins at 70 ps at TT, over the 60 ps that
-# sign-off allows them, so the sink slew keeps the aim near the libraries' one.
-set clock_sink_slew 40.0
-
-# The last net above a clock gate's leaves reaches no leaf beyond this span, in microns, unbuffered
-set clock_gate_reach 50.0
+# libraries' own 33.1 ps, and the sink slew keeps that aim. At 60 ps the aim of 48 ps left register clock pins at
+# 70 ps at TT, over the 60 ps that sign-off allows them.
+set clock_sink_slew [expr {33.1 / 0.8}]
 
 # The SRAMs' typical-only view keeps its 50 ps hold at the fast corner, so their clock pins run ahead of the
 # registers that drive them, paid for from the input setup slack. Their buffers join tree nets whose driver lies
