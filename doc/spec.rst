@@ -824,11 +824,14 @@ steps that double from 40 to 80 and 160 ps, and the SRAMs' clock pins for
 partitions and its SRAM clock pins sit up to 160 um from a tree net of the
 right arrival, so its limit is 10% of the period, 12.8 ps over the worst
 pin of its tree. Release 1.1 had the SRAM pins and one clock gate's far
-leaves (153.0 ps) over that, and the top's clock-tree stage now puts
-repeaters on those wires: on an SRAM's wire every 60 um, and on the last net
-above a clock gate's leaves halfway to each leaf that lies more than 50 um
-from its driver. The release figures were measured on the final layouts of
-run R15 with the extracted parasitics (run R16).
+leaves (153.0 ps) over that. With the limit in the constraints the repair
+stages buffer those clock nets, and the top's worst pin reads 98.8 ps at SS,
+at the core clock mux's scan input in shift (run R18). Repeaters placed by
+the tree stage also met the limit (run R16), but the top laid out with them
+missed the sign-off's port-register window and a shift-mode output hold
+(run R18), so the top keeps release 1.1's tree stage. The release 1.1
+figures were measured on the final layouts of run R15 with the extracted
+parasitics (run R16).
 
 13 Scan
 =======

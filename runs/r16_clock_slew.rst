@@ -83,6 +83,8 @@ With a clock path limit in the constraints, the tree builder aims its leaves
 at four fifths of the sink slew instead of at the libraries' own figure
 (33.1 ps at the top, 37.5 ps in the partition). The sink slew is therefore
 40 ps at the top (an aim of 32 ps) and 45 ps in the partition (36 ps).
+The partition's was later set to 46.875 ps, an aim of 37.5 ps, since at 36 ps
+its hold buffers rose from 3.78% to 4.09% of its cell area (run R18).
 
 4 Runs
 ======
