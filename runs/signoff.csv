@@ -1,29 +1,29 @@
 name,figure,value
 pbuf_cluster,bench_cells_per_kcycle,1000
-pbuf_cluster,cell_area_um2,3478.95
+pbuf_cluster,cell_area_um2,3328.44
 pbuf_cluster,core_area_um2,5164.82
 pbuf_cluster,die_area_um2,5486.75
 pbuf_cluster,excepted_endpoints,166
 pbuf_cluster,exceptions,11
-pbuf_cluster,hold_slack_ns,0.008422
+pbuf_cluster,hold_slack_ns,0.008844
 pbuf_cluster,max_delays_ns,2.176
 pbuf_cluster,period_ns,1
-pbuf_cluster,power_mw,4.70397
-pbuf_cluster,setup_slack_ns,0.046975
-pbuf_cluster,synth_cells,17803
-pbuf_cluster,timed_endpoints,25422
-pbuf_cluster,wire_length_um,91587.5
+pbuf_cluster,power_mw,3.77046
+pbuf_cluster,setup_slack_ns,0.053079
+pbuf_cluster,synth_cells,16077
+pbuf_cluster,timed_endpoints,25534
+pbuf_cluster,wire_length_um,94779.4
 pbuf_top,bench_cells_per_kcycle,1000
-pbuf_top,cell_area_um2,7743.19
+pbuf_top,cell_area_um2,7679.58
 pbuf_top,core_area_um2,109847
 pbuf_top,die_area_um2,112908
 pbuf_top,excepted_endpoints,360
 pbuf_top,exceptions,15
-pbuf_top,hold_slack_ns,0.008041
+pbuf_top,hold_slack_ns,0.011844
 pbuf_top,max_delays_ns,1
 pbuf_top,period_ns,1
-pbuf_top,power_mw,164.099
-pbuf_top,setup_slack_ns,0.051429
+pbuf_top,power_mw,157.377
+pbuf_top,setup_slack_ns,0.003347
 pbuf_top,synth_cells,30253
 pbuf_top,timed_endpoints,63593
-pbuf_top,wire_length_um,939981
+pbuf_top,wire_length_um,944462
