@@ -42,6 +42,8 @@ R15   pbuf_cluster 973f802  release      +47.0         0             +8.4       
 R15   pbuf_top     973f802  release      +51.4         0             +8.0       0     0        7,743 um2
 R16   pbuf_top     2bc7750  7_final      +20.2         0             +10.1      0     0        7,713 um2
 R17   pbuf_cluster 3938803  signoff      +54.2         0             +7.6       0     0        3,308 um2, 16,077
+R18   pbuf_cluster 90e1d19  signoff      +53.1         0             +8.8       0     0        3,328 um2, 16,077
+R18   pbuf_top     90e1d19  signoff      +3.3          0             +11.8      0     0        7,680 um2
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
