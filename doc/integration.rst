@@ -108,9 +108,10 @@ registers. The chip must therefore deliver each clock so that the
 neighbour's registers on an interface see it at the block's mean arrival,
 which is the latency that the block expects at that clock port. The
 following table gives that latency from each clock port, as the sign-off
-runs of R15 measured it. The core_clk tree of the top has at most 600 ps of
-insertion from the top's root and 100 ps of skew across both levels, and
-the project's own check read 480.7 ps and 84.1 ps at SS (R15).
+runs of R19 measured it, but for the top's ``port_clk`` row, which comes from
+R15. The core_clk tree of the top has at most 600 ps of insertion from the
+top's root and 100 ps of skew across both levels, and the project's own
+check read 428.4 ps and 49.2 ps at SS (R19).
 
 .. list-table::
    :header-rows: 1
@@ -124,27 +125,27 @@ the project's own check read 480.7 ps and 84.1 ps at SS (R15).
      - Counted at
    * - ``pbuf_top``
      - ``core_clk``
-     - 431.3
-     - 324.9
-     - 266.4
+     - 399.5
+     - 299.8
+     - 244.8
      - the top's core_clk registers
    * - ``pbuf_top``
      - ``mc_clk``
-     - 204.2
-     - 151.0
-     - 122.0
+     - 200.2
+     - 147.7
+     - 119.1
      - the return FIFO's write side
    * - ``pbuf_top``
      - ``pclk``
-     - 137.0
-     - 101.8
-     - 82.5
+     - 157.6
+     - 117.2
+     - 94.8
      - the APB slave
    * - ``pbuf_top``
      - ``scan_clk``
-     - 555.0
-     - 425.4
-     - 351.6
+     - 527.9
+     - 404.3
+     - 333.5
      - every top register, shift mode
    * - ``pbuf_top``
      - ``port_clk[i]``
@@ -154,15 +155,15 @@ the project's own check read 480.7 ps and 84.1 ps at SS (R15).
      - partition i's egress registers: the top's branch to the partition pin plus the partition's own insertion
    * - ``pbuf_cluster``
      - ``core_clk``
-     - 170.8
-     - 123.5
-     - 97.8
+     - 179.0
+     - 129.3
+     - 102.2
      - the partition's core_clk registers
    * - ``pbuf_cluster``
      - ``port_clk``
-     - 182.7
-     - 136.2
-     - 110.5
+     - 181.1
+     - 135.2
+     - 109.6
      - the egress registers
 
 The top's ``port_clk`` branches reach the partition pins in 40.5 to 63.5 ps
@@ -172,7 +173,7 @@ port_clk insertion to the middle of each partition's range.
 
 In shift mode the tester's ``scan_clk`` drives every tree at both levels,
 through the test clock mux at each root. The chip's scan clock must reach
-every neighbour's registers on an interface 555.0 ps (SS) and 351.6 ps (FF)
+every neighbour's registers on an interface 527.9 ps (SS) and 333.5 ps (FF)
 after the top's ``scan_clk`` port, so that the shift-mode port budgets hold
 at every clock root. Inside the top, each partition's ``port_clk`` pin
 receives ``scan_clk`` 20 to 80 ps after its ``core_clk`` pin, from its early
@@ -181,8 +182,8 @@ early one (run R15 read 48.7 to 72.4 ps at SS and 27.8 to 41.8 ps at FF). A
 chip that uses the partition elsewhere must keep that offset, which the
 partition's shift constraints hold as the source latency of
 ``scan_port_clk``. The partition's shift-mode latencies are those of its
-functional clocks, with 50 ps of that offset on ``port_clk`` (232.7 ps at SS,
-run R15).
+functional clocks, with 50 ps of that offset on ``port_clk`` (231.1 ps at SS,
+run R19).
 
 3 Resets
 ========
@@ -298,7 +299,7 @@ on the east edge through exactly two registers of 320 bits on ``core_clk``
 enters on one edge leaves after the second edge. Each side has 440 ps of the
 period outside the block, in both modes. Its first stage lies near the end
 of the top's core_clk tree: it held the top's latest core_clk pin in run R13
-(462.0 ps at SS), and in run R15 an allocator register behind a clock gate is
+(462.0 ps at SS), and in run R15 an allocator register behind a clock gate was
 the latest (480.7 ps at SS).
 
 6 Power and layers
@@ -311,7 +312,7 @@ the cell rails on M1 and M2. The partition's supply pins are its M6
 straps (0.288 um at 10.8 um), which the top's M7 straps join. The static
 IR-drop limit of 3% per rail is shared between the levels because their drops
 add. The following table gives each level's share and the drop that the
-sign-off runs of R15 read.
+sign-off runs of R19 read.
 
 .. list-table::
    :header-rows: 1
@@ -319,21 +320,21 @@ sign-off runs of R15 read.
 
    * - Level
      - Share
-     - Drop (R15)
+     - Drop (R19)
      - Supply pins
    * - ``pbuf_cluster``
      - 0.5%
-     - 0.28% (1.94 mV)
+     - 0.30% (2.09 mV)
      - M6 straps
    * - ``pbuf_top``
      - 2.5%
-     - 1.80% (12.59 mV)
+     - 1.89% (13.26 mV)
      - M9 straps
 
 The two shares take the whole 3%, so any drop in the chip's grid above the
-top's M9 straps comes out of the margin that the measured drops leave (0.92%
+top's M9 straps comes out of the margin that the measured drops leave (0.81%
 of the 3%). The top's drop was read with the supply applied over all of its
-M9 straps, and its power (164.1 mW at R15's workload, 138.4 mW
+M9 straps, and its power (157.4 mW at R19's workload, 130.9 mW
 of it in the SRAMs) rests on the SRAM powers that the specification gives.
 
 The partition's abstract obstructs M1 to M6 over its whole outline, and the
@@ -519,17 +520,17 @@ Other                     every remaining path
 ========================= ===========================================================
 
 The following table gives the shares of standard-cell area on the release
-layouts of run R15, with the number of buffers in the totals.
+layouts of run R19, with the number of buffers in the totals.
 
 ========================= ================ ================
 Cause                     ``pbuf_cluster`` ``pbuf_top``
 ========================= ================ ================
-Domain crossing           0.20%            0.00%
-Macro pin                 0.00%            3.27%
-Scan                      2.91%            0.02%
-Level or partition port   0.11%            2.19%
+Domain crossing           0.18%            0.00%
+Macro pin                 0.00%            3.51%
+Scan                      2.83%            0.02%
+Level or partition port   0.19%            2.51%
 Other                     0.59%            0.21%
-Total                     3.81% (1,744)    5.69% (5,371)
+Total                     3.78% (1,663)    6.25% (5,867)
 Limit                     8%               10%
 ========================= ================ ================
 
@@ -541,6 +542,6 @@ Both levels are within their limits, so both checks pass.
 The kit's SRAMs have a typical-only timing model, which the constraints
 derate by 10% at every corner, and their power comes from the specification's
 figures. The following figures rest on that model and are estimates: the
-top's setup and hold slack on SRAM paths, its macro-pin hold buffers (3.27%),
+top's setup and hold slack on SRAM paths, its macro-pin hold buffers (3.51%),
 the early clocks of its SRAMs, its power and its IR drop. The partition holds
 no SRAM, so its figures are not affected.

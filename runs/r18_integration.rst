@@ -73,7 +73,10 @@ The top's tree stage was set back to that of release 1.1, with its sink
 slew at 41.375 ps, so that the leaves aim at the libraries' 33.1 ps as in
 R15 while the clock-path limit stands in the constraints. The repair stages
 then mend clock nets over that limit, and the worst clock pin read 98.8 ps
-against 100 ps. The top's sign-off, with ``--record``, read:
+against 100 ps. The core_clk skew fell from R15's 84.1 ps to 49.2 ps at SS.
+The slow gated branch of R16's trace would break the limit, so the repair of
+clock nets over it is the likely reason, but the branch was not traced on
+this layout. The top's sign-off, with ``--record``, read:
 
 ::
 
