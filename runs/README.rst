@@ -44,6 +44,8 @@ R16   pbuf_top     2bc7750  7_final      +20.2         0             +10.1      
 R17   pbuf_cluster 3938803  signoff      +54.2         0             +7.6       0     0        3,308 um2, 16,077
 R18   pbuf_cluster 90e1d19  signoff      +53.1         0             +8.8       0     0        3,328 um2, 16,077
 R18   pbuf_top     90e1d19  signoff      +3.3          0             +11.8      0     0        7,680 um2
+R19   pbuf_cluster 90e1d19  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
+R19   pbuf_top     90e1d19  release      +3.3          0             +11.8      0     0        7,680 um2
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
