@@ -160,7 +160,7 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants) on both levels, the partition's flow through placement
 with its floorplan and scan check, an equivalence proof of the placed
 partition against the RTL, and the early sign-off of both levels. It took
-13 min 12 s on this machine for commit cfbe269, with an empty home folder.
+10 min 47 s on this machine for commit 1dfd86c, with an empty home folder.
 Other targets:
 
 | Target | Result |
