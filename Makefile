@@ -5,6 +5,7 @@
 include flow/flow.mk
 include tb/sim.mk
 include formal/model.mk
+include formal/fetch_seq/fetch_seq.mk
 -include signoff/checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -127,8 +128,9 @@ CI_OUT := build/signoff-ci
 
 .PHONY: ci-top-function ci-cluster-function ci-cluster-flow ci-top-early
 
-# The four parts share no files, so they run side by side
-ci: doc
+# The four parts share no files, so they run side by side. The fetch unit's
+# proofs take under a minute and run before them.
+ci: doc formal-fetch formal-fetch-broken
 	$(MAKE) -j4 ci-top-function ci-cluster-function ci-cluster-flow ci-top-early
 
 ci-top-function:

@@ -1,0 +1,303 @@
+// ============================================================================
+// cluster_fetch_r11.sv : release 1.1 fetch unit, proof reference
+// ============================================================================
+
+// Release 1.1's cluster_fetch, copied once from that release with only this
+// banner and the module name changed. No script generates or updates it. It is
+// not part of the design and is kept as the reference of the proof of the
+// fetch's next sequence number.
+
+module cluster_fetch_r11
+  import pbuf_pkg::*;
+#(
+  parameter int OP_DEPTH = 8,
+  parameter int OP_BITS  = $clog2(OP_DEPTH + 1)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // Ranked queue and its counters
+  input  logic                   pick_valid,
+  input  logic [QUEUE_BITS-1:0]  pick_queue,
+  input  logic [2:0]             pick_deficit,
+  input  logic [1:0]             pick_avail,
+  input  logic [4:0]             pick_cover,
+  input  logic [SEQ_BITS-1:0]    pick_seq,
+
+  // Entry written in this cycle
+  input  logic                   entry_valid,
+  input  logic [QUEUE_BITS-1:0]  entry_queue,
+  input  logic                   entry_covered,
+  input  logic [1:0]             entry_more,
+
+  // Head entry
+  input  logic                   head_valid,
+  input  logic                   head_covered,
+  input  logic [QUEUE_BITS-1:0]  head_queue,
+
+  // Pointer operation queue
+  input  logic [OP_BITS-1:0]     op_used,
+
+  // Grants and held blocks
+  input  logic                   grant_valid,
+  input  logic [5:0]             grant_block,
+  input  logic [SHARE_BITS-1:0]  grant_share,
+  input  logic                   grant_taken,
+  input  logic                   block_freed,
+  output logic                   grant_pending,
+  output logic [QUEUE_BITS-1:0]  grant_queue,
+  output logic [2:0]             grant_count,
+  output logic [5:0]             grant_block_held,
+  output logic [2:0]             op_reserved,
+  output logic [SHARE_BITS-1:0]  held_blocks,
+
+  // Fetch request
+  output logic                   fetch_valid,
+  output logic [QUEUE_BITS-1:0]  fetch_queue,
+  output logic [2:0]             fetch_count,
+  output logic [SEQ_BITS-1:0]    fetch_seq,
+  output logic [SEQ_BITS-1:0]    fetch_seq_next,
+  output logic [2:0]             fetch_take,
+  output logic [1:0]             fetch_extra,
+  output logic [3:0]             cover_enable,
+  output logic [19:0]            cover_tags,
+
+  // Queue in the fetch register and share state, for the ranking
+  output logic                   requested_valid,
+  output logic [QUEUE_BITS-1:0]  requested_queue,
+  output logic                   pick_open
+);
+
+  // Fields: next seq, seq, tags, enables, extra, take, count, queue
+  localparam int FIELD_BITS = 2 * SEQ_BITS + 20 + 4 + 2 + 3 + 3 + QUEUE_BITS;
+  localparam int REQUESTS   = 4;
+
+  logic                  fetch_valid_q;
+  logic [SHARE_BITS-1:0] share_q;
+  logic [SHARE_BITS-1:0] held_q;
+  logic [SHARE_BITS-1:0] held_plus_q;
+  logic [SHARE_BITS-1:0] held_plus_keep;
+  logic [SHARE_BITS-1:0] held_plus_grow;
+  logic [2:0]            write_ptr_q;
+  logic [2:0]            grant_ptr_q;
+  logic [2:0]            take_ptr_q;
+  logic [QUEUE_BITS-1:0] request_queue_q [REQUESTS];
+  logic [2:0]            request_count_q [REQUESTS];
+  logic [5:0]            request_block_q [REQUESTS];
+  logic [2:0]            waiting;
+  logic [2:0]            ungranted;
+  logic [2:0]            reserved;
+  logic                  requests_full;
+  logic                  stale;
+  logic                  held_full;
+  logic                  held_last;
+  logic                  held_low;
+  logic                  late;
+  logic [2:0]            deficit_late;
+  logic [2:0]            deficit_use;
+  logic [5:0]            size_early;
+  logic [5:0]            size_late;
+  logic [2:0]            count;
+  logic [2:0]            take;
+  logic                  head_match;
+  logic                  policy_ok;
+  logic                  op_room;
+  logic                  accept;
+  logic [FIELD_BITS-1:0] field_d;
+  logic [FIELD_BITS-1:0] field_q;
+  logic                  field_load;
+  logic                  field_clk;
+
+  // Cells to fetch and departures to cover, as {take, count}
+  function automatic logic [5:0] fetch_size(
+    input logic [2:0] deficit,
+    input logic [1:0] avail,
+    input logic       low,
+    input logic       last_block
+  );
+    logic [3:0] sum;
+    logic [2:0] cells;
+    logic [2:0] covers;
+    sum = {1'b0, deficit} + {2'b0, avail};
+    if (last_block) begin
+      cells = 3'd1;
+    end else if (low || deficit == 3'd4) begin
+      cells = (sum > 4'd4) ? 3'd4 : sum[2:0];
+    end else begin
+      cells = deficit;
+    end
+    covers = (cells < deficit) ? cells : deficit;
+    return {covers, cells};
+  endfunction
+
+  // ==========================================================================
+  // Policy for the ranked queue
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    share_q <= grant_share;
+  end
+
+  // Every request not yet taken counts as a held block
+  assign held_full = held_plus_q >= share_q;
+  assign held_last = (held_plus_q + SHARE_BITS'(1)) == share_q;
+  assign held_low  = {held_plus_q, 1'b0} < {1'b0, share_q};
+
+  // An uncovered entry of the same queue written in this cycle is not yet counted
+  assign late         = entry_valid & (entry_queue == pick_queue) & ~entry_covered;
+  assign deficit_late = (pick_deficit == 3'd4) ? 3'd4 : pick_deficit + 3'd1;
+  assign deficit_use  = late ? deficit_late : pick_deficit;
+  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low, held_last);
+  assign size_late    = fetch_size(deficit_late, entry_more, held_low, held_last);
+  assign take         = late ? size_late[5:3] : size_early[5:3];
+  assign count        = late ? size_late[2:0] : size_early[2:0];
+
+  // The last block under the share serves only the window head
+  assign head_match = head_valid & ~head_covered & (head_queue == pick_queue);
+  assign policy_ok  = (deficit_use != 3'd0) & ~held_full & (~held_last | head_match);
+
+  // The counters of the queue in the fetch register change only at the end of this cycle
+  assign stale = fetch_valid_q & (fetch_queue == pick_queue);
+
+  // Room for an append of every request not yet taken, this one and one release
+  assign op_room = ({1'b0, op_used} + (OP_BITS+1)'(reserved) + (OP_BITS+1)'(2)) <= (OP_BITS+1)'(OP_DEPTH);
+  assign accept  = pick_valid & ~stale & ~requests_full & op_room & policy_ok;
+
+  // ==========================================================================
+  // Fetch request register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid_q <= 1'b0;
+    end else begin
+      fetch_valid_q <= accept;
+    end
+  end
+
+  assign field_d = {pick_seq + SEQ_BITS'(count), pick_seq,
+                    pick_cover + 5'd3, pick_cover + 5'd2, pick_cover + 5'd1, pick_cover,
+                    take >= 3'd4, take >= 3'd3, take >= 3'd2, take >= 3'd1,
+                    2'(count - take), take, count, pick_queue};
+
+  assign field_load = accept | ~rst_n;
+
+  pbuf_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    if (!rst_n) begin
+      field_q <= '0;
+    end else begin
+      field_q <= field_d;
+    end
+  end
+
+  assign fetch_valid    = fetch_valid_q;
+  assign fetch_queue    = field_q[4:0];
+  assign fetch_count    = field_q[7:5];
+  assign fetch_take     = field_q[10:8];
+  assign fetch_extra    = field_q[12:11];
+  assign cover_enable   = field_q[16:13];
+  assign cover_tags     = field_q[36:17];
+  assign fetch_seq      = field_q[52:37];
+  assign fetch_seq_next = field_q[68:53];
+
+  // ==========================================================================
+  // Outstanding requests
+  // ==========================================================================
+
+  // Grants return in request order, so one queue of requests serves both the
+  // grants and their hand-over to the reader
+  assign waiting       = write_ptr_q - take_ptr_q;
+  assign ungranted     = write_ptr_q - grant_ptr_q;
+  assign reserved      = waiting + 3'(fetch_valid_q);
+  assign requests_full = reserved >= 3'(REQUESTS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      grant_ptr_q <= '0;
+      take_ptr_q  <= '0;
+    end else begin
+      write_ptr_q <= write_ptr_q + 3'(fetch_valid_q);
+      grant_ptr_q <= grant_ptr_q + 3'(grant_valid);
+      take_ptr_q  <= take_ptr_q + 3'(grant_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < REQUESTS; index++) begin
+      if (fetch_valid_q && write_ptr_q[1:0] == 2'(index)) begin
+        request_queue_q[index] <= fetch_queue;
+        request_count_q[index] <= fetch_count;
+      end
+      if (grant_valid && grant_ptr_q[1:0] == 2'(index)) begin
+        request_block_q[index] <= grant_block;
+      end
+    end
+  end
+
+  assign grant_pending    = grant_ptr_q != take_ptr_q;
+  assign grant_queue      = request_queue_q[take_ptr_q[1:0]];
+  assign grant_count      = request_count_q[take_ptr_q[1:0]];
+  assign grant_block_held = request_block_q[take_ptr_q[1:0]];
+
+  // ==========================================================================
+  // Held blocks
+  // ==========================================================================
+
+  assign held_plus_keep = held_plus_q - SHARE_BITS'(block_freed);
+  assign held_plus_grow = held_plus_keep + SHARE_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q      <= '0;
+      held_plus_q <= '0;
+    end else begin
+      held_q      <= held_q + SHARE_BITS'(grant_taken) - SHARE_BITS'(block_freed);
+      held_plus_q <= accept ? held_plus_grow : held_plus_keep;
+    end
+  end
+
+  assign op_reserved     = reserved;
+  assign held_blocks     = held_q;
+  assign requested_valid = fetch_valid_q;
+  assign requested_queue = fetch_queue;
+  assign pick_open       = ~held_full & ~held_last;
+
+`ifndef SYNTHESIS
+  // A random start state leaves the reset unknown for up to three edges, so
+  // the assertions are armed only after three edges in reset
+  bit [2:0] reset_history;
+  bit       assertions_armed;
+
+  initial begin
+    reset_history    = 3'b000;
+    assertions_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (reset_history == 3'b111) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(fetch_valid_q) || (fetch_count >= 3'd1 && fetch_count <= 3'd4));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(fetch_valid_q) || (fetch_take >= 3'd1 && fetch_take <= fetch_count));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(fetch_valid_q) || (waiting < 3'(REQUESTS)));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(grant_valid) || (ungranted != 3'd0));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(grant_taken) || (grant_pending));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) waiting <= 3'(REQUESTS));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) held_plus_q == held_q + SHARE_BITS'(reserved));
+  assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(block_freed) || (held_q != '0 || grant_taken));
+`endif
+
+endmodule

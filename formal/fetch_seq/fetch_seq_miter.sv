@@ -1,0 +1,211 @@
+// ============================================================================
+// fetch_seq_miter.sv : release 1.1 and current fetch units compared
+// ============================================================================
+
+module fetch_seq_miter
+  import pbuf_pkg::*;
+#(
+  // Operation queue depth as the partition sets it
+  parameter int OP_DEPTH = 8,
+  parameter int OP_BITS  = $clog2(OP_DEPTH + 1)
+) (
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   pick_valid,
+  input  logic [QUEUE_BITS-1:0]  pick_queue,
+  input  logic [2:0]             pick_deficit,
+  input  logic [1:0]             pick_avail,
+  input  logic [4:0]             pick_cover,
+  input  logic [SEQ_BITS-1:0]    pick_seq,
+  input  logic                   entry_valid,
+  input  logic [QUEUE_BITS-1:0]  entry_queue,
+  input  logic                   entry_covered,
+  input  logic [1:0]             entry_more,
+  input  logic                   head_valid,
+  input  logic                   head_covered,
+  input  logic [QUEUE_BITS-1:0]  head_queue,
+  input  logic [OP_BITS-1:0]     op_used,
+  input  logic                   grant_valid,
+  input  logic [5:0]             grant_block,
+  input  logic [SHARE_BITS-1:0]  grant_share,
+  input  logic                   grant_taken,
+  input  logic                   block_freed
+);
+
+  // Output bundle, in port order
+  localparam int OUT_BITS = 1 + QUEUE_BITS + 3 + 6 + 3 + SHARE_BITS
+                          + 1 + QUEUE_BITS + 3 + SEQ_BITS + SEQ_BITS + 3 + 2 + 4 + 20
+                          + 1 + QUEUE_BITS + 1;
+
+  logic                clk;
+  logic                armed = 1'b0;
+  logic [OUT_BITS-1:0] reference_out;
+  logic [OUT_BITS-1:0] revised_out;
+  logic                requests_match;
+  logic                state_match;
+  logic                next_seq_field_ok;
+
+  fetch_seq_clock u_clock (
+    .clk (clk)
+  );
+
+  // ==========================================================================
+  // Units under comparison
+  // ==========================================================================
+
+  cluster_fetch_r11 #(
+    .OP_DEPTH (OP_DEPTH)
+  ) u_reference (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .pick_valid       (pick_valid),
+    .pick_queue       (pick_queue),
+    .pick_deficit     (pick_deficit),
+    .pick_avail       (pick_avail),
+    .pick_cover       (pick_cover),
+    .pick_seq         (pick_seq),
+    .entry_valid      (entry_valid),
+    .entry_queue      (entry_queue),
+    .entry_covered    (entry_covered),
+    .entry_more       (entry_more),
+    .head_valid       (head_valid),
+    .head_covered     (head_covered),
+    .head_queue       (head_queue),
+    .op_used          (op_used),
+    .grant_valid      (grant_valid),
+    .grant_block      (grant_block),
+    .grant_share      (grant_share),
+    .grant_taken      (grant_taken),
+    .block_freed      (block_freed),
+    .grant_pending    (reference_out[0]),
+    .grant_queue      (reference_out[5:1]),
+    .grant_count      (reference_out[8:6]),
+    .grant_block_held (reference_out[14:9]),
+    .op_reserved      (reference_out[17:15]),
+    .held_blocks      (reference_out[24:18]),
+    .fetch_valid      (reference_out[25]),
+    .fetch_queue      (reference_out[30:26]),
+    .fetch_count      (reference_out[33:31]),
+    .fetch_seq        (reference_out[49:34]),
+    .fetch_seq_next   (reference_out[65:50]),
+    .fetch_take       (reference_out[68:66]),
+    .fetch_extra      (reference_out[70:69]),
+    .cover_enable     (reference_out[74:71]),
+    .cover_tags       (reference_out[94:75]),
+    .requested_valid  (reference_out[95]),
+    .requested_queue  (reference_out[100:96]),
+    .pick_open        (reference_out[101])
+  );
+
+  cluster_fetch #(
+    .OP_DEPTH (OP_DEPTH)
+  ) u_revised (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .pick_valid       (pick_valid),
+    .pick_queue       (pick_queue),
+    .pick_deficit     (pick_deficit),
+    .pick_avail       (pick_avail),
+    .pick_cover       (pick_cover),
+    .pick_seq         (pick_seq),
+    .entry_valid      (entry_valid),
+    .entry_queue      (entry_queue),
+    .entry_covered    (entry_covered),
+    .entry_more       (entry_more),
+    .head_valid       (head_valid),
+    .head_covered     (head_covered),
+    .head_queue       (head_queue),
+    .op_used          (op_used),
+    .grant_valid      (grant_valid),
+    .grant_block      (grant_block),
+    .grant_share      (grant_share),
+    .grant_taken      (grant_taken),
+    .block_freed      (block_freed),
+    .grant_pending    (revised_out[0]),
+    .grant_queue      (revised_out[5:1]),
+    .grant_count      (revised_out[8:6]),
+    .grant_block_held (revised_out[14:9]),
+    .op_reserved      (revised_out[17:15]),
+    .held_blocks      (revised_out[24:18]),
+    .fetch_valid      (revised_out[25]),
+    .fetch_queue      (revised_out[30:26]),
+    .fetch_count      (revised_out[33:31]),
+    .fetch_seq        (revised_out[49:34]),
+    .fetch_seq_next   (revised_out[65:50]),
+    .fetch_take       (revised_out[68:66]),
+    .fetch_extra      (revised_out[70:69]),
+    .cover_enable     (revised_out[74:71]),
+    .cover_tags       (revised_out[94:75]),
+    .requested_valid  (revised_out[95]),
+    .requested_queue  (revised_out[100:96]),
+    .pick_open        (revised_out[101])
+  );
+
+  // ==========================================================================
+  // Register correspondence
+  // ==========================================================================
+
+  always_comb begin
+    requests_match = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      requests_match &= u_reference.request_queue_q[index] == u_revised.request_queue_q[index];
+      requests_match &= u_reference.request_count_q[index] == u_revised.request_count_q[index];
+      requests_match &= u_reference.request_block_q[index] == u_revised.request_block_q[index];
+    end
+  end
+
+  // Every register that both units have, with the field register less the
+  // reference's next sequence number
+  assign state_match = requests_match
+                     & (u_reference.fetch_valid_q == u_revised.fetch_valid_q)
+                     & (u_reference.share_q == u_revised.share_q)
+                     & (u_reference.held_q == u_revised.held_q)
+                     & (u_reference.held_plus_q == u_revised.held_plus_q)
+                     & (u_reference.write_ptr_q == u_revised.write_ptr_q)
+                     & (u_reference.grant_ptr_q == u_revised.grant_ptr_q)
+                     & (u_reference.take_ptr_q == u_revised.take_ptr_q)
+                     & (u_reference.field_q[52:0] == u_revised.field_q)
+                     & (u_reference.u_field_gate.u_icg.enable_latch == u_revised.u_field_gate.u_icg.enable_latch);
+
+  // The claim behind the change: the old register always holds seq + count
+  assign next_seq_field_ok = u_reference.field_q[68:53] == u_reference.field_q[52:37] + SEQ_BITS'(u_reference.field_q[7:5]);
+
+  // ==========================================================================
+  // Start state and properties
+  // ==========================================================================
+
+  // Both units power up alike in every register they share, and the
+  // reference's next sequence number is left free. The first clock edge is
+  // in reset, after which the reset input is free.
+  always_ff @(posedge clk) begin
+    armed <= 1'b1;
+  end
+
+  always_comb begin
+    if (!armed) begin
+      assume (!rst_n);
+      assume (state_match);
+    end
+  end
+
+  always_comb begin
+    if (armed) begin
+      next_seq_equal   : assert (reference_out[65:50] == revised_out[65:50]);
+      outputs_equal    : assert (reference_out == revised_out);
+      next_seq_field   : assert (next_seq_field_ok);
+      registers_equal  : assert (state_match);
+    end
+  end
+
+  // Reach checks: a four-cell request whose next sequence number wraps, and
+  // a reset with a request in the register behind an earlier one
+  always_comb begin
+    if (armed) begin
+      wrap_reached  : cover (u_revised.fetch_valid_q && u_revised.fetch_count == 3'd4 && u_revised.fetch_seq_next < u_revised.fetch_seq);
+      reset_reached : cover (!rst_n && u_revised.fetch_valid_q && u_revised.write_ptr_q != 3'd0);
+    end
+  end
+
+endmodule

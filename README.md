@@ -140,9 +140,6 @@ Open items, each with its reason:
   runs seed 1, which passes.
 - Mutant survivors that no port check can catch: four in the partition and
   one in the top, argued in the testbench notes, section 4.1.
-- The equivalence of release 1.1's RTL with the partition's next sequence
-  number formed after the request register is argued, not proven: the job
-  ended without an answer (run R17, section 3).
 - The top's tree stage with repeaters (run R16) is not in the design. The
   top meets its clock-path limit by 1.2 ps at the core clock mux's scan input
   in shift.
@@ -161,7 +158,9 @@ coverage and mutants) on both levels, the partition's flow through placement
 with its floorplan and scan check, an equivalence proof of the placed
 partition against the RTL, and the early sign-off of both levels. It took
 10 min 47 s on this machine for commit 1dfd86c, with an empty home folder.
-Other targets:
+It now also runs the fetch unit's proofs against release 1.1 and their
+broken variants, which took 42 s on their own and were not timed within the
+whole command. Other targets:
 
 | Target | Result |
 |---|---|
@@ -170,6 +169,8 @@ Other targets:
 | `make signoff` | everything from a clean checkout, then the sign-off command on both levels and the project's own checks |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator |
 | `make model` | the Murphi models (outside CI, needs rumur) |
+| `make formal-fetch` | the fetch unit's next sequence number proven equal to release 1.1's (SymbiYosys) |
+| `make formal-fetch-broken` | the same checks on two broken units, each of which must give a counterexample |
 | `make doc` | the documents rendered, which also checks them |
 
 ## Tools
@@ -177,5 +178,6 @@ Other targets:
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), with their versions and the step that
-each runs. OpenROAD, OpenSTA, KLayout, Verilator, Yosys and rumur do the rest.
+each runs. OpenROAD, OpenSTA, KLayout, Verilator, Yosys with SymbiYosys, ABC
+and Z3, and rumur do the rest.
 The ASAP7 kit is read in place from the flow's platform folder.
