@@ -100,6 +100,16 @@ set groute_balance flow/pbuf_top/shift_balance.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Repair after the trees judges the wires by estimates that foretell sign-off's extraction. The platform's own
+# values read the global routes of the top's long clock wires up to 40% slower than extraction, so that a port
+# register on a far branch seemed to need tens of picoseconds more hold delay than sign-off finds.
+set estimates_from_extraction 1
+
+# The port budgets' registers are chosen on the stage's wires. Chosen on the bare netlist, the register of the
+# descriptor inputs arrived 8.9 ps earlier at SS than the one chosen on the extracted layout, so that the flow
+# read those inputs' setup 8.9 ps better, and their hold worse, than sign-off.
+set budgets_on_parasitics 1
+
 # The hold margin covers what extraction after routing takes from the estimates. The top's paths hold no
 # partition's inner paths, which keep their own margin, and most of its hold ends are scan hops, so a smaller
 # margin keeps one buffer off each of them.

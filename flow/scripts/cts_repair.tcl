@@ -8,13 +8,19 @@ source flow/scripts/checks.tcl
 
 read_db $build_dir/5_1_cts.odb
 
-# Port budgets count from the mean arrival of the built tree. In shift one scan clock reaches both trees, so
-# every path between them and every chain hop is a hold path too.
-read_modes $design_sdc $shift_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# A level may ask for estimates that foretell sign-off's extraction, which the make include's hooks give
+if {[info exists estimates_from_extraction] && $estimates_from_extraction} {
+    foretell_extraction
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Port budgets count from the mean arrival of the built tree. In shift one scan clock reaches both trees, so
+# every path between them and every chain hop is a hold path too.
+read_modes $design_sdc $shift_sdc {estimate_parasitics -placement}
 
 estimate_parasitics -placement
 

@@ -7,7 +7,7 @@ source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
 
 read_db $build_dir/6_route.odb
-read_modes $design_sdc $shift_sdc
+read_modes $design_sdc $shift_sdc {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

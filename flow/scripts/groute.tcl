@@ -7,8 +7,15 @@ source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
 
 read_db $build_dir/5_cts.odb
-read_modes $design_sdc $shift_sdc
 source $platform/setRC.tcl
+
+# A level may ask for estimates that foretell sign-off's extraction, which the make include's hooks give
+if {[info exists estimates_from_extraction] && $estimates_from_extraction} {
+    foretell_extraction
+}
+
+# The port budgets' registers are chosen on the placement's wires, since the global routes come later
+read_modes $design_sdc $shift_sdc {estimate_parasitics -placement}
 
 set reports $build_dir/reports
 file mkdir $reports

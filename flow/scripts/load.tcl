@@ -99,15 +99,28 @@ proc read_constraints {file} {
 
 # Both modes in one session, each at every corner, so that repair sees the shift mode's hold and the functional
 # mode's setup together. Commands go to the functional mode afterwards.
-proc read_modes {func_sdc shift_sdc} {
+# The port budgets count from the register nearest the clock's mean arrival, which the constraints choose as
+# they are read. A level that sets budgets_on_parasitics has the stage's parasitics made first, by the command
+# that the stage passes, so that the flow chooses that register on wires, as sign-off does on the extracted
+# layout. Otherwise the choice is made on the bare netlist.
+proc read_modes {func_sdc shift_sdc {parasitics {}}} {
+    if {![info exists ::budgets_on_parasitics] || !$::budgets_on_parasitics} {
+        set parasitics {}
+    }
     set ::clock_tree_built 1
     set_mode func
+    if {$parasitics ne ""} {
+        uplevel #0 $parasitics
+    }
     read_constraints $func_sdc
     set_propagated_clock [all_clocks]
 
     set_mode shift
     dict for {corner files} $::corner_libraries {
         define_scene shift_$corner -mode shift -liberty $files
+    }
+    if {$parasitics ne ""} {
+        uplevel #0 $parasitics
     }
     read_constraints $shift_sdc
     set_propagated_clock [all_clocks]
