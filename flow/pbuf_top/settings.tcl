@@ -78,11 +78,21 @@ set clock_balance_step 25.0
 set clock_sink_slew [expr {33.1 / 0.8}]
 
 # The SRAMs' typical-only view keeps its 50 ps hold at the fast corner, so their clock pins run ahead of the
-# registers that drive them, paid for from the input setup slack. Their buffers join tree nets whose driver lies
-# within the far reach, in microns, and stand beside that driver when it lies beyond the near reach.
+# registers that drive them there, where that hold binds, paid for from the input setup slack. Each pin's buffer
+# stands beside it, fed from an earlier net of the tree through one repeater for each reach of wire, in microns.
+# Small delay cells ahead of that buffer and a smaller buffer at the pin trim the lead to within the tolerance.
 set sram_clock_lead      40.0
 set sram_clock_reach     60.0
-set sram_clock_far_reach 160.0
+set sram_clock_trim_cell BUFx2_ASAP7_75t_L
+set sram_clock_tolerance 5.0
+
+# The mc_clk tree is small: its registers arrive about two buffers after its first one, and the write clocks of
+# six return SRAMs, one to three repeaters away, led them by -8 to 24 ps at the fast corner. Delay stages below
+# that first buffer take its registers later, and the SRAM branches tap ahead of them.
+set sram_clock_root_stages {mc_clk 3}
+
+# Smaller buffers at the pin, tried after the delay cells
+set sram_clock_pin_sizes {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
 # In shift a partition's port_clk pin follows its core_clk pin by the target, and the partition's shift
 # constraints allow the offsets from the least to the most. The late port branch and the early mc_clk branch
