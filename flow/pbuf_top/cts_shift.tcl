@@ -105,8 +105,9 @@ proc trunk_reach {load x y} {
     return $load
 }
 
-# No trunk wire spans more than the wire distance, in microns
-set trunk_wire    80.0
+# No trunk wire spans more than the wire distance, in microns. At 80 um, routed as a data net with a jog and
+# a via every few microns, the last span brought the core mux's scan input to 98.8 ps at the slow corner.
+set trunk_wire    60.0
 set trunk_buffers 0
 set mux_pins      {}
 set port_mux_pins {}
@@ -127,6 +128,14 @@ set port_x   [expr {[$port_box xCenter] / 1000.0}]
 set port_y   [expr {[$port_box yCenter] / 1000.0}]
 trunk_buffer [lmap mux_pin $mux_pins {trunk_reach $mux_pin $port_x $port_y}] $port_x $port_y
 puts "cts: scan_clk trunk of $trunk_buffers buffers to [llength $mux_pins] clock muxes"
+
+# The trunk's nets are clock nets, so that they are routed on the clock layers
+foreach net [$block getNets] {
+    if {[string match scan_clk_trunk_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+$port_net setSigType CLOCK
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -228,6 +237,9 @@ set trunk_nets [lmap net [$block getNets] {expr {[string match scan_clk_trunk_* 
     [string match *_shift_delay_* [$net getName]] || [string match *_port_clk_tap_net [$net getName]] ?
     [$net getName] : [continue]}}]
 lappend trunk_nets [$port_net getName]
+foreach name $trunk_nets {
+    [$block findNet $name] setSigType CLOCK
+}
 set_dont_touch [get_nets $trunk_nets]
 puts "cts: [llength $trunk_nets] scan_clk trunk, tap and balance nets kept as built"
 
