@@ -120,12 +120,20 @@ set estimates_from_extraction 1
 # read those inputs' setup 8.9 ps better, and their hold worse, than sign-off.
 set budgets_on_parasitics 1
 
+# The setup margin: repair stops at this slack. At 10 ps the routed top kept paths that sign-off read 26 to
+# 36 ps clear at the slow corner (a scan input to the far partition in the functional mode, the memory return's
+# credit output), against the 51 ps of release 1.1.
 # The hold margin covers what extraction after routing takes from the estimates. The top's paths hold no
 # partition's inner paths, which keep their own margin, and most of its hold ends are scan hops, so a smaller
 # margin keeps one buffer off each of them.
-set setup_margin 10.0
+set setup_margin 50.0
 set hold_margin  5.0
 set hold_buffer  BUFx2_ASAP7_75t_R
+
+# Hold repair keeps the setup margin. Without it, hold delay that the estimates asked for took the setup slack of
+# descriptor inputs down to zero, which routed repair could not win back: desc_in[100] kept four hold cells and
+# read +37.9 ps at SS and +114 ps of hold at FF in sign-off.
+set hold_setup_margin $setup_margin
 
 # scan_en and test_mode fan out across the die to every partition and clock mux. Their ports get a buffer of
 # their own, and every repair takes their trees too: a small inverter that setup repair left on them drove
@@ -140,14 +148,15 @@ set case_port_values {
     shift {test_mode 1}
 }
 
-# Routed repair aims above zero, since sign-off's extraction read an egress output 15 ps worse than the flow's,
-# and a shift hold path at the slow corner 15 ps worse
-set eco_setup_margin 15.0
+# Routed repair keeps the setup margin of the earlier stages, and aims above zero for hold, since sign-off's
+# extraction read a shift hold path at the slow corner 15 ps worse than the flow's
+set eco_setup_margin 50.0
 set eco_hold_margin  5.0
 
-# Sign-off's timer read the hold of the core-domain inputs in shift up to 22 ps worse than the flow's on the
-# same layout (desc_in[66] into the first descriptor stage, -17 ps at SS), so the flow holds them 25 ps longer
-set shift_input_allowance {{desc_in* sched_valid* sched_entry*} 25.0}
+# Sign-off's timer reads the hold of the core-domain inputs in shift worse than the flow's final timing on the
+# same layout: up to 22 ps with the platform's estimates (desc_in[66], -17 ps at SS), and up to 11.4 ps once
+# repair ran on estimates from the extraction rules (desc_in[284] at FF). The flow holds them 15 ps longer.
+set shift_input_allowance {{desc_in* sched_valid* sched_entry*} 15.0}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -72,10 +72,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHL
 # area after the trees.
 set hold_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Hold repair takes setup slack down to zero unless told otherwise; a level may ask it to keep a setup margin.
 proc repair_hold {margin} {
     set cells [get_lib_cells [lmap pattern $::hold_cells {string cat */ $pattern}]]
     unset_dont_use $cells
-    repair_timing -hold -hold_margin $margin
+    set keep [expr {[info exists ::hold_setup_margin] ? [list -setup_margin $::hold_setup_margin] : {}}]
+    repair_timing -hold -hold_margin $margin {*}$keep
     set_dont_use $cells
 }
 
