@@ -62,11 +62,13 @@ source /opt/signoff/sdc.tcl
 
 # The egress budgets count from the port registers' mean clock arrival, and at this level those registers sit
 # inside the partitions, behind each partition's port_clk pin by the partition's own insertion delay (182.7 ps at
-# SS, 136.2 at TT, 110.5 at FF in the partition's own run). Counted from the port clock, as the -min input and
-# -max output budgets are below, the input setup and output hold checks would be that insertion too kind. Those
-# two budgets therefore count from the partition's port_clk pin plus its insertion, and the other two stay
-# stricter than the requirement. Sign-off times one corner a session and names its role; a session with several
-# corners takes the slow insertion for the input setup budget and the fast one for the output hold budget.
+# SS, 136.2 at TT, 110.5 at FF in the partition's own run). All four budgets count from the partition's port_clk
+# pin: the timer keeps one reference pin for a port's delays on one clock edge, the last one given, so the input
+# and output budgets of a port each name the same pin. The input setup and output hold budgets add the insertion
+# and so count from the registers; the input hold and output setup budgets leave it out and stay stricter than
+# the requirement by the insertion. Sign-off times one corner a session and names its role; a session with
+# several corners takes the slow insertion for the input setup budget and the fast one for the output hold
+# budget.
 set port_insertion {slow 182.7 typical 136.2 fast 110.5}
 set partition_macro [llength [get_lib_cells -quiet */pbuf_cluster]]
 if {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -92,7 +94,7 @@ for {set cluster 0} {$cluster < 8} {incr cluster} {
 
     set egress_in [get_ports "egress_ready\[$cluster\]"]
     set_input_delay  {*}$register_outside -max [expr {470.0 + $late}] $egress_in
-    set_input_delay  {*}$port_outside     -min 20.0 -add_delay $egress_in
+    set_input_delay  {*}$register_outside -min 20.0 -add_delay $egress_in
 
     set egress_names [list "egress_valid\[$cluster\]" "egress_sop\[$cluster\]" "egress_eop\[$cluster\]"]
     for {set bit $low} {$bit <= $high} {incr bit} {
@@ -102,7 +104,7 @@ for {set cluster 0} {$cluster < 8} {incr cluster} {
         lappend egress_names "egress_empty\[$bit\]"
     }
     set egress_out [get_ports $egress_names]
-    set_output_delay {*}$port_outside     -max 550.0 $egress_out
+    set_output_delay {*}$register_outside -max 550.0 $egress_out
     set_output_delay {*}$register_outside -min [expr {-30.0 - $early}] -add_delay $egress_out
 }
 
