@@ -97,11 +97,13 @@ set sram_clock_pin_sizes {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_
 # In shift a partition's port_clk pin follows its core_clk pin by the target, and the partition's shift
 # constraints allow the offsets from the least to the most. The late port branch and the early mc_clk branch
 # meet the top's egress outputs and memory-return inputs, whose hold in shift counts from the core tree's mean
-# with its early and late edges, without delay on their functional paths.
+# with its early and late edges, without delay on their functional paths. The mc_clk branch leads by 20 ps: at
+# 40 ps the memory-return inputs kept 57 ps of shift hold slack at FF, while the credit output, whose hold the
+# project's flat timing counts from the mean of every register, the partitions' too, fell 0.8 ps short there.
 set partition_port_shift_least  20.0
 set partition_port_shift_target 55.0
 set partition_port_shift_most   80.0
-set mc_clk_shift_lead           40.0
+set mc_clk_shift_lead           20.0
 
 # Routes move the shift branches, so the port_clk pins are placed again on the global routes
 set groute_balance flow/pbuf_top/shift_balance.tcl
