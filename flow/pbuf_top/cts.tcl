@@ -194,7 +194,10 @@ proc sram_clock_cell {master name x y} {
     return $inst
 }
 
-# Repeaters from the tree net's driver to the pin's buffer input, each wire within the reach. Returns the cells.
+# Repeaters from the tree net's driver to the pin's buffer input, each wire within the reach. The first stands
+# beside the driver, so that the tree net carries one more input and no long wire: a branch's first wire, up to
+# 60 um long on the tapped net, slowed the registers below that net and took the skew from 49 to 70 ps.
+# Returns the cells.
 proc sram_clock_repeaters {name tree_net driver_box buffer} {
     set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
     set from_x  [expr {[$driver_box xCenter] / double($dbu)}]
@@ -203,12 +206,12 @@ proc sram_clock_repeaters {name tree_net driver_box buffer} {
     set to_x    [expr {[$box xCenter] / double($dbu)}]
     set to_y    [expr {[$box yCenter] / double($dbu)}]
     set span    [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    set count   [expr {int(ceil($span / $::sram_clock_reach)) - 1}]
+    set count   [expr {max(1, int(ceil($span / $::sram_clock_reach)))}]
     set cells   {}
     set input   [$buffer findITerm A]
-    # From the pin backwards: each repeater drives the one after it
-    for {set k $count} {$k >= 1} {incr k -1} {
-        set share  [expr {double($k) / ($count + 1)}]
+    # From the pin backwards: each repeater drives the one after it, the last one at the driver
+    for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+        set share  [expr {double($k) / $count}]
         set x      [expr {$from_x + ($to_x - $from_x) * $share}]
         set y      [expr {$from_y + ($to_y - $from_y) * $share}]
         set cell   [sram_clock_cell $::buffer_master ${name}_repeater_$k $x $y]
