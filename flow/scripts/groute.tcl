@@ -44,9 +44,12 @@ if {[info exists groute_balance]} {
     source $groute_balance
 }
 
-# A level may ask for the trees of its inputs under case analysis again, which later stages leave alone
-# otherwise. The timer judges no slew on a net that case analysis holds constant, and sign-off does, so for
-# that repair the mode inputs switch, and they take the constraints' values again after it.
+# A level may keep a share of each slew limit in hand, since routing and sign-off's extraction add to the
+# global routes' estimate. A level may ask for the trees of its inputs under case analysis again, which later
+# stages leave alone otherwise. The timer judges no slew on a net that case analysis holds constant, and
+# sign-off does, so for that repair the mode inputs switch, and they take the constraints' values again after
+# it.
+set slew_keep [expr {[info exists design_slew_margin] ? [list -slew_margin $design_slew_margin] : {}}]
 if {[info exists repair_case_ports]} {
     set mode_ports [get_ports $case_port_buffers]
     foreach mode {func shift} {
@@ -56,7 +59,7 @@ if {[info exists repair_case_ports]} {
         }
     }
     set_mode func
-    repair_design -case_ports
+    repair_design -case_ports {*}$slew_keep
     foreach {mode values} $case_port_values {
         set_mode $mode
         dict for {name value} $values {
@@ -65,7 +68,7 @@ if {[info exists repair_case_ports]} {
     }
     set_mode func
 } else {
-    repair_design
+    repair_design {*}$slew_keep
 }
 # Cells that met setup keep their size, since smaller ones would only reopen hold
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
