@@ -144,9 +144,12 @@ set case_port_buffers {scan_en test_mode}
 set case_port_buffer  BUFx4_ASAP7_75t_R
 set repair_case_ports 1
 
-# Repair on the global routes keeps 10% of each slew limit in hand: a net that an INVx1 drives 75 um down a
-# channel read 311.6 ps in the flow's final timing and 330.4 ps in sign-off's, over the library's 320 ps
-set design_slew_margin 10.0
+# Repair on the global routes keeps 20% of each slew limit in hand, and routed repair 10%: a net that an INVx1
+# drives 75 um down a channel read 311.6 ps in the flow's final timing and 330.4 ps in sign-off's, over the
+# library's 320 ps, and with 10% kept on the global routes another net grew to 305.9 ps in the flow's timing
+# and 325.7 ps in sign-off's after routing
+set design_slew_margin 20.0
+set eco_slew_margin    10.0
 
 # Their values in each mode, as the constraints set them
 set case_port_values {

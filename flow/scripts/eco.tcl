@@ -19,9 +19,12 @@ if {![llength [info procs repair_routed]]} {
 remove_fillers
 set cells [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
 unset_dont_use $cells
+set design_args [expr {[info exists repair_case_ports] ? "-case_ports" : ""}]
+if {[info exists eco_slew_margin]} {
+    lappend design_args -slew_margin $eco_slew_margin
+}
 repair_routed [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}] \
-    [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0.0}] \
-    [expr {[info exists repair_case_ports] ? "-case_ports" : ""}]
+    [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0.0}] $design_args
 set_dont_use $cells
 
 filler_placement $filler_cells
