@@ -14,16 +14,16 @@ pbuf_cluster,synth_cells,16077
 pbuf_cluster,timed_endpoints,25534
 pbuf_cluster,wire_length_um,94779.4
 pbuf_top,bench_cells_per_kcycle,1000
-pbuf_top,cell_area_um2,7679.58
+pbuf_top,cell_area_um2,7355.62
 pbuf_top,core_area_um2,109847
 pbuf_top,die_area_um2,112908
 pbuf_top,excepted_endpoints,360
 pbuf_top,exceptions,15
-pbuf_top,hold_slack_ns,0.011844
+pbuf_top,hold_slack_ns,0.004332
 pbuf_top,max_delays_ns,1
 pbuf_top,period_ns,1
-pbuf_top,power_mw,157.377
-pbuf_top,setup_slack_ns,0.003347
+pbuf_top,power_mw,157.484
+pbuf_top,setup_slack_ns,0.043924
 pbuf_top,synth_cells,30253
 pbuf_top,timed_endpoints,63593
-pbuf_top,wire_length_um,944462
+pbuf_top,wire_length_um,948059
