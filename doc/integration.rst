@@ -108,10 +108,10 @@ registers. The chip must therefore deliver each clock so that the
 neighbour's registers on an interface see it at the block's mean arrival,
 which is the latency that the block expects at that clock port. The
 following table gives that latency from each clock port, as the sign-off
-runs of R19 measured it, but for the top's ``port_clk`` row, which comes from
+runs of R21 measured it, but for the top's ``port_clk`` row, which comes from
 R15. The core_clk tree of the top has at most 600 ps of insertion from the
 top's root and 100 ps of skew across both levels, and the project's own
-check read 428.4 ps and 49.2 ps at SS (R19).
+check read 425.1 ps and 49.7 ps at SS (R21).
 
 .. list-table::
    :header-rows: 1
@@ -125,27 +125,27 @@ check read 428.4 ps and 49.2 ps at SS (R19).
      - Counted at
    * - ``pbuf_top``
      - ``core_clk``
-     - 399.5
-     - 299.8
-     - 244.8
+     - 406.3
+     - 305.9
+     - 250.5
      - the top's core_clk registers
    * - ``pbuf_top``
      - ``mc_clk``
-     - 200.2
-     - 147.7
-     - 119.1
+     - 241.6
+     - 179.2
+     - 144.8
      - the return FIFO's write side
    * - ``pbuf_top``
      - ``pclk``
-     - 157.6
-     - 117.2
-     - 94.8
+     - 158.0
+     - 117.5
+     - 95.2
      - the APB slave
    * - ``pbuf_top``
      - ``scan_clk``
-     - 527.9
-     - 404.3
-     - 333.5
+     - 542.8
+     - 405.7
+     - 329.2
      - every top register, shift mode
    * - ``pbuf_top``
      - ``port_clk[i]``
@@ -173,7 +173,7 @@ port_clk insertion to the middle of each partition's range.
 
 In shift mode the tester's ``scan_clk`` drives every tree at both levels,
 through the test clock mux at each root. The chip's scan clock must reach
-every neighbour's registers on an interface 527.9 ps (SS) and 333.5 ps (FF)
+every neighbour's registers on an interface 542.8 ps (SS) and 329.2 ps (FF)
 after the top's ``scan_clk`` port, so that the shift-mode port budgets hold
 at every clock root. Inside the top, each partition's ``port_clk`` pin
 receives ``scan_clk`` 20 to 80 ps after its ``core_clk`` pin, from its early
@@ -312,7 +312,7 @@ the cell rails on M1 and M2. The partition's supply pins are its M6
 straps (0.288 um at 10.8 um), which the top's M7 straps join. The static
 IR-drop limit of 3% per rail is shared between the levels because their drops
 add. The following table gives each level's share and the drop that the
-sign-off runs of R19 read.
+sign-off runs of R21 read.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ sign-off runs of R19 read.
 
    * - Level
      - Share
-     - Drop (R19)
+     - Drop (R21)
      - Supply pins
    * - ``pbuf_cluster``
      - 0.5%
@@ -328,13 +328,13 @@ sign-off runs of R19 read.
      - M6 straps
    * - ``pbuf_top``
      - 2.5%
-     - 1.89% (13.26 mV)
+     - 2.25% (15.73 mV)
      - M9 straps
 
 The two shares take the whole 3%, so any drop in the chip's grid above the
-top's M9 straps comes out of the margin that the measured drops leave (0.81%
+top's M9 straps comes out of the margin that the measured drops leave (0.45%
 of the 3%). The top's drop was read with the supply applied over all of its
-M9 straps, and its power (157.4 mW at R19's workload, 130.9 mW
+M9 straps, and its power (157.4 mW at R21's workload, 130.9 mW
 of it in the SRAMs) rests on the SRAM powers that the specification gives.
 
 The partition's abstract obstructs M1 to M6 over its whole outline, and the
@@ -520,17 +520,17 @@ Other                     every remaining path
 ========================= ===========================================================
 
 The following table gives the shares of standard-cell area on the release
-layouts of run R19, with the number of buffers in the totals.
+layouts of run R21, with the number of buffers in the totals.
 
 ========================= ================ ================
 Cause                     ``pbuf_cluster`` ``pbuf_top``
 ========================= ================ ================
 Domain crossing           0.18%            0.00%
-Macro pin                 0.00%            3.51%
-Scan                      2.83%            0.02%
-Level or partition port   0.19%            2.51%
-Other                     0.59%            0.21%
-Total                     3.78% (1,663)    6.25% (5,867)
+Macro pin                 0.00%            1.46%
+Scan                      2.83%            0.01%
+Level or partition port   0.19%            1.44%
+Other                     0.59%            0.14%
+Total                     3.78% (1,663)    3.05% (3,012)
 Limit                     8%               10%
 ========================= ================ ================
 
@@ -542,6 +542,6 @@ Both levels are within their limits, so both checks pass.
 The kit's SRAMs have a typical-only timing model, which the constraints
 derate by 10% at every corner, and their power comes from the specification's
 figures. The following figures rest on that model and are estimates: the
-top's setup and hold slack on SRAM paths, its macro-pin hold buffers (3.51%),
+top's setup and hold slack on SRAM paths, its macro-pin hold buffers (1.46%),
 the early clocks of its SRAMs, its power and its IR drop. The partition holds
 no SRAM, so its figures are not affected.

@@ -764,9 +764,11 @@ The core clock tree is built per level. Inside a partition the limits are
 80 ps skew and 350 ps insertion delay. Across levels they are 100 ps skew and
 600 ps insertion from the top root, and the top's tree allows for each
 partition's insertion delay from its timing views. SRAM clock pins are
-clocked about 40 ps ahead of the registers that drive them. The macro keeps
-its 50 ps hold at the fast corner while the flops get faster, and the input
-setup paths have the slack to pay for it.
+clocked about 40 ps ahead of the registers that drive them, at the fast
+corner. The macro keeps its 50 ps hold at the fast corner while the flops
+get faster, and the input setup paths have the slack to pay for it. The
+``mc_clk`` tree gets delay stages below its first buffer, so that the return
+SRAMs' write clocks can lead its registers.
 
 Each ``port_clk`` tree lies in its partition and is fed from the south edge
 through the top's clock mux. The ``mc_clk`` tree serves the return FIFO's
@@ -824,14 +826,15 @@ steps that double from 40 to 80 and 160 ps, and the SRAMs' clock pins for
 partitions and its SRAM clock pins sit up to 160 um from a tree net of the
 right arrival, so its limit is 10% of the period, 12.8 ps over the worst
 pin of its tree. Release 1.1 had the SRAM pins and one clock gate's far
-leaves (153.0 ps) over that. With the limit in the constraints the repair
-stages buffer those clock nets, and the top's worst pin reads 98.8 ps at SS,
-at the core clock mux's scan input in shift (run R18). Repeaters placed by
-the tree stage also met the limit (run R16), but the top laid out with them
-missed the sign-off's port-register window and a shift-mode output hold
-(run R18), so the top keeps release 1.1's tree stage. The release 1.1
-figures were measured on the final layouts of run R15 with the extracted
-parasitics (run R16).
+leaves (153.0 ps) over that. In release 1.2 the repair stages buffered those
+clock nets, and the top's worst pin read 98.8 ps at SS, at the core clock
+mux's scan input in shift (run R18). Since release 1.3 the tree stage meets
+the limit with 10% in hand by itself: each SRAM clock pin is fed through
+repeaters, one for each 60 um of wire, and the scan clock's trunk is routed
+as clock nets in spans of 60 um. The top's worst pin reads 83.3 ps after the
+tree stage and 82.7 ps after routing on the candidate layout (run R20).
+The release 1.1 figures were measured on the final layouts of run R15 with
+the extracted parasitics (run R16).
 
 13 Scan
 =======

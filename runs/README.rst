@@ -46,6 +46,11 @@ R18   pbuf_cluster 90e1d19  signoff      +53.1         0             +8.8       
 R18   pbuf_top     90e1d19  signoff      +3.3          0             +11.8      0     0        7,680 um2
 R19   pbuf_cluster 90e1d19  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
 R19   pbuf_top     90e1d19  release      +3.3          0             +11.8      0     0        7,680 um2
+R20   pbuf_top     8555714  signoff T11  +43.9         0             +4.3       0     0        7,356 um2, electrical
+                                                                                                fails (one net)
+R20   pbuf_top     decb2bf  T14 partial  +44.2         0             +4.4       0     -        -
+R21   pbuf_cluster 140d910  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
+R21   pbuf_top     140d910  release      +44.2         0             +4.4       0     0        7,354 um2
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.

@@ -13,7 +13,8 @@ ASAP7 at 1.0 GHz.
 The picture shows the top's placement without wiring: the eight partitions,
 the 27 SRAMs and the standard cells, each in its own colour and labelled. It
 is written by `make LEVEL=pbuf_top picture` from the final layout of the
-release run R19, and `doc/layout_cluster.png` is the partition's.
+release run R21. `doc/layout_cluster.png` is the partition's, whose layout
+is unchanged since release 1.2.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -28,53 +29,92 @@ because the utilization check reported 61.6% of the core at floorplan in the
 frozen outline against 58% (commits bad8f4e and e86a1ae, run R17): the
 deficit unit's counters and the reader's list lengths are loaded through
 clock gates from shared update logic, and the fetch's next sequence number
-is formed after the request register. Every register of the first change
-keeps its next value, and the equivalence checker proved release 1.1's RTL
-equal to its netlist. The partition now fills 58.5% of its core at floorplan,
-and its power at the testbench's workload fell from 4.70 to 3.77 mW.
+is formed after the request register. The equivalence checker proved release
+1.1's RTL equal to the netlist of the first two; the third, whose job there
+ended without an answer, is proven equal to release 1.1's fetch unit with
+SymbiYosys, by a bounded check, k-induction and property-directed
+reachability (`make formal-fetch`, formal notes section 5). The partition
+fills 58.5% of its core at floorplan.
 
-Both levels now carry a clock-path transition limit in both modes'
-constraints, 80 ps in the partition and 100 ps at the top (specification
-section 12.1), and the project's clock slew check measures it at every clock
-pin of the final layouts at SS, TT and FF (run R16). The top's skew rise of
-release 1.1 was traced to scan wiring in a channel between two partitions,
-round which the router took a gated branch (run R16). Repeaters in the tree
-stage met the limit but left the top outside the sign-off's port-register
-window, so the top keeps release 1.1's tree stage, on which the repair meets
-the limit and the skew reads 49.2 ps at SS (run R18).
+Both levels carry a clock-path transition limit in both modes' constraints,
+80 ps in the partition and 100 ps at the top (specification section 12.1),
+which the project's clock slew check measures at every clock pin at SS, TT
+and FF (run R16).
 
-Release 1.2 is signed off: from a clean checkout of commit 90e1d19,
+Release 1.3 takes the top's port inputs and clock network to their causes
+(run R20), with the RTL, the bench and the partition unchanged:
+
+- The repair stages after the trees take their wire estimates from the
+  kit's extraction rules, make their parasitics before they read the port
+  budgets, and keep a 50 ps setup margin, which hold repair keeps too. The
+  platform's values had read the top's long clock wires up to 40% slower
+  than extraction, so repair had padded port inputs with hold delay that
+  sign-off did not need: the top's hold buffers fell from 6.25% to 3.05% of
+  its cell area, and its setup at SS rose from +3.3 to +44.2 ps.
+- Each SRAM clock pin is fed from an earlier tree net through repeaters,
+  the first beside that net's driver, and leads its registers by about
+  40 ps at the fast corner, where the SRAM's hold binds. The scan clock's
+  trunk is routed as clock nets in spans of 60 um. The top's worst clock pin
+  reads 83.3 ps after the tree stage and 82.0 ps after routing, against
+  98.8 ps in release 1.2, and the macro share of the hold buffers fell from
+  3.51% to 1.46%.
+- The egress ports' budgets all count from the partition's port_clk pin;
+  the input's setup budget had counted from the clock's edge, since the
+  timer keeps the last reference pin given for a port.
+- The mc_clk branch leads the core tree by 20 ps in shift, so that the
+  memory controller's credit output meets flat timing's hold.
+- The repair on the global routes keeps 20% of each slew limit in hand and
+  the routed repair 10%, since sign-off's extraction reads long routed nets
+  about 6% slower than the flow's.
+
+Release 1.3 is signed off: from a clean checkout of commit 140d910,
 `make signoff` gave SIGNOFF PASS on both levels and all 15 result lines of
-the project's own checks passed (run R19). Nothing is listed as a miss.
+the project's own checks passed (run R21). Nothing is listed as a miss.
 
-Other weaknesses are open. The workload's return-credit check fails with
-seeds 6 and 8 in Verilator and 6 and 10 in the simulator, on the RTL of
-release 1.2 as on that of release 1.1: at the full read
-rate a stretch of returns to one bank leaves cells waiting with their
-credits until the controller runs out (specification section 15.4). No
-cell is lost, and the check stays in. Mutants survive that no port check
-can catch, four in the partition and one in the top, each argued in
-[tb/README.rst](tb/README.rst) section 4.1.
+Open items and weaknesses, each with its reason:
 
-The figures below come from run R19, the clean-checkout `make signoff` of
-commit 90e1d19, and from the project's own checks (`make own-checks`) in the
+- The top's setup at SS, +44.2 ps, stays under release 1.1's +51.4 ps
+  after four attempts (best +46.5 ps, run R20 section 2.6). Its worst paths
+  are descriptor inputs; on the candidate layout of R20 the worst one
+  carried three hold cells that sign-off did not need (+101 ps of shift hold
+  at FF). Why the repair on the global routes added them was not traced.
+- Port paths still carry hold cells sized by a view other than sign-off's:
+  the APB read data outputs keep four or five cells each with over 100 ps of
+  hold slack at FF (run R20 section 2.5). Not traced.
+- The write clock of return SRAM 0 leads its registers by 20.4 ps at FF,
+  against the plan's 40 ps: it is the farthest from the small mc_clk tree's
+  root (run R20 section 4.2).
+- The top's static IR drop has its worst node at the top of the channel
+  between partitions 4 and 5, where clock leaves and descriptor registers
+  gather (run R20 section 5). Traced, not changed.
+- The workload's return-credit check fails with seeds 6 and 8 in Verilator
+  and 6 and 10 in the simulator, on the RTL of release 1.3 as on that of
+  release 1.1: at the full read rate a stretch of returns to one bank leaves
+  cells waiting with their credits until the controller runs out
+  (specification section 15.4). No cell is lost, and the check stays in.
+  The sign-off's bench runs seed 1, which passes.
+- Mutants survive that no port check can catch, four in the partition and
+  one in the top, each argued in [tb/README.rst](tb/README.rst) section 4.1.
+
+The figures below come from run R21, the clean-checkout `make signoff` of
+commit 140d910, and from the project's own checks (`make own-checks`) in the
 same run. Figures that depend on the SRAMs rest on their typical-only model
 and are estimates.
 
 | Target | Limit | Partition | Top | Met |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +53.1 ps | +3.3 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +8.8 ps | +11.8 ps | yes |
-| Hold buffers, share of cell area (own check) | 8% / 10% | 3.78% | 6.25% | yes |
-| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 10.9 ps | 49.2 ps | yes |
-| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 185.2 ps | 428.4 ps | yes |
-| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 54.9 ps | 98.8 ps | yes |
-| Flat timing across the hierarchy (own check) | >= 0 | +42.4 ps setup, +9.1 ps hold | +6.7 ps setup, +8.7 ps hold | yes |
-| SLVT share of cells | <= 25% | 0.33% | 7.23% | yes |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +53.1 ps | +44.2 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +8.8 ps | +4.4 ps | yes |
+| Hold buffers, share of cell area (own check) | 8% / 10% | 3.78% | 3.05% | yes |
+| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 10.9 ps | 49.7 ps | yes |
+| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 185.2 ps | 425.1 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 54.9 ps | 82.0 ps | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +42.4 ps setup, +9.1 ps hold | +42.4 ps setup, +7.7 ps hold | yes |
+| SLVT share of cells | <= 25% | 0.33% | 7.20% | yes |
 | Outline (die area goal of the limits) | frozen at RTL freeze | die 90.72 x 60.48 um, core 88.56 x 58.32 um | die 475.2 x 237.6 um, core 470.88 x 233.28 um | yes |
 | Partition utilization at floorplan (own check) | 58% +- 1 | 58.5% | | yes |
 | Routing layers | M6 / M7 | M6 | M7 | yes |
-| Static IR drop | 0.5% / 2.5% | 0.30% | 1.89% | yes |
+| Static IR drop | 0.5% / 2.5% | 0.30% | 2.25% | yes |
 | Router violations, DRC, LVS | none | none | none | yes |
 | Fetch latency without contention | <= 12 cycles | 11 cycles | | yes |
 | One grant per cycle with share check | 1 per cycle | 64 grants in 64 cycles | | yes |
@@ -90,20 +130,33 @@ the project's own check in the same run:
 | Level | Crossing | Macro pin | Scan | Port | Other | Total | Limit |
 |---|---|---|---|---|---|---|---|
 | pbuf_cluster | 0.18% | 0.00% | 2.83% | 0.19% | 0.59% | 3.78% | 8% |
-| pbuf_top | 0.00% | 3.51% | 0.02% | 2.51% | 0.21% | 6.25% | 10% |
+| pbuf_top | 0.00% | 1.46% | 0.01% | 1.44% | 0.14% | 3.05% | 10% |
 
 The outlines were derived from the partition's synthesized area at 58% and
 3:2, and from the top's contents at 2:1, and stand from the RTL freeze on.
 
-## Release 1.2
+## Releases
 
-Release 1.2 is commit 90e1d19 (tag `release-1.2`). Its design, constraints,
-scripts and testbench are those of the release run R19 in
-[runs/r19_release.rst](runs/r19_release.rst); later commits change documents
-only. From a clean checkout, `make signoff` (68 min 25 s) and
-`make handoff` (36 files in build/handoff, 2 min 47 s) ran once, and
-`signoff run --release` ran on each level in the same checkout, beside the
-later parts of `make signoff`. The verdict lines were:
+A fresh clone carries no tags, so each release is named here by its commit.
+`git tag release-1.3 COMMIT` sets a tag again. Each builds and signs off
+from a clean checkout of its commit with `make signoff`.
+
+| Release | Commit | Run | What it added |
+|---|---|---|---|
+| 1.0 | 2c8de48 | R13 | both levels signed off |
+| 1.1 | 973f802 | R15 | scan order along the trees, top setup +51.4 ps |
+| 1.2 | 90e1d19 | R19 | the partition's area recovery, clock-path limits |
+| 1.3 | 140d910 | R21 | the top's port inputs and clock network at their causes |
+
+## Release 1.3
+
+Release 1.3 is commit 140d910. Its design, constraints, scripts and
+testbench are those of the release run R21 in
+[runs/r21_release.rst](runs/r21_release.rst); later commits change documents
+only. From a clean checkout, `make signoff` (81 min 35 s) and
+`make handoff` (36 files in build/handoff, 3 min 23 s) ran once, and `signoff run --release`
+ran on each level in the same checkout, beside the later parts of
+`make signoff`. The verdict lines were:
 
     make signoff:  SIGNOFF PASS pbuf_cluster: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     make signoff:  SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -111,41 +164,43 @@ later parts of `make signoff`. The verdict lines were:
     --release:     SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     own checks:    own-checks: 15 result lines pass, 0 N/A, 0 fail, 0 of them listed misses
 
-The partition's and the top's final DEF and GDS are byte-identical to those
-of the sign-off run R18, from which `runs/signoff.csv` was recorded.
+Against releases 1.2 (run R19) and 1.1 (run R15), at the top:
 
-Against release 1.1 (commit 973f802, run R15) the figures moved as follows.
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Setup at SS (sign-off) | +51.4 ps | +3.3 ps | +44.2 ps |
+| Hold, worst corner (sign-off) | +8.0 ps | +11.8 ps | +4.4 ps |
+| Hold buffers (own check) | 5.69% | 6.25% | 3.05% |
+| of which macro pin, port | 3.27%, 2.19% | 3.51%, 2.51% | 1.46%, 1.44% |
+| core_clk skew, insertion (SS) | 84.1 ps, 480.7 ps | 49.2 ps, 428.4 ps | 49.7 ps, 425.1 ps |
+| Worst clock pin, limit 100 ps (own check) | not measured | 98.8 ps | 82.0 ps |
+| Flat timing setup, hold | +27.6 ps, +9.2 ps | +6.7 ps, +8.7 ps | +42.4 ps, +7.7 ps |
+| SLVT share | 7.0% | 7.23% | 7.20% |
+| Static IR drop | 1.80% | 1.89% | 2.25% |
+| Power at the workload | 164.1 mW | 157.4 mW | 157.4 mW |
+| Standard-cell area | 7,743 um2 | 7,680 um2 | 7,354 um2 |
+| Mutants caught | 96.7% | 96.7% | 96.7% |
 
-| Figure | Release 1.1 partition | Release 1.2 partition | Release 1.1 top | Release 1.2 top |
-|---|---|---|---|---|
-| Utilization at floorplan | 61.6% | 58.5% | | |
-| Setup at SS (sign-off) | +47.0 ps | +53.1 ps | +51.4 ps | +3.3 ps |
-| Hold at FF (sign-off) | +8.4 ps | +8.8 ps | +8.0 ps | +11.8 ps |
-| Hold buffers | 3.81% | 3.78% | 5.69% | 6.25% |
-| core_clk skew, insertion (SS) | 9.4 ps, 176.5 ps | 10.9 ps, 185.2 ps | 84.1 ps, 480.7 ps | 49.2 ps, 428.4 ps |
-| Flat timing setup, hold | +39.7 ps, +9.2 ps | +42.4 ps, +9.1 ps | +27.6 ps, +9.2 ps | +6.7 ps, +8.7 ps |
-| SLVT share | 0.3% | 0.33% | 7.0% | 7.23% |
-| Static IR drop | 0.28% | 0.30% | 1.80% | 1.89% |
-| Power at the workload | 4.70 mW | 3.77 mW | 164.1 mW | 157.4 mW |
-| Mutants caught | 86.7% | 90.0% | 96.7% | 96.7% |
+Figures worse than in release 1.2, each at its cause (run R20):
 
-Four top figures are worse than in release 1.1, each explained in run R18:
-the setup and flat setup slack, the hold-buffer share and the IR drop.
+- Hold, +11.8 to +4.4 ps: the repair no longer pads paths that sign-off
+  does not need padded, and the routed repair ended at +2.7 ps of hold in
+  its own timing, short of its 5 ps margin at ends where more delay would
+  have cost the 50 ps setup margin. Sign-off's worst end is a memory-return
+  input (`mcr_data[402]`, functional mode at SS).
+- Skew, 49.2 to 49.7 ps: each SRAM branch hangs one buffer input on an
+  upper tree net.
+- Static IR drop, 1.89% to 2.25%: the clock leaves at the top of the channel
+  between partitions 4 and 5 stand at the end of a rail that reaches the
+  grid through one via stack (R20 section 5).
+- Power, 157.38 to 157.43 mW: the clock network takes 7.37 mW against
+  6.70 mW (the SRAM branches' repeaters and the mc_clk tree's stages), and
+  the logic less.
+- Flat timing hold, +8.7 to +7.7 ps: the top's repair margins as above.
 
-Open items, each with its reason:
+The partition is unchanged from release 1.2: laid out again with this
+release's scripts, its DEF, GDS, LEF and timing views came out byte-identical.
 
-- The workload's return-credit check fails with seeds 6, 8 and 10: at the
-  full read rate a stretch of returns to one bank holds credits until the
-  controller runs out (specification section 15.4). The sign-off's bench
-  runs seed 1, which passes.
-- Mutant survivors that no port check can catch: four in the partition and
-  one in the top, argued in the testbench notes, section 4.1.
-- The top's tree stage with repeaters (run R16) is not in the design. The
-  top meets its clock-path limit by 1.2 ps at the core clock mux's scan input
-  in shift.
-- The top's SRAM clock pins lead the registers that drive them by up to
-  51.4 ps at SS in the clock-tree stage, against the plan's 40 ps, and their
-  hold delay is the largest share of the top's hold buffers (3.51%).
 
 ## Building and testing
 
