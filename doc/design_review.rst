@@ -494,3 +494,92 @@ test enable of the new gates; the grant and latency budgets. A width fault in
 the first version of the entry update (an inversion inside a size cast) was
 found by the testbench before the review, and the reviewed version has the
 fix (run R17, section 3).
+
+7 Review of the two-port derivative
+===================================
+
+The derivative ``pbuf_top_2p`` (specification, section 17) changes the
+architecture of the pool, so its plan got the same review. It was reviewed on
+the requirements, the plan and the released specification's sections on the
+pool, return path, resets, floorplan, clocks and budgets, by working concrete
+cases through them, and found the following faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - A fetch's four cells return back to back into one bank queue, the
+       two-port writer writes them in four successive cycles, and the
+       cluster gets ``arrive_valid`` in four successive cycles, while the
+       reused partition's interface takes at most one in two.
+     - serious
+     - The top holds the notices in a queue per cluster and releases at
+       most one to a cluster in two cycles. The depth of 18 is derived from
+       a run of 32 cells, and a bank queue is held while a notice queue of
+       one of its clusters has fewer than five free places.
+     - The assertion ``arrival_pacing`` at every partition's
+       ``arrive_valid`` pin in every run of the derivative. The workload's
+       credit check with seeds 1 to 12 in both simulators.
+   * - D2
+     - The pending check relied on a bank queue being read at most every
+       second cycle. With successive reads, a second copy of a cell checked
+       in the cycle after the first copy's accept still finds the pending
+       bit set, is written again and sends a second arrival.
+     - moderate
+     - The check also drops an entry whose cell equals the cell accepted in
+       the previous cycle, and counts it in EPOCH_DROPS.
+     - The bounded property of ``formal/return_repeat`` on the derivative's
+       read side, with the allocator's pending map and a copy right behind
+       the accepted one (``make formal-repeat``). ``make
+       formal-repeat-broken`` runs it on the base's check with successive
+       reads and passes only when the property fails. The locked bench has
+       no such case.
+   * - D3
+     - A column's read port was enabled for its turn's cluster in every
+       cycle, so an idle cluster's stale address met the rewrite of that
+       cell after its block was freed and fetched again, a read and a write
+       of one word at one edge. In shift the enables come from shifting
+       flops.
+     - moderate
+     - Read ports are enabled only for a cluster that reads, and none while
+       ``scan_en`` is high. The project's own model of the register file,
+       with the macro's pins, returns unknown data on such a collision.
+     - The assertion ``read_never_meets_write`` in every run of the
+       derivative, the model in the RTL and gate-level runs, gate-level runs
+       from random starts, and the scan shift check through every chain.
+   * - D4
+     - The cell estimate leaves out the tied write masks and undercounts the
+       select. One tie cell for each of 2,048 more mask pins adds 2,048
+       cells, and a 4:1 select costs at least one more cell per bit over 512
+       bits, so the plan's 1,500 is at least 1,000 short.
+     - moderate
+     - A few tie cells per macro, every item counted at the first
+       synthesis, a ceiling of 38,280 cells (twice the derivative's
+       estimate), and the hold-buffer budget rechecked with about 2,600
+       register-driven macro input pins.
+     - The first synthesis's cell count by item against the ceiling, and the
+       hold-buffer report by cause with the macro-pin share apart.
+   * - D5
+     - The requirements name 27 macros and give no power for a 128x64
+       two-port register file, and 80 mW doubles the load of a pool that
+       still makes 16 accesses a cycle.
+     - minor
+     - None for the macro set, which is the derivative's purpose, and the
+       base keeps the required 27. The 2.5 mW per macro stays, because in a
+       run of returns to one bank half a file makes 1.5 accesses a cycle
+       against a single-port macro's one. The specification marks it as its
+       estimate.
+     - The derivative's static IR run with 2.5 mW per pool macro, against
+       the top's share of 2.5%.
+
+Cases worked without a fault: the addressing (bank (k + t) mod 2, half from
+block bit 5, 32 x 128 x 64 bits for 512 cells), the band's fit in the
+outline, the pin access of the register files' left-edge pins from a 12 um
+channel, the read path in one cycle at SS with the early macro clock, and the
+credit loop at 13 cycles while the writer and the notice queues have room.

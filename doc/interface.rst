@@ -4,7 +4,7 @@ Sarzana-PBUF interface
 
 This document gives what is seen at the ports and registers of
 ``pbuf_top`` and ``pbuf_cluster``. The behaviour behind them is in the
-specification.
+specification. Section 8 gives the derivative top ``pbuf_top_2p``.
 
 1 Top ports
 ===========
@@ -475,3 +475,45 @@ Two resets together
   and ``mc_clk`` resets together clear the epoch, and it advances once when
   the ``mc_clk`` side leaves reset, so it is 1 in either order. Core and port resets together leave the cluster in drop mode from the
   core's release until the port's release is seen.
+
+8 Derivative top pbuf_top_2p
+============================
+
+The derivative ``pbuf_top_2p`` (specification, section 17) has the module
+name ``pbuf_top`` and the ports, external delays, formats, credit protocols,
+reset behaviour and registers of sections 1 to 5, and it instantiates the
+partition of section 6 as released. Its partition pins keep the same arrival
+contract. ``arrive_valid`` comes at most once in two cycles to one cluster,
+and a cell is read only at a later edge than the one that wrote it. The
+latency from ``read_valid`` to ``rdata_valid`` and the fetch latency are the
+base's in cycles, and so is the latency from a return's check to
+``arrive_valid`` while no notice waits.
+
+The top's ports and registers behave as the base's, and only the timing of
+``mcr_credit`` differs, for the better. The ID register reads the same value,
+so software cannot tell the two tops apart. The block's part of the return
+credit loop stays at 13 cycles at any order of banks while every notice queue
+has at least five free places, where the base's loop grows with every cell
+that waits for its bank's writer.
+
+The following requests meet differently in the derivative, and every other
+case of section 7 applies unchanged.
+
+Pool column read and written in one cycle
+  A register file can be read and written in one cycle at different words.
+  A read and a write of one word never meet in function, because a cluster
+  reads a cell only after its arrival and the cell is written again only
+  after a new grant of its block.
+
+Return FIFO, both bank queues ready
+  The read side takes the bank that it did not take last, unless that bank is
+  held for a notice queue that lacks room. One bank queue may be read in
+  successive cycles.
+
+Two copies of one cell back to back in a bank queue
+  The first is delivered and the second is dropped, counted in EPOCH_DROPS
+  and credited, as in the base.
+
+Arrivals for one cluster in successive cycles
+  The notices wait in the cluster's queue and reach ``arrive_valid`` one in
+  two cycles, in the order of the writes.

@@ -29,6 +29,9 @@ ranking, staging buffer and egress FIFO. The top holds the shared resources:
 the pool, the allocator, the pointer SRAMs, the return FIFO and the
 registers. All 27 SRAM macros are at the top.
 
+A derivative top level, ``pbuf_top_2p``, has the same module name and ports
+and holds the pool in two-port register files. Section 17 describes it.
+
 The main sizes are these.
 
 ===================== ======= ================================================
@@ -1056,7 +1059,8 @@ exceeds 32, and the backlog drains only when the demand falls below one cell
 per cycle. At the read rate of section 15.1 the demand stays near one cell
 per cycle for long stretches, so the loop has no margin for an unbalanced
 return order at full rate. No cell is lost, because the credits are the
-return path's flow control, but the controller is held back.
+return path's flow control, but the controller is held back. The derivative
+of section 17 removes this limit at its cause.
 
 15.5 Sizes and margins
 ----------------------
@@ -1122,7 +1126,293 @@ regardless of a pending answer, or an answer placed by the state before the
 cycle's update, each gives a counterexample. What each model leaves out,
 its size and its run are stated with it under ``formal/``.
 
-17 Estimates
+17 Derivative with a two-port pool
+==================================
+
+The derivative ``pbuf_top_2p`` is a second top level that holds the pool in
+two-port register files. Its module is ``pbuf_top``, with the ports,
+registers, clocks, modes, budgets, outline, layers and limits of the released
+top, and it instantiates the partition as released. Its design description
+selects the RTL of ``rtl/top_2p`` in place of the base's top, pool and return
+FIFO, so the testbench runs on it unchanged and sets no parameter that tells
+the two apart. Its sign-off configuration is ``pbuf_top_2p``. The rest of this
+specification applies to the derivative except where this section says
+otherwise.
+
+17.1 Purpose
+------------
+
+At one cell per cycle the base's return credit loop has no margin for an
+unbalanced return order (section 15.4). The cause is the single-port pool.
+Readers hold four columns of each bank in every cycle, so each bank's writer
+takes a cell only every second cycle, and a stretch of returns to one bank
+leaves cells waiting with their credits in the return FIFO. On the base the
+workload's credit check fails with seeds 6 and 8 in Verilator and 6 and 10 in
+the simulator (top-level bench notes, section 5). In the derivative every pool
+macro has its own write port, so the writer takes a cell in every cycle from
+either bank.
+
+17.2 Changes
+------------
+
+The following table sets the derivative against the base.
+
+===================== ==================================== =========================================
+Item                  ``pbuf_top``                         ``pbuf_top_2p``
+===================== ==================================== =========================================
+Pool macros           16 ``fakeram_256x64``, single-port,  32 ``fakeregfile_128x64``, two-port,
+                      16.72 x 42 um                        8.36 x 33.6 um
+Macros at the top     27                                   43
+Pool macro area       11,236 um2                           8,989 um2
+Column read select    2:1 by bank                          4:1 by bank and half
+Pool writer           one cell per bank, four columns in   one cell a cycle from either bank, eight
+                      each of two cycles                   macros in one cycle
+Arrival notices       from each bank's writer              a queue of 18 notices per cluster
+Return FIFO reads     each bank queue at most every        one bank queue in successive cycles
+                      second cycle
+Return check 3        pending bit                          pending bit and the cell accepted in the
+                                                           previous cycle
+===================== ==================================== =========================================
+
+Everything else is the released design: the partition, the return FIFO's
+storage and write side, the credits and epoch, the pointer SRAMs, the
+allocator, the rotator, the registers and the descriptor pipeline.
+
+The derivative's own units are the following.
+
+===================== ========================================== ======================================
+Module                Instance                                   Contents
+===================== ========================================== ======================================
+``pbuf_pool_2p``      ``u_pool``                                 pool, column reads, arrival notices
+``pbuf_pool_writer``  ``u_pool.u_writer``                        holding register and write ports
+``pbuf_notice_queue`` ``u_pool.g_notice[c].u_notice_queue``      arrival notices of cluster c
+``pbuf_sram_pool_2p`` ``u_pool.u_pool_col<k>_bank<b>_half<h>``   register file wrapper, masks tied
+``pbuf_return_2p``    ``u_return``                               return FIFO, credits and epoch
+``pbuf_return_read``  ``u_return.u_read``                        read decision and entry checks
+===================== ========================================== ======================================
+
+17.3 Pool organization
+----------------------
+
+Column k (0 to 7) holds word k of every cell, as in the base, in four
+register files of 128 words of 64 bits, one for each bank b and half h. The
+bank is block bit 6, as in section 7, and the half is block bit 5. The file of
+column k, bank b and half h is ``u_pool_col<k>_bank<b>_half<h>``, and it is
+addressed by {block[4:0], index[1:0]}, which is cell[6:0]. The following table
+gives the four files of a column.
+
+================================ ==== ==== ========== ==========
+Instance                         Bank Half Blocks     Clusters
+================================ ==== ==== ========== ==========
+``u_pool_col<k>_bank0_half0``    0    0    0 to 31    0, 2, 4, 6
+``u_pool_col<k>_bank0_half1``    0    1    32 to 63   0, 2, 4, 6
+``u_pool_col<k>_bank1_half0``    1    0    64 to 95   1, 3, 5, 7
+``u_pool_col<k>_bank1_half1``    1    1    96 to 127  1, 3, 5, 7
+================================ ==== ==== ========== ==========
+
+Each file has its read port on ``rclk`` and its write port on ``wclk``, and
+both are clocked by ``core_clk``. The 32 files hold 32 x 128 x 64 bits, the
+512 cells of the base.
+
+17.4 Reads
+----------
+
+The read schedule is the base's (section 7). In cycle t, column k is read
+for cluster (k - t) mod 8, in that cluster's bank (k + t) mod 2, with the
+cluster's bank-local cell. Only the read port of the file of that bank and of
+the cell's half is enabled, and only while the cluster is reading a cell, so
+at most one of a column's four read ports is enabled in a cycle. No read port
+is enabled while ``scan_en`` is high (section 17.8).
+
+The read data pass a 4:1 select into the column register in the cycle after
+the read. The select takes the bank from the slot phase and the half from the
+address bit registered with the read, in the cycle in which the base's 2:1
+select takes the bank. The column register loads only in the cycle after a
+read of its column, so the unknown outputs of idle ports never reach it. The
+latency from ``read_valid`` to ``rdata_valid``, and to each word at the
+rotator, is therefore the base's in cycles.
+
+17.5 Writer
+-----------
+
+The writer (``u_pool.u_writer``) takes one return entry a cycle. Every entry
+that the return FIFO reads is loaded into one holding register behind a clock
+gate. An accepted entry is written in the next cycle into the eight files of
+the cell's bank and half, one word in each column, at address cell[6:0]. The
+write masks are tied to ones in the wrapper, because whole words are always
+written, and the layout ties the 2,048 mask pins from a few tie cells per
+file rather than one per pin. A written notice follows the write by one cycle
+and goes to the notice queue of the owning cluster (global queue[7:5]).
+
+Reads never wait for writes. A column can be read and written in one cycle,
+in one file through its two ports or in two files. A read and a write of one
+word at one edge do not occur (section 17.8).
+
+17.6 Arrival notices
+--------------------
+
+A fetch's cells usually return back to back, so the writer can write a cell
+for one cluster in every cycle, while the partition takes at most one
+``arrive_valid`` in two cycles (interface, section 6). Each cluster therefore
+has a notice queue (``u_pool.g_notice[c].u_notice_queue``) of 18 places of 8
+bits, the bank-local cell, in flops. A queue releases a notice only in a cycle
+after one without a notice, and the oldest stored notice goes first. A notice
+passes straight to the pins when nothing waits, so ``arrive_valid`` comes
+three cycles after the entry's check, as in the base. ``arrive_valid``
+follows the write by at least one cycle, so a cluster reads a cell only at a
+later edge than the one that wrote it. The assertion ``arrival_pacing``
+checks the spacing at every partition's ``arrive_valid`` pin.
+
+The depth follows from the longest run of returns to one cluster. A queue
+fills at one notice a cycle and drains at one in two. When R entries for one
+cluster are read back to back, about (R - 5)/2 notices wait in its queue when
+the last of them is read, because a notice reaches the queue three cycles
+after its entry is read and the first passes straight to the pins. The design
+point is a run of 32 cells, a cluster's whole window, which leaves about 13
+notices waiting. Up to five more entries of the bank can reach the queue after the
+last count that showed room, because the hold below is registered and an entry
+takes three cycles from its read to its notice. The queue therefore has
+13 + 5 = 18 places.
+
+A bank queue of the return FIFO is held (``bank_hold``) while the notice
+queue of one of its four clusters has fewer than five free places, and the
+read side reads no entry of a held bank. The bank queue is read in order, so
+the other clusters of that bank wait too. No notice is dropped, and the
+assertion ``notice_never_overflows`` checks each queue. Worked through
+cycle by cycle, a run of 32 cells to one cluster alone is read without a
+hold, and its bank is then held for about nine cycles while the queue drains
+to 13 notices. A run of 26 cells or fewer sets no hold. The hold is the only
+case in which the credit loop grows (section 17.12). A core reset empties the
+notice queues with the rest of the core state.
+
+17.7 Return FIFO read side
+--------------------------
+
+The read side (``u_return.u_read``) reads at most one entry a cycle, from a
+bank queue that holds an entry and is not held. It may read one queue in
+successive cycles, and when both queues qualify it takes the bank that it did
+not take last. The writer takes an entry in every cycle, so while neither
+bank is held the FIFO is read at one entry a cycle whenever it holds one,
+whatever the order of banks.
+
+The checks are those of section 9.2, with one addition to check 3. The
+pending bit of an accepted cell is cleared one cycle after the accept, so a
+second copy of the cell read right behind the first still finds the bit set.
+The base reads a bank queue at most every second cycle and never checks such
+a copy before the clear. The derivative's check 3 also drops an entry whose
+cell equals the cell accepted in the previous cycle. The copy is counted in
+EPOCH_DROPS and returns its credit, as in the base.
+
+17.8 Read and write of one word
+-------------------------------
+
+Both ports of a register file are clocked by ``core_clk``, so a read and a
+write of one word meet at one edge when both ports carry its address, and
+the macro then gives no defined data. A functional read never meets such a
+write, because a cluster reads a cell only after its notice, and the cell is
+written again only after its block has been freed and granted again. A read
+port is therefore enabled only for a cluster that reads a cell, since an idle
+cluster's stale address would meet the rewrite of that cell. No read port is
+enabled while ``scan_en`` is high, because the enables then come from
+shifting flops. The write ports may write in shift, which changes only pool
+contents that are undefined after shift anyway (section 13.1).
+
+The kit's Verilog model of the register file has the pin names of a
+single-port RAM, so the project writes its own model
+(``models/fakeregfile_128x64.sv``) with the macro's pins. It returns unknown
+data on a read and a write of one word at one edge, and from an idle read
+port. The pool's assertion ``read_never_meets_write`` checks every enabled
+read port against the write port of the same file in every cycle.
+
+17.9 Floorplan
+--------------
+
+The partitions' rows, the return FIFO's SRAM above each pool column and the
+pointer SRAMs stay where the base places them (section 11). Each pool column
+becomes two face-to-face pairs of register files, stacked two high, between
+the column's return FIFO SRAM and the rotator band. The files have every pin
+on their left edge, on M4, so each pair is mirrored around a channel of at
+most 12 um that holds its address, data and select logic. A pair is then at
+most 2 x 8.36 + 12 = 28.7 um wide, and the two pairs are 67.2 um tall against
+the base's 42 um. The band grows by 25.2 um and must still fit between the
+north edge and the partitions' north row.
+
+Which files form a pair and which pair lies on top follow from the data flow
+and the pin access, with write data coming from the writer and read data
+going down to the column registers and the rotator. The floorplan places the
+files by query, and the arrangement, the channel widths and the room left
+above the partitions are shown at placement.
+
+17.10 Clocks
+------------
+
+Each register file has two clock pins, ``rclk`` and ``wclk``, so the pool has
+64 clock pins against the base's 16. Each is clocked about 40 ps ahead of the
+registers that drive it at the fast corner, as the base's SRAMs are
+(section 12), counted from the earliest of them, the writer's gated holding
+register included. The tree must keep the top's limits of 100 ps skew and
+600 ps insertion across levels, and the tree stage must meet the clock
+transition limit of section 12.1 with 10% in hand at every clock pin.
+
+The pool's register-driven macro input pins rise from 1,184 to 2,560, 80 for
+each file (two enables, two 7-bit addresses and 64 data bits). The
+hold-buffer report gives their share apart, within the top's budget of 10%.
+
+17.11 Power
+-----------
+
+The IR analysis takes 2.5 mW for each 128x64 register file. The requirements
+give no power for this macro, so the figure is this specification's estimate.
+The pool makes the base's 16 accesses a cycle in all, but in a run of returns
+to one bank half a file is written every cycle and read every second cycle.
+That is 1.5 accesses a cycle against a single-port macro's one, so the figure
+is taken no lower than the 256x64's. The following table gives the macro
+powers of the derivative.
+
+================================= ===== ======== =========
+Macro                             Count Power    Total
+================================= ===== ======== =========
+``fakeregfile_128x64`` (pool)     32    2.5 mW   80.0 mW
+``fakeram7_256x32`` (pointer)     2     1.5 mW   3.0 mW
+``fakeregfile_64x64`` (return)    9     2.0 mW   18.0 mW
+All macros                        43             101.0 mW
+================================= ===== ======== =========
+
+The top's share of the IR-drop limit stays 2.5% (section 14). The grid over
+the band is strengthened for the pool's 80 mW against the base's 40 mW. The
+rail at the top of the channel between partitions 4 and 5, which reaches the
+grid through one via stack in the base, is fed through more than one.
+
+17.12 Budgets
+-------------
+
+The steps of the return credit loop are those of section 15.4, so the
+block's part of the loop is 13 cycles and the controller keeps 19 cycles
+between receiving a credit and presenting the next cell. The writer takes an
+entry in every cycle, so no cell waits in its bank queue for the pool, and
+the 13 cycles hold at any order of banks while every notice queue has room.
+The loop grows only while a bank is held (section 17.6), by the cycles of
+the hold. The workload's credit check must pass with seeds 1 to 12 in both
+simulators, with the throughput figure of section 15.1 at 1,000.
+
+The read path from a register file's clock pin to the column register holds
+the file's clock-to-output time (218 ps in the kit's model) and the 4:1
+select, one select level more than the base's. It must close in one cycle at
+SS with the base's margins, scan, clock gates, OCV and uncertainty included.
+
+The first synthesis counts the cells of each item that the derivative adds:
+the 4:1 selects, the notice queues, the writer's wider fan-out and the mask
+ties. The kit has no 4:1 multiplexer, so the selects take at least one more
+cell per bit than the base's over 512 bits. The top's ceiling is 38,280
+cells, twice the derivative's estimate of 19,140 (the top's 17,640 and 1,500
+for the pool).
+
+The kit's register files, like its SRAMs, have a timing model at one typical
+corner only. The read path's slack, the early clocks of the 64 pool clock
+pins and the macro-pin share of the hold buffers rest on it and are
+estimates, and so is the IR drop, through the power figure of section 17.11.
+
+18 Estimates
 ============
 
 The kit's SRAM models are characterized at one typical corner only. Every
@@ -1132,4 +1422,5 @@ early SRAM clock of section 12, the SRAM stages of the latency and credit
 budgets, and the macro-pin share of the hold-buffer report at both corners.
 The macro powers of section 14 are the specification's values, not figures of
 the models. The outline estimates of section 11 rest on the macros' abstract
-views and stand until the first synthesis.
+views and stand until the first synthesis. Section 17.12 gives the
+derivative's estimates.
