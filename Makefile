@@ -6,6 +6,7 @@ include flow/flow.mk
 include tb/sim.mk
 include formal/model.mk
 include formal/fetch_seq/fetch_seq.mk
+include formal/return_repeat/return_repeat.mk
 -include signoff/checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -16,9 +17,20 @@ include formal/fetch_seq/fetch_seq.mk
 # Layout of every level, partition first
 # ----------------------------------------------------------------------------
 
+# The two tops share no build files, so they are laid out side by side once the partition's views exist. Each
+# level's stages still run one after another, in the same order as on their own.
+TOP_LEVELS := pbuf_top pbuf_top_2p
+
+.PHONY: tops top-views $(addprefix top-,$(TOP_LEVELS)) $(addprefix top-views-,$(TOP_LEVELS))
+
 all:
 	$(MAKE) LEVEL=pbuf_cluster final views
-	$(MAKE) LEVEL=pbuf_top final
+	$(MAKE) -j2 tops
+
+tops: $(addprefix top-,$(TOP_LEVELS))
+
+$(addprefix top-,$(TOP_LEVELS)): top-%:
+	$(MAKE) -j1 LEVEL=$* final
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -26,7 +38,7 @@ all:
 
 HANDOFF        := build/handoff
 HANDOFF_WORK   := build/handoff_work
-HANDOFF_LEVELS := pbuf_cluster pbuf_top
+HANDOFF_LEVELS := pbuf_cluster pbuf_top pbuf_top_2p
 HANDOFF_MODES  := func shift
 
 .PHONY: handoff-files
@@ -40,7 +52,7 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 handoff: all
-	$(MAKE) LEVEL=pbuf_top views
+	$(MAKE) -j2 top-views
 	$(MAKE) handoff-files
 	@for file in $(HANDOFF_FILES); do \
 	    test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
@@ -49,13 +61,19 @@ handoff: all
 
 handoff-files: $(HANDOFF_FILES)
 
+top-views: $(addprefix top-views-,$(TOP_LEVELS))
+
+$(addprefix top-views-,$(TOP_LEVELS)): top-views-%:
+	$(MAKE) -j1 LEVEL=$* views
+
 # A resolved copy of a mode's constraints is written, moved by the clock reconvergence credit, and checked
 # against the source's slack at every port
 # $(call resolve_step,LEVEL,MODE,CORNER,STEP)
 resolve_step = $(call run_layout,$(1),flow/scripts/resolve_constraints.tcl,$(HANDOFF_WORK)/$(1)/$(2).$(3).$(4).log,\
                    CORNER=$(3) MODE=$(2) RESOLVE_STEP=$(4) RESOLVED_SDC=$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3).sdc)
 
-RESOLVE_INPUTS_pbuf_top = build/pbuf_cluster/pbuf_cluster_$(1).lib
+RESOLVE_INPUTS_pbuf_top    = build/pbuf_cluster/pbuf_cluster_$(1).lib
+RESOLVE_INPUTS_pbuf_top_2p = build/pbuf_cluster/pbuf_cluster_$(1).lib
 
 # $(call handoff_rules,LEVEL)
 define handoff_rules
@@ -105,10 +123,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 # Sign-off of every level, then the project's own checks
 # ----------------------------------------------------------------------------
 
+# The tops' runs read the partition's verdict, so the partition goes first. The two tops' runs share nothing and
+# run side by side. SIGNOFF_ARGS=--release gives a release run its bars.
+SIGNOFF_ARGS    ?=
+SIGNOFF_THREADS := 7
+
+.PHONY: signoff-tops $(addprefix signoff-,$(TOP_LEVELS))
+
 signoff: all
-	signoff run signoff/pbuf_cluster.toml -j 8
-	signoff run signoff/pbuf_top.toml -j 8
+	signoff run signoff/pbuf_cluster.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) -j2 signoff-tops
 	$(MAKE) own-checks
+
+signoff-tops: $(addprefix signoff-,$(TOP_LEVELS))
+
+$(addprefix signoff-,$(TOP_LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Documents
@@ -126,12 +156,14 @@ doc:
 
 CI_OUT := build/signoff-ci
 
-.PHONY: ci-top-function ci-cluster-function ci-cluster-flow ci-top-early
+CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-top2p-function ci-top2p-early
 
-# The four parts share no files, so they run side by side. The fetch unit's
-# proofs take under a minute and run before them.
-ci: doc formal-fetch formal-fetch-broken
-	$(MAKE) -j4 ci-top-function ci-cluster-function ci-cluster-flow ci-top-early
+.PHONY: $(CI_PARTS)
+
+# The parts share no files, so they run side by side. The proofs of the fetch
+# unit and of the derivative's return read side run before them.
+ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken
+	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-top-function:
 	signoff run signoff/pbuf_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/pbuf_top_function
@@ -147,3 +179,11 @@ ci-cluster-flow:
 ci-top-early:
 	$(MAKE) LEVEL=pbuf_top synth
 	signoff run signoff/pbuf_top.toml --early build/pbuf_top/1_synth.v --out $(CI_OUT)/pbuf_top_early
+
+# The derivative's function checks and early sign-off
+ci-top2p-function:
+	signoff run signoff/pbuf_top_2p.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/pbuf_top_2p_function
+
+ci-top2p-early:
+	$(MAKE) LEVEL=pbuf_top_2p synth
+	signoff run signoff/pbuf_top_2p.toml --early build/pbuf_top_2p/1_synth.v --out $(CI_OUT)/pbuf_top_2p_early

@@ -1,23 +1,28 @@
 # ============================================================================
-# checks.mk : the project's own sign-off checks for both levels
+# checks.mk : the project's own sign-off checks for every level
 # ============================================================================
 
 include tools/tools.mk
 
-CHECK_LEVELS := pbuf_cluster pbuf_top
+CHECK_LEVELS := pbuf_cluster pbuf_top pbuf_top_2p
 
-# Stage of each level's database that the checks read. The partition copies in the top's flat timing and scan
+# Levels that place the partition eight times. Both are module pbuf_top.
+CHECK_TOPS := pbuf_top pbuf_top_2p
+
+# Stage of each level's database that the checks read. The partition copies in each top's flat timing and scan
 # shift come from CHECK_STAGE_pbuf_cluster.
 CHECK_STAGE_pbuf_cluster ?= 7_final
 CHECK_STAGE_pbuf_top     ?= 7_final
+CHECK_STAGE_pbuf_top_2p  ?= 7_final
 CHECK_THREADS            := 4
 CHECK_SEED               ?= 1
 
 CHECK_NAMES_LEVEL := hold_buffers flat_timing slvt_share utilization scan_shift clock_slew
 CHECK_TARGETS     := $(foreach level,$(CHECK_LEVELS),$(foreach check,$(CHECK_NAMES_LEVEL),own-check-$(check)-$(level))) \
-                     own-check-reset_xsim
+                     own-check-reset_xsim $(if $(filter pbuf_top_2p,$(CHECK_LEVELS)),own-check-reset_xsim-pbuf_top_2p)
 
-.PHONY: own-checks $(CHECK_TARGETS) $(foreach level,$(CHECK_LEVELS),own-check-netlist-$(level))
+.PHONY: own-checks $(CHECK_TARGETS) $(foreach level,$(CHECK_LEVELS),own-check-netlist-$(level)) \
+        own-check-reset_xsim-pbuf_top_2p
 
 # Every check runs, also after one fails, and the target fails if any did. The checks read what the flow built
 # and never start the flow: a missing database, netlist or SPEF fails the check that needs it. An N/A line is
@@ -48,6 +53,7 @@ define check_run
 	if [ $$status -ne 0 ] || grep -q '^FAIL' $(3); then \
 	    grep -q '^FAIL' $(3) || echo "FAIL $(notdir $(basename $(3))): exit status $$status" | tee -a $(3); \
 	    unlisted=$$(grep '^FAIL' $(3) | while read -r verdict check level rest; do \
+	        level=$${level%:}; \
 	        grep -q "^$$level[[:space:]][[:space:]]*$$check[[:space:]]" $(CHECK_MISSES) || echo "$$check $$level"; \
 	    done); \
 	    [ -z "$$unlisted" ] || exit 1; \
@@ -78,6 +84,13 @@ $(SCAN_CELLS): signoff/checks/checks.mk
 SCAN_MODELS_pbuf_cluster := models/ICGx1_ASAP7_75t_R.sv
 SCAN_MODELS_pbuf_top     := models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv \
                             models/fakeregfile_64x64.sv
+SCAN_MODELS_pbuf_top_2p  := models/ICGx1_ASAP7_75t_R.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.sv \
+                            models/fakeregfile_128x64.sv
+
+# Scan benches. The derivative's bench is the top's, under its own module and result name.
+SCAN_BENCH_pbuf_cluster := tests/cases/pbuf_cluster_scan_tb.sv
+SCAN_BENCH_pbuf_top     := tests/cases/pbuf_top_scan_tb.sv
+SCAN_BENCH_pbuf_top_2p  := tests/cases/pbuf_top_scan_tb.sv tests/cases/pbuf_top_2p_scan_tb.sv
 
 # ----------------------------------------------------------------------------
 # Checks of each level
@@ -93,8 +106,8 @@ own-check-netlist-$(1):
 own-check-hold_buffers-$(1):
 	$$(call check_run,$$(call layout_command,$(1),signoff/checks/hold_buffers.tcl,$(CHECK_THREADS),STAGE=$$(CHECK_STAGE_$(1))),build/$(1)/checks/hold_buffers.log,build/$(1)/checks/hold_buffers.result)
 
-# The top's session links every partition copy from the partition's netlist
-own-check-flat_timing-$(1): own-check-netlist-$(1) $$(if $$(filter pbuf_top,$(1)),own-check-netlist-pbuf_cluster)
+# A top's session links every partition copy from the partition's netlist
+own-check-flat_timing-$(1): own-check-netlist-$(1) $$(if $$(filter $(CHECK_TOPS),$(1)),own-check-netlist-pbuf_cluster)
 	$$(call check_run,$$(call layout_command,$(1),signoff/checks/flat_timing.tcl,$(CHECK_THREADS),STAGE=$$(CHECK_STAGE_$(1)) PARTITION_STAGE=$$(CHECK_STAGE_pbuf_cluster)),build/$(1)/checks/flat_timing.log,build/$(1)/checks/flat_timing.result)
 
 own-check-slvt_share-$(1): own-check-netlist-$(1)
@@ -109,14 +122,14 @@ own-check-clock_slew-$(1): own-check-netlist-$(1)
 	$$(call check_run,python3 signoff/checks/clock_slew.py $(1) $$(CHECK_STAGE_$(1)) '$$(call layout_command,$(1),signoff/checks/clock_slew.tcl,$(CHECK_THREADS),STAGE=$$(CHECK_STAGE_$(1)))',build/$(1)/checks/clock_slew.log,build/$(1)/checks/clock_slew.result)
 
 # Chains are traced in the netlists, then a pattern is shifted through all of them in Verilator
-own-check-scan_shift-$(1): own-check-netlist-$(1) $$(if $$(filter pbuf_top,$(1)),own-check-netlist-pbuf_cluster) $(SCAN_CELLS)
+own-check-scan_shift-$(1): own-check-netlist-$(1) $$(if $$(filter $(CHECK_TOPS),$(1)),own-check-netlist-pbuf_cluster) $(SCAN_CELLS)
 	@rm -rf build/$(1)/checks/scan_verilator
-	$$(call check_run,{ python3 signoff/checks/scan_chains.py $(1) $$(call check_netlist,$(1)) build/$(1)/checks/scan_chains_pkg.sv $$(if $$(filter pbuf_top,$(1)),$$(call check_netlist,pbuf_cluster)) && \
+	$$(call check_run,{ python3 signoff/checks/scan_chains.py $(1) $$(call check_netlist,$(1)) build/$(1)/checks/scan_chains_pkg.sv $$(if $$(filter $(CHECK_TOPS),$(1)),$$(call check_netlist,pbuf_cluster)) && \
 	    verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	        --x-initial unique --x-assign unique --top-module $(1)_scan_tb -Mdir build/$(1)/checks/scan_verilator \
-	        $(SCAN_CELLS) $$(SCAN_MODELS_$(1)) $$(if $$(filter pbuf_top,$(1)),$$(call check_netlist,pbuf_cluster)) \
+	        $(SCAN_CELLS) $$(SCAN_MODELS_$(1)) $$(if $$(filter $(CHECK_TOPS),$(1)),$$(call check_netlist,pbuf_cluster)) \
 	        $$(call check_netlist,$(1)) build/$(1)/checks/scan_chains_pkg.sv tests/cases/scan_flush_check.sv \
-	        tests/cases/$(1)_scan_tb.sv > build/$(1)/checks/scan_verilator.log 2>&1 && \
+	        $$(SCAN_BENCH_$(1)) > build/$(1)/checks/scan_verilator.log 2>&1 && \
 	    build/$(1)/checks/scan_verilator/V$(1)_scan_tb +verilator+rand+reset+2 +verilator+seed+$(CHECK_SEED); },build/$(1)/checks/scan_shift.log,build/$(1)/checks/scan_shift.result)
 
 endef
@@ -135,3 +148,13 @@ own-check-reset_xsim:
 	@mkdir -p build/checks
 	@printf '%s\n' $(RESET_XSIM_FILES) > build/checks/reset_xsim.f
 	$(call check_run,$(call run_sim,build/checks/reset_xsim.f,pbuf_reset_xsim_tb,$(CHECK_SEED),),build/checks/reset_xsim.log,build/checks/reset_xsim.result)
+
+# The derivative's RTL is the list that the flow synthesizes, from its design description, with every model but
+# the base pool's. Its bench is the top's under its own result name.
+RESET_XSIM_FILES_pbuf_top_2p = $(SOURCES_pbuf_top_2p) $(filter-out models/fakeram_256x64.sv,$(sort $(wildcard models/*.sv))) \
+                               tests/cases/pbuf_reset_xsim_tb.sv tests/cases/pbuf_top_2p_reset_xsim_tb.sv
+
+own-check-reset_xsim-pbuf_top_2p:
+	@mkdir -p build/pbuf_top_2p/checks
+	@printf '%s\n' $(RESET_XSIM_FILES_pbuf_top_2p) > build/pbuf_top_2p/checks/reset_xsim.f
+	$(call check_run,$(call run_sim,build/pbuf_top_2p/checks/reset_xsim.f,pbuf_top_2p_reset_xsim_tb,$(CHECK_SEED),),build/pbuf_top_2p/checks/reset_xsim.log,build/pbuf_top_2p/checks/reset_xsim.result)

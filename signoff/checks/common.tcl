@@ -2,6 +2,23 @@
 # common.tcl : shared procedures of the project's own checks
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# Module of each level and the SRAM masters that it places. Both tops are module pbuf_top, each with eight
+# partition copies.
+set level_modules {pbuf_cluster pbuf_cluster pbuf_top pbuf_top pbuf_top_2p pbuf_top}
+set level_srams {
+    pbuf_cluster {}
+    pbuf_top     {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+    pbuf_top_2p  {fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
+}
+
+proc is_top_level {level} {
+    expr {$level in {pbuf_top pbuf_top_2p}}
+}
+
 # A missing input is a failure of the check, never a pass
 proc require_file {path} {
     if {![file readable $path]} {

@@ -43,6 +43,7 @@ if {[catch {
     set tree_limits {
         pbuf_cluster {skew 80.0 insertion 350.0}
         pbuf_top     {skew 100.0 insertion 600.0}
+        pbuf_top_2p  {skew 100.0 insertion 600.0}
     }
 
     set reports build/$level/reports
@@ -67,10 +68,8 @@ if {[catch {
                 $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
                 $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
         }
-        if {$level eq "pbuf_top"} {
-            foreach master {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
-                lappend files $nldm/$master.lib
-            }
+        foreach master [dict get $level_srams $level] {
+            lappend files $nldm/$master.lib
         }
         foreach file $files {
             read_liberty -corner $corner [require_file $file]
@@ -87,8 +86,8 @@ if {[catch {
     lassign [stage_files pbuf_cluster $partition_stage $corners] partition_netlist partition_spefs
     read_verilog $partition_netlist
     set copies {}
-    if {$level eq "pbuf_top"} {
-        lassign [stage_files pbuf_top $stage $corners] top_netlist top_spefs
+    if {[is_top_level $level]} {
+        lassign [stage_files $level $stage $corners] top_netlist top_spefs
         read_verilog $top_netlist
         set matches [regexp -all -inline -line {^\s*pbuf_cluster\s+(\S+)\s*\(} [read [open $top_netlist]]]
         set copies  [lsort -dictionary [lmap {match name} $matches {set name}]]
@@ -96,7 +95,7 @@ if {[catch {
             error "expected 8 partition copies in $top_netlist, found [llength $copies]"
         }
     }
-    link_design $level
+    link_design [dict get $level_modules $level]
 
     # ------------------------------------------------------------------------
     # Modes
@@ -119,7 +118,7 @@ if {[catch {
 
         # The partition's crossings between core_clk and its port_clk lie inside each copy, so the top's
         # constraints have none of them. They get the bounds that the partition's own constraints give.
-        if {$level eq "pbuf_top" && $mode eq "func"} {
+        if {[is_top_level $level] && $mode eq "func"} {
             foreach copy $copies {
                 regexp {(\d+)$} $copy -> cluster
                 set port_clock [get_clocks port_clk$cluster]
@@ -137,7 +136,7 @@ if {[catch {
 
     foreach corner $corners index [lsearch -all $corners *] {
         foreach scene [list $corner shift_$corner] {
-            if {$level eq "pbuf_top"} {
+            if {[is_top_level $level]} {
                 read_spef -corner $scene [lindex $top_spefs $index]
                 foreach copy $copies {
                     read_spef -corner $scene -path $copy [lindex $partition_spefs $index]
@@ -147,7 +146,7 @@ if {[catch {
             }
         }
     }
-    set parasitics_note [expr {[string match */checks/* [lindex [expr {$level eq "pbuf_top" ? $top_spefs : $partition_spefs}] 0]] ?
+    set parasitics_note [expr {[string match */checks/* [lindex [expr {[is_top_level $level] ? $top_spefs : $partition_spefs}] 0]] ?
                               "estimated from placement" : "extracted"}]
 
     # ------------------------------------------------------------------------

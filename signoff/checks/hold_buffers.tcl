@@ -10,7 +10,7 @@ if {[catch {
     source signoff/checks/common.tcl
 
     file delete $build_dir/reports/hold_buffers.rpt
-    set limits {pbuf_cluster 8.0 pbuf_top 10.0}
+    set limits {pbuf_cluster 8.0 pbuf_top 10.0 pbuf_top_2p 10.0}
     set limit  [dict get $limits $level]
 
     read_db [require_file $build_dir/$stage.odb]

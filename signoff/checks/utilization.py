@@ -9,14 +9,21 @@ import sys
 from pathlib import Path
 
 # Outline targets of the specification; the partition's utilization is the floorplan's figure
-ASPECT_TARGETS = {"pbuf_cluster": 1.5, "pbuf_top": 2.0}
+ASPECT_TARGETS = {"pbuf_cluster": 1.5, "pbuf_top": 2.0, "pbuf_top_2p": 2.0}
 UTILIZATION_TARGETS = {"pbuf_cluster": 58.0}
+# The derivative keeps the released top's die, in um
+DIE_TARGETS = {"pbuf_top_2p": (475.2, 237.6)}
+DIE_TOLERANCE_UM = 0.001
 ASPECT_TOLERANCE_PERCENT = 0.5
 UTILIZATION_TOLERANCE_POINTS = 1.0
 
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-SRAM_MASTERS = ("fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64")
+SRAM_MASTERS = {
+    "pbuf_cluster": (),
+    "pbuf_top": ("fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64"),
+    "pbuf_top_2p": ("fakeram7_256x32", "fakeregfile_64x64", "fakeregfile_128x64"),
+}
 
 
 class CheckError(Exception):
@@ -91,8 +98,8 @@ def main():
 
     try:
         lefs = [platform / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-        if level == "pbuf_top":
-            lefs += [platform / f"lef/{master}.lef" for master in SRAM_MASTERS]
+        lefs += [platform / f"lef/{master}.lef" for master in SRAM_MASTERS[level]]
+        if level != "pbuf_cluster":
             lefs.append(Path("build/pbuf_cluster/pbuf_cluster.lef"))
         sizes = lef_sizes(lefs)
 
@@ -108,6 +115,11 @@ def main():
     aspect = final["width"] / final["height"]
     if abs(aspect - aspect_target) > ASPECT_TOLERANCE_PERCENT / 100.0 * aspect_target:
         failures.append(f"outline ratio {aspect:.4f} against {aspect_target:.4f}")
+
+    if level in DIE_TARGETS:
+        width, height = DIE_TARGETS[level]
+        if abs(final["width"] - width) > DIE_TOLERANCE_UM or abs(final["height"] - height) > DIE_TOLERANCE_UM:
+            failures.append(f"die {final['width']:.3f} x {final['height']:.3f} um against {width} x {height} um")
 
     target_text = ""
     if level in UTILIZATION_TARGETS:

@@ -2,7 +2,9 @@
 // pbuf_reset_xsim_tb.sv : unknown control outputs after reset, four-state
 // ============================================================================
 
-module pbuf_reset_xsim_tb;
+module pbuf_reset_xsim_tb #(
+  parameter string LEVEL = "pbuf_top"
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -248,14 +250,14 @@ module pbuf_reset_xsim_tb;
     #(UNKNOWN_START + RESET_LENGTH);
     repeat (RUN_CYCLES) @(posedge core_clk);
     if (apb_cycles <= SETTLE_CYCLES || mc_cycles <= SETTLE_CYCLES || core_cycles <= SETTLE_CYCLES) begin
-      $display("FAIL reset_xsim pbuf_top: a clock domain left reset too late to be checked");
+      $display("FAIL reset_xsim %s: a clock domain left reset too late to be checked", LEVEL);
       $error("reset_xsim");
     end else if (failures != 0) begin
-      $display("FAIL reset_xsim pbuf_top: %0d of %0d output samples unknown after reset", failures, checks);
+      $display("FAIL reset_xsim %s: %0d of %0d output samples unknown after reset", LEVEL, failures, checks);
       $error("reset_xsim");
     end else begin
-      $display("PASS reset_xsim pbuf_top: 0 of %0d control output samples unknown, %0d core_clk cycles after release",
-               checks, RUN_CYCLES);
+      $display("PASS reset_xsim %s: 0 of %0d control output samples unknown, %0d core_clk cycles after release",
+               LEVEL, checks, RUN_CYCLES);
     end
     $finish;
   end

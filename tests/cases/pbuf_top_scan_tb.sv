@@ -2,7 +2,9 @@
 // pbuf_top_scan_tb.sv : scan shift through the top's and partitions' netlists
 // ============================================================================
 
-module pbuf_top_scan_tb;
+module pbuf_top_scan_tb #(
+  parameter string LEVEL = "pbuf_top"
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -49,7 +51,7 @@ module pbuf_top_scan_tb;
   );
 
   scan_flush_check #(
-    .LEVEL ("pbuf_top")
+    .LEVEL (LEVEL)
   ) u_flush (
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
