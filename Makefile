@@ -7,6 +7,7 @@ include tb/sim.mk
 include formal/model.mk
 include formal/fetch_seq/fetch_seq.mk
 include formal/return_repeat/return_repeat.mk
+include formal/notice_hold/notice_hold.mk
 -include signoff/checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -161,8 +162,9 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 .PHONY: $(CI_PARTS)
 
 # The parts share no files, so they run side by side. The proofs of the fetch
-# unit and of the derivative's return read side run before them.
-ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken
+# unit and of the derivative's return read side and notice queues run before
+# them.
+ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold formal-notice-hold-broken
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-top-function:

@@ -1269,10 +1269,12 @@ cluster are read back to back, about (R - 5)/2 notices wait in its queue when
 the last of them is read, because a notice reaches the queue three cycles
 after its entry is read and the first passes straight to the pins. The design
 point is a run of 32 cells, a cluster's whole window, which leaves about 13
-notices waiting. Up to five more entries of the bank can reach the queue after the
-last count that showed room, because the hold below is registered and an entry
-takes three cycles from its read to its notice. The queue therefore has
-13 + 5 = 18 places.
+notices waiting. Up to five more entries of the bank can reach the queue after
+the last count that showed room, because the hold below is registered and an
+entry takes three cycles from its read to its notice. The queue therefore has
+13 + 5 = 18 places. That sum leaves out the drain while those five arrive, and
+a proof (formal notes, section 7) shows that a queue never holds more than 16
+notices, so two places are margin.
 
 A bank queue of the return FIFO is held (``bank_hold``) while the notice
 queue of one of its four clusters has fewer than five free places, and the
