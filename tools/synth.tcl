@@ -2,10 +2,11 @@
 # synth.tcl : gatesyn synthesis of one level at the slow corner
 # ============================================================================
 
-# Words: -top T -netlist FILE -reports DIR -sdc FILE [-parameter NAME=VALUE] [-blackbox MODULE] SOURCES..
+# Words: -top T -netlist FILE -reports DIR -sdc FILE [-parameter NAME=VALUE] [-blackbox MODULE] [-liberty FILE] SOURCES..
 
 set parameters {}
 set blackboxes {}
+set liberties  {}
 set sources    {}
 while {[llength $argv]} {
     set argv [lassign $argv word]
@@ -16,6 +17,7 @@ while {[llength $argv]} {
         -sdc       { set argv [lassign $argv sdc] }
         -parameter { set argv [lassign $argv value]; lappend parameters $value }
         -blackbox  { set argv [lassign $argv value]; lappend blackboxes $value }
+        -liberty   { set argv [lassign $argv value]; lappend liberties $value }
         default    { lappend sources $word }
     }
 }
@@ -45,6 +47,11 @@ set macro_libraries {}
 if {$top eq "pbuf_top"} {
     set macro_libraries [list $nldm/fakeram_256x64.lib $nldm/fakeram7_256x32.lib $nldm/fakeregfile_64x64.lib]
     read_liberty {*}$macro_libraries
+}
+
+# Macros that only one level's sources use
+if {[llength $liberties]} {
+    read_liberty {*}$liberties
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -69,7 +69,8 @@ EQCHECK_LIBS  := $(foreach vt,RVT LVT SLVT,asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.
 # the scan outputs, and scan_en and test_mode are held at 0, so the functional logic is compared. Registers are
 # compared free (mode replace), since not every register of the layout netlist pairs by name. With two clocks the
 # guard against pulses on clocks and crossings cannot be kept (control_rule off). Only exit 0 passes.
-# $(call run_equiv,TOP,NETLIST,SOURCES,HINTS,CLOCKS)
+# A level whose module keeps another level's name gives that name as MODULE.
+# $(call run_equiv,LEVEL,NETLIST,SOURCES,HINTS,CLOCKS[,MODULE])
 define run_equiv
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck/in/lib
@@ -77,15 +78,15 @@ define run_equiv
 	    zcat -f $(PLATFORM_DIR)/lib/NLDM/$$library > build/$(1)/eqcheck/in/lib/$${library%.gz}; \
 	done
 	cp -r $(4) build/$(1)/eqcheck/in/hints
-	$(SYNTH) ref --top $(1) $(foreach library,$(EQCHECK_LIBS),--lib build/$(1)/eqcheck/in/lib/$(library:.gz=)) \
+	$(SYNTH) ref --top $(or $(6),$(1)) $(foreach library,$(EQCHECK_LIBS),--lib build/$(1)/eqcheck/in/lib/$(library:.gz=)) \
 	    --remove-port scan_out --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v $(3) \
 	    > build/$(1)/eqcheck/ref.log 2>&1 || { tail -20 build/$(1)/eqcheck/ref.log; exit 1; }
 	python3 tools/remove_ports.py $(2) build/$(1)/eqcheck/in/netlist.v scan_out
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(or $(6),$(1))'"; \
+	  echo "verilog_design2_top: '$(or $(6),$(1))'"; \
 	  printf "liberty_files: ["; printf "'in/lib/%s', " $(EQCHECK_LIBS:.gz=) | sed 's/, $$//'; echo "]"; \
 	  echo "mode: replace"; \
 	  echo "coarse_cells: true"; \
