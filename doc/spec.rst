@@ -1329,21 +1329,37 @@ read port against the write port of the same file in every cycle.
 17.9 Floorplan
 --------------
 
-The partitions' rows, the return FIFO's SRAM above each pool column and the
-pointer SRAMs stay where the base places them (section 11). Each pool column
-becomes two face-to-face pairs of register files, stacked two high, between
-the column's return FIFO SRAM and the rotator band. The files have every pin
-on their left edge, on M4, so each pair is mirrored around a channel of at
-most 12 um that holds its address, data and select logic. A pair is then at
-most 2 x 8.36 + 12 = 28.7 um wide, and the two pairs are 67.2 um tall against
-the base's 42 um. The band grows by 25.2 um and must still fit between the
-north edge and the partitions' north row.
+The partitions' rows, the return FIFO's nine SRAMs and the pointer SRAMs stay
+exactly where the base places them (section 11). Each pool column becomes two
+face-to-face pairs of register files. The files have every pin on their left
+edge, on M4, so the two halves of a bank are mirrored around a channel of
+11.84 um that holds their address, data and select logic, and a pair is
+28.56 um wide. The bank 0 pair stands above the bank 1 pair, so a column is
+67.2 um tall against the base's 42 um.
 
-Which files form a pair and which pair lies on top follow from the data flow
-and the pin access, with write data coming from the writer and read data
-going down to the column registers and the rotator. The floorplan places the
-files by query, and the arrangement, the channel widths and the room left
-above the partitions are shown at placement.
+A stack of 67.2 um does not fit below the return SRAMs. Between the return
+SRAMs and the partitions' north row there are 70.2 um, which would leave
+3 um for the band that carries the rotator, the column registers and the
+schedule distribution. Each column's stack therefore stands east of its
+return SRAM, on that SRAM's pin side, 7.29 um away (27 rows for the SRAM's
+pin vias and the writer's holding register), and reaches up into the return
+FIFO's strip. The band keeps 29.16 um (108 rows, against the base's 100).
+Column 7 does not fit between return SRAM 7 and the tag SRAM, so it stands in
+the east strip beyond the pointer SRAMs. The floorplan finds every macro by
+query, and a macro that has no place in the plan stops it.
+
+Where the channels between the north partitions meet the band, the
+descriptor pipeline's first stage, the allocator and their clock gates had
+crowded the channel tops, and the router left hundreds of violations there.
+Partial placement blockages of 25% density over the top 40 rows of each north
+channel, and soft blockages over the first 20 band rows across each channel
+top, keep those corners clear. The descriptor ports keep the base's place
+beside the north row, where the pin placer would otherwise have put them
+34 um lower.
+
+The write masks of the 32 files are tied from two tie cells per file, each
+serving a run of 32 adjacent mask pins from the channel, 64 tie cells for
+2,048 pins.
 
 17.10 Clocks
 ------------
@@ -1379,6 +1395,11 @@ Macro                             Count Power    Total
 ``fakeregfile_64x64`` (return)    9     2.0 mW   18.0 mW
 All macros                        43             101.0 mW
 ================================= ===== ======== =========
+
+The sign-off power run takes each file's power from its typical view and
+the workload's activity, and its clock pins alone draw about 5.5 mW a file
+there. The IR analysis adds the 2.5 mW to that figure, so it carries about
+8 mW a file, more than the estimate.
 
 The top's share of the IR-drop limit stays 2.5% (section 14). The grid over
 the band is strengthened for the pool's 80 mW against the base's 40 mW. The

@@ -19,8 +19,15 @@ TOP_SOURCES     := $(wildcard rtl/top/*.sv)
 SOURCES_pbuf_cluster := $(COMMON_SOURCES) $(CLUSTER_SOURCES)
 SOURCES_pbuf_top     := $(COMMON_SOURCES) $(CLUSTER_SOURCES) $(TOP_SOURCES)
 
+# The two-port pool top takes the files of its design description, under the base top's module name
+SOURCES_pbuf_top_2p := $(shell python3 -c 'import glob, json, sys; \
+                         print(" ".join(name for pattern in json.load(open(sys.argv[1]))["files"] \
+                                        for name in sorted(glob.glob(pattern))))' designs/pbuf_top_2p.json)
+MODULE_pbuf_top_2p  := pbuf_top
+
 # The top's own netlist holds each partition as a black box
-SYNTH_WORDS_pbuf_top := -blackbox pbuf_cluster
+SYNTH_WORDS_pbuf_top    := -blackbox pbuf_cluster
+SYNTH_WORDS_pbuf_top_2p := -blackbox pbuf_cluster -liberty $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # QUEUES=N on the command line sizes the partition without touching the RTL
 SYNTH_WORDS = $(SYNTH_WORDS_$(1)) $(if $(QUEUES),-parameter QUEUES=$(QUEUES))
@@ -58,7 +65,7 @@ views:     build/$(LEVEL)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),build/$(
            build/$(LEVEL)/$(LEVEL)_%.lib
 
 build/%/1_synth.v: $$(SOURCES_$$*) constraints/%.func.sdc $(SYNTH_TCL)
-	$(call run_synth,$*,$@,build/$*/reports,constraints/$*.func.sdc,$(call SYNTH_WORDS,$*),$(SOURCES_$*))
+	$(call run_synth,$(or $(MODULE_$*),$*),$@,build/$*/reports,constraints/$*.func.sdc,$(call SYNTH_WORDS,$*),$(SOURCES_$*))
 
 build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan.tcl \
 		flow/%/floorplan.tcl $$(call STAGE_SCRIPTS,$$*) $(LAYOUT_SETTINGS)
@@ -106,10 +113,15 @@ GDS_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL
 GDS_CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS_pbuf_top := $(foreach master,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef) \
                        build/pbuf_cluster/pbuf_cluster.lef
+MACRO_LEFS_pbuf_top_2p := $(foreach master,fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef) \
+                          build/pbuf_cluster/pbuf_cluster.lef
 
 # The top takes the partition's GDS too. The kit's SRAMs have an abstract and no layout, so they stay empty.
 GDS_BLOCKS_pbuf_top := build/pbuf_cluster/7_final.gds
 GDS_EMPTY_pbuf_top  := fakeram* fakeregfile*
+
+GDS_BLOCKS_pbuf_top_2p := build/pbuf_cluster/7_final.gds
+GDS_EMPTY_pbuf_top_2p  := fakeram* fakeregfile*
 
 build/%/7_final.gds: build/%/7_final.def flow/scripts/gds.py $$(GDS_BLOCKS_$$*)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds.py -rd def_file=$< -rd gds_file=$@ \
@@ -143,19 +155,22 @@ check_floorplan: build/$(LEVEL)/4_place.odb
 EQUIV_STAGE ?= 4_place
 
 CLOCKS_pbuf_cluster := core_clk port_clk
+CLOCKS_pbuf_top_2p  := core_clk mc_clk pclk port_clk
 
 .PHONY: equiv
 
 equiv: build/$(LEVEL)/$(EQUIV_STAGE).v
-	$(call run_equiv,$(LEVEL),$<,$(SOURCES_$(LEVEL)),build/$(LEVEL)/reports/stages,$(CLOCKS_$(LEVEL)))
+	$(call run_equiv,$(LEVEL),$<,$(SOURCES_$(LEVEL)),build/$(LEVEL)/reports/stages,$(CLOCKS_$(LEVEL)),$(MODULE_$(LEVEL)))
 
 -include flow/pbuf_top/rules.mk
+-include flow/pbuf_top_2p/rules.mk
 
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 
 PICTURE_pbuf_top             := doc/layout_top.png
+PICTURE_pbuf_top_2p          := doc/layout_top_2p.png
 PICTURE_pbuf_cluster         := doc/layout_cluster.png
 PICTURE_OPTIONS_pbuf_cluster := -rd by_module=1 -rd pin_names=1
 

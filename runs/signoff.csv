@@ -27,3 +27,17 @@ pbuf_top,setup_slack_ns,0.043924
 pbuf_top,synth_cells,30253
 pbuf_top,timed_endpoints,63593
 pbuf_top,wire_length_um,948059
+pbuf_top_2p,bench_cells_per_kcycle,1000
+pbuf_top_2p,cell_area_um2,8047.94
+pbuf_top_2p,core_area_um2,109847
+pbuf_top_2p,die_area_um2,112908
+pbuf_top_2p,excepted_endpoints,360
+pbuf_top_2p,exceptions,15
+pbuf_top_2p,hold_slack_ns,0.011889
+pbuf_top_2p,max_delays_ns,1
+pbuf_top_2p,period_ns,1
+pbuf_top_2p,power_mw,373.445
+pbuf_top_2p,setup_slack_ns,0.049147
+pbuf_top_2p,synth_cells,34404
+pbuf_top_2p,timed_endpoints,70472
+pbuf_top_2p,wire_length_um,1.01093e+06

@@ -118,8 +118,12 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # Power
 # ============================================================================
 
+# The IR analysis takes the plan's estimate of 2.5 mW for each 128x64 two-port register file, which the
+# requirements give no figure for. It is added to what the workload draws in the register file's typical view,
+# whose clock pins alone take about 5.5 mW, so the pool carries about 8 mW a macro in the analysis.
 [power]
 workload = "test=workload"
+macro_mw.fakeregfile_128x64 = 2.5
 
 # ============================================================================
 # Inputs that the specification ignores

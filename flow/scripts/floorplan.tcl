@@ -4,8 +4,9 @@
 
 source flow/scripts/load.tcl
 
+# A level whose module keeps another level's name gives it in its settings
 read_verilog $build_dir/1_synth.v
-link_design $level
+link_design [expr {[info exists design_module] ? $design_module : $level}]
 read_sdc $design_sdc
 
 # Settings of the router's own, given by the make include

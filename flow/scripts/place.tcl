@@ -55,6 +55,11 @@ if {[info exists case_port_buffers]} {
 # scan_en and test_mode are under case analysis in the functional constraints, so their trees are asked for here
 repair_design -case_ports
 
+# A level may share tie cells that repair gave each pin alone
+if {[info exists place_ties]} {
+    source $place_ties
+}
+
 # A level whose wires cross the die repairs setup here, since its unbuffered long wires would mislead the clock
 # tree stage
 if {[info exists place_setup_margin]} {

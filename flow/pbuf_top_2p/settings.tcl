@@ -1,0 +1,33 @@
+# ============================================================================
+# settings.tcl : two-port pool top level layout settings
+# ============================================================================
+
+# The base top's settings hold, stage by stage, except where set below
+source flow/pbuf_top/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# The level keeps the base top's module name, so that the same testbench runs on it
+set design_module pbuf_top
+
+set design_sdc constraints/pbuf_top_2p.func.sdc
+set shift_sdc  constraints/pbuf_top_2p.shift.sdc
+
+# The pool's 256x64 single-port SRAMs give way to 128x64 two-port register files
+set sram_masters {fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64}
+set macro_lefs   [lmap master $sram_masters {string cat $::env(PLATFORM_DIR)/lef/$master.lef}]
+lappend macro_lefs $partition_views/pbuf_cluster.lef
+
+set macro_libraries [lmap master $sram_masters {string cat $::env(PLATFORM_DIR)/lib/NLDM/$master.lib}]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The write masks of the pool are tied high. Repair gives every tied macro pin a tie cell of its own, which
+# made 2,048 tie cells for the masks. Runs of this many adjacent mask pins (4.5 um of the pin edge) share one.
+set place_ties       flow/pbuf_top_2p/ties.tcl
+set tie_share_fanout 32
+
