@@ -545,3 +545,31 @@ figures. The following figures rest on that model and are estimates: the
 top's setup and hold slack on SRAM paths, its macro-pin hold buffers (1.46%),
 the early clocks of its SRAMs, its power and its IR drop. The partition holds
 no SRAM, so its figures are not affected.
+
+14 Two-port pool derivative
+===========================
+
+The derivative ``pbuf_top_2p`` (specification, section 17) is integrated as
+the base top is. Its module is ``pbuf_top``, with the same ports, pins,
+outline, clocks, resets, budgets and power pins, and its hand-off views are
+named ``pbuf_top_2p.*`` in ``build/handoff/pbuf_top_2p`` so that they are
+never taken for the base's. Only one of the two tops goes into a chip. Its
+partitions are the released ``pbuf_cluster`` views. The following table
+gives its hold buffers by cause on the release layout of run R23.
+
+========================= ==================
+Cause                     ``pbuf_top_2p``
+========================= ==================
+Domain crossing           0.00%
+Macro pin                 0.46%
+Scan                      0.01%
+Level or partition port   1.90%
+Other                     0.04%
+Total                     2.40% (2,547)
+Limit                     10%
+========================= ==================
+
+Its 43 macros are typical-only too. Its power at the workload, 373.4 mW,
+takes the register files' typical view, about 5.5 mW a file from the clock
+pins alone, and its IR drop of 1.41% adds the specification's 2.5 mW to
+each file. Both are estimates.

@@ -51,6 +51,10 @@ R20   pbuf_top     8555714  signoff T11  +43.9         0             +4.3       
 R20   pbuf_top     decb2bf  T14 partial  +44.2         0             +4.4       0     -        -
 R21   pbuf_cluster 140d910  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
 R21   pbuf_top     140d910  release      +44.2         0             +4.4       0     0        7,354 um2
+R22   pbuf_top_2p  239e6f9  signoff      +49.1         0             +11.9      0     0        8,048 um2, 34,404
+R23   pbuf_cluster 239e6f9  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
+R23   pbuf_top     239e6f9  release      +44.2         0             +4.4       0     0        7,354 um2
+R23   pbuf_top_2p  239e6f9  release      +49.1         0             +11.9      0     0        8,048 um2, 34,404
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.

@@ -6,7 +6,9 @@ keeps the heads of 256 virtual output queues in an on-die pool of 512
 64-byte cells, fetches cells from external memory ahead of their departure,
 and sends them to eight MACs. Eight identical hardened cluster partitions
 (`pbuf_cluster`) sit under a top level (`pbuf_top`) with 27 SRAM macros, in
-ASAP7 at 1.0 GHz.
+ASAP7 at 1.0 GHz. A derivative top, `pbuf_top_2p`, holds the pool in 32
+two-port register files and keeps the return-credit loop at full rate
+(section "Two-port pool derivative" below).
 
 ![Top level placement](doc/layout_top.png)
 
@@ -67,11 +69,31 @@ Release 1.3 takes the top's port inputs and clock network to their causes
   the routed repair 10%, since sign-off's extraction reads long routed nets
   about 6% slower than the flow's.
 
-Release 1.3 is signed off: from a clean checkout of commit 140d910,
-`make signoff` gave SIGNOFF PASS on both levels and all 15 result lines of
-the project's own checks passed (run R21). Nothing is listed as a miss.
+Release 1.4 adds the derivative `pbuf_top_2p` beside the released
+partition and top, which are unchanged: from a clean checkout of commit
+239e6f9, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the
+release bars on all three levels, and all 23 result lines of the project's
+own checks passed (run R23). The partition and the base top came out
+byte-identical to release 1.3. Nothing is listed as a miss.
 
 Open items and weaknesses, each with its reason:
+
+- The derivative's worst clock-network pin reads 95.0 ps at SS against the
+  limit of 100 ps, so the 10% margin that its tree stage was to keep is
+  missed, at the inputs of two level-3 tree buffers (every register and
+  macro clock pin reads 83.4 ps or less). One upper core_clk net spans
+  190 um and carries the first repeaters of 12 macro branches beside its
+  driver. One attempt (at most four branch taps per tree net) was made and
+  taken out, since it left 38 of the 84 macro clock pins 5 ps behind their
+  registers (run R22 section 6); the three attempts that the rule asks for
+  have not been made.
+- The derivative's bank hold is proved (formal notes, section 7), but no
+  simulation reaches it: no workload run fills a notice queue beyond 5 of
+  its 18 places, and the read side's alternation between two ready banks is
+  the one uncovered branch of the derivative's RTL.
+- The derivative's floorplan needs placement blockages at the north channel
+  tops, which the base does not, and stands column 7 apart in the east strip
+  (run R22 sections 3 and 4).
 
 - The top's setup at SS, +44.2 ps, stays under release 1.1's +51.4 ps
   after four attempts (best +46.5 ps, run R20 section 2.6). Its worst paths
@@ -87,17 +109,18 @@ Open items and weaknesses, each with its reason:
 - The top's static IR drop has its worst node at the top of the channel
   between partitions 4 and 5, where clock leaves and descriptor registers
   gather (run R20 section 5). Traced, not changed.
-- The workload's return-credit check fails with seeds 6 and 8 in Verilator
-  and 6 and 10 in the simulator, on the RTL of release 1.3 as on that of
-  release 1.1: at the full read rate a stretch of returns to one bank leaves
-  cells waiting with their credits until the controller runs out
-  (specification section 15.4). No cell is lost, and the check stays in.
-  The sign-off's bench runs seed 1, which passes.
+- On the base top the workload's return-credit check fails with seeds 6
+  and 8 in Verilator and 6 and 10 in the simulator, as in every release: at
+  the full read rate a stretch of returns to one bank leaves cells waiting
+  with their credits until the controller runs out (specification section
+  15.4). No cell is lost, and the check stays in. The sign-off's bench runs
+  seed 1, which passes. The derivative removes the cause and passes every
+  seed.
 - Mutants survive that no port check can catch, four in the partition and
   one in the top, each argued in [tb/README.rst](tb/README.rst) section 4.1.
 
-The figures below come from run R21, the clean-checkout `make signoff` of
-commit 140d910, and from the project's own checks (`make own-checks`) in the
+The base's figures below come from run R21, the clean-checkout `make signoff` of
+commit 140d910, which R23 reproduced byte for byte, and from the project's own checks (`make own-checks`) in the
 same run. Figures that depend on the SRAMs rest on their typical-only model
 and are estimates.
 
@@ -135,6 +158,76 @@ the project's own check in the same run:
 The outlines were derived from the partition's synthesized area at 58% and
 3:2, and from the top's contents at 2:1, and stand from the RTL freeze on.
 
+## Two-port pool derivative
+
+`pbuf_top_2p` is a second top level, with the module name, ports, clocks,
+modes, budgets, outline, layers and limits of `pbuf_top`, that holds the
+cell pool in 32 two-port 128x64 register files (43 macros in all) instead
+of 16 single-port SRAMs (specification section 17). Its writer takes a cell
+in every cycle from either bank, so the block's part of the return-credit
+loop stays at 13 cycles at any order of banks, where the base's grows with
+each cell that waits for its bank's writer. Per-cluster notice queues keep
+the partition's arrival contract of one notice in two cycles, and the return
+check drops a copy of a cell right behind its accepted twin. The released
+partition and the base's other units are reused unchanged, and the locked
+testbench runs on it as it is, chosen by its design description
+(`designs/pbuf_top_2p.json`).
+
+![Two-port pool top placement](doc/layout_top_2p.png)
+
+The picture is written by `make LEVEL=pbuf_top_2p picture` from the final
+layout of run R23. Each column's two face-to-face pairs of register files
+stand east of the column's return SRAM, and column 7 beyond the pointer
+SRAMs (run R22).
+
+The workload's credit check with seeds 1 to 12 reads as follows, from
+`make credit-loop` on the RTL of release 1.4 (table by seed in
+[tests/cases/credit_loop.rst](tests/cases/credit_loop.rst)). Stalls are the
+controller's cycles without a credit in the measured window, and the loop is
+the longest from a cell to its credit, in cycles.
+
+| Figure, seeds 1 to 12 | Base, Verilator | Base, simulator | Derivative, Verilator | Derivative, simulator |
+|---|---|---|---|---|
+| Seeds passing the credit check | 10 (6, 8 fail) | 10 (6, 10 fail) | 12 | 12 |
+| Stalls in the failing seeds | 10, 4 | 14, 15 | none | none |
+| Longest credit loop | 26 to 54 | 26 to 58 | 13 | 13 |
+| Largest notice queue (of 18 places) | | | 2 to 4 | 2 to 5 |
+
+The derivative's figures come from run R23 (sign-off with the release bars
+and the project's own checks) and the runs named in the table. Figures that
+depend on the macros rest on their typical-only models and are estimates.
+
+| Target | Limit | pbuf_top_2p | Met |
+|---|---|---|---|
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +49.1 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +11.9 ps | yes |
+| Hold buffers, share of cell area (own check) | 10% | 2.40% (macro pin 0.46%, base 1.46%) | yes |
+| core_clk skew, insertion (own check, SS) | 100 ps, 600 ps | 56.3 ps, 444.4 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 100 ps | 95.0 ps | yes |
+| Same, with 10% margin, met by the tree stage | 90 ps | 94.6 ps at the tree stage | no, listed |
+| Pool clock pins ahead of their registers at FF | about 40 ps | 27.8 to 41.4 ps | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +42.4 ps setup, +9.1 ps hold | yes |
+| SLVT share of cells | <= 25% | 4.87% | yes |
+| Outline (die area goal) | 475.2 x 237.6 um | 475.2 x 237.6 um | yes |
+| Channels between facing register files | <= 12 um | 11.84 um | yes |
+| Routing layers | M7 | M7 | yes |
+| Static IR drop, about 8 mW a register file | 2.5% | 1.41% | yes |
+| Router violations, DRC, LVS | none | none | yes |
+| Cells after synthesis | 38,280 | 34,404 | yes |
+| Throughput, cells per 1,000 cycles | >= 1000 | 1000 | yes |
+| Credit check, seeds 1 to 12, both simulators | pass | pass | yes |
+| Testbench, coverage (lines, branches) | pass, 90% | pass, 99.7%, 99.6% | yes |
+| Mutants caught | 85% | 100% (30 of 30, 20 of 20) | yes |
+| Gate-level simulation, 3 random starts and all ones | pass | 24 of 24 | yes |
+| Scan shift, reset X simulation (own checks) | pass | 40 chains, 0 unknown | yes |
+
+The power at the workload reads 373.4 mW, of which 342.1 mW in the macros'
+typical views, whose register files draw about 5.5 mW each from their clock
+pins alone; the IR analysis adds the specification's 2.5 mW to each.
+The repeat-cell check and the bank hold are proved with SymbiYosys
+(`make formal-repeat`, `make formal-notice-hold`, formal notes sections 6
+and 7), each with broken variants that must fail.
+
 ## Releases
 
 A fresh clone carries no tags, so each release is named here by its commit.
@@ -147,6 +240,23 @@ from a clean checkout of its commit with `make signoff`.
 | 1.1 | 973f802 | R15 | scan order along the trees, top setup +51.4 ps |
 | 1.2 | 90e1d19 | R19 | the partition's area recovery, clock-path limits |
 | 1.3 | 140d910 | R21 | the top's port inputs and clock network at their causes |
+| 1.4 | 239e6f9 | R23 | the two-port pool derivative `pbuf_top_2p` beside the unchanged base |
+
+## Release 1.4
+
+Release 1.4 is commit 239e6f9. Its design, constraints, scripts and
+testbench are those of the release run R23 in
+[runs/r23_release.rst](runs/r23_release.rst); later commits change documents
+only. From a clean checkout, `make signoff SIGNOFF_ARGS=--release`
+(81 min 13 s) and `make handoff` (54 files in build/handoff, 5 min 19 s)
+ran once. The partition's and the base
+top's DEF and GDS are byte-identical to release 1.3's, and the derivative's
+to the layout of run R22. The verdict lines were:
+
+    SIGNOFF PASS pbuf_cluster: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pbuf_top_2p: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own-checks: 23 result lines pass, 0 N/A, 0 fail, 0 of them listed misses
 
 ## Release 1.3
 
@@ -209,23 +319,26 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants) on both levels, the partition's flow through placement
-with its floorplan and scan check, an equivalence proof of the placed
-partition against the RTL, and the early sign-off of both levels. It took
-10 min 47 s on this machine for commit 1dfd86c, with an empty home folder.
-It now also runs the fetch unit's proofs against release 1.1 and their
-broken variants, which took 42 s on their own and were not timed within the
-whole command. Other targets:
+coverage and mutants) on all three levels, the partition's flow through
+placement with its floorplan and scan check, an equivalence proof of the
+placed partition against the RTL, the early sign-off of both tops and the
+partition, and, before them, the proofs of the fetch unit, the derivative's
+repeat-cell check and its bank hold, each with its broken variants.
+It took 12 min 11 s on this machine for commit 239e6f9, with an empty
+home folder, while the release run's hand-off ran beside it. Other targets:
 
 | Target | Result |
 |---|---|
-| `make` | both levels to GDS, partition first |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC per level in build/handoff |
-| `make signoff` | everything from a clean checkout, then the sign-off command on both levels and the project's own checks |
+| `make` | all three levels to GDS, the partition first, then both tops side by side |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC per level in build/handoff, the derivative's as `pbuf_top_2p.*` |
+| `make signoff` | everything from a clean checkout, then the sign-off command on all three levels (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator |
+| `make sim TB_DESIGN=pbuf_top_2p` | the same runs on the derivative |
+| `make credit-loop` | the workload with seeds 1 to 12 on both tops in both simulators, and the credit table |
 | `make model` | the Murphi models (outside CI, needs rumur) |
 | `make formal-fetch` | the fetch unit's next sequence number proven equal to release 1.1's (SymbiYosys) |
 | `make formal-fetch-broken` | the same checks on two broken units, each of which must give a counterexample |
+| `make formal-repeat`, `make formal-notice-hold` | the derivative's repeat-cell check and bank hold proven (SymbiYosys), with `-broken` variants that must fail |
 | `make doc` | the documents rendered, which also checks them |
 
 ## Tools
