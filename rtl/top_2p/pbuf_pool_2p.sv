@@ -91,6 +91,11 @@ module pbuf_pool_2p (
   logic        read_enable [WORDS_PER_CELL][4];
   logic [63:0] read_word   [WORDS_PER_CELL][4];
 
+  // Each clock pin has a gate of its own, opened by its port's enable. In
+  // shift scan_en opens every gate, so the files see the scan clock.
+  logic        read_clock  [WORDS_PER_CELL][4];
+  logic        write_clock [WORDS_PER_CELL][4];
+
   always_comb begin
     for (int k = 0; k < WORDS_PER_CELL; k++) begin
       read_bank[k] = k[0] ^ phase_odd;
@@ -100,353 +105,801 @@ module pbuf_pool_2p (
     end
   end
 
+  pbuf_macro_clock_gate u_pool_col0_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[0][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col0_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[0][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[0][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col0_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[0][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[63:0]),
-    .rclk  (clk),
+    .rclk  (read_clock[0][0]),
     .ren   (read_enable[0][0]),
     .raddr (ring_cell_q[0][6:0]),
     .rdata (read_word[0][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col0_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[0][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col0_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[0][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[0][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col0_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[0][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[63:0]),
-    .rclk  (clk),
+    .rclk  (read_clock[0][1]),
     .ren   (read_enable[0][1]),
     .raddr (ring_cell_q[0][6:0]),
     .rdata (read_word[0][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col0_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[0][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col0_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[0][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[0][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col0_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[0][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[63:0]),
-    .rclk  (clk),
+    .rclk  (read_clock[0][2]),
     .ren   (read_enable[0][2]),
     .raddr (ring_cell_q[0][6:0]),
     .rdata (read_word[0][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col0_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[0][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col0_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[0][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[0][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col0_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[0][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[63:0]),
-    .rclk  (clk),
+    .rclk  (read_clock[0][3]),
     .ren   (read_enable[0][3]),
     .raddr (ring_cell_q[0][6:0]),
     .rdata (read_word[0][3])
   );
 
+  pbuf_macro_clock_gate u_pool_col1_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[1][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col1_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[1][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[1][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col1_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[1][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[127:64]),
-    .rclk  (clk),
+    .rclk  (read_clock[1][0]),
     .ren   (read_enable[1][0]),
     .raddr (ring_cell_q[1][6:0]),
     .rdata (read_word[1][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col1_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[1][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col1_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[1][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[1][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col1_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[1][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[127:64]),
-    .rclk  (clk),
+    .rclk  (read_clock[1][1]),
     .ren   (read_enable[1][1]),
     .raddr (ring_cell_q[1][6:0]),
     .rdata (read_word[1][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col1_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[1][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col1_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[1][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[1][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col1_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[1][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[127:64]),
-    .rclk  (clk),
+    .rclk  (read_clock[1][2]),
     .ren   (read_enable[1][2]),
     .raddr (ring_cell_q[1][6:0]),
     .rdata (read_word[1][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col1_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[1][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col1_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[1][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[1][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col1_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[1][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[127:64]),
-    .rclk  (clk),
+    .rclk  (read_clock[1][3]),
     .ren   (read_enable[1][3]),
     .raddr (ring_cell_q[1][6:0]),
     .rdata (read_word[1][3])
   );
 
+  pbuf_macro_clock_gate u_pool_col2_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[2][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col2_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[2][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[2][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col2_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[2][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[191:128]),
-    .rclk  (clk),
+    .rclk  (read_clock[2][0]),
     .ren   (read_enable[2][0]),
     .raddr (ring_cell_q[2][6:0]),
     .rdata (read_word[2][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col2_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[2][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col2_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[2][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[2][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col2_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[2][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[191:128]),
-    .rclk  (clk),
+    .rclk  (read_clock[2][1]),
     .ren   (read_enable[2][1]),
     .raddr (ring_cell_q[2][6:0]),
     .rdata (read_word[2][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col2_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[2][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col2_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[2][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[2][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col2_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[2][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[191:128]),
-    .rclk  (clk),
+    .rclk  (read_clock[2][2]),
     .ren   (read_enable[2][2]),
     .raddr (ring_cell_q[2][6:0]),
     .rdata (read_word[2][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col2_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[2][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col2_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[2][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[2][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col2_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[2][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[191:128]),
-    .rclk  (clk),
+    .rclk  (read_clock[2][3]),
     .ren   (read_enable[2][3]),
     .raddr (ring_cell_q[2][6:0]),
     .rdata (read_word[2][3])
   );
 
+  pbuf_macro_clock_gate u_pool_col3_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[3][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col3_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[3][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[3][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col3_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[3][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[255:192]),
-    .rclk  (clk),
+    .rclk  (read_clock[3][0]),
     .ren   (read_enable[3][0]),
     .raddr (ring_cell_q[3][6:0]),
     .rdata (read_word[3][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col3_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[3][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col3_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[3][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[3][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col3_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[3][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[255:192]),
-    .rclk  (clk),
+    .rclk  (read_clock[3][1]),
     .ren   (read_enable[3][1]),
     .raddr (ring_cell_q[3][6:0]),
     .rdata (read_word[3][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col3_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[3][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col3_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[3][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[3][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col3_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[3][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[255:192]),
-    .rclk  (clk),
+    .rclk  (read_clock[3][2]),
     .ren   (read_enable[3][2]),
     .raddr (ring_cell_q[3][6:0]),
     .rdata (read_word[3][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col3_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[3][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col3_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[3][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[3][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col3_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[3][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[255:192]),
-    .rclk  (clk),
+    .rclk  (read_clock[3][3]),
     .ren   (read_enable[3][3]),
     .raddr (ring_cell_q[3][6:0]),
     .rdata (read_word[3][3])
   );
 
+  pbuf_macro_clock_gate u_pool_col4_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[4][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col4_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[4][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[4][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col4_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[4][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[319:256]),
-    .rclk  (clk),
+    .rclk  (read_clock[4][0]),
     .ren   (read_enable[4][0]),
     .raddr (ring_cell_q[4][6:0]),
     .rdata (read_word[4][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col4_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[4][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col4_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[4][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[4][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col4_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[4][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[319:256]),
-    .rclk  (clk),
+    .rclk  (read_clock[4][1]),
     .ren   (read_enable[4][1]),
     .raddr (ring_cell_q[4][6:0]),
     .rdata (read_word[4][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col4_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[4][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col4_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[4][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[4][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col4_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[4][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[319:256]),
-    .rclk  (clk),
+    .rclk  (read_clock[4][2]),
     .ren   (read_enable[4][2]),
     .raddr (ring_cell_q[4][6:0]),
     .rdata (read_word[4][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col4_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[4][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col4_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[4][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[4][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col4_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[4][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[319:256]),
-    .rclk  (clk),
+    .rclk  (read_clock[4][3]),
     .ren   (read_enable[4][3]),
     .raddr (ring_cell_q[4][6:0]),
     .rdata (read_word[4][3])
   );
 
+  pbuf_macro_clock_gate u_pool_col5_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[5][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col5_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[5][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[5][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col5_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[5][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[383:320]),
-    .rclk  (clk),
+    .rclk  (read_clock[5][0]),
     .ren   (read_enable[5][0]),
     .raddr (ring_cell_q[5][6:0]),
     .rdata (read_word[5][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col5_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[5][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col5_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[5][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[5][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col5_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[5][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[383:320]),
-    .rclk  (clk),
+    .rclk  (read_clock[5][1]),
     .ren   (read_enable[5][1]),
     .raddr (ring_cell_q[5][6:0]),
     .rdata (read_word[5][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col5_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[5][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col5_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[5][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[5][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col5_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[5][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[383:320]),
-    .rclk  (clk),
+    .rclk  (read_clock[5][2]),
     .ren   (read_enable[5][2]),
     .raddr (ring_cell_q[5][6:0]),
     .rdata (read_word[5][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col5_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[5][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col5_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[5][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[5][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col5_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[5][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[383:320]),
-    .rclk  (clk),
+    .rclk  (read_clock[5][3]),
     .ren   (read_enable[5][3]),
     .raddr (ring_cell_q[5][6:0]),
     .rdata (read_word[5][3])
   );
 
+  pbuf_macro_clock_gate u_pool_col6_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[6][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col6_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[6][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[6][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col6_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[6][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[447:384]),
-    .rclk  (clk),
+    .rclk  (read_clock[6][0]),
     .ren   (read_enable[6][0]),
     .raddr (ring_cell_q[6][6:0]),
     .rdata (read_word[6][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col6_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[6][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col6_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[6][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[6][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col6_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[6][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[447:384]),
-    .rclk  (clk),
+    .rclk  (read_clock[6][1]),
     .ren   (read_enable[6][1]),
     .raddr (ring_cell_q[6][6:0]),
     .rdata (read_word[6][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col6_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[6][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col6_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[6][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[6][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col6_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[6][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[447:384]),
-    .rclk  (clk),
+    .rclk  (read_clock[6][2]),
     .ren   (read_enable[6][2]),
     .raddr (ring_cell_q[6][6:0]),
     .rdata (read_word[6][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col6_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[6][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col6_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[6][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[6][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col6_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[6][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[447:384]),
-    .rclk  (clk),
+    .rclk  (read_clock[6][3]),
     .ren   (read_enable[6][3]),
     .raddr (ring_cell_q[6][6:0]),
     .rdata (read_word[6][3])
   );
 
+  pbuf_macro_clock_gate u_pool_col7_bank0_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[7][0])
+  );
+
+  pbuf_macro_clock_gate u_pool_col7_bank0_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[7][0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[7][0])
+  );
+
   pbuf_sram_pool_2p u_pool_col7_bank0_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[7][0]),
     .wen   (write_enable[0]),
     .waddr (write_address),
     .wdata (write_data[511:448]),
-    .rclk  (clk),
+    .rclk  (read_clock[7][0]),
     .ren   (read_enable[7][0]),
     .raddr (ring_cell_q[7][6:0]),
     .rdata (read_word[7][0])
   );
 
+  pbuf_macro_clock_gate u_pool_col7_bank0_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[7][1])
+  );
+
+  pbuf_macro_clock_gate u_pool_col7_bank0_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[7][1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[7][1])
+  );
+
   pbuf_sram_pool_2p u_pool_col7_bank0_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[7][1]),
     .wen   (write_enable[1]),
     .waddr (write_address),
     .wdata (write_data[511:448]),
-    .rclk  (clk),
+    .rclk  (read_clock[7][1]),
     .ren   (read_enable[7][1]),
     .raddr (ring_cell_q[7][6:0]),
     .rdata (read_word[7][1])
   );
 
+  pbuf_macro_clock_gate u_pool_col7_bank1_half0_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[7][2])
+  );
+
+  pbuf_macro_clock_gate u_pool_col7_bank1_half0_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[7][2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[7][2])
+  );
+
   pbuf_sram_pool_2p u_pool_col7_bank1_half0 (
-    .wclk  (clk),
+    .wclk  (write_clock[7][2]),
     .wen   (write_enable[2]),
     .waddr (write_address),
     .wdata (write_data[511:448]),
-    .rclk  (clk),
+    .rclk  (read_clock[7][2]),
     .ren   (read_enable[7][2]),
     .raddr (ring_cell_q[7][6:0]),
     .rdata (read_word[7][2])
   );
 
+  pbuf_macro_clock_gate u_pool_col7_bank1_half1_wclk_gate (
+    .clk         (clk),
+    .enable      (write_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock[7][3])
+  );
+
+  pbuf_macro_clock_gate u_pool_col7_bank1_half1_rclk_gate (
+    .clk         (clk),
+    .enable      (read_enable[7][3]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock[7][3])
+  );
+
   pbuf_sram_pool_2p u_pool_col7_bank1_half1 (
-    .wclk  (clk),
+    .wclk  (write_clock[7][3]),
     .wen   (write_enable[3]),
     .waddr (write_address),
     .wdata (write_data[511:448]),
-    .rclk  (clk),
+    .rclk  (read_clock[7][3]),
     .ren   (read_enable[7][3]),
     .raddr (ring_cell_q[7][6:0]),
     .rdata (read_word[7][3])
@@ -569,6 +1022,48 @@ module pbuf_pool_2p (
       for (genvar port = 0; port < 4; port++) begin : gen_port_check
         read_never_meets_write : assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
           !(read_enable[k][port] && write_enable[port]) || (ring_cell_q[k][6:0] != write_address));
+
+        // An enabled port must get its edge through the gate. The gated
+        // edges are counted and compared half a cycle later.
+        int unsigned read_edges;
+        int unsigned read_edges_seen;
+        int unsigned write_edges;
+        int unsigned write_edges_seen;
+        bit          read_enabled;
+        bit          write_enabled;
+
+        initial begin
+          read_edges       = 0;
+          read_edges_seen  = 0;
+          write_edges      = 0;
+          write_edges_seen = 0;
+          read_enabled     = 1'b0;
+          write_enabled    = 1'b0;
+        end
+
+        always @(posedge read_clock[k][port]) begin
+          read_edges <= read_edges + 1;
+        end
+
+        always @(posedge write_clock[k][port]) begin
+          write_edges <= write_edges + 1;
+        end
+
+        always @(posedge clk) begin
+          read_enabled  <= read_enable[k][port] === 1'b1;
+          write_enabled <= write_enable[port] === 1'b1;
+        end
+
+        always @(negedge clk) begin
+          read_edges_seen  <= read_edges;
+          write_edges_seen <= write_edges;
+        end
+
+        read_gate_open : assert property (@(negedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
+          !read_enabled || read_edges != read_edges_seen);
+
+        write_gate_open : assert property (@(negedge clk) disable iff (!assertions_armed || rst_n !== 1'b1)
+          !write_enabled || write_edges != write_edges_seen);
       end
     end
   endgenerate
