@@ -19,10 +19,11 @@ CHECK_SEED               ?= 1
 
 CHECK_NAMES_LEVEL := hold_buffers flat_timing slvt_share utilization scan_shift clock_slew
 CHECK_TARGETS     := $(foreach level,$(CHECK_LEVELS),$(foreach check,$(CHECK_NAMES_LEVEL),own-check-$(check)-$(level))) \
-                     own-check-reset_xsim $(if $(filter pbuf_top_2p,$(CHECK_LEVELS)),own-check-reset_xsim-pbuf_top_2p)
+                     own-check-reset_xsim $(if $(filter pbuf_top_2p,$(CHECK_LEVELS)),own-check-reset_xsim-pbuf_top_2p \
+                     own-check-pool_power-pbuf_top_2p)
 
 .PHONY: own-checks $(CHECK_TARGETS) $(foreach level,$(CHECK_LEVELS),own-check-netlist-$(level)) \
-        own-check-reset_xsim-pbuf_top_2p
+        own-check-reset_xsim-pbuf_top_2p own-check-pool_power-pbuf_top_2p
 
 # Every check runs, also after one fails, and the target fails if any did. The checks read what the flow built
 # and never start the flow: a missing database, netlist or SPEF fails the check that needs it. An N/A line is
@@ -84,8 +85,8 @@ $(SCAN_CELLS): signoff/checks/checks.mk
 SCAN_MODELS_pbuf_cluster := models/ICGx1_ASAP7_75t_R.sv
 SCAN_MODELS_pbuf_top     := models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv \
                             models/fakeregfile_64x64.sv
-SCAN_MODELS_pbuf_top_2p  := models/ICGx1_ASAP7_75t_R.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.sv \
-                            models/fakeregfile_128x64.sv
+SCAN_MODELS_pbuf_top_2p  := models/ICGx1_ASAP7_75t_R.sv models/ICGx8DC_ASAP7_75t_L.sv models/fakeram7_256x32.sv \
+                            models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv
 
 # Scan benches. The derivative's bench is the top's, under its own module and result name.
 SCAN_BENCH_pbuf_cluster := tests/cases/pbuf_cluster_scan_tb.sv
@@ -158,3 +159,9 @@ own-check-reset_xsim-pbuf_top_2p:
 	@mkdir -p build/pbuf_top_2p/checks
 	@printf '%s\n' $(RESET_XSIM_FILES_pbuf_top_2p) > build/pbuf_top_2p/checks/reset_xsim.f
 	$(call check_run,$(call run_sim,build/pbuf_top_2p/checks/reset_xsim.f,pbuf_top_2p_reset_xsim_tb,$(CHECK_SEED),),build/pbuf_top_2p/checks/reset_xsim.log,build/pbuf_top_2p/checks/reset_xsim.result)
+
+# The derivative's gated pool power, from its sign-off run's per-instance power and figures
+POOL_POWER_RUN ?= build/signoff/pbuf_top_2p
+
+own-check-pool_power-pbuf_top_2p:
+	$(call check_run,python3 signoff/checks/pool_power.py pbuf_top_2p $(POOL_POWER_RUN),build/pbuf_top_2p/checks/pool_power.log,build/pbuf_top_2p/checks/pool_power.result)
