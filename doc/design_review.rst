@@ -583,3 +583,103 @@ block bit 5, 32 x 128 x 64 bits for 512 cells), the band's fit in the
 outline, the pin access of the register files' left-edge pins from a 12 um
 channel, the read path in one cycle at SS with the early macro clock, and the
 credit loop at 13 cycles while the writer and the notice queues have room.
+
+8 Review of the gated pool clocks
+=================================
+
+The derivative's pool clocks are gated at their port enables (specification,
+section 17.12), which changes its clock network, hold budget and power, so the
+change got the same review. It was reviewed on the requirements, the
+derivative's specification, its pool and return RTL, the register file's
+Liberty and the records of release 1.4, by working concrete cases through
+them. The gated pool reads and writes what release 1.4's pool does, and the
+faults found lie in the clock network, the hold budget and the power target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The common clock-gate wrapper holds a one-times gate, which the
+       flow's don't-use list keeps from being resized. Beside a register
+       file it drives about 28 fF, and the kit's SS view gives it about
+       400 ps of output transition, against the top's clock-path limit of
+       100 ps and the file's characterized 227 ps, at all 64 gated pins in
+       both modes.
+     - serious
+     - The derivative's own wrapper ``pbuf_macro_clock_gate`` holds an
+       eight-times gate of the kit, which the same view gives about 45 ps
+       into that load. Each gate stands beside its file's clock pin.
+     - The project's ``clock_slew`` check at every clock-network pin, the
+       64 gated pins included, on the tree stage's database and on the
+       routed layout, at SS, TT and FF in both modes, with the worst pin
+       against the 90 ps of the 10% margin.
+   * - E2
+     - With the 40 ps lead ending at the gate's clock input, each file pin
+       gets its clock one gate delay later and trails its registers at FF.
+       The pool's register-driven input pins would need that delay again in
+       hold buffers, an estimated 8 to 12% of the top's standard-cell area
+       against its budget of 10%.
+     - serious
+     - The lead is defined at the file's clock pin, gate included. The
+       branch reaches the gate's clock input earlier by the gate's delay,
+       and the gate's enable, which starts at registers, meets its setup
+       against that earlier clock.
+     - The tree stage's lead at each of the 64 file clock pins at FF, and
+       the hold-buffer report by cause, with the macro-pin share against
+       release 1.4's 0.46% (run R23).
+   * - E3
+     - The power target counted the fixed 2.5 mW per pool file that the
+       sign-off configuration adds for the IR analysis. No gate moves those
+       80 mW, so the pool's power could fall only to about 50% of release
+       1.4's, and the target of 35% could not be met.
+     - serious
+     - The target is on the files' power without the fixed figure, with the
+       gates' own power counted. It is at most 40% of release 1.4's on the
+       same workload, and the block's power falls by at least 100 mW from
+       373.4 mW (run R23).
+     - The pool files' and gates' power summed from the sign-off power
+       run's per-instance figures, release 1.4 against the new layout on the
+       same workload (the project's ``pool_power`` check).
+   * - E4
+     - Gating the return FIFO's files too would cost more than it saves.
+       Their write clocks are on ``mc_clk``, whose tree needs delay stages
+       to give the return SRAMs any lead. A gate there takes that lead from
+       the 639 write-side input pins and moves the shift-mode offset between
+       the ``mc_clk`` and core trees, while at one cell a cycle the nine
+       files work in nearly every cycle and their 18 gates would save about
+       7 mW.
+     - moderate
+     - The return FIFO's files stay ungated, and the specification says why.
+     - The return files' power beside the pool's in the same table, release
+       1.4 against the new layout.
+   * - E5
+     - The pool's gates were to be closed in shift. Their test enable is
+       ``scan_en``, which opens every gate in shift, and the write enables
+       then come from shifting flops.
+     - minor
+     - The gates follow ``scan_en`` as every other clock gate does, so in
+       shift the files are clocked as in release 1.4 and the read enables
+       stay low.
+     - The scan shift check through every chain. The assertions
+       ``read_never_meets_write``, ``read_gate_open`` and
+       ``write_gate_open`` in every run of the derivative. The proof of
+       ``formal/pool_gating`` (bounded check, k-induction and
+       property-directed reachability) that the gated pool's outputs equal
+       release 1.4's under the same inputs, with a broken variant whose gate
+       takes a wrong enable and must give a counterexample.
+
+Cases worked without a fault: each gate's enable against its port's enable,
+both formed from registers, with at most one read port and one write port of
+a column enabled in a cycle, the read data used only in the cycle after a
+read, so that outputs held between gated edges change nothing, the file
+model's enables sampled at the gated edge as before, every enable through
+the synchronous resets, clean pulses from the latch-based gate from the first
+edge after it opens, the enable paths against the early gate clock,
+``scan_en`` held at 0 in the functional constraints, the cell count (64 gates,
+about 0.2%) and the IR drop, which only falls.

@@ -487,7 +487,8 @@ contract. ``arrive_valid`` comes at most once in two cycles to one cluster,
 and a cell is read only at a later edge than the one that wrote it. The
 latency from ``read_valid`` to ``rdata_valid`` and the fetch latency are the
 base's in cycles, and so is the latency from a return's check to
-``arrive_valid`` while no notice waits.
+``arrive_valid`` while no notice waits. The pool's clock gates
+(specification, section 17.12) change none of these facts and no port.
 
 The top's ports and registers behave as the base's, and only the timing of
 ``mcr_credit`` differs, for the better. The ID register reads the same value,

@@ -1172,6 +1172,8 @@ Return FIFO reads     each bank queue at most every        one bank queue in suc
                       second cycle
 Return check 3        pending bit                          pending bit and the cell accepted in the
                                                            previous cycle
+Pool clock pins       16, on the ``core_clk`` tree         64, each behind a clock gate opened by
+                                                           its port's enable (section 17.12)
 ===================== ==================================== =========================================
 
 Everything else is the released design: the partition, the return FIFO's
@@ -1180,16 +1182,18 @@ allocator, the rotator, the registers and the descriptor pipeline.
 
 The derivative's own units are the following.
 
-===================== ========================================== ======================================
-Module                Instance                                   Contents
-===================== ========================================== ======================================
-``pbuf_pool_2p``      ``u_pool``                                 pool, column reads, arrival notices
-``pbuf_pool_writer``  ``u_pool.u_writer``                        holding register and write ports
-``pbuf_notice_queue`` ``u_pool.g_notice[c].u_notice_queue``      arrival notices of cluster c
-``pbuf_sram_pool_2p`` ``u_pool.u_pool_col<k>_bank<b>_half<h>``   register file wrapper, masks tied
-``pbuf_return_2p``    ``u_return``                               return FIFO, credits and epoch
-``pbuf_return_read``  ``u_return.u_read``                        read decision and entry checks
-===================== ========================================== ======================================
+========================= ==================================================== ===================================
+Module                    Instance                                             Contents
+========================= ==================================================== ===================================
+``pbuf_pool_2p``          ``u_pool``                                           pool, column reads, arrival notices
+``pbuf_pool_writer``      ``u_pool.u_writer``                                  holding register and write ports
+``pbuf_notice_queue``     ``u_pool.g_notice[c].u_notice_queue``                arrival notices of cluster c
+``pbuf_sram_pool_2p``     ``u_pool.u_pool_col<k>_bank<b>_half<h>``             register file wrapper, masks tied
+``pbuf_macro_clock_gate`` ``u_pool.u_pool_col<k>_bank<b>_half<h>_rclk_gate``   clock gate of a file's ``rclk``
+``pbuf_macro_clock_gate`` ``u_pool.u_pool_col<k>_bank<b>_half<h>_wclk_gate``   clock gate of a file's ``wclk``
+``pbuf_return_2p``        ``u_return``                                         return FIFO, credits and epoch
+``pbuf_return_read``      ``u_return.u_read``                                  read decision and entry checks
+========================= ==================================================== ===================================
 
 17.3 Pool organization
 ----------------------
@@ -1228,7 +1232,7 @@ The read data pass a 4:1 select into the column register in the cycle after
 the read. The select takes the bank from the slot phase and the half from the
 address bit registered with the read, in the cycle in which the base's 2:1
 select takes the bank. The column register loads only in the cycle after a
-read of its column, so the unknown outputs of idle ports never reach it. The
+read of its column, so the outputs of idle ports never reach it. The
 latency from ``read_valid`` to ``rdata_valid``, and to each word at the
 rotator, is therefore the base's in cycles.
 
@@ -1284,7 +1288,7 @@ assertion ``notice_never_overflows`` checks each queue. Worked through
 cycle by cycle, a run of 32 cells to one cluster alone is read without a
 hold, and its bank is then held for about nine cycles while the queue drains
 to 13 notices. A run of 26 cells or fewer sets no hold. The hold is the only
-case in which the credit loop grows (section 17.12). A core reset empties the
+case in which the credit loop grows (section 17.13). A core reset empties the
 notice queues with the rest of the core state.
 
 17.7 Return FIFO read side
@@ -1365,12 +1369,15 @@ serving a run of 32 adjacent mask pins from the channel, 64 tie cells for
 ------------
 
 Each register file has two clock pins, ``rclk`` and ``wclk``, so the pool has
-64 clock pins against the base's 16. Each is clocked about 40 ps ahead of the
-registers that drive it at the fast corner, as the base's SRAMs are
-(section 12), counted from the earliest of them, the writer's gated holding
-register included. The tree must keep the top's limits of 100 ps skew and
-600 ps insertion across levels, and the tree stage must meet the clock
-transition limit of section 12.1 with 10% in hand at every clock pin.
+64 clock pins against the base's 16, each behind a clock gate of its own
+(section 17.12). Each is clocked about 40 ps ahead of the registers that
+drive it at the fast corner, as the base's SRAMs are (section 12), counted
+from the earliest of them, the writer's gated holding register included. The
+lead is taken at the file's clock pin, with the gate's delay inside it. The
+tree must keep the top's limits of 100 ps skew and 600 ps insertion across
+levels, and the tree stage must meet the clock transition limit of
+section 12.1 with 10% in hand at every clock-network pin, the gates and the
+gated file pins included.
 
 The pool's register-driven macro input pins rise from 1,184 to 2,560, 80 for
 each file (two enables, two 7-bit addresses and 64 data bits). The
@@ -1397,16 +1404,122 @@ All macros                        43             101.0 mW
 ================================= ===== ======== =========
 
 The sign-off power run takes each file's power from its typical view and
-the workload's activity, and its clock pins alone draw about 5.5 mW a file
-there. The IR analysis adds the 2.5 mW to that figure, so it carries about
-8 mW a file, more than the estimate.
+the workload's activity. With free-running clocks, as in release 1.4, the
+clock pins alone drew about 5.4 mW a file there (run R23), and the IR
+analysis, which adds the 2.5 mW to that figure, carried about 8 mW a file,
+more than the estimate. The gates of section 17.12 clock a file only at its
+reads and writes, and the IR analysis keeps the 2.5 mW per file.
 
 The top's share of the IR-drop limit stays 2.5% (section 14). The grid over
 the band is strengthened for the pool's 80 mW against the base's 40 mW. The
 rail at the top of the channel between partitions 4 and 5, which reaches the
 grid through one via stack in the base, is fed through more than one.
 
-17.12 Budgets
+17.12 Gated pool clocks
+-----------------------
+
+Each of the pool's 64 register-file clock pins is driven through a clock gate
+of its own, in the derivative's macro-clock gate wrapper
+``pbuf_macro_clock_gate``. The wrapper holds one eight-times integrated clock
+gate of the kit (``ICGx8DC_ASAP7_75t_L``, instance ``u_icg``). A file's 25 fF
+clock pin and its short net load the gate with about 28 fF, and the kit's SS
+view gives the eight-times gate about 45 ps of output transition there. The
+common wrapper of section 12 holds a one-times gate, which the flow may not
+resize, and the same view gives it about 400 ps into that load against the
+top's clock-path limit of 100 ps. The gates are named after their file, as
+the following table shows for the file ``u_pool_col<k>_bank<b>_half<h>`` of
+port p = 2b + h.
+
+=========================================== ======== ======================= ===========
+Gate (in ``u_pool``)                        File pin Enable                  Test enable
+=========================================== ======== ======================= ===========
+``u_pool_col<k>_bank<b>_half<h>_rclk_gate`` ``rclk`` ``read_enable[k][p]``   ``scan_en``
+``u_pool_col<k>_bank<b>_half<h>_wclk_gate`` ``wclk`` ``write_enable[p]``     ``scan_en``
+=========================================== ======== ======================= ===========
+
+A gate's enable is its port's own enable, and the port enables are those of
+release 1.4. The read enable of port p in column k is high when the column's
+ring register holds a read whose bank and cell bit 7 select port p, and
+``scan_en`` is low (section 17.4). The write enable of port p is high in the
+cycle after the writer accepts an entry whose cell bits 8 and 7 select port p
+(section 17.5). Both come from registers in the cycle before their edge, and
+the read enable also from ``scan_en``. The gate's latch takes the enable while
+``core_clk`` is low, so a gate passes exactly the edges at which its file
+reads or writes.
+
+At an edge at which its enable is low, the gate holds the file's clock pin
+low. The file then neither reads nor writes, as with its port enable low in
+release 1.4, and its read data output holds the word of its last read instead
+of becoming undefined. Read data are used only in the cycle after a read, when
+the column register loads (section 17.4), so a held output is never taken.
+The assertions ``read_gate_open`` and ``write_gate_open`` check at every file
+that each edge at which a port enable is high reaches that port through its
+gate.
+
+The gates' test enable is ``scan_en``, as for every clock gate of the design
+(section 12). In shift every gate is open, so the files are clocked by
+``scan_clk`` as in release 1.4. The read enables stay low in shift, and a file
+may be written from the shifting flops as before (section 17.8).
+
+The return FIFO's nine files stay ungated. Their write clocks are on
+``mc_clk``, whose tree has delay stages so that the return SRAMs' write clocks
+lead its registers (section 12). A gate in those branches would take its delay
+from that lead at the 639 write-side input pins, and would move the shift-mode
+offset between the ``mc_clk`` and core trees on which the memory-return inputs
+keep their hold. At one cell a cycle the nine files are written and read in
+nearly every cycle, so their 18 gates would save only about 7 mW of the files'
+49.7 mW (run R23).
+
+Each gate is placed beside its file's clock pin, so the gated net is short.
+The 64 gated branches are built as a macro-clock structure of their own, fed
+per column or per pair of columns from an upper ``core_clk`` tree net, so that
+no tree net carries a dozen branch taps. In release 1.4 one level-2 net of
+190 um carried the first repeaters of 12 macro branches beside its driver.
+Two level-3 buffer inputs on it read 94.6 ps at the tree stage and 95.0 ps
+after routing at SS (runs R22 and R23), over the 90 ps that the 10% margin
+allows. The tree stage and the routed layout must keep the clock transition
+limit of section 12.1 with 10% in hand, at most 90 ps, at every clock-network
+pin at SS, TT and FF in both modes. The gates' pins and the gated file pins
+are included.
+
+The lead of about 40 ps at the fast corner (section 17.10) is defined at the
+file's clock pin, gate included. Each branch therefore reaches its gate's
+clock input earlier by the gate's own delay, and the gate's enable must meet
+the gate's setup against that earlier clock. The enable paths start at
+registers and are short. If the lead ended at the gate's clock input,
+each file pin would trail its registers by the gate's delay at FF, and the
+pool's 2,560 register-driven input pins would need that delay again in hold
+buffers.
+
+The pool files' power is taken at the sign-off workload and summed from the
+sign-off power run's per-instance figures over the 32 files and their 64
+gates. It leaves out the fixed 2.5 mW per file that the sign-off
+configuration adds for the IR analysis (section 17.11), because no design
+change moves it. The following table gives the targets against release 1.4
+on the same workload.
+
+============================= ===================== ===========================
+Power at the workload         Release 1.4 (run R23) Target
+============================= ===================== ===========================
+Pool files and their gates    176.6 mW (no gates)   at most 40%, 70.6 mW
+Block                         373.4 mW              at least 100 mW lower,
+                                                    at most 273.4 mW
+============================= ===================== ===========================
+
+The expected figure follows from the kit's typical view of
+``fakeregfile_128x64``, which charges 1.345 pJ on each rising and each falling
+edge of each clock pin, whatever the port's enable. At 1 GHz that is 2.69 mW a
+pin, or 172.2 mW over the 64 free-running pins of release 1.4, nearly all of
+its files' 176.6 mW. Most of the rest is the files' leakage (4.1 mW in run
+R23). At one cell a cycle each column reads one of its four files in every
+cycle, and the writer writes one file in each column, so 16 of the 64 pins
+are clocked in a cycle. A quarter of the edges gives about 43 mW, and with the
+rest about 47 mW, 27% of release 1.4's. The gates' own power is expected to
+bring the sum to about 30%. These figures rest on the register file's typical
+view and are estimates (section 17.13). The IR analysis keeps the 2.5 mW per
+file.
+
+17.13 Budgets
 -------------
 
 The steps of the return credit loop are those of section 15.4, so the
@@ -1428,12 +1541,13 @@ the 4:1 selects, the notice queues, the writer's wider fan-out and the mask
 ties. The kit has no 4:1 multiplexer, so the selects take at least one more
 cell per bit than the base's over 512 bits. The top's ceiling is 38,280
 cells, twice the derivative's estimate of 19,140 (the top's 17,640 and 1,500
-for the pool).
+for the pool). The 64 pool clock gates count against the same ceiling.
 
 The kit's register files, like its SRAMs, have a timing model at one typical
 corner only. The read path's slack, the early clocks of the 64 pool clock
 pins and the macro-pin share of the hold buffers rest on it and are
-estimates, and so is the IR drop, through the power figure of section 17.11.
+estimates, and so are the pool's power of section 17.12 and the IR drop,
+through the power figure of section 17.11.
 
 18 Estimates
 ============
@@ -1445,5 +1559,5 @@ early SRAM clock of section 12, the SRAM stages of the latency and credit
 budgets, and the macro-pin share of the hold-buffer report at both corners.
 The macro powers of section 14 are the specification's values, not figures of
 the models. The outline estimates of section 11 rest on the macros' abstract
-views and stand until the first synthesis. Section 17.12 gives the
+views and stand until the first synthesis. Section 17.13 gives the
 derivative's estimates.
