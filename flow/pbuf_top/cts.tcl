@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off their nets"
 
+# A level whose SRAM clock pins have clock gates of their own builds the gates' branches itself
+if {[info exists gated_sram_detach]} {
+    source $gated_sram_detach
+}
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
@@ -392,6 +397,12 @@ foreach entry $sram_clock_pins {
     puts [format "cts: %-48s on %-26s %5.1f um away, %d repeaters, %4d registers, %d delays, %s, lead %6.1f ps" \
         $pin_name $best $best_span [llength $repeaters] $register_count $delays $best_size $best_lead]
 }
+
+# Branches of the gated SRAM clock pins, where a level has them
+if {[info exists gated_sram_branches]} {
+    source $gated_sram_branches
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains along the trees
 # ----------------------------------------------------------------------------

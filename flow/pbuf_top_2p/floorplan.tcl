@@ -225,6 +225,100 @@ tapcell \
   -halo_width_y   0.54
 
 # ----------------------------------------------------------------------------
+# Pool clock gates
+# ----------------------------------------------------------------------------
+
+# Each register file clock pin has a gate of its own, which stands at the end
+# of the channel row beside the pin, so that its gated net is a few microns
+# long. The rclk gate takes the row that holds the pins and the wclk gate the
+# row below it. The gates are fixed here, so that placement and legalization
+# keep them beside their pins.
+# The channel row at height y whose span ends within 2 um of x
+proc row_at {x y} {
+  set found {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] - [dbu 2.0] <= $x && $x <= [$box xMax] + [dbu 2.0]} {
+      lappend found $row
+    }
+  }
+  return $found
+}
+
+# Free span of a row between the fixed cells at its two ends
+proc free_span {row} {
+  set box    [$row getBBox]
+  set low    [$box xMin]
+  set high   [$box xMax]
+  set middle [$box xCenter]
+  foreach inst $::fixed_cells {
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] >= [$box yMax] || [$inst_box yMax] <= [$box yMin] ||
+        [$inst_box xMax] <= [$box xMin] || [$inst_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$inst_box xCenter] < $middle} {
+      set low [expr {max($low, [$inst_box xMax])}]
+    } else {
+      set high [expr {min($high, [$inst_box xMin])}]
+    }
+  }
+  return [list $low $high]
+}
+
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst isFixed]} {
+    lappend fixed_cells $inst
+  }
+}
+
+set pool_gates 0
+dict for {column banks} $pool_macros {
+  dict for {bank halves} $banks {
+    dict for {half macro} $halves {
+      set clock_pins [lsort -decreasing -real -index 1 [lmap pin {rclk wclk} {
+        set iterm [$macro findITerm $pin]
+        list $iterm [[$iterm getBBox] yCenter]
+      }]]
+      set row_offset 0
+      foreach entry $clock_pins {
+        lassign $entry iterm pin_y
+        set gate ""
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[[$load getInst] getMaster] getName] eq $pool_gate_cell && [[$load getMTerm] getName] eq "GCLK"} {
+            set gate [$load getInst]
+          }
+        }
+        if {$gate eq ""} {
+          error "floorplan: no $pool_gate_cell drives [$macro getName]/[[$iterm getMTerm] getName]"
+        }
+        set pin_x [[$iterm getBBox] xCenter]
+        set rows  [row_at $pin_x [expr {$pin_y - $row_offset * $row_height}]]
+        if {[llength $rows] != 1} {
+          error "floorplan: [llength $rows] channel rows beside [$macro getName]/[[$iterm getMTerm] getName]"
+        }
+        set row   [lindex $rows 0]
+        lassign [free_span $row] low high
+        set width [[$gate getMaster] getWidth]
+        set x [expr {$pin_x < [[$row getBBox] xCenter] ? $low : $high - $width}]
+        set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site_width) * $site_width}]
+        if {$x < $low || $x + $width > $high} {
+          error "floorplan: no room for [$gate getName] in [$row getName]"
+        }
+        $gate setOrient [$row getOrient]
+        $gate setLocation $x [[$row getBBox] yMin]
+        $gate setPlacementStatus FIRM
+        lappend fixed_cells $gate
+        incr row_offset
+        incr pool_gates
+      }
+    }
+  }
+}
+puts "floorplan: $pool_gates pool clock gates beside their register file pins"
+
+# ----------------------------------------------------------------------------
 # Channel tops
 # ----------------------------------------------------------------------------
 

@@ -23,10 +23,11 @@ build/pbuf_top_2p/4_place.odb build/pbuf_top_2p/4_place.def build/pbuf_top_2p/4_
 place_trial_2p: build/pbuf_top_2p/4_place.odb flow/pbuf_top/place_trial.tcl flow/pbuf_top_2p/place_trial.tcl
 	$(call run_layout,pbuf_top_2p,flow/pbuf_top_2p/place_trial.tcl,build/pbuf_top_2p/logs/4_place_trial.log)
 
-# The base top's clock trees: functional trees with early macro clock pins, then the scan clock trunk and the
-# shift-mode balance of each domain
+# The base top's clock trees: functional trees with early macro clock pins, the pool columns' gated branches,
+# then the scan clock trunk and the shift-mode balance of each domain
 build/pbuf_top_2p/5_0_trees.odb: build/pbuf_top_2p/4_place.odb flow/pbuf_top/cts.tcl flow/scripts/checks.tcl \
-		$(call STAGE_SCRIPTS,pbuf_top_2p) flow/pbuf_top/settings.tcl constraints/pbuf_top_2p.func.sdc
+		$(call STAGE_SCRIPTS,pbuf_top_2p) flow/pbuf_top/settings.tcl constraints/pbuf_top_2p.func.sdc \
+		flow/pbuf_top_2p/pool_clocks_off.tcl flow/pbuf_top_2p/pool_clock_tree.tcl
 	$(call run_layout,pbuf_top_2p,flow/pbuf_top/cts.tcl,build/pbuf_top_2p/logs/5_0_trees.log)
 
 build/pbuf_top_2p/5_1_cts.odb: build/pbuf_top_2p/5_0_trees.odb flow/pbuf_top/cts_shift.tcl flow/scripts/scan.tcl \

@@ -31,3 +31,17 @@ set macro_libraries [lmap master $sram_masters {string cat $::env(PLATFORM_DIR)/
 set place_ties       flow/pbuf_top_2p/ties.tcl
 set tie_share_fanout 32
 
+# ----------------------------------------------------------------------------
+# Pool clock gates
+# ----------------------------------------------------------------------------
+
+# Each pool register file clock pin is gated by one of these, beside the pin
+set pool_gate_cell ICGx8DC_ASAP7_75t_L
+
+# The gates' clock pins leave the tree's nets before the tree is built. Each pool column then gets a clock
+# buffer amid its gates, fed from an upper tree net that carries fewer than this many branches already, and the
+# nets that promise the lead best are tried.
+set gated_sram_detach   flow/pbuf_top_2p/pool_clocks_off.tcl
+set gated_sram_branches flow/pbuf_top_2p/pool_clock_tree.tcl
+set pool_branch_taps    3
+set pool_tried_nets     30
