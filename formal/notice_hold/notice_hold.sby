@@ -33,11 +33,11 @@ pdr_check:   abc pdr
 
 [script]
 read_verilog -formal notice_hold_clock.v
-nominal:   read_slang pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
-peak_goal: read_slang -D REACH_PEAK pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
-hold_goal: read_slang -D REACH_HOLD pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
-full:      read_slang -G PEAK=18 pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
-full_goal: read_slang -G PEAK=18 -D REACH_PEAK pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
+nominal:   read_slang pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv pbuf_macro_clock_gate.sv ICGx8DC_ASAP7_75t_L.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
+peak_goal: read_slang -D REACH_PEAK pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv pbuf_macro_clock_gate.sv ICGx8DC_ASAP7_75t_L.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
+hold_goal: read_slang -D REACH_HOLD pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv pbuf_macro_clock_gate.sv ICGx8DC_ASAP7_75t_L.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
+full:      read_slang -G PEAK=18 pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv pbuf_macro_clock_gate.sv ICGx8DC_ASAP7_75t_L.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
+full_goal: read_slang -G PEAK=18 -D REACH_PEAK pbuf_pkg.sv pbuf_clock_gate.sv ICGx1_ASAP7_75t_R.sv pbuf_macro_clock_gate.sv ICGx8DC_ASAP7_75t_L.sv fakeregfile_128x64.sv pbuf_sram_pool_2p.sv pbuf_pool_writer.sv pbuf_notice_queue.sv pbuf_pool_2p.sv pbuf_return_read.sv notice_hold_harness.sv --top notice_hold_harness
 prep -top notice_hold_harness
 
 [files]
@@ -46,6 +46,8 @@ formal/notice_hold/notice_hold_harness.sv
 rtl/pbuf_pkg.sv
 rtl/common/pbuf_clock_gate.sv
 models/ICGx1_ASAP7_75t_R.sv
+rtl/top_2p/pbuf_macro_clock_gate.sv
+models/ICGx8DC_ASAP7_75t_L.sv
 models/fakeregfile_128x64.sv
 rtl/top_2p/pbuf_sram_pool_2p.sv
 rtl/top_2p/pbuf_pool_writer.sv
