@@ -9,6 +9,7 @@ include formal/model.mk
 include formal/fetch_seq/fetch_seq.mk
 include formal/return_repeat/return_repeat.mk
 include formal/notice_hold/notice_hold.mk
+include formal/pool_gating/pool_gating.mk
 -include signoff/checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -166,7 +167,7 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 # unit and of the derivative's return read side and notice queues run before
 # them.
 ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold formal-notice-hold-broken \
-    notice-fill notice-fill-coverage notice-fill-broken
+    formal-pool-gating formal-pool-gating-broken notice-fill notice-fill-coverage notice-fill-broken
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-top-function:
