@@ -36,8 +36,8 @@ pbuf_top_2p,exceptions,15
 pbuf_top_2p,hold_slack_ns,0.011889
 pbuf_top_2p,max_delays_ns,1
 pbuf_top_2p,period_ns,1
-pbuf_top_2p,power_mw,373.445
+pbuf_top_2p,power_mw,225.077
 pbuf_top_2p,setup_slack_ns,0.049147
 pbuf_top_2p,synth_cells,34404
 pbuf_top_2p,timed_endpoints,70472
-pbuf_top_2p,wire_length_um,1.01093e+06
+pbuf_top_2p,wire_length_um,1.11189e+06
