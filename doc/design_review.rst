@@ -618,7 +618,8 @@ faults found lie in the clock network, the hold budget and the power target.
      - The project's ``clock_slew`` check at every clock-network pin, the
        64 gated pins included, on the tree stage's database and on the
        routed layout, at SS, TT and FF in both modes, with the worst pin
-       against the 90 ps of the 10% margin.
+       against the 90 ps of the 10% margin. Run R24: 83.7 ps at the tree
+       stage and 82.3 ps after routing, the gated network at most 44.2 ps.
    * - E2
      - With the 40 ps lead ending at the gate's clock input, each file pin
        gets its clock one gate delay later and trails its registers at FF.
@@ -632,7 +633,9 @@ faults found lie in the clock network, the hold budget and the power target.
        against that earlier clock.
      - The tree stage's lead at each of the 64 file clock pins at FF, and
        the hold-buffer report by cause, with the macro-pin share against
-       release 1.4's 0.46% (run R23).
+       release 1.4's 0.46% (run R23). Run R24: leads 34.5 to 46.1 ps at the
+       tree stage and 29.1 to 41.8 ps after routing, macro-pin share 0.21%
+       (run R25).
    * - E3
      - The power target counted the fixed 2.5 mW per pool file that the
        sign-off configuration adds for the IR analysis. No gate moves those
@@ -645,7 +648,8 @@ faults found lie in the clock network, the hold budget and the power target.
        373.4 mW (run R23).
      - The pool files' and gates' power summed from the sign-off power
        run's per-instance figures, release 1.4 against the new layout on the
-       same workload (the project's ``pool_power`` check).
+       same workload (the project's ``pool_power`` check). Run R25: 29.1 mW,
+       16.5% of release 1.4's 176.6 mW, block 225.1 mW.
    * - E4
      - Gating the return FIFO's files too would cost more than it saves.
        Their write clocks are on ``mc_clk``, whose tree needs delay stages
@@ -657,7 +661,7 @@ faults found lie in the clock network, the hold budget and the power target.
      - moderate
      - The return FIFO's files stay ungated, and the specification says why.
      - The return files' power beside the pool's in the same table, release
-       1.4 against the new layout.
+       1.4 against the new layout. Run R25: 49.7 mW in both.
    * - E5
      - The pool's gates were to be closed in shift. Their test enable is
        ``scan_en``, which opens every gate in shift, and the write enables
@@ -671,8 +675,10 @@ faults found lie in the clock network, the hold budget and the power target.
        ``write_gate_open`` in every run of the derivative. The proof of
        ``formal/pool_gating`` (bounded check, k-induction and
        property-directed reachability) that the gated pool's outputs equal
-       release 1.4's under the same inputs, with a broken variant whose gate
-       takes a wrong enable and must give a counterexample.
+       release 1.4's under the same inputs, with broken copies whose gate
+       opens a cycle late or on another port's enable, which must give a
+       counterexample (formal notes, section 8). The scan shift check passed
+       on all 40 chains in run R25.
 
 Cases worked without a fault: each gate's enable against its port's enable,
 both formed from registers, with at most one read port and one write port of

@@ -554,22 +554,25 @@ the base top is. Its module is ``pbuf_top``, with the same ports, pins,
 outline, clocks, resets, budgets and power pins, and its hand-off views are
 named ``pbuf_top_2p.*`` in ``build/handoff/pbuf_top_2p`` so that they are
 never taken for the base's. Only one of the two tops goes into a chip. Its
-partitions are the released ``pbuf_cluster`` views. The following table
-gives its hold buffers by cause on the release layout of run R23.
+partitions are the released ``pbuf_cluster`` views. The pool's 64 register
+file clock pins are gated inside the level (specification, section 17.12),
+so nothing at its pins changes for them. The following table gives its hold
+buffers by cause on the release layout of run R25.
 
 ========================= ==================
 Cause                     ``pbuf_top_2p``
 ========================= ==================
 Domain crossing           0.00%
-Macro pin                 0.46%
-Scan                      0.01%
-Level or partition port   1.90%
+Macro pin                 0.21%
+Scan                      0.00%
+Level or partition port   1.26%
 Other                     0.04%
-Total                     2.40% (2,547)
+Total                     1.51% (1,615)
 Limit                     10%
 ========================= ==================
 
-Its 43 macros are typical-only too. Its power at the workload, 373.4 mW,
-takes the register files' typical view, about 5.5 mW a file from the clock
-pins alone, and its IR drop of 1.41% adds the specification's 2.5 mW to
-each file. Both are estimates.
+Its 43 macros are typical-only too. Its power at the workload, 225.1 mW
+(373.4 mW in release 1.4), takes the register files' typical view, in which
+a pool file now draws 0.87 to 0.93 mW because its clocks run only when it
+reads or writes. Its IR drop of 1.30% adds the specification's 2.5 mW to
+each pool file. Both are estimates.

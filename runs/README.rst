@@ -55,6 +55,10 @@ R22   pbuf_top_2p  239e6f9  signoff      +49.1         0             +11.9      
 R23   pbuf_cluster 239e6f9  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
 R23   pbuf_top     239e6f9  release      +44.2         0             +4.4       0     0        7,354 um2
 R23   pbuf_top_2p  239e6f9  release      +49.1         0             +11.9      0     0        8,048 um2, 34,404
+R24   pbuf_top_2p  de03b67  signoff      +42.8         0             +8.5       0     0        8,061 um2, 34,526
+R25   pbuf_cluster 66e6c85  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
+R25   pbuf_top     66e6c85  release      +44.2         0             +4.4       0     0        7,354 um2
+R25   pbuf_top_2p  66e6c85  release      +42.8         0             +8.5       0     0        8,061 um2, 34,526
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.

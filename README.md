@@ -7,8 +7,9 @@ keeps the heads of 256 virtual output queues in an on-die pool of 512
 and sends them to eight MACs. Eight identical hardened cluster partitions
 (`pbuf_cluster`) sit under a top level (`pbuf_top`) with 27 SRAM macros, in
 ASAP7 at 1.0 GHz. A derivative top, `pbuf_top_2p`, holds the pool in 32
-two-port register files and keeps the return-credit loop at full rate
-(section "Two-port pool derivative" below).
+two-port register files, each clock pin gated at its port's enable, and
+keeps the return-credit loop at full rate (section "Two-port pool
+derivative" below).
 
 ![Top level placement](doc/layout_top.png)
 
@@ -76,21 +77,37 @@ release bars on all three levels, and all 23 result lines of the project's
 own checks passed (run R23). The partition and the base top came out
 byte-identical to release 1.3. Nothing is listed as a miss.
 
+Release 1.5 gates the derivative's 64 pool clock pins at their port
+enables (specification section 17.12) and gives the gated branches a
+macro-clock structure of their own, per pool column (run R24). The pool
+files and their gates draw 29.1 mW at the workload against release 1.4's
+176.6 mW, and the block 225.1 mW against 373.4 mW. Every clock-network pin
+keeps the 10% margin from the tree stage on (83.7 ps at SS, 82.3 ps after
+routing). The base and the partition are unchanged. From a clean checkout
+of commit 66e6c85, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS
+with the release bars on all three levels, and all 24 result lines of the
+project's own checks passed (run R25). Nothing is listed as a miss.
+
 Open items and weaknesses, each with its reason:
 
-- The derivative's worst clock-network pin reads 95.0 ps at SS against the
-  limit of 100 ps, so the 10% margin that its tree stage was to keep is
-  missed, at the inputs of two level-3 tree buffers (every register and
-  macro clock pin reads 83.4 ps or less). One upper core_clk net spans
-  190 um and carries the first repeaters of 12 macro branches beside its
-  driver. One attempt (at most four branch taps per tree net) was made and
-  taken out, since it left 38 of the 84 macro clock pins 5 ps behind their
-  registers (run R22 section 6); the three attempts that the rule asks for
-  have not been made.
-- The derivative's bank hold is proved (formal notes, section 7), but no
-  simulation reaches it: no workload run fills a notice queue beyond 5 of
-  its 18 places, and the read side's alternation between two ready banks is
-  the one uncovered branch of the derivative's RTL.
+- The derivative's routed wire length grew by 10% with the gated pool's
+  clock structure (1.112 M um against 1.011 M um), and its first routes
+  after the tree overflowed four times as much as in release 1.4. No limit
+  binds, and the cause was not found (run R24 section 4).
+- The derivative's SLVT share rose from 4.87% to 10.56%, under the 25%
+  limit; its setup repair after a global route that read 124 ps worse took
+  more SLVT cells, and the paths were not studied one by one.
+- Column 7 of the derivative's pool leads its registers by 29 to 30 ps at
+  FF after routing, against the plan's 40 ps, because extraction reads its
+  318 um branch slower than the tree stage's estimate. Hold is met.
+- The derivative's bank hold and the read side's alternation between two
+  ready banks are reached only by the directed bench
+  (`make notice-fill`, testbench notes section 6.7), which works on the
+  return FIFO and pool units. The locked bench, whose runs sign-off's
+  coverage counts, never fills a notice queue beyond 5 of its 18 places, so
+  that branch stays the derivative's one uncovered branch there, and a
+  mutant that opens one pool write gate in every cycle survives there
+  (testbench notes section 6.6).
 - The derivative's floorplan needs placement blockages at the north channel
   tops, which the base does not, and stands column 7 apart in the east strip
   (run R22 sections 3 and 4).
@@ -120,7 +137,7 @@ Open items and weaknesses, each with its reason:
   one in the top, each argued in [tb/README.rst](tb/README.rst) section 4.1.
 
 The base's figures below come from run R21, the clean-checkout `make signoff` of
-commit 140d910, which R23 reproduced byte for byte, and from the project's own checks (`make own-checks`) in the
+commit 140d910, which R23 and R25 reproduced byte for byte, and from the project's own checks (`make own-checks`) in the
 same run. Figures that depend on the SRAMs rest on their typical-only model
 and are estimates.
 
@@ -168,7 +185,10 @@ in every cycle from either bank, so the block's part of the return-credit
 loop stays at 13 cycles at any order of banks, where the base's grows with
 each cell that waits for its bank's writer. Per-cluster notice queues keep
 the partition's arrival contract of one notice in two cycles, and the return
-check drops a copy of a cell right behind its accepted twin. The released
+check drops a copy of a cell right behind its accepted twin. Each of the
+pool's 64 clock pins has a clock gate of its own, opened by its port's
+enable, so a file is clocked only when it reads or writes (specification
+section 17.12). The released
 partition and the base's other units are reused unchanged, and the locked
 testbench runs on it as it is, chosen by its design description
 (`designs/pbuf_top_2p.json`).
@@ -176,12 +196,12 @@ testbench runs on it as it is, chosen by its design description
 ![Two-port pool top placement](doc/layout_top_2p.png)
 
 The picture is written by `make LEVEL=pbuf_top_2p picture` from the final
-layout of run R23. Each column's two face-to-face pairs of register files
+layout of run R24, which release 1.5's run R25 reproduced. Each column's two face-to-face pairs of register files
 stand east of the column's return SRAM, and column 7 beyond the pointer
 SRAMs (run R22).
 
 The workload's credit check with seeds 1 to 12 reads as follows, from
-`make credit-loop` on the RTL of release 1.4 (table by seed in
+`make credit-loop` on the RTL of release 1.5 (table by seed in
 [tests/cases/credit_loop.rst](tests/cases/credit_loop.rst)). Stalls are the
 controller's cycles without a credit in the measured window, and the loop is
 the longest from a cell to its credit, in cycles.
@@ -193,40 +213,62 @@ the longest from a cell to its credit, in cycles.
 | Longest credit loop | 26 to 54 | 26 to 58 | 13 | 13 |
 | Largest notice queue (of 18 places) | | | 2 to 4 | 2 to 5 |
 
-The derivative's figures come from run R23 (sign-off with the release bars
-and the project's own checks) and the runs named in the table. Figures that
+The derivative's figures come from run R25 (sign-off with the release bars
+and the project's own checks), run R24 for the tree stage and the leads, and
+the runs named in the table. Figures that
 depend on the macros rest on their typical-only models and are estimates.
 
 | Target | Limit | pbuf_top_2p | Met |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +49.1 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +11.9 ps | yes |
-| Hold buffers, share of cell area (own check) | 10% | 2.40% (macro pin 0.46%, base 1.46%) | yes |
-| core_clk skew, insertion (own check, SS) | 100 ps, 600 ps | 56.3 ps, 444.4 ps | yes |
-| Clock-path transition (own check, every corner and mode) | 100 ps | 95.0 ps | yes |
-| Same, with 10% margin, met by the tree stage | 90 ps | 94.6 ps at the tree stage | no, listed |
-| Pool clock pins ahead of their registers at FF | about 40 ps | 27.8 to 41.4 ps | yes |
-| Flat timing across the hierarchy (own check) | >= 0 | +42.4 ps setup, +9.1 ps hold | yes |
-| SLVT share of cells | <= 25% | 4.87% | yes |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +42.8 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +6.9 ps | yes |
+| Hold buffers, share of cell area (own check) | 10% | 1.51% (macro pin 0.21%, release 1.4 0.46%) | yes |
+| core_clk skew, insertion (own check, SS) | 100 ps, 600 ps | 49.1 ps, 415.0 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 100 ps | 82.3 ps | yes |
+| Same, with 10% margin, met by the tree stage | 90 ps | 83.7 ps at the tree stage | yes |
+| Pool clock pins ahead of their registers at FF, gate included | about 40 ps | 29.1 to 41.8 ps | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +34.5 ps setup, +8.1 ps hold | yes |
+| SLVT share of cells | <= 25% | 10.56% | yes |
 | Outline (die area goal) | 475.2 x 237.6 um | 475.2 x 237.6 um | yes |
 | Channels between facing register files | <= 12 um | 11.84 um | yes |
 | Routing layers | M7 | M7 | yes |
-| Static IR drop, about 8 mW a register file | 2.5% | 1.41% | yes |
+| Static IR drop, about 8 mW a register file at release 1.4 | 2.5% | 1.30% | yes |
 | Router violations, DRC, LVS | none | none | yes |
-| Cells after synthesis | 38,280 | 34,404 | yes |
+| Cells after synthesis | 38,280 | 34,526 | yes |
 | Throughput, cells per 1,000 cycles | >= 1000 | 1000 | yes |
 | Credit check, seeds 1 to 12, both simulators | pass | pass | yes |
 | Testbench, coverage (lines, branches) | pass, 90% | pass, 99.7%, 99.6% | yes |
-| Mutants caught | 85% | 100% (30 of 30, 20 of 20) | yes |
+| Mutants caught | 85% | 96.7% (29 of 30), 100% (20 of 20) | yes, survivor argued |
 | Gate-level simulation, 3 random starts and all ones | pass | 24 of 24 | yes |
+| Pool files and gates at the workload (own check) | 40% of 176.6 mW | 29.1 mW, 16.5% | yes |
+| Block power at the workload (own check) | 100 mW below 373.4 mW | 225.1 mW | yes |
 | Scan shift, reset X simulation (own checks) | pass | 40 chains, 0 unknown | yes |
 
-The power at the workload reads 373.4 mW, of which 342.1 mW in the macros'
-typical views, whose register files draw about 5.5 mW each from their clock
-pins alone; the IR analysis adds the specification's 2.5 mW to each.
-The repeat-cell check and the bank hold are proved with SymbiYosys
-(`make formal-repeat`, `make formal-notice-hold`, formal notes sections 6
-and 7), each with broken variants that must fail.
+The table below gives the block's power at the sign-off workload by group,
+release 1.4 against release 1.5, from the sign-off power runs' per-instance
+figures (`make own-check-pool_power-pbuf_top_2p` prints it, run R24 section
+7). The pool files' fixed figure is the 2.5 mW a file that the sign-off
+configuration adds for the IR analysis, which no design change moves. The
+return FIFO's nine files stay ungated, because a gate in their mc_clk write
+branches would cost the lead that those branches need, for about 7 mW.
+
+| Group | Release 1.4 (R23) | Release 1.5 (R25) |
+|---|---|---|
+| Pool files, instance power | 176.58 mW | 28.87 mW |
+| Pool clock gates | | 0.21 mW |
+| Pool files, fixed figure | 80.00 mW | 80.00 mW |
+| Return files | 49.69 mW | 49.69 mW |
+| Pointer SRAMs and partitions | 35.81 mW | 35.81 mW |
+| Clock network without the gates | 10.10 mW | 7.62 mW |
+| Rest | 21.26 mW | 22.87 mW |
+| Block | 373.45 mW | 225.08 mW |
+
+The repeat-cell check, the bank hold and the gated pool's equality with
+release 1.4's pool are proved with SymbiYosys (`make formal-repeat`,
+`make formal-notice-hold`, `make formal-pool-gating`, formal notes sections
+6 to 8), each with broken variants that must fail. The directed bench
+`make notice-fill` fills a notice queue to its hold and reaches the read
+side's alternation between two ready banks in both simulators.
 
 ## Releases
 
@@ -241,6 +283,30 @@ from a clean checkout of its commit with `make signoff`.
 | 1.2 | 90e1d19 | R19 | the partition's area recovery, clock-path limits |
 | 1.3 | 140d910 | R21 | the top's port inputs and clock network at their causes |
 | 1.4 | 239e6f9 | R23 | the two-port pool derivative `pbuf_top_2p` beside the unchanged base |
+| 1.5 | 66e6c85 | R25 | the derivative's pool clocks gated at their port enables, 225.1 mW |
+
+## Release 1.5
+
+Release 1.5 is commit 66e6c85. Its design, constraints, scripts and
+testbench are those of the release run R25 in
+[runs/r25_release.rst](runs/r25_release.rst); later commits change documents
+only. From a clean checkout, `make signoff SIGNOFF_ARGS=--release`
+(84 min 35 s) and `make handoff` (54 files in build/handoff, 6 min 28 s)
+ran once. The partition's and the base top's netlists, DEF and GDS are
+byte-identical to release 1.3's, and the derivative's DEF and GDS to the
+gated layout of run R24 ([runs/r24_gated_pool.rst](runs/r24_gated_pool.rst)).
+The verdict lines were:
+
+    SIGNOFF PASS pbuf_cluster: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pbuf_top_2p: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own-checks: 24 result lines pass, 0 N/A, 0 fail, 0 of them listed misses
+
+The new own check, `pool_power`, holds the derivative's pool files and
+their gates to 40% of release 1.4's power at the workload; they read 16.5%.
+The derivative's own equivalence job still ends without an answer, as
+[tools/README.rst](tools/README.rst) section 5 records, and is not a project
+check.
 
 ## Release 1.4
 
@@ -323,9 +389,11 @@ coverage and mutants) on all three levels, the partition's flow through
 placement with its floorplan and scan check, an equivalence proof of the
 placed partition against the RTL, the early sign-off of both tops and the
 partition, and, before them, the proofs of the fetch unit, the derivative's
-repeat-cell check and its bank hold, each with its broken variants.
-It took 12 min 11 s on this machine for commit 239e6f9, with an empty
-home folder, while the release run's hand-off ran beside it. Other targets:
+repeat-cell check, its bank hold and its gated pool, each with its broken
+variants, and the directed notice-queue bench with its coverage check.
+It took 22 min 23 s on this machine for commit 66e6c85, with an empty
+home folder, while the release run's hand-off ran beside it; the gated
+pool's proof takes about 6 minutes of that. Other targets:
 
 | Target | Result |
 |---|---|
@@ -335,6 +403,8 @@ home folder, while the release run's hand-off ran beside it. Other targets:
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator |
 | `make sim TB_DESIGN=pbuf_top_2p` | the same runs on the derivative |
 | `make credit-loop` | the workload with seeds 1 to 12 on both tops in both simulators, and the credit table |
+| `make notice-fill` | the directed notice-queue bench on the derivative's return FIFO and pool, in both simulators |
+| `make formal-pool-gating` | the proof that the gated pool's outputs equal release 1.4's pool's |
 | `make model` | the Murphi models (outside CI, needs rumur) |
 | `make formal-fetch` | the fetch unit's next sequence number proven equal to release 1.1's (SymbiYosys) |
 | `make formal-fetch-broken` | the same checks on two broken units, each of which must give a counterexample |
