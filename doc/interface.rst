@@ -308,7 +308,9 @@ The counters saturate at 0xFFFF and are not cleared by reading. A write to
 SHARE[c] is checked against the resulting share and the current shares of
 the other three clusters of c's parity. If the four add up to more than 64
 the write ends with PSLVERR and changes nothing. After reset STATUS reads
-the new epoch, 64 free blocks in each bank and no walk.
+the new epoch, 64 free blocks in each bank and no walk, unless the core sees
+the epoch change or the ``mc_clk`` side come back after its release, which
+starts a walk (specification section 9.4).
 
 6 Partition ports
 =================

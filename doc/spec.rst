@@ -665,8 +665,11 @@ interface description gives the outcome at each port.
 
 The return FIFO and each egress FIFO follow one rule. Each side has an alive
 flag, 0 in its own reset and 1 after, sent to the other side through a
-two-flop synchronizer. That synchronizer has no reset, so each side's view of
-the other is valid as soon as it leaves its own reset. A side holds its
+two-flop synchronizer. The return FIFO's synchronizers have no reset, so
+each side's view of the other is valid as soon as it leaves its own reset.
+Each egress FIFO's synchronizers are reset by their own side's reset, so
+each side sees the other not alive for the first two cycles after its own
+release. A side holds its
 pointers at zero while it is in reset or sees the other side not alive, and
 restarts only when it is out of reset and sees the other side alive. Entries
 are therefore lost as a whole when either side resets, and no pointer is
