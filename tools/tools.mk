@@ -54,6 +54,14 @@ define run_sim
 poppy sim -f $(1) --top $(2) --seed $(3) $(4)
 endef
 
+# The simulator reports each failed assertion on two lines: the source line,
+# then the time in ps and the scope. Both give shell text for a recipe.
+# $(call sim_assertion_failures,LOG) counts the failed assertions of a log
+sim_assertion_failures = $$(grep -c '\[ProcAssertFail\]' $(1))
+
+# $(call sim_first_assertion_time,LOG,FILE) gives the time in ps of the first failed assertion of FILE
+sim_first_assertion_time = $$(grep -A1 '$(2):[0-9]*: \[ProcAssertFail\]' $(1) | sed -n 's/.*Time: \([0-9]*\) .*/\1/p' | head -n 1)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
