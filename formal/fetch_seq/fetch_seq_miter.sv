@@ -104,6 +104,7 @@ module fetch_seq_miter
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .test_mode        (1'b0),
     .pick_valid       (pick_valid),
     .pick_queue       (pick_queue),
     .pick_deficit     (pick_deficit),

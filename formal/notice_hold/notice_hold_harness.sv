@@ -54,6 +54,7 @@ module notice_hold_harness
   pbuf_return_read u_read (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .read_nonempty    (read_nonempty),
     .bank_hold        (bank_hold),
     .pop              (pop),
@@ -76,6 +77,7 @@ module notice_hold_harness
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .test_mode     (1'b0),
     .phase_odd     (phase_odd),
     .request_valid (request_valid),
     .request_cell  (request_cell),

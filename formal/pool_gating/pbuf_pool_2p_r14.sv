@@ -519,6 +519,7 @@ module pbuf_pool_2p_r14 (
     pbuf_notice_queue u_notice_queue (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (1'b0),
       .push         (notice_push[c]),
       .push_cell    (written_cell),
       .room         (notice_room[c]),

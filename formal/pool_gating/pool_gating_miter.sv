@@ -67,6 +67,7 @@ module pool_gating_miter
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .test_mode     (1'b0),
     .phase_odd     (phase_odd),
     .request_valid (request_valid),
     .request_cell  (request_cell),

@@ -40,6 +40,7 @@ module return_repeat_harness
   pbuf_return_read u_read (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .read_nonempty    (read_nonempty),
     .bank_hold        (bank_hold),
     .pop              (pop),

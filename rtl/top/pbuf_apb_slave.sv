@@ -5,6 +5,7 @@
 module pbuf_apb_slave (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        test_mode,
 
   // APB
   input  logic [11:0] apb_addr,
@@ -150,8 +151,9 @@ module pbuf_apb_slave (
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // A random start state leaves the reset unknown for up to three edges, so
-  // the assertions are armed only after three edges in reset
+  // A random start state leaves the reset unknown for up to three edges, and
+  // shifting leaves every flop in any state, so the assertions are armed only
+  // after three edges in reset with test_mode low
   bit [2:0] reset_history;
   bit       assertions_armed;
 
@@ -160,10 +162,15 @@ module pbuf_apb_slave (
     assertions_armed = 1'b0;
   end
 
-  always @(posedge pclk) begin
-    reset_history <= {reset_history[1:0], presetn === 1'b0};
-    if (reset_history == 3'b111) begin
-      assertions_armed <= 1'b1;
+  always @(posedge pclk or posedge test_mode) begin
+    if (test_mode !== 1'b0) begin
+      reset_history    <= 3'b000;
+      assertions_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[1:0], presetn === 1'b0};
+      if (reset_history == 3'b111) begin
+        assertions_armed <= 1'b1;
+      end
     end
   end
 

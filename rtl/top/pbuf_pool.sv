@@ -6,6 +6,7 @@ module pbuf_pool (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   // Read schedule
   input  logic         phase_odd,
@@ -349,8 +350,9 @@ module pbuf_pool (
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // A random start state leaves the reset unknown for up to three edges, so
-  // the assertions are armed only after three edges in reset
+  // A random start state leaves the reset unknown for up to three edges, and
+  // shifting leaves every flop in any state, so the assertions are armed only
+  // after three edges in reset with test_mode low
   bit [2:0] reset_history;
   bit       assertions_armed;
 
@@ -359,10 +361,15 @@ module pbuf_pool (
     assertions_armed = 1'b0;
   end
 
-  always @(posedge clk) begin
-    reset_history <= {reset_history[1:0], rst_n === 1'b0};
-    if (reset_history == 3'b111) begin
-      assertions_armed <= 1'b1;
+  always @(posedge clk or posedge test_mode) begin
+    if (test_mode !== 1'b0) begin
+      reset_history    <= 3'b000;
+      assertions_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[1:0], rst_n === 1'b0};
+      if (reset_history == 3'b111) begin
+        assertions_armed <= 1'b1;
+      end
     end
   end
 

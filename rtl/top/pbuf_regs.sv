@@ -20,6 +20,7 @@ module pbuf_regs (
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic [55:0] share,
   input  logic [55:0] held,
   input  logic [13:0] free_count,
@@ -68,6 +69,7 @@ module pbuf_regs (
   pbuf_apb_slave u_apb_slave (
     .pclk            (pclk),
     .presetn         (presetn),
+    .test_mode       (test_mode),
     .apb_addr        (apb_addr),
     .apb_sel         (apb_sel),
     .apb_enable      (apb_enable),

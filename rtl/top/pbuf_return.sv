@@ -6,6 +6,7 @@ module pbuf_return (
   // Memory-controller side
   input  logic         mc_clk,
   input  logic         mc_rst_n,
+  input  logic         test_mode,
   input  logic         epoch_rst_n,
   input  logic         mcr_valid,
   input  logic [511:0] mcr_data,
@@ -124,6 +125,7 @@ module pbuf_return (
   pbuf_return_queue u_queue_bank0 (
     .write_clk        (mc_clk),
     .write_rst_n      (mc_rst_n),
+    .test_mode        (test_mode),
     .write_peer_alive (core_alive_at_mc),
     .push             (push[0]),
     .write_addr       (write_addr[0]),
@@ -139,6 +141,7 @@ module pbuf_return (
   pbuf_return_queue u_queue_bank1 (
     .write_clk        (mc_clk),
     .write_rst_n      (mc_rst_n),
+    .test_mode        (test_mode),
     .write_peer_alive (core_alive_at_mc),
     .push             (push[1]),
     .write_addr       (write_addr[1]),
@@ -550,8 +553,9 @@ module pbuf_return (
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // A random start state leaves the reset unknown for up to three edges, so
-  // the assertions are armed only after three edges in reset
+  // A random start state leaves the reset unknown for up to three edges, and
+  // shifting leaves every flop in any state, so the assertions are armed only
+  // after three edges in reset with test_mode low
   bit [2:0] mc_reset_history;
   bit       mc_assertions_armed;
   bit [2:0] core_reset_history;
@@ -564,17 +568,27 @@ module pbuf_return (
     core_assertions_armed = 1'b0;
   end
 
-  always @(posedge mc_clk) begin
-    mc_reset_history <= {mc_reset_history[1:0], mc_rst_n === 1'b0};
-    if (mc_reset_history == 3'b111) begin
-      mc_assertions_armed <= 1'b1;
+  always @(posedge mc_clk or posedge test_mode) begin
+    if (test_mode !== 1'b0) begin
+      mc_reset_history    <= 3'b000;
+      mc_assertions_armed <= 1'b0;
+    end else begin
+      mc_reset_history <= {mc_reset_history[1:0], mc_rst_n === 1'b0};
+      if (mc_reset_history == 3'b111) begin
+        mc_assertions_armed <= 1'b1;
+      end
     end
   end
 
-  always @(posedge core_clk) begin
-    core_reset_history <= {core_reset_history[1:0], core_rst_n === 1'b0};
-    if (core_reset_history == 3'b111) begin
-      core_assertions_armed <= 1'b1;
+  always @(posedge core_clk or posedge test_mode) begin
+    if (test_mode !== 1'b0) begin
+      core_reset_history    <= 3'b000;
+      core_assertions_armed <= 1'b0;
+    end else begin
+      core_reset_history <= {core_reset_history[1:0], core_rst_n === 1'b0};
+      if (core_reset_history == 3'b111) begin
+        core_assertions_armed <= 1'b1;
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module pbuf_return_queue (
   // Write side, mc_clk
   input  logic       write_clk,
   input  logic       write_rst_n,
+  input  logic       test_mode,
   input  logic       write_peer_alive,
   input  logic       push,
   output logic [4:0] write_addr,
@@ -138,8 +139,9 @@ module pbuf_return_queue (
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // A random start state leaves the reset unknown for up to three edges, so
-  // the assertions are armed only after three edges in reset
+  // A random start state leaves the reset unknown for up to three edges, and
+  // shifting leaves every flop in any state, so the assertions are armed only
+  // after three edges in reset with test_mode low
   bit [2:0] write_reset_history;
   bit       write_assertions_armed;
   bit [2:0] read_reset_history;
@@ -152,17 +154,27 @@ module pbuf_return_queue (
     read_assertions_armed  = 1'b0;
   end
 
-  always @(posedge write_clk) begin
-    write_reset_history <= {write_reset_history[1:0], write_rst_n === 1'b0};
-    if (write_reset_history == 3'b111) begin
-      write_assertions_armed <= 1'b1;
+  always @(posedge write_clk or posedge test_mode) begin
+    if (test_mode !== 1'b0) begin
+      write_reset_history    <= 3'b000;
+      write_assertions_armed <= 1'b0;
+    end else begin
+      write_reset_history <= {write_reset_history[1:0], write_rst_n === 1'b0};
+      if (write_reset_history == 3'b111) begin
+        write_assertions_armed <= 1'b1;
+      end
     end
   end
 
-  always @(posedge read_clk) begin
-    read_reset_history <= {read_reset_history[1:0], read_rst_n === 1'b0};
-    if (read_reset_history == 3'b111) begin
-      read_assertions_armed <= 1'b1;
+  always @(posedge read_clk or posedge test_mode) begin
+    if (test_mode !== 1'b0) begin
+      read_reset_history    <= 3'b000;
+      read_assertions_armed <= 1'b0;
+    end else begin
+      read_reset_history <= {read_reset_history[1:0], read_rst_n === 1'b0};
+      if (read_reset_history == 3'b111) begin
+        read_assertions_armed <= 1'b1;
+      end
     end
   end
 

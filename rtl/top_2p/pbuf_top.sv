@@ -271,6 +271,7 @@ module pbuf_top #(
     .clk             (core_clk_root),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .request_valid   (cluster_fetch_valid),
     .request_queue   (cluster_fetch_queue),
     .request_count   (cluster_fetch_count),
@@ -315,6 +316,7 @@ module pbuf_top #(
     .clk             (core_clk_root),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .next_valid      (cluster_next_valid),
     .next_op         (cluster_next_op),
     .next_last       (cluster_next_last),
@@ -344,6 +346,7 @@ module pbuf_top #(
   pbuf_return_2p u_return (
     .mc_clk        (mc_clk_root),
     .mc_rst_n      (mc_reset_n),
+    .test_mode     (test_mode),
     .epoch_rst_n   (epoch_reset_n),
     .mcr_valid     (mcr_valid),
     .mcr_data      (mcr_data),
@@ -388,6 +391,7 @@ module pbuf_top #(
     .clk           (core_clk_root),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .phase_odd     (phase_odd),
     .request_valid (request_valid),
     .request_cell  (request_cell),
@@ -406,6 +410,7 @@ module pbuf_top #(
   pbuf_rotator u_rotator (
     .clk           (core_clk_root),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
     .read_slot     (cluster_read_slot),
     .read_valid    (cluster_read_valid),
     .read_cell     (cluster_read_cell),
@@ -439,6 +444,7 @@ module pbuf_top #(
     .apb_slverr  (apb_slverr),
     .clk         (core_clk_root),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
     .share       (share),
     .held        (held),
     .free_count  (free_count),
@@ -831,8 +837,9 @@ module pbuf_top #(
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // A random start state leaves the reset unknown for up to three edges, so
-  // the assertions are armed only after three edges in reset
+  // A random start state leaves the reset unknown for up to three edges, and
+  // shifting leaves every flop in any state, so the assertions are armed only
+  // after three edges in reset with test_mode low
   bit [2:0] reset_history;
   bit       assertions_armed;
 
@@ -841,10 +848,15 @@ module pbuf_top #(
     assertions_armed = 1'b0;
   end
 
-  always @(posedge core_clk_root) begin
-    reset_history <= {reset_history[1:0], core_reset_n === 1'b0};
-    if (reset_history == 3'b111) begin
-      assertions_armed <= 1'b1;
+  always @(posedge core_clk_root or posedge test_mode) begin
+    if (test_mode !== 1'b0) begin
+      reset_history    <= 3'b000;
+      assertions_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[1:0], core_reset_n === 1'b0};
+      if (reset_history == 3'b111) begin
+        assertions_armed <= 1'b1;
+      end
     end
   end
 

@@ -69,6 +69,7 @@ module notice_fill_tb;
   pbuf_return_2p u_return (
     .mc_clk        (mc_clk),
     .mc_rst_n      (mc_rst_n),
+    .test_mode     (1'b0),
     .epoch_rst_n   (epoch_rst_n),
     .mcr_valid     (mcr_valid),
     .mcr_data      (mcr_data),
@@ -104,6 +105,7 @@ module notice_fill_tb;
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (1'b0),
+    .test_mode     (1'b0),
     .phase_odd     (phase_odd),
     .request_valid (request_valid),
     .request_cell  (request_cell),
@@ -128,6 +130,7 @@ module notice_fill_tb;
   pbuf_rotator u_rotator (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (1'b0),
     .read_slot     (read_slot),
     .read_valid    (read_valid),
     .read_cell     (read_cell),
