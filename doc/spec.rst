@@ -898,6 +898,12 @@ the first edge of its own clock in every other domain. No port and no
 invariant is judged in that time. An edge in test mode is never counted as an
 edge of a reset.
 
+The RTL's assertions follow this rule. Each is disabled from the moment
+``test_mode`` rises, and is armed again only after three edges of its own
+clock at which its reset is active and ``test_mode`` is low. The partition's
+assertions therefore wait for the reset from the partition's register stage,
+not for the synchronizer's output.
+
 14 Power
 ========
 
