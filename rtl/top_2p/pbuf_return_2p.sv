@@ -159,19 +159,24 @@ module pbuf_return_2p (
   // An entry that arrives while the core side is down is dropped and credited at once
   logic       drop_credit;
   logic [6:0] owed_q;
+  logic [6:0] owed_total;
   logic       credit_q;
-  logic       credit_pulse;
+  logic       credit_d;
 
-  assign drop_credit  = input_valid_q && !core_alive_at_mc;
-  assign credit_pulse = owed_q != 7'd0;
+  assign drop_credit = input_valid_q && !core_alive_at_mc;
+  assign owed_total  = owed_q + write_credits[0] + write_credits[1] + {6'd0, drop_credit};
+
+  // The pulse is taken from the count with this cycle's credits included, so
+  // a read seen in this cycle returns its credit at the next edge
+  assign credit_d = owed_total != 7'd0;
 
   always_ff @(posedge mc_clk) begin
     if (!mc_rst_n) begin
       owed_q   <= '0;
       credit_q <= 1'b0;
     end else begin
-      owed_q   <= owed_q + write_credits[0] + write_credits[1] + {6'd0, drop_credit} - {6'd0, credit_pulse};
-      credit_q <= credit_pulse;
+      owed_q   <= owed_total - {6'd0, credit_d};
+      credit_q <= credit_d;
     end
   end
 
