@@ -161,15 +161,15 @@ reason = "APB and epoch-advance handshake toggles, the Gray-coded epoch and the 
 scheme = "reset"
 modes  = ["func"]
 from   = ["mc_rst_n"]
-to     = ["u_epoch_reset_sync.stage1_q", "u_epoch_reset_sync.stage2_q", "u_mc_reset_sync.stage1_q", "u_mc_reset_sync.stage2_q"]
-reason = "the controller reset is asserted asynchronously and released through its synchronizers"
+to     = ["u_mc_reset_sync.stage1_q", "u_mc_reset_sync.stage2_q"]
+reason = "the controller reset is asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_epoch_reset_sync.stage1_q", "u_epoch_reset_sync.stage2_q"]
-reason = "the core reset is asserted asynchronously and released through its synchronizer; with the controller reset it also clears the epoch"
+reason = "the core reset is asserted asynchronously and released through a synchronizer in core_clk and one in mc_clk. The epoch's joint reset is the overlap of the mc_clk synchronizer's output and the synchronized controller reset, sampled by a two-flop synchronizer in mc_clk, so no gate combines the reset pins"
 
 [[crossing]]
 scheme = "reset"

@@ -6,7 +6,7 @@ module pbuf_return_2p (
   // Memory-controller side
   input  logic         mc_clk,
   input  logic         mc_rst_n,
-  input  logic         epoch_rst_n,
+  input  logic         core_rst_at_mc_n,
   input  logic         mcr_valid,
   input  logic [511:0] mcr_data,
   input  logic [31:0]  mcr_tag,
@@ -308,14 +308,15 @@ module pbuf_return_2p (
   // ==========================================================================
 
   // The epoch keeps its value through a reset of either side alone and is
-  // cleared only by its own reset, which needs both. An advance changes one
-  // bit of the Gray code, and advances that meet wait their turn, one a cycle.
+  // cleared only by the joint reset. An advance changes one bit of the Gray
+  // code, and advances that meet wait their turn, one a cycle.
   logic [3:0] epoch_mc_q;
   logic [3:0] epoch_gray_mc_q;
   logic [3:0] epoch_mc_d;
   logic       restart_pending_q;
   logic       core_down_pending_q;
   logic       core_alive_seen_q;
+  logic       joined_core_reset_q;
   logic       advance_ack_q;
   logic       advance_request_q;
   logic       advance_ack_at_core;
@@ -327,6 +328,9 @@ module pbuf_return_2p (
   logic       advance_core_down;
   logic       advance_request;
   logic       advance;
+  logic       joint_reset_level;
+  logic       joint_reset;
+  logic       core_up_at_mc;
 
   pbuf_sync #(
     .WIDTH       (1),
@@ -345,6 +349,22 @@ module pbuf_return_2p (
     request_delay2_q <= request_delay1_q;
   end
 
+  // Joint reset. Both levels are already synchronized to mc_clk, asserted at
+  // once and released at an edge. Their overlap is sampled again, so that
+  // every epoch register takes the joint reset in the same cycle, whatever
+  // the width of the overlap.
+  assign joint_reset_level = !mc_rst_n && !core_rst_at_mc_n;
+
+  pbuf_sync #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_joint_reset_sync (
+    .clk   (mc_clk),
+    .rst_n (1'b1),
+    .d     ({joint_reset_level, core_rst_at_mc_n}),
+    .q     ({joint_reset, core_up_at_mc})
+  );
+
   assign request_waiting   = core_alive_at_mc && request_delay2_q != advance_ack_q;
   assign advance_restart   = mc_rst_n && restart_pending_q;
   assign advance_core_down = mc_rst_n && !restart_pending_q && core_down_pending_q;
@@ -361,13 +381,27 @@ module pbuf_return_2p (
     end
   end
 
+  // A core reset that began before the joint reset ended belongs to it, even
+  // when its alive flag falls after this side has left reset. The mark ends
+  // once the core is seen out of reset and alive, so the next core reset
+  // alone is counted again.
   always_ff @(posedge mc_clk) begin
-    if (!epoch_rst_n) begin
+    if (joint_reset) begin
+      joined_core_reset_q <= 1'b1;
+    end else if (core_up_at_mc && core_alive_at_mc) begin
+      joined_core_reset_q <= 1'b0;
+    end
+  end
+
+  // The joint reset sets the acknowledge to the request seen, so a request
+  // toggled before the core reset is never granted after it
+  always_ff @(posedge mc_clk) begin
+    if (joint_reset) begin
       epoch_mc_q          <= '0;
       epoch_gray_mc_q     <= '0;
       restart_pending_q   <= 1'b1;
       core_down_pending_q <= 1'b0;
-      advance_ack_q       <= 1'b0;
+      advance_ack_q       <= request_delay2_q;
     end else if (!mc_rst_n) begin
       restart_pending_q   <= 1'b1;
       core_down_pending_q <= 1'b0;
@@ -377,7 +411,7 @@ module pbuf_return_2p (
       if (advance_restart) begin
         restart_pending_q <= 1'b0;
       end
-      if (core_alive_seen_q && !core_alive_at_mc) begin
+      if (core_alive_seen_q && !core_alive_at_mc && !joined_core_reset_q) begin
         core_down_pending_q <= 1'b1;
       end else if (advance_core_down) begin
         core_down_pending_q <= 1'b0;

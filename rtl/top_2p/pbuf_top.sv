@@ -153,7 +153,7 @@ module pbuf_top #(
   logic       core_reset_sync_n;
   logic       mc_reset_n;
   logic       mc_reset_scan;
-  logic       epoch_reset_n;
+  logic       core_reset_at_mc_n;
   logic       apb_reset_n;
   logic [7:0] cluster_reset_q;
   logic       top_reset_stage_q;
@@ -179,14 +179,15 @@ module pbuf_top #(
     .scan_out   (mc_reset_scan)
   );
 
-  // The epoch is cleared only when both sides are reset together
+  // The core reset in the mc_clk domain, where the return FIFO forms the
+  // epoch's joint reset from it and the synchronized controller reset
   pbuf_reset_sync u_epoch_reset_sync (
     .clk        (mc_clk_root),
-    .rst_n      (mc_rst_n | core_rst_n),
+    .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (mc_reset_scan),
-    .rst_sync_n (epoch_reset_n),
+    .rst_sync_n (core_reset_at_mc_n),
     .scan_out   (scan_out[6])
   );
 
@@ -342,29 +343,29 @@ module pbuf_top #(
   logic         data_error;
 
   pbuf_return_2p u_return (
-    .mc_clk        (mc_clk_root),
-    .mc_rst_n      (mc_reset_n),
-    .epoch_rst_n   (epoch_reset_n),
-    .mcr_valid     (mcr_valid),
-    .mcr_data      (mcr_data),
-    .mcr_tag       (mcr_tag),
-    .mcr_credit    (mcr_credit),
-    .core_clk      (core_clk_root),
-    .core_rst_n    (core_reset_n),
-    .epoch         (epoch),
-    .fetch_enable  (fetch_enable),
-    .walk_start    (walk_start),
-    .walk_trigger  (walk_trigger),
-    .entry_load    (entry_load),
-    .entry_accept  (entry_accept),
-    .entry_cell    (entry_cell),
-    .entry_cluster (entry_cluster),
-    .entry_data    (entry_data),
-    .entry_pending (entry_pending),
-    .bank_hold     (bank_hold),
-    .tag_error     (tag_error),
-    .epoch_drop    (epoch_drop),
-    .data_error    (data_error)
+    .mc_clk           (mc_clk_root),
+    .mc_rst_n         (mc_reset_n),
+    .core_rst_at_mc_n (core_reset_at_mc_n),
+    .mcr_valid        (mcr_valid),
+    .mcr_data         (mcr_data),
+    .mcr_tag          (mcr_tag),
+    .mcr_credit       (mcr_credit),
+    .core_clk         (core_clk_root),
+    .core_rst_n       (core_reset_n),
+    .epoch            (epoch),
+    .fetch_enable     (fetch_enable),
+    .walk_start       (walk_start),
+    .walk_trigger     (walk_trigger),
+    .entry_load       (entry_load),
+    .entry_accept     (entry_accept),
+    .entry_cell       (entry_cell),
+    .entry_cluster    (entry_cluster),
+    .entry_data       (entry_data),
+    .entry_pending    (entry_pending),
+    .bank_hold        (bank_hold),
+    .tag_error        (tag_error),
+    .epoch_drop       (epoch_drop),
+    .data_error       (data_error)
   );
 
   // ==========================================================================

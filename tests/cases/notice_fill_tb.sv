@@ -28,11 +28,11 @@ module notice_fill_tb;
   // Clocks and resets
   // ==========================================================================
 
-  logic core_clk    = 1'b0;
-  logic mc_clk      = 1'b0;
-  logic core_rst_n  = 1'b0;
-  logic mc_rst_n    = 1'b0;
-  logic epoch_rst_n = 1'b0;
+  logic core_clk         = 1'b0;
+  logic mc_clk           = 1'b0;
+  logic core_rst_n       = 1'b0;
+  logic mc_rst_n         = 1'b0;
+  logic core_rst_at_mc_n = 1'b0;
 
   initial begin
     forever #0.5 core_clk = !core_clk;
@@ -67,29 +67,29 @@ module notice_fill_tb;
   logic         data_error;
 
   pbuf_return_2p u_return (
-    .mc_clk        (mc_clk),
-    .mc_rst_n      (mc_rst_n),
-    .epoch_rst_n   (epoch_rst_n),
-    .mcr_valid     (mcr_valid),
-    .mcr_data      (mcr_data),
-    .mcr_tag       (mcr_tag),
-    .mcr_credit    (mcr_credit),
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .epoch         (epoch),
-    .fetch_enable  (fetch_enable),
-    .walk_start    (walk_start),
-    .walk_trigger  (walk_trigger),
-    .entry_load    (entry_load),
-    .entry_accept  (entry_accept),
-    .entry_cell    (entry_cell),
-    .entry_cluster (entry_cluster),
-    .entry_data    (entry_data),
-    .entry_pending (entry_pending),
-    .bank_hold     (bank_hold),
-    .tag_error     (tag_error),
-    .epoch_drop    (epoch_drop),
-    .data_error    (data_error)
+    .mc_clk           (mc_clk),
+    .mc_rst_n         (mc_rst_n),
+    .core_rst_at_mc_n (core_rst_at_mc_n),
+    .mcr_valid        (mcr_valid),
+    .mcr_data         (mcr_data),
+    .mcr_tag          (mcr_tag),
+    .mcr_credit       (mcr_credit),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .epoch            (epoch),
+    .fetch_enable     (fetch_enable),
+    .walk_start       (walk_start),
+    .walk_trigger     (walk_trigger),
+    .entry_load       (entry_load),
+    .entry_accept     (entry_accept),
+    .entry_cell       (entry_cell),
+    .entry_cluster    (entry_cluster),
+    .entry_data       (entry_data),
+    .entry_pending    (entry_pending),
+    .bank_hold        (bank_hold),
+    .tag_error        (tag_error),
+    .epoch_drop       (epoch_drop),
+    .data_error       (data_error)
   );
 
   logic         phase_odd;
@@ -655,11 +655,11 @@ module notice_fill_tb;
     // Every reset at once, released 50 ps after an edge of its clock
     repeat (32) @(posedge mc_clk);
     #0.05;
-    mc_rst_n    = 1'b1;
-    epoch_rst_n = 1'b1;
+    mc_rst_n = 1'b1;
     repeat (64) @(posedge core_clk);
     #0.05;
-    core_rst_n = 1'b1;
+    core_rst_n       = 1'b1;
+    core_rst_at_mc_n = 1'b1;
 
     // The epoch settles once both sides see each other
     settle = 0;
