@@ -12,6 +12,7 @@ include formal/return_repeat/return_repeat.mk
 include formal/notice_hold/notice_hold.mk
 include formal/pool_gating/pool_gating.mk
 include formal/reset_pulse/reset_pulse.mk
+include formal/apb_response/apb_response.mk
 -include signoff/checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -166,11 +167,12 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 .PHONY: $(CI_PARTS)
 
 # The parts share no files, so they run side by side. The proofs of the fetch
-# unit, of the derivative's return read side and notice queues and of the
-# top's reset clears, and the return port benches, run before them.
+# unit, of the derivative's return read side and notice queues, of the top's
+# reset clears and of the APB response, and the return port benches, run
+# before them.
 ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold formal-notice-hold-broken \
-    formal-pool-gating formal-pool-gating-broken formal-reset-pulse formal-reset-pulse-broken notice-fill \
-    notice-fill-coverage notice-fill-broken return-port return-port-broken
+    formal-pool-gating formal-pool-gating-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
+    formal-apb-response-broken notice-fill notice-fill-coverage notice-fill-broken return-port return-port-broken
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-top-function:

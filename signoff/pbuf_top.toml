@@ -175,14 +175,14 @@ reason = "the APB reset is asserted asynchronously and released through its sync
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_regs.core_alive_q", "u_regs.u_apb_slave.pclk_alive_q", "u_return.core_alive_q", "u_return.mc_alive_q"]
-reason = "alive flags of each side of the APB crossing and the return FIFO, each into a two-flop synchronizer"
+from   = ["u_regs.core_alive_q", "u_regs.u_apb_slave.pclk_alive_q", "u_regs.u_apb_slave.u_core_sync.sync_stage2_q", "u_return.core_alive_q", "u_return.mc_alive_q"]
+reason = "alive flags of each side of the APB crossing and the return FIFO, and the pclk side's view of the core's flag sent back to the core, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.response_error_q", "u_regs.response_rdata_q"]
 to     = ["u_regs.u_apb_slave.slverr_q", "u_regs.u_apb_slave.rdata_q"]
-reason = "APB response held in the core domain and taken only after the synchronized response toggle shows it"
+reason = "APB response words change only when the core answers a request that the pclk side sent and is waiting on, and are taken only after the synchronized response toggle shows that answer while the core is seen alive. A core reset keeps the words and changes the toggle only after the pclk side has seen the core go down, so that change is never taken as an answer"
 
 [[crossing]]
 scheme = "qualified"

@@ -19,6 +19,7 @@ module pbuf_apb_slave (
 
   // Handshake with the register file
   input  logic        core_alive,
+  output logic        core_alive_view,
   output logic        pclk_alive,
   output logic        request_toggle,
   output logic [11:0] request_addr,
@@ -75,6 +76,10 @@ module pbuf_apb_slave (
 
   assign pclk_alive = pclk_alive_q;
 
+  // The core waits for this view to fall before its reset may change the
+  // response toggle
+  assign core_alive_view = core_alive_at_pclk;
+
   // ==========================================================================
   // Transfer state
   // ==========================================================================
@@ -82,7 +87,7 @@ module pbuf_apb_slave (
   // The slave starts on the access phase, so an access whose setup phase fell
   // in the slave's reset still completes once the reset ends
   assign access   = apb_sel && apb_enable;
-  assign answered = response_at_pclk != response_seen_q;
+  assign answered = core_alive_at_pclk && response_at_pclk != response_seen_q;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin

@@ -55,6 +55,7 @@ module pbuf_regs (
   // ==========================================================================
 
   logic        core_alive_q;
+  logic        core_alive_view;
   logic        pclk_alive;
   logic        request_toggle;
   logic [11:0] request_addr;
@@ -78,6 +79,7 @@ module pbuf_regs (
     .apb_ready       (apb_ready),
     .apb_slverr      (apb_slverr),
     .core_alive      (core_alive_q),
+    .core_alive_view (core_alive_view),
     .pclk_alive      (pclk_alive),
     .request_toggle  (request_toggle),
     .request_addr    (request_addr),
@@ -95,19 +97,20 @@ module pbuf_regs (
 
   logic pclk_alive_at_core;
   logic toggle_at_core;
+  logic view_at_core;
   logic toggle_delay1_q;
   logic toggle_delay2_q;
   logic request_seen_q;
   logic perform;
 
   pbuf_sync #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b00)
+    .WIDTH       (3),
+    .RESET_VALUE (3'b000)
   ) u_apb_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     ({pclk_alive, request_toggle}),
-    .q     ({pclk_alive_at_core, toggle_at_core})
+    .d     ({pclk_alive, request_toggle, core_alive_view}),
+    .q     ({pclk_alive_at_core, toggle_at_core, view_at_core})
   );
 
   always_ff @(posedge clk) begin
@@ -298,16 +301,24 @@ module pbuf_regs (
   // read-only register completes without effect
   assign refused = !hit_any || (request_write && hit_share && share_refused);
 
-  // In reset the answer is an error, so a transfer caught by the reset fails
+  // A reset clears the response toggle only once the pclk side has seen the
+  // core go down, so that side never takes the change as an answer. The
+  // words change only with a perform, so they are still whenever the pclk
+  // side can take them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_toggle_q <= 1'b0;
-      response_rdata_q  <= '0;
-      response_error_q  <= 1'b1;
+      if (!view_at_core) begin
+        response_toggle_q <= 1'b0;
+      end
     end else if (perform) begin
       response_toggle_q <= !response_toggle_q;
-      response_rdata_q  <= (request_write || refused) ? 32'd0 : read_data;
-      response_error_q  <= refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      response_rdata_q <= (request_write || refused) ? 32'd0 : read_data;
+      response_error_q <= refused;
     end
   end
 
