@@ -689,3 +689,98 @@ the synchronous resets, clean pulses from the latch-based gate from the first
 edge after it opens, the enable paths against the early gate clock,
 ``scan_en`` held at 0 in the functional constraints, the cell count (64 gates,
 about 0.2%) and the IR drop, which only falls.
+
+9 Faults found at the ports of release 1.5
+==========================================
+
+Release 1.5 was verified at the top's ports on both tops, and three of the
+faults found lie in the return path's credit loop, the epoch's joint reset
+and the APB crossing. Their mends change no port and no register, and were
+reviewed on the specification, the interface description and the RTL of
+both tops by working the failing cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F2
+     - ``core_clk`` and ``mc_clk`` at 1.0 GHz with coinciding edges, the
+       backlog returned one cell a cycle. A cell taken by the input register
+       at ``mc_clk`` edge n has its credit taken by the controller at edge
+       n + 14 on both tops, one more than the 13 of specification section
+       15.4, so a controller that reuses each credit after 19 cycles waits
+       one cycle in 33.
+     - moderate
+     - The ``mcr_credit`` register is loaded from the owed count with the
+       cycle's credits included, which removes one step. The loop is 13
+       cycles at coinciding edges and 12 at other phases, every credit is
+       returned once, and the delay against torn pointer samples stays.
+       Section 15.4 lists the chain as built.
+     - The return port bench's credit loop test (``make return-port``) at
+       ``mc_clk`` phases of 0, 1, 250, 500, 750 and 999 ps on both tops:
+       release 1.5 gives 14 at 0 ps and 13 elsewhere, the RTL 13 and 12.
+       A copy with the pulse a cycle late fails it (``make
+       return-port-broken``).
+   * - F3a
+     - The epoch at 1, 2 or 3, ``mc_rst_n`` asserted for 33 cycles and
+       ``core_rst_n`` asserted 0.2 to 1.2 ns before ``mc_rst_n`` rises. The
+       core's alive flag crosses after the ``mc_clk`` side has left reset,
+       which counts the core reset as a second advance, so STATUS reads
+       epoch 2.
+     - serious
+     - A core reset that began before the joint reset ended is marked and
+       not counted. The mark ends once the ``mc_clk`` side sees the core
+       out of reset and alive, so the next core reset alone still advances
+       the epoch (sections 9.3 and 10.3).
+     - The return port bench's joint reset test, both orders, six leads and
+       three start epochs at phases 0 and 370 ps on both tops: release 1.5
+       ends at epoch 1 in 18 of 36 cases, the RTL in 36 of 36. A copy that
+       never sets the mark fails it.
+   * - F3b
+     - As F3a with the advance request seen as 1 by the ``mc_clk`` side.
+       The joint reset clears the acknowledge to 0, and the stale request is
+       granted before the core reset reaches that side, so STATUS reads
+       epoch 3.
+     - serious
+     - The joint reset loads the acknowledge with the request that it sees.
+     - The same joint reset test, whose start epochs 2 and 3 leave the
+       request at 1 and 0.
+   * - F3c
+     - The joint condition gated the two raw reset pins into the
+       asynchronous clear of the epoch's synchronizer. A release of one
+       reset as the other asserts gives a pulse of any width, which can
+       clear the stages partly or leave them metastable, and the epoch
+       registers can then take different values in one cycle.
+     - serious
+     - The epoch's synchronizer takes the core reset alone in ``mc_clk``.
+       The joint reset is the overlap of its output and the synchronized
+       ``mc_clk`` reset, sampled by a two-flop synchronizer, and the
+       crossing waiver names that structure.
+     - The proof of ``formal/reset_pulse`` that every low pulse on a reset
+       synchronizer's asynchronous clear spans an edge of its clock, with
+       pins no shorter than their minimums: release 1.5 fails it on both
+       tops, the RTL passes it unbounded on both, and the copy with the
+       gated pins fails (formal notes, section 9).
+   * - F4
+     - An APB read is performed at ``core_clk`` edge t0 and ``core_rst_n``
+       is asserted about two ``pclk`` cycles later. The reset clears the
+       read data and sets the error word while the ``pclk`` side may load
+       both at an unrelated edge, so PRDATA can mix the register's bits with
+       zeros and PSLVERR can be low or metastable. The reset's own toggle
+       change could also be taken as an answer.
+     - serious
+     - The response words change only with an answer and keep their value
+       through a core reset. The ``pclk`` side sends its view of the core's
+       alive flag back, and a core reset clears the response toggle only
+       after that view has fallen. The ``pclk`` side takes an answer only
+       while it sees the core alive. Access latency is unchanged.
+     - The proof of ``formal/apb_response`` with a synchronizer model that
+       may resolve one edge late: release 1.5 fails at step 101, the RTL
+       passes to depth 160, and copies that load the words in reset or clear
+       the toggle early fail (formal notes, section 10). The bench's reset
+       test keeps its longest access at 16 ``pclk`` cycles.

@@ -154,7 +154,8 @@ Ports        Chain                        Holds first
 0            top ``core_clk`` chain 0     core reset synchronizer
 1 to 5       top ``core_clk`` chains 1-5
 6            top ``mc_clk`` chain         ``mc_clk`` reset synchronizer,
-                                          then epoch reset synchronizer
+                                          then the core reset's
+                                          synchronizer in ``mc_clk``
 7            top ``pclk`` chain           ``pclk`` reset synchronizer
 8+4c+k       ``u_cluster<c>`` chain k     k = 0 to 2 ``core_clk``
 11+4c        ``u_cluster<c>`` chain 3     ``port_clk`` reset synchronizer
@@ -272,11 +273,15 @@ APB                 ``presetn``: PREADY low; core reset:            after ``pres
 
 The APB slave acts on the access phase (PSEL and PENABLE high). An access
 whose access phase begins while the slave is still in its own reset waits with
-PREADY low and completes normally when the slave leaves reset. An access that
-is waiting for the crossing when the ``pclk`` side sees the core go into
-reset ends with PSLVERR, and any write it made is cleared by the core reset.
-An access in flight when ``presetn`` asserts either takes effect once or not
-at all, and the order is free.
+PREADY low and completes normally when the slave leaves reset. An access
+caught by a core reset ends in one of two ways. If the core answered it and
+the ``pclk`` side sees the answer before it sees the core go into reset, the
+access completes normally with the register's value. Otherwise it ends with
+PSLVERR and PRDATA 0. A write that took effect is cleared by the core reset.
+The response words never change while the ``pclk`` side can take them, and
+the reset itself is never taken as an answer, so PRDATA is never a mixture of
+the two outcomes. An access in flight when ``presetn`` asserts either takes
+effect once or not at all, and the order is free.
 
 5 Registers
 ===========
@@ -456,7 +461,8 @@ Epoch change during a reissue walk
 Tag errors close together
   Each is dropped and counted. Only the first requests an epoch advance, and
   the others merge into that request until the core sees it acknowledged, so
-  the epoch advances once.
+  the epoch advances once. Specification section 9.3 gives the window in
+  ``mc_clk`` cycles.
 
 Tag error around an ``mc_clk`` reset
   An advance request that is outstanding when the ``mc_clk`` side is reset is
@@ -473,8 +479,13 @@ Two resets together
   Each side restarts only when it is out of reset and sees the other side
   alive, so overlapping resets end in the state of the later release. Core
   and ``mc_clk`` resets together clear the epoch, and it advances once when
-  the ``mc_clk`` side leaves reset, so it is 1 in either order. Core and port resets together leave the cluster in drop mode from the
-  core's release until the port's release is seen.
+  the ``mc_clk`` side leaves reset, so STATUS reads epoch 1 afterwards in
+  either order and at any overlap, whatever the epoch was. Resets that
+  overlap at the pins are always joint, and so is a core reset released up to
+  one ``mc_clk`` cycle, and at some phases up to three, before the ``mc_clk``
+  reset is asserted (specification, section 10.3). Core and port resets
+  together leave the cluster in drop mode from the core's release until the
+  port's release is seen.
 
 8 Derivative top pbuf_top_2p
 ============================
@@ -493,9 +504,10 @@ base's in cycles, and so is the latency from a return's check to
 The top's ports and registers behave as the base's, and only the timing of
 ``mcr_credit`` differs, for the better. The ID register reads the same value,
 so software cannot tell the two tops apart. The block's part of the return
-credit loop stays at 13 cycles at any order of banks while every notice queue
-has at least five free places, where the base's loop grows with every cell
-that waits for its bank's writer.
+credit loop, counted as in specification section 15.4, stays at 13 cycles at
+most (12 unless the ``core_clk`` and ``mc_clk`` edges coincide) at any order
+of banks while every notice queue has at least five free places, where the
+base's loop grows with every cell that waits for its bank's writer.
 
 The following requests meet differently in the derivative, and every other
 case of section 7 applies unchanged.

@@ -281,7 +281,14 @@ the read words to the clusters (section 7).
 
 ``pbuf_regs`` is the APB4 slave on ``pclk``. It passes each access to the
 register file on ``core_clk`` through a toggle handshake, and an access
-completes within 16 ``pclk`` cycles while the core is running.
+completes within 16 ``pclk`` cycles while the core is running. The core
+answers with a toggle change and two response words (read data and error),
+which the ``pclk`` side loads when its synchronized toggle shows the change
+while it sees the core alive. The words change only with an answer and keep
+their value through a core reset. The ``pclk`` side sends its view of the
+core's alive flag back to the core, and a core reset clears the response
+toggle only after that view has fallen, so the ``pclk`` side has already
+failed a waiting access and never takes the reset's change as an answer.
 
 ``pbuf_desc_pipe`` passes the 320-bit descriptor bus from west to east
 through exactly two registers, with no reset.
@@ -548,13 +555,16 @@ the bit clear, is dropped by check 3 and never reaches the pool.
 ---------
 
 The epoch is a 4-bit count in the ``mc_clk`` domain. It keeps its value
-through a reset of either side alone. It has a reset synchronizer of its
-own in the ``mc_clk`` domain, whose input is asserted only while
-``core_rst_n`` and ``mc_rst_n`` are asserted together, and only that reset
-clears it. The epoch advances by one in each of the following cases.
+through a reset of either side alone and is cleared only by the joint
+reset. The core reset has a second reset synchronizer in the ``mc_clk``
+domain, and the joint reset is the overlap of its output with the
+``mc_clk`` side's own synchronized reset. A two-flop synchronizer samples
+that overlap, so every epoch register takes the joint reset in the same
+cycle however short the overlap is, and no gate combines the reset pins.
+The epoch advances by one in each of the following cases.
 
 * The ``mc_clk`` side sees the core reset asserted, while it is out of its
-  own reset.
+  own reset, unless that core reset began before a joint reset ended.
 * The ``mc_clk`` side leaves its own reset.
 * The ``mc_clk`` side grants an epoch-advance request of the core.
 
@@ -573,12 +583,20 @@ request together with the core's alive flag, is counted as the reset and not
 as a request. While it sees the core side not alive it follows the request
 with its acknowledge and does not advance. During its own reset it keeps the
 acknowledge, so a request that is outstanding then is granted after the
-reset, and none is lost. A burst of tag errors advances the epoch once.
+reset, and none is lost. The joint reset sets the acknowledge to the request
+that it sees, so a request made before the core reset is never granted after
+it. A burst of tag errors advances the epoch once. Two tag errors whose cells
+the input register takes up to 6 ``mc_clk`` cycles apart, or up to 7 when the
+``core_clk`` and ``mc_clk`` edges coincide, make one advance, and errors
+further apart make one each. These windows were measured on both tops at
+``mc_clk`` phases of 0 to 999 ps with the return port bench (``make
+return-merge-window``), and release 1.5 gives the same.
 
 The core sees the epoch through a 4-bit Gray-code synchronizer, and each
-advance changes one bit. Only the joint reset can change several bits, and
-the core is then in reset itself. Every fetch request carries the core's
-view.
+advance changes one bit. Only the joint reset can change several bits. The
+core is then in reset, or leaves it while the ``mc_clk`` side is still in
+reset, so grants are paused and no fetch request carries a view taken while
+the bits change. Every fetch request carries the core's view.
 
 9.4 Reissue walk
 ----------------
@@ -691,8 +709,10 @@ phase). The following table derives each minimum.
 ================= ========================================================== ========== =====================
 Reset             Longest path that the reset must clear                     Needed     Minimum
 ================= ========================================================== ========== =====================
-``core_rst_n``    core flops reset (3 ns), ``pclk`` side sees it (30 ns),    43 ns      64 ``core_clk`` cycles
-                  aborts its access and clears its toggle (10 ns)
+``core_rst_n``    core flops reset (3 ns), ``pclk`` side sees it and fails   57 ns      64 ``core_clk`` cycles
+                  its access (30 ns), core sees that and clears the response
+                  toggle (4 ns), toggle reaches the ``pclk`` side before the
+                  core's release can (20 ns)
 ``mc_rst_n``      ``mc_clk`` flops reset (2 ns), core sees the side not      6 ns       32 ``mc_clk`` cycles
                   alive (3 ns) and clears its read pointers (1 ns)
 ``port_rst_n[i]`` port flops reset (2.4 ns), core sees the side not alive    6.4 ns     32 ``port_clk`` cycles
@@ -711,10 +731,18 @@ Resets may overlap in any order. Each side restarts when it is out of reset
 and sees the other alive, so overlapping resets end in the same state as the
 later one alone. When the core and ``mc_clk`` resets overlap, the epoch is
 cleared and then advances once when the ``mc_clk`` side leaves reset, so it
-ends at 1 in either order. The core reset is not counted, because the
-``mc_clk`` side counts a core reset only while it is out of its own reset.
-The clear is correct because the controller has discarded every old request
-and the core restarts.
+ends at 1 in either order and at any overlap. The joint condition is judged
+on the two resets as synchronized in ``mc_clk``, where the core reset is
+asserted at once and released at the second or third ``mc_clk`` edge after
+its pin. Resets that overlap at the pins are therefore always joint, and so
+is a core reset released at its pin up to one ``mc_clk`` cycle, and at some
+phases up to three, before the ``mc_clk`` reset is asserted. The core reset
+is not counted. If it began
+before the joint reset ended, the ``mc_clk`` side marks it and ignores its
+alive flag's fall even when that falls after the side has left reset. The
+mark ends once the side sees the core out of reset and alive, so the next
+core reset alone advances the epoch again. The clear is correct because the
+controller has discarded every old request and the core restarts.
 
 Sixteen epoch advances alias the epoch. The chip must keep the controller's
 longest drain time between any sixteen consecutive advances, whatever their
@@ -859,8 +887,9 @@ Each reset synchronizer enters its domain's chain through a scan mux in front
 of its first stage, because the kit's scan flops have no asynchronous reset.
 Its two stages are chained in stage order at the head of the chain: the core
 synchronizer on top chain 0, the ``mc_clk`` one on chain 6, the ``pclk`` one
-on chain 7, and each port synchronizer on its partition's chain 3. The epoch
-reset synchronizer (section 9.3) follows the ``mc_clk`` one on chain 6. The
+on chain 7, and each port synchronizer on its partition's chain 3. The core
+reset's synchronizer in ``mc_clk`` (section 9.3) follows the ``mc_clk`` one on
+chain 6. The
 remaining flops are stitched by location between the synchronizers and
 ``scan_out``. At the top, once the clock trees are built, each domain's
 flops are stitched again in the order of a walk down that domain's tree
@@ -1030,20 +1059,34 @@ cycles.
 
 The memory controller holds 32 credits and sends one cell per credit. At one
 cell per cycle the credits cover a loop of 32 cycles. The block's part of the
-loop is planned as follows, in cycles of 1 ns.
+loop is counted from the ``mc_clk`` edge at which the input register takes a
+cell to the edge at which the controller takes the ``mcr_credit`` pulse that
+returns its credit. Its steps are the following, in cycles of 1 ns, when the
+``core_clk`` and ``mc_clk`` edges coincide, so that the first stage of each
+crossing takes a full cycle.
 
-======================================================== ======
-Step                                                     Cycles
-======================================================== ======
-``mcr_*`` input register                                 1
-return SRAM write and write pointer register             2
-write pointer synchronizer into ``core_clk``             3
-read decision and SRAM read                              2
-checks and credit indication                             1
-synchronizer into ``mc_clk``                             3
-``mcr_credit`` output register                           1
-Block's part of the loop                                 13
-======================================================== ======
+=========================================================================== ======
+Step                                                                        Cycles
+=========================================================================== ======
+write pointer register, with the return SRAM write                          1
+write pointer synchronizer into ``core_clk``, two stages                    2
+delay against torn pointer samples (``write_delay1_q``, ``write_delay2_q``) 2
+write pointer seen (``write_seen_q``)                                       1
+read decision, read pointer register and SRAM read                          1
+read pointer synchronizer into ``mc_clk``, two stages                       2
+delay against torn pointer samples (``read_delay1_q``, ``read_delay2_q``)   2
+owed count and ``mcr_credit`` output register (``owed_q``, ``credit_q``)    1
+controller's register that takes ``mcr_credit``                             1
+Block's part of the loop                                                    13
+=========================================================================== ======
+
+At any other phase the two crossings together take one cycle less, and the
+loop is 12 cycles. The output register is loaded from the owed count with the
+credits of its own cycle included, so a read seen by the ``mc_clk`` side
+returns its credit at the next edge. The credit follows the read whatever the
+entry's checks decide. The return port bench measures 13 cycles at
+coinciding edges and 12 at phases of 1 to 999 ps on both tops, with every
+credit returned once (``make return-port``).
 
 This leaves 19 cycles for the controller between receiving a credit and
 presenting the next cell. The 32 credits also fit the return FIFO's worst
@@ -1523,10 +1566,11 @@ file.
 -------------
 
 The steps of the return credit loop are those of section 15.4, so the
-block's part of the loop is 13 cycles and the controller keeps 19 cycles
-between receiving a credit and presenting the next cell. The writer takes an
-entry in every cycle, so no cell waits in its bank queue for the pool, and
-the 13 cycles hold at any order of banks while every notice queue has room.
+block's part of the loop is 13 cycles at most and the controller keeps 19
+cycles between receiving a credit and presenting the next cell. The writer
+takes an entry in every cycle, so no cell waits in its bank queue for the
+pool, and the 13 cycles hold at any order of banks while every notice queue
+has room.
 The loop grows only while a bank is held (section 17.6), by the cycles of
 the hold. The workload's credit check must pass with seeds 1 to 12 in both
 simulators, with the throughput figure of section 15.1 at 1,000.
