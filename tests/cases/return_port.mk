@@ -85,7 +85,8 @@ return-merge-window: $(RETURN_BUILD)/pbuf_top/return_port.f $(RETURN_BUILD)/pbuf
 
 # A credit pulse formed from the owed count alone, one cycle later, must fail
 # the loop limit at aligned edges. A joint reset that marks no core reset
-# must leave the epoch above 1 with the mc_clk reset first.
+# must leave the epoch above 1 with the mc_clk reset first, and so must one
+# that clears the acknowledge whatever request it sees.
 RETURN_BROKEN := $(RETURN_BUILD)/broken
 
 return-port-broken: $(RETURN_BUILD)/pbuf_top/return_port.f
@@ -113,3 +114,14 @@ return-port-broken: $(RETURN_BUILD)/pbuf_top/return_port.f
 	  if ! grep -q '^BENCH FAIL' $(RETURN_BROKEN)/no_mark.log || ! grep -q '^FAIL joint reset: mc_clk reset first' $(RETURN_BROKEN)/no_mark.log; then \
 	    echo "return-port-broken: FAIL, the bench passed a joint reset that counts the core reset"; exit 1; fi; \
 	  echo "no mark: failed as expected: $$(grep -m1 '^FAIL joint reset' $(RETURN_BROKEN)/no_mark.log)"
+	sed 's/^      advance_ack_q       <= request_delay2_q;$$/      advance_ack_q       <= 1'"'"'b0;/' \
+	  rtl/top/pbuf_return.sv > $(RETURN_BROKEN)/pbuf_return_ack_clear.sv
+	! cmp -s rtl/top/pbuf_return.sv $(RETURN_BROKEN)/pbuf_return_ack_clear.sv \
+	  || { echo "return-port-broken: acknowledge edit not applied"; exit 1; }
+	sed 's#^\(\./\)*rtl/top/pbuf_return.sv$$#$(RETURN_BROKEN)/pbuf_return_ack_clear.sv#' \
+	  $(RETURN_BUILD)/pbuf_top/return_port.f > $(RETURN_BROKEN)/ack_clear.f
+	$(call run_sim,$(RETURN_BROKEN)/ack_clear.f,return_port_tb,1,+test=joint_reset +mc_phase_ps=0) \
+	  > $(RETURN_BROKEN)/ack_clear.log 2>&1; \
+	  if ! grep -q '^BENCH FAIL' $(RETURN_BROKEN)/ack_clear.log || ! grep -q '^FAIL joint reset: mc_clk reset first' $(RETURN_BROKEN)/ack_clear.log; then \
+	    echo "return-port-broken: FAIL, the bench passed a joint reset that clears the acknowledge"; exit 1; fi; \
+	  echo "acknowledge cleared: failed as expected: $$(grep -m1 '^FAIL joint reset' $(RETURN_BROKEN)/ack_clear.log)"

@@ -295,28 +295,41 @@ module return_port_tb;
   endtask
 
   // The mc_clk reset lasts 33 cycles and the core reset 65. The later reset
-  // is asserted LEAD before the earlier one is released at the pin.
+  // is asserted LEAD before the earlier one is released at the pin, or after
+  // it for a negative LEAD, which is still joint up to one mc_clk cycle.
   task automatic joint_reset(bit core_first, realtime lead);
     if (core_first) begin
       @(posedge core_clk);
       #0.05;
-      core_rst_n = 1'b0;
-      #(CORE_RESET * PERIOD - lead);
-      mc_rst_n = 1'b0;
-      #(lead);
-      core_rst_n = 1'b1;
-      #(MC_RESET * PERIOD - lead);
-      mc_rst_n = 1'b1;
+      fork
+        begin
+          core_rst_n = 1'b0;
+          #(CORE_RESET * PERIOD);
+          core_rst_n = 1'b1;
+        end
+        begin
+          #(CORE_RESET * PERIOD - lead);
+          mc_rst_n = 1'b0;
+          #(MC_RESET * PERIOD);
+          mc_rst_n = 1'b1;
+        end
+      join
     end else begin
       @(posedge mc_clk);
       #0.05;
-      mc_rst_n = 1'b0;
-      #(MC_RESET * PERIOD - lead);
-      core_rst_n = 1'b0;
-      #(lead);
-      mc_rst_n = 1'b1;
-      #(CORE_RESET * PERIOD - lead);
-      core_rst_n = 1'b1;
+      fork
+        begin
+          mc_rst_n = 1'b0;
+          #(MC_RESET * PERIOD);
+          mc_rst_n = 1'b1;
+        end
+        begin
+          #(MC_RESET * PERIOD - lead);
+          core_rst_n = 1'b0;
+          #(CORE_RESET * PERIOD);
+          core_rst_n = 1'b1;
+        end
+      join
     end
     repeat (SETTLE_CYCLES) @(posedge core_clk);
   endtask
@@ -361,9 +374,16 @@ module return_port_tb;
     end
   endtask
 
-  // Joint resets in both orders, each lead and each start epoch
+  // Joint resets in both orders, each lead and each start epoch. A negative
+  // lead asserts the later reset after the earlier one's release, which is
+  // still joint while that release has not passed the second mc_clk edge
+  // after the pin. The mc_clk reset is released 50 ps after an mc_clk edge,
+  // so its gap may reach 1.8 ns at any phase. The core reset is released 50
+  // ps after a core_clk edge, so its gap stays under one mc_clk cycle.
   task automatic test_joint_reset();
-    realtime leads [6] = '{0.2, 0.4, 0.6, 0.8, 1.0, 1.2};
+    realtime mc_first_leads [12]  = '{0.2, 0.4, 0.6, 0.8, 1.0, 1.2, -0.2, -0.5, -0.8, -1.2, -1.5, -1.8};
+    realtime core_first_leads [9] = '{0.2, 0.4, 0.6, 0.8, 1.0, 1.2, -0.2, -0.5, -0.8};
+    realtime leads [$];
     int      reached;
     int      after;
     int      cases;
@@ -371,6 +391,16 @@ module return_port_tb;
     cases = 0;
     good  = 0;
     for (int order = 0; order < 2; order++) begin
+      leads.delete();
+      if (order == 1) begin
+        foreach (core_first_leads[i]) begin
+          leads.push_back(core_first_leads[i]);
+        end
+      end else begin
+        foreach (mc_first_leads[i]) begin
+          leads.push_back(mc_first_leads[i]);
+        end
+      end
       for (int start = 1; start <= 3; start++) begin
         foreach (leads[i]) begin
           raise_epoch(start, reached);
