@@ -737,10 +737,12 @@ both tops by working the failing cases through them.
        not counted. The mark ends once the ``mc_clk`` side sees the core
        out of reset and alive, so the next core reset alone still advances
        the epoch (sections 9.3 and 10.3).
-     - The return port bench's joint reset test, both orders, six leads and
-       three start epochs at phases 0 and 370 ps on both tops: release 1.5
-       ends at epoch 1 in 18 of 36 cases, the RTL in 36 of 36. A copy that
-       never sets the mark fails it.
+     - The return port bench's joint reset test, both orders, the report's
+       six leads of 0.2 to 1.2 ns and gaps of up to 0.8 ns (1.8 ns with the
+       ``mc_clk`` reset first), three start epochs, at phases 0 and 370 ps on
+       both tops: release 1.5 ends at epoch 1 in 18 of the 36 cases with
+       leads, the RTL in all 63 cases. A copy that never sets the mark fails
+       it.
    * - F3b
      - As F3a with the advance request seen as 1 by the ``mc_clk`` side.
        The joint reset clears the acknowledge to 0, and the stale request is
@@ -748,8 +750,9 @@ both tops by working the failing cases through them.
        epoch 3.
      - serious
      - The joint reset loads the acknowledge with the request that it sees.
-     - The same joint reset test, whose start epochs 2 and 3 leave the
-       request at 1 and 0.
+     - The same joint reset test, whose start epoch 2 leaves the request
+       at 1. A copy that clears the acknowledge fails it with the ``mc_clk``
+       reset first and gaps of 1.2 and 1.8 ns.
    * - F3c
      - The joint condition gated the two raw reset pins into the
        asynchronous clear of the epoch's synchronizer. A release of one

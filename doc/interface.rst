@@ -481,11 +481,11 @@ Two resets together
   and ``mc_clk`` resets together clear the epoch, and it advances once when
   the ``mc_clk`` side leaves reset, so STATUS reads epoch 1 afterwards in
   either order and at any overlap, whatever the epoch was. Resets that
-  overlap at the pins are always joint, and so is a core reset released up to
-  one ``mc_clk`` cycle, and at some phases up to three, before the ``mc_clk``
-  reset is asserted (specification, section 10.3). Core and port resets
-  together leave the cluster in drop mode from the core's release until the
-  port's release is seen.
+  overlap at the pins are always joint, and so are resets less than one
+  ``mc_clk`` cycle apart, or up to two or three at some phases
+  (specification, section 10.3). Core and port resets together leave the
+  cluster in drop mode from the core's release until the port's release is
+  seen.
 
 8 Derivative top pbuf_top_2p
 ============================

@@ -732,12 +732,13 @@ and sees the other alive, so overlapping resets end in the same state as the
 later one alone. When the core and ``mc_clk`` resets overlap, the epoch is
 cleared and then advances once when the ``mc_clk`` side leaves reset, so it
 ends at 1 in either order and at any overlap. The joint condition is judged
-on the two resets as synchronized in ``mc_clk``, where the core reset is
-asserted at once and released at the second or third ``mc_clk`` edge after
-its pin. Resets that overlap at the pins are therefore always joint, and so
-is a core reset released at its pin up to one ``mc_clk`` cycle, and at some
-phases up to three, before the ``mc_clk`` reset is asserted. The core reset
-is not counted. If it began
+on the two resets as synchronized in ``mc_clk``, where each is asserted at
+once and released at the second ``mc_clk`` edge after its pin, or the third
+if a synchronizer stage resolves late. That edge comes more than one and at
+most two cycles after the pin. Resets that overlap at the pins are therefore
+always joint, and so is a reset asserted after the other's release at the
+pin but before that release reaches its second edge. The core reset is not
+counted. If it began
 before the joint reset ended, the ``mc_clk`` side marks it and ignores its
 alive flag's fall even when that falls after the side has left reset. The
 mark ends once the side sees the core out of reset and alive, so the next
