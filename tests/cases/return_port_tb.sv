@@ -334,6 +334,15 @@ module return_port_tb;
     repeat (SETTLE_CYCLES) @(posedge core_clk);
   endtask
 
+  task automatic core_reset_alone();
+    @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b0;
+    #(CORE_RESET * PERIOD);
+    core_rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+  endtask
+
   // Tag errors far apart, each advancing the epoch once. An epoch above the
   // target is first brought back by a reset of every pin at once.
   task automatic raise_epoch(int target, output int reached);
@@ -414,17 +423,28 @@ module return_port_tb;
           cases++;
           $display("joint reset, %s first, lead %.1f ns, epoch %0d before: epoch %0d after",
                    order == 1 ? "core" : "mc_clk", leads[i], start, after);
-          if (after == 1) begin
-            good++;
-          end else begin
+          if (after != 1) begin
             failures++;
             $display("FAIL joint reset: %s reset first, lead %.1f ns, epoch %0d before, epoch %0d after, expected 1",
                      order == 1 ? "core" : "mc_clk", leads[i], start, after);
+            continue;
+          end
+
+          // The next core reset alone advances the epoch once
+          core_reset_alone();
+          read_epoch(after);
+          if (after == 2) begin
+            good++;
+          end else begin
+            failures++;
+            $display("FAIL joint reset: %s reset first, lead %.1f ns, epoch %0d after the next core reset alone, expected 2",
+                     order == 1 ? "core" : "mc_clk", leads[i], after);
           end
         end
       end
     end
-    $display("joint reset at mc_clk phase %0d ps: %0d of %0d cases end at epoch 1", mc_phase_ps, good, cases);
+    $display("joint reset at mc_clk phase %0d ps: %0d of %0d cases end at epoch 1, and at 2 after the next core reset",
+             mc_phase_ps, good, cases);
   endtask
 
   // Two tag errors GAP mc_clk cycles apart, for each gap: the largest gap
