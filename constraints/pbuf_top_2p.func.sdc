@@ -190,8 +190,9 @@ for {set chain 0} {$chain < 40} {incr chain} {
 # Asynchronous inputs and crossings
 # ----------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and released through a synchronizer in its own domain, so only its wire
-# delay to the synchronizer is bounded, within one period of the fastest clock; its hold check has no meaning.
+# Each reset is asserted asynchronously and released through a synchronizer in its own domain, the core reset also
+# through one in mc_clk for the epoch's joint reset, so only its wire delay to the synchronizer is bounded, within
+# one period of the fastest clock; its hold check has no meaning.
 set reset_ports [get_ports {core_rst_n mc_rst_n presetn port_rst_n*}]
 set_max_delay 1000.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
@@ -204,8 +205,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mc_clk]
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks mc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks core_clk]
 
-# The APB access crosses to the register file by a toggle handshake whose request and data are held until the
-# acknowledge returns, so one core_clk period bounds each path in both directions.
+# The APB access crosses to the register file by a toggle handshake whose request and response words are still
+# whenever the other side can take them, so one core_clk period bounds each path in both directions.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
