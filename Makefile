@@ -6,11 +6,14 @@ include flow/flow.mk
 include tb/sim.mk
 include tests/cases/notice_fill.mk
 include tests/cases/scan_exit.mk
+include tests/cases/return_port.mk
 include formal/model.mk
 include formal/fetch_seq/fetch_seq.mk
 include formal/return_repeat/return_repeat.mk
 include formal/notice_hold/notice_hold.mk
 include formal/pool_gating/pool_gating.mk
+include formal/reset_pulse/reset_pulse.mk
+include formal/apb_response/apb_response.mk
 -include signoff/checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -165,10 +168,12 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 .PHONY: $(CI_PARTS)
 
 # The parts share no files, so they run side by side. The proofs of the fetch
-# unit and of the derivative's return read side and notice queues, the notice
-# queue fill bench and the scan exit bench run before them.
+# unit, of the derivative's return read side and notice queues, of the top's
+# reset clears and of the APB response, the notice queue fill bench, the scan
+# exit bench and the return port benches run before them.
 ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold formal-notice-hold-broken \
-    formal-pool-gating formal-pool-gating-broken notice-fill notice-fill-coverage notice-fill-broken \
+    formal-pool-gating formal-pool-gating-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
+    formal-apb-response-broken notice-fill notice-fill-coverage notice-fill-broken return-port return-port-broken \
     scan-exit scan-exit-broken
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 

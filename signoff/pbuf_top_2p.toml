@@ -161,15 +161,15 @@ reason = "APB and epoch-advance handshake toggles, the Gray-coded epoch and the 
 scheme = "reset"
 modes  = ["func"]
 from   = ["mc_rst_n"]
-to     = ["u_epoch_reset_sync.stage1_q", "u_epoch_reset_sync.stage2_q", "u_mc_reset_sync.stage1_q", "u_mc_reset_sync.stage2_q"]
-reason = "the controller reset is asserted asynchronously and released through its synchronizers"
+to     = ["u_mc_reset_sync.stage1_q", "u_mc_reset_sync.stage2_q"]
+reason = "the controller reset is asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_epoch_reset_sync.stage1_q", "u_epoch_reset_sync.stage2_q"]
-reason = "the core reset is asserted asynchronously and released through its synchronizer; with the controller reset it also clears the epoch"
+reason = "the core reset is asserted asynchronously and released through a synchronizer in core_clk and one in mc_clk. The epoch's joint reset is the overlap of the mc_clk synchronizer's output and the synchronized controller reset, sampled by a two-flop synchronizer in mc_clk, so no gate combines the reset pins"
 
 [[crossing]]
 scheme = "reset"
@@ -180,14 +180,14 @@ reason = "the APB reset is asserted asynchronously and released through its sync
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_regs.core_alive_q", "u_regs.u_apb_slave.pclk_alive_q", "u_return.core_alive_q", "u_return.mc_alive_q"]
-reason = "alive flags of each side of the APB crossing and the return FIFO, each into a two-flop synchronizer"
+from   = ["u_regs.core_alive_q", "u_regs.u_apb_slave.pclk_alive_q", "u_regs.u_apb_slave.u_core_sync.sync_stage2_q", "u_return.core_alive_q", "u_return.mc_alive_q"]
+reason = "alive flags of each side of the APB crossing and the return FIFO, and the pclk side's view of the core's flag sent back to the core, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.response_error_q", "u_regs.response_rdata_q"]
 to     = ["u_regs.u_apb_slave.slverr_q", "u_regs.u_apb_slave.rdata_q"]
-reason = "APB response held in the core domain and taken only after the synchronized response toggle shows it"
+reason = "APB response words change only when the core answers a request that the pclk side sent and is waiting on, and are taken only after the synchronized response toggle shows that answer while the core is seen alive. A core reset keeps the words and changes the toggle only after the pclk side has seen the core go down, so that change is never taken as an answer"
 
 [[crossing]]
 scheme = "qualified"
