@@ -590,7 +590,7 @@ the input register takes up to 6 ``mc_clk`` cycles apart, or up to 7 when the
 ``core_clk`` and ``mc_clk`` edges coincide, make one advance, and errors
 further apart make one each. These windows were measured on both tops at
 ``mc_clk`` phases of 0 to 999 ps with the return port bench (``make
-return-merge-window``), and release 1.5 gives the same.
+return-merge-window``).
 
 The core sees the epoch through a 4-bit Gray-code synchronizer, and each
 advance changes one bit. Only the joint reset can change several bits. The
