@@ -784,6 +784,7 @@ both tops by working the failing cases through them.
        while it sees the core alive. Access latency is unchanged.
      - The proof of ``formal/apb_response`` with a synchronizer model that
        may resolve one edge late: release 1.5 fails at step 101, the RTL
-       passes to depth 160 and unbounded, and copies that load the words in
-       reset or clear the toggle early fail (formal notes, section 10). The bench's reset
+       passes to depth 160, and copies that load the words in reset or clear
+       the toggle early fail (formal notes, section 10). The unbounded run
+       is not established. The bench's reset
        test keeps its longest access at 16 ``pclk`` cycles.

@@ -18,9 +18,8 @@ formal-apb-response: $(addprefix formal-apb-response-,$(APB_RESPONSE_RUNS) $(APB
 
 formal-apb-response-broken: $(addprefix formal-apb-response-,$(APB_RESPONSE_BROKEN))
 
-# About 11 minutes on this machine
 formal-apb-response-unbounded:
-	$(MAKE) --no-print-directory formal-apb-response-pdr APB_RESPONSE_TIMEOUT=1800
+	$(MAKE) --no-print-directory formal-apb-response-pdr APB_RESPONSE_TIMEOUT=3600
 
 # ----------------------------------------------------------------------------
 # Broken copies
