@@ -17,6 +17,7 @@ module fetch_seq_miter
   input  logic [1:0]             pick_avail,
   input  logic [4:0]             pick_cover,
   input  logic [SEQ_BITS-1:0]    pick_seq,
+  input  logic [4:0]             pick_slot,
   input  logic                   entry_valid,
   input  logic [QUEUE_BITS-1:0]  entry_queue,
   input  logic                   entry_covered,
@@ -24,6 +25,8 @@ module fetch_seq_miter
   input  logic                   head_valid,
   input  logic                   head_covered,
   input  logic [QUEUE_BITS-1:0]  head_queue,
+  input  logic [4:0]             head,
+  input  logic [31:0]            places_full,
   input  logic [OP_BITS-1:0]     op_used,
   input  logic                   grant_valid,
   input  logic [5:0]             grant_block,
@@ -110,13 +113,16 @@ module fetch_seq_miter
     .pick_avail       (pick_avail),
     .pick_cover       (pick_cover),
     .pick_seq         (pick_seq),
+    .pick_slot        (pick_slot),
     .entry_valid      (entry_valid),
     .entry_queue      (entry_queue),
     .entry_covered    (entry_covered),
     .entry_more       (entry_more),
+    .head             (head),
     .head_valid       (head_valid),
     .head_covered     (head_covered),
     .head_queue       (head_queue),
+    .places_full      (places_full),
     .op_used          (op_used),
     .grant_valid      (grant_valid),
     .grant_block      (grant_block),
@@ -190,12 +196,22 @@ module fetch_seq_miter
     end
   end
 
+  // The release has no rule for listed blocks, so the units are compared in
+  // steps in which the picked queue's grant would not be listed: its flag
+  // from the reader is clear and no request of that queue waits for the
+  // reader. This holds with or without a valid pick, because the field
+  // register also loads in reset.
+  always_comb begin
+    assume (!u_revised.listed);
+  end
+
   always_comb begin
     if (armed) begin
       next_seq_equal   : assert (reference_out[65:50] == revised_out[65:50]);
       outputs_equal    : assert (reference_out == revised_out);
       next_seq_field   : assert (next_seq_field_ok);
       registers_equal  : assert (state_match);
+      no_hold          : assert (!u_revised.hold_valid_q);
     end
   end
 

@@ -19,6 +19,7 @@ module cluster_fetch
   input  logic [1:0]             pick_avail,
   input  logic [4:0]             pick_cover,
   input  logic [SEQ_BITS-1:0]    pick_seq,
+  input  logic [4:0]             pick_slot,
 
   // Entry written in this cycle
   input  logic                   entry_valid,
@@ -27,9 +28,13 @@ module cluster_fetch
   input  logic [1:0]             entry_more,
 
   // Head entry
+  input  logic [4:0]             head,
   input  logic                   head_valid,
   input  logic                   head_covered,
   input  logic [QUEUE_BITS-1:0]  head_queue,
+
+  // Queues whose next grant is listed
+  input  logic [31:0]            places_full,
 
   // Pointer operation queue
   input  logic [OP_BITS-1:0]     op_used,
@@ -68,6 +73,10 @@ module cluster_fetch
   localparam int FIELD_BITS = SEQ_BITS + 20 + 4 + 2 + 3 + 3 + QUEUE_BITS;
   localparam int REQUESTS   = 4;
 
+  // A listed pick short of a whole block waits while its first uncovered
+  // departure is this many slots or more from the window head
+  localparam int NEAR_SLOTS = 24;
+
   logic                  fetch_valid_q;
   logic [SHARE_BITS-1:0] share_q;
   logic [SHARE_BITS-1:0] held_q;
@@ -91,6 +100,22 @@ module cluster_fetch
   logic                  late;
   logic [2:0]            deficit_late;
   logic [2:0]            deficit_use;
+  logic [1:0]            avail_use;
+  logic                  whole_use;
+  logic                  whole_count;
+  logic [3:0]            queued_same;
+  logic                  listed;
+  logic [4:0]            pick_distance;
+  logic                  far;
+  logic                  listed_wait;
+  logic                  hold_valid_q;
+  logic [QUEUE_BITS-1:0] hold_queue_q;
+  logic [4:0]            hold_slot_q;
+  logic [4:0]            hold_distance;
+  logic                  hold_match;
+  logic                  hold_earlier;
+  logic                  hold_refusal;
+  logic                  hold_load;
   logic [5:0]            size_early;
   logic [5:0]            size_late;
   logic [2:0]            count;
@@ -143,21 +168,65 @@ module cluster_fetch
   assign late         = entry_valid & (entry_queue == pick_queue) & ~entry_covered;
   assign deficit_late = (pick_deficit == 3'd4) ? 3'd4 : pick_deficit + 3'd1;
   assign deficit_use  = late ? deficit_late : pick_deficit;
+  assign avail_use    = late ? entry_more : pick_avail;
+  assign whole_use    = ({1'b0, deficit_use} + {2'b0, avail_use}) >= 4'd4;
   assign size_early   = fetch_size(pick_deficit, pick_avail, held_low, held_last);
   assign size_late    = fetch_size(deficit_late, entry_more, held_low, held_last);
   assign take         = late ? size_late[5:3] : size_early[5:3];
   assign count        = late ? size_late[2:0] : size_early[2:0];
 
+  // A grant is listed when both places of its queue are taken, counting the
+  // requests of the queue that the reader has not yet taken
+  always_comb begin
+    for (int index = 0; index < REQUESTS; index++) begin
+      queued_same[index] = ({1'b0, 2'(index) - take_ptr_q[1:0]} < waiting)
+                         & (request_queue_q[index] == pick_queue);
+    end
+  end
+
+  assign listed = places_full[pick_queue] | (queued_same != 4'd0);
+
+  // A listed block costs an APPEND and a POP, so a listed pick that would
+  // fetch fewer than four cells waits for more entries of its queue until its
+  // first uncovered departure comes near the head. The last block under the
+  // share serves only the head, which is near.
+  assign pick_distance = pick_slot - head;
+  assign far           = pick_distance >= 5'(NEAR_SLOTS);
+  assign whole_count   = (held_low | (deficit_use == 3'd4)) & whole_use;
+  assign listed_wait   = listed & far & ~whole_count;
+
+  // While a listed pick waits, picks of later departures wait behind it, so
+  // that requests still leave in the order of their first uncovered
+  // departures. An earlier pick, such as one refused for room before, is
+  // never held, since the window head may be waiting for it.
+  assign hold_distance = hold_slot_q - head;
+  assign hold_earlier  = pick_distance < hold_distance;
+  assign hold_match    = ~hold_valid_q | (pick_queue == hold_queue_q) | hold_earlier;
+  assign hold_refusal  = listed_wait & (deficit_use != 3'd0);
+  assign hold_load     = pick_valid & (~hold_valid_q | (pick_queue == hold_queue_q) | (hold_earlier & hold_refusal));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid_q <= 1'b0;
+      hold_queue_q <= '0;
+      hold_slot_q  <= '0;
+    end else if (hold_load) begin
+      hold_valid_q <= hold_refusal;
+      hold_queue_q <= pick_queue;
+      hold_slot_q  <= pick_slot;
+    end
+  end
+
   // The last block under the share serves only the window head
   assign head_match = head_valid & ~head_covered & (head_queue == pick_queue);
-  assign policy_ok  = (deficit_use != 3'd0) & ~held_full & (~held_last | head_match);
+  assign policy_ok  = (deficit_use != 3'd0) & ~held_full & (~held_last | head_match) & ~listed_wait;
 
   // The counters of the queue in the fetch register change only at the end of this cycle
   assign stale = fetch_valid_q & (fetch_queue == pick_queue);
 
   // Room for an append of every request not yet taken, this one and one release
   assign op_room = ({1'b0, op_used} + (OP_BITS+1)'(reserved) + (OP_BITS+1)'(2)) <= (OP_BITS+1)'(OP_DEPTH);
-  assign accept  = pick_valid & ~stale & ~requests_full & op_room & policy_ok;
+  assign accept  = pick_valid & ~stale & ~requests_full & op_room & policy_ok & hold_match;
 
   // ==========================================================================
   // Fetch request register

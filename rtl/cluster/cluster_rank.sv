@@ -19,9 +19,10 @@ module cluster_rank
   input  logic [QUEUE_BITS-1:0]         requested_queue,
   input  logic                          pick_open,
 
-  // Ranked queue
+  // Ranked queue and the slot of its first uncovered departure
   output logic                          pick_valid,
-  output logic [QUEUE_BITS-1:0]         pick_queue
+  output logic [QUEUE_BITS-1:0]         pick_queue,
+  output logic [4:0]                    pick_slot
 );
 
   logic [WINDOW-1:0]     in_fetch;
@@ -34,8 +35,10 @@ module cluster_rank
   logic [WINDOW-1:0]     first_upper;
   logic [WINDOW-1:0]     chosen;
   logic [QUEUE_BITS-1:0] chosen_queue;
+  logic [4:0]            chosen_slot;
   logic                  pick_valid_q;
   logic [QUEUE_BITS-1:0] pick_queue_q;
+  logic [4:0]            pick_slot_q;
 
   // Lowest set bit, through a logarithmic prefix OR
   function automatic logic [WINDOW-1:0] lowest_set(input logic [WINDOW-1:0] bits);
@@ -86,8 +89,10 @@ module cluster_rank
 
   always_comb begin
     chosen_queue = '0;
+    chosen_slot  = '0;
     for (int slot = 0; slot < WINDOW; slot++) begin
       chosen_queue = chosen_queue | ({QUEUE_BITS{chosen[slot]}} & slot_queue[slot*QUEUE_BITS +: QUEUE_BITS]);
+      chosen_slot  = chosen_slot | ({5{chosen[slot]}} & 5'(slot));
     end
   end
 
@@ -95,13 +100,16 @@ module cluster_rank
     if (!rst_n) begin
       pick_valid_q <= 1'b0;
       pick_queue_q <= '0;
+      pick_slot_q  <= '0;
     end else begin
       pick_valid_q <= mask_all_q != '0;
       pick_queue_q <= chosen_queue;
+      pick_slot_q  <= chosen_slot;
     end
   end
 
   assign pick_valid = pick_valid_q;
   assign pick_queue = pick_queue_q;
+  assign pick_slot  = pick_slot_q;
 
 endmodule

@@ -53,7 +53,10 @@ module cluster_reader
   input  logic [QUEUE_BITS-1:0] next_resp_queue,
   input  logic [5:0]            next_resp_block,
   output logic [OP_BITS-1:0]    op_used,
-  output logic                  block_freed
+  output logic                  block_freed,
+
+  // Queues whose next grant is listed
+  output logic [31:0]           places_full
 );
 
   // Departure fields: [1:0] index, [7:2] block, [12:8] queue, [13] last cell, [21:14] frame
@@ -74,6 +77,8 @@ module cluster_reader
   logic [QUEUES-1:0]      list_load;
   logic [QUEUES-1:0]      list_clk;
   logic [1:0]             pop_pending_q [QUEUES];
+  logic [2:0]             places_taken [QUEUES];
+  logic [QUEUES-1:0]      places_full_q;
   logic [1:0]             last_index_q [BANK_BLOCKS];
   logic [255:0]           arrived_q;
   logic                   near_ready_q;
@@ -313,6 +318,26 @@ module cluster_reader
     end
   end
 
+  // Both places taken, with this cycle's grant and without this cycle's
+  // finish, so the fetch sees every grant that it no longer holds itself
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      places_taken[queue] = {2'b00, cur_valid_q[queue]} + {2'b00, nxt_valid_q[queue]} + {1'b0, pop_pending_q[queue]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      places_full_q <= '0;
+    end else begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        places_full_q[queue] <= (places_taken[queue] >= 3'd2) | ((places_taken[queue] == 3'd1) & granted[queue]);
+      end
+    end
+  end
+
+  assign places_full = 32'(places_full_q);
+
   // List lengths. A grant never meets a departure update, so at most one
   // list changes in a cycle and one adder serves every queue.
   assign list_len_next = update ? list_len[depart_queue] - 6'd1 : list_len[grant_queue] + 6'd1;
@@ -433,7 +458,7 @@ module cluster_reader
 
   // Places of each queue
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_places
-    wire [2:0] taken = {2'b00, cur_valid_q[queue]} + {2'b00, nxt_valid_q[queue]} + {1'b0, pop_pending_q[queue]};
+    wire [2:0] taken = places_taken[queue];
 
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) taken <= 3'd2);
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(nxt_valid_q[queue]) || (cur_valid_q[queue] || pop_pending_q[queue] == 2'd1));

@@ -92,6 +92,7 @@ module pbuf_cluster
   logic [1:0]                    pick_avail;
   logic [4:0]                    pick_cover;
   logic [SEQ_BITS-1:0]           pick_seq;
+  logic [4:0]                    pick_slot;
   logic [SEQ_BITS-1:0]           fetch_seq_next;
   logic [2:0]                    fetch_take;
   logic [1:0]                    fetch_extra;
@@ -105,6 +106,7 @@ module pbuf_cluster
   logic [2:0]                    op_reserved;
   logic [OP_BITS-1:0]            op_used;
   logic                          block_freed;
+  logic [31:0]                   places_full;
   logic [7:0]                    read_frame;
   logic                          staging_room;
   logic                          port_down;
@@ -189,7 +191,8 @@ module pbuf_cluster
     .requested_queue (requested_queue),
     .pick_open       (pick_open),
     .pick_valid      (pick_valid),
-    .pick_queue      (pick_queue)
+    .pick_queue      (pick_queue),
+    .pick_slot       (pick_slot)
   );
 
   cluster_fetch #(
@@ -204,13 +207,16 @@ module pbuf_cluster
     .pick_avail       (pick_avail),
     .pick_cover       (pick_cover),
     .pick_seq         (pick_seq),
+    .pick_slot        (pick_slot),
     .entry_valid      (entry_valid),
     .entry_queue      (entry_queue),
     .entry_covered    (entry_covered),
     .entry_more       (entry_more),
+    .head             (head),
     .head_valid       (head_valid),
     .head_covered     (head_covered),
     .head_queue       (head_queue),
+    .places_full      (places_full),
     .op_used          (op_used),
     .grant_valid      (grant_valid),
     .grant_block      (grant_block),
@@ -275,7 +281,8 @@ module pbuf_cluster
     .next_resp_queue (next_resp_queue),
     .next_resp_block (next_resp_block),
     .op_used         (op_used),
-    .block_freed     (block_freed)
+    .block_freed     (block_freed),
+    .places_full     (places_full)
   );
 
   cluster_staging u_staging (
