@@ -5,6 +5,7 @@
 include flow/flow.mk
 include tb/sim.mk
 include tests/cases/notice_fill.mk
+include tests/cases/read_slots.mk
 include formal/model.mk
 include formal/fetch_seq/fetch_seq.mk
 include formal/return_repeat/return_repeat.mk
@@ -164,10 +165,11 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 .PHONY: $(CI_PARTS)
 
 # The parts share no files, so they run side by side. The proofs of the fetch
-# unit and of the derivative's return read side and notice queues run before
-# them.
+# unit and of the derivative's return read side and notice queues, and the
+# read slot runs with busy queues, run before them.
 ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold formal-notice-hold-broken \
-    formal-pool-gating formal-pool-gating-broken notice-fill notice-fill-coverage notice-fill-broken
+    formal-pool-gating formal-pool-gating-broken notice-fill notice-fill-coverage notice-fill-broken read-slots \
+    read-slots-broken
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-top-function:

@@ -1,0 +1,108 @@
+# ============================================================================
+# read_slots.mk : read slot figure with busy queues at the top's ports
+# ============================================================================
+
+ifndef run_sim
+include tools/tools.mk
+endif
+
+SLOTS_BUILD   ?= build/read_slots
+SLOTS_SEED    ?= 1
+SLOTS_BENCH   := tests/cases/read_slots_tb.sv tests/cases/read_slots_count.sv
+SLOTS_FETCH   := rtl/cluster/cluster_fetch.sv
+SLOTS_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv models/*.sv designs/*.json) tb/sim.mk \
+                 tb/pbuf_ref_pkg.sv tb/pbuf_sched_model.sv tb/pbuf_mc_model.sv tb/pbuf_mac_model.sv
+
+# Levels, each with its own file list
+SLOTS_LEVELS := pbuf_top pbuf_top_2p
+
+# Runs as LEVEL/QUEUES/TRAFFIC_LATENCY[@FLOOR]. Traffic deep is case (a), one
+# queue per cluster with more = 3, written is case (b) with more = 0, pair
+# takes two queues with more = 0, and spread sends single cells of every
+# queue in turn. A run passes at a figure of 1,000, or at its floor where
+# departures each need a block of their own beyond the latency that such
+# blocks hide, and the floor is release 1.5's figure.
+SLOTS_CI_RUNS  := pbuf_top/32/deep_200 pbuf_top/32/written_100
+SLOTS_ALL_RUNS := $(foreach latency,40 100 150 200,pbuf_top/32/deep_$(latency) pbuf_top/32/written_$(latency)) \
+                  pbuf_top/32/pair_100 pbuf_top/32/pair_150 \
+                  pbuf_top_2p/32/deep_200 pbuf_top_2p/32/written_100 pbuf_top/16/deep_200 pbuf_top/16/written_100 \
+                  pbuf_top/32/spread_60 pbuf_top/32/spread_100@936 pbuf_top/32/spread_140@712 pbuf_top/32/spread_200@532
+
+.PHONY: read-slots read-slots-all read-slots-broken
+
+# A run passes on its last line, BENCH PASS, and exit status 0, since a
+# failed assertion of the RTL may follow a bench verdict of its own
+# $(call slots_verdict,LOG,STATUS)
+slots_verdict = verdict=$$(grep -v '^- ' $(1) | grep -v '^ ' | tail -n 1); \
+                figure=$$(grep -m1 '^FIGURE' $(1) | cut -d' ' -f3); \
+                echo "$(1): figure $${figure:-none}, $$verdict (exit $(2))"; \
+                [ "$$verdict" = "BENCH PASS" ] && [ $(2) -eq 0 ]
+
+# $(call slots_run,SHELL VARIABLE HOLDING A RUN)
+slots_run = name=$${$(1)%@*}; floor=1000; case $$$(1) in *@*) floor=$${$(1)\#*@} ;; esac; \
+            level=$${name%%/*}; point=$${name\#\#*/}; queues=$${name\#*/}; queues=$${queues%%/*}; \
+            traffic=$${point%_*}; latency=$${point\#\#*_}; log=$(SLOTS_BUILD)/$$level/q$${queues}_$$point.log; \
+            $(call run_sim,$(SLOTS_BUILD)/$$level/read_slots.f,read_slots_tb,$(SLOTS_SEED),-GQUEUES=$$queues \
+              +traffic=$$traffic +latency=$$latency +min_figure=$$floor +seed=$(SLOTS_SEED)) > $$log 2>&1
+
+# $(call slots_runs,RUNS)
+slots_runs = @status=0; \
+             for run in $(1); do \
+               $(call slots_run,run); code=$$?; \
+               $(call slots_verdict,$$log,$$code) || status=1; \
+             done; \
+             exit $$status
+
+# ----------------------------------------------------------------------------
+# File lists
+# ----------------------------------------------------------------------------
+
+# The locked bench's file list without its top module and APB master
+# $(call slots_list_rules,LEVEL)
+define slots_list_rules
+
+$(SLOTS_BUILD)/$(1)/read_slots.f: $(SLOTS_SOURCES) $(SLOTS_BENCH)
+	$(MAKE) --no-print-directory -f tb/sim.mk TB_DESIGN=$(1) TB_BUILD=$(SLOTS_BUILD)/$(1) $(SLOTS_BUILD)/$(1)/pbuf_tb.f
+	grep -v '^tb/pbuf_tb.sv$$$$\|^tb/pbuf_apb_master.sv$$$$' $(SLOTS_BUILD)/$(1)/pbuf_tb.f > $$@.tmp
+	printf '%s\n' $(SLOTS_BENCH) >> $$@.tmp
+	mv $$@.tmp $$@
+
+endef
+
+$(foreach level,$(SLOTS_LEVELS),$(eval $(call slots_list_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+read-slots: $(SLOTS_BUILD)/pbuf_top/read_slots.f
+	$(call slots_runs,$(SLOTS_CI_RUNS))
+
+read-slots-all: $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(level)/read_slots.f)
+	$(call slots_runs,$(SLOTS_ALL_RUNS))
+
+# ----------------------------------------------------------------------------
+# Bad inputs, each of which must fail
+# ----------------------------------------------------------------------------
+
+# Returned cells with one data bit flipped must fail the egress check. A fetch
+# unit that never sees a listed grant, and so fetches small listed blocks
+# again, must fail the figure.
+SLOTS_BROKEN := $(SLOTS_BUILD)/broken
+
+read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
+	rm -rf $(SLOTS_BROKEN) && mkdir -p $(SLOTS_BROKEN)
+	$(call run_sim,$<,read_slots_tb,1,+traffic=deep +latency=100 +cycles=1000 +corrupt_data) \
+	  > $(SLOTS_BROKEN)/corrupt.log 2>&1; \
+	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/corrupt.log || ! grep -q 'word .*: expected' $(SLOTS_BROKEN)/corrupt.log; then \
+	    echo "read-slots-broken: FAIL, the bench passed corrupted cells"; exit 1; fi; \
+	  echo "corrupted cells: failed as expected: $$(grep -m1 'word .*: expected' $(SLOTS_BROKEN)/corrupt.log)"
+	sed 's/^  assign listed = .*;$$/  assign listed = 1'"'"'b0;/' $(SLOTS_FETCH) > $(SLOTS_BROKEN)/cluster_fetch.sv
+	! cmp -s $(SLOTS_FETCH) $(SLOTS_BROKEN)/cluster_fetch.sv \
+	  || { echo "read-slots-broken: fetch edit not applied"; exit 1; }
+	sed 's#^$(SLOTS_FETCH)$$#$(SLOTS_BROKEN)/cluster_fetch.sv#' $< > $(SLOTS_BROKEN)/read_slots.f
+	$(call run_sim,$(SLOTS_BROKEN)/read_slots.f,read_slots_tb,1,+traffic=deep +latency=200) \
+	  > $(SLOTS_BROKEN)/unlisted.log 2>&1; \
+	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/unlisted.log || ! grep -q 'read slot figure .* is below' $(SLOTS_BROKEN)/unlisted.log; then \
+	    echo "read-slots-broken: FAIL, the bench passed a fetch unit that lists small blocks"; exit 1; fi; \
+	  echo "small listed blocks: failed as expected: $$(grep -m1 'read slot figure' $(SLOTS_BROKEN)/unlisted.log)"
