@@ -27,7 +27,9 @@ module cluster_fetch
   input  logic                   entry_covered,
   input  logic [1:0]             entry_more,
 
-  // Head entry
+  // Window state and head entry
+  input  logic [WINDOW-1:0]      slot_valid,
+  input  logic [WINDOW-1:0]      slot_covered,
   input  logic [4:0]             head,
   input  logic                   head_valid,
   input  logic                   head_covered,
@@ -74,8 +76,10 @@ module cluster_fetch
   localparam int REQUESTS   = 4;
 
   // A listed pick short of a whole block waits while its first uncovered
-  // departure is this many slots or more from the window head
-  localparam int NEAR_SLOTS = 24;
+  // departure is this many slots or more from the window head. A queue
+  // scheduled at full rate fills its block in the three entry times from the
+  // window's tail to this slot, which is read no sooner than 224 cycles later.
+  localparam int NEAR_SLOTS = 28;
 
   logic                  fetch_valid_q;
   logic [SHARE_BITS-1:0] share_q;
@@ -111,6 +115,7 @@ module cluster_fetch
   logic                  hold_valid_q;
   logic [QUEUE_BITS-1:0] hold_queue_q;
   logic [4:0]            hold_slot_q;
+  logic                  hold_live;
   logic [4:0]            hold_distance;
   logic                  hold_match;
   logic                  hold_earlier;
@@ -198,12 +203,15 @@ module cluster_fetch
   // While a listed pick waits, picks of later departures wait behind it, so
   // that requests still leave in the order of their first uncovered
   // departures. An earlier pick, such as one refused for room before, is
-  // never held, since the window head may be waiting for it.
+  // never held, since the window head may be waiting for it. The hold ends
+  // once its departure is covered, because its queue may never be picked
+  // again, and a pick whose counters are stale sets no hold.
+  assign hold_live     = hold_valid_q & slot_valid[hold_slot_q] & ~slot_covered[hold_slot_q];
   assign hold_distance = hold_slot_q - head;
   assign hold_earlier  = pick_distance < hold_distance;
-  assign hold_match    = ~hold_valid_q | (pick_queue == hold_queue_q) | hold_earlier;
-  assign hold_refusal  = listed_wait & (deficit_use != 3'd0);
-  assign hold_load     = pick_valid & (~hold_valid_q | (pick_queue == hold_queue_q) | (hold_earlier & hold_refusal));
+  assign hold_match    = ~hold_live | (pick_queue == hold_queue_q) | hold_earlier;
+  assign hold_refusal  = listed_wait & (deficit_use != 3'd0) & ~stale;
+  assign hold_load     = pick_valid & (~hold_live | (pick_queue == hold_queue_q) | (hold_earlier & hold_refusal));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -212,6 +212,8 @@ module pbuf_cluster
     .entry_queue      (entry_queue),
     .entry_covered    (entry_covered),
     .entry_more       (entry_more),
+    .slot_valid       (slot_valid),
+    .slot_covered     (slot_covered),
     .head             (head),
     .head_valid       (head_valid),
     .head_covered     (head_covered),
