@@ -29,6 +29,8 @@ const
   ADVANCE_HOLD  : true;  -- one epoch advance request outstanding at a time
   DRAIN_BOUND   : true;  -- no epoch value is reused while requests of it are out
   RESET_ADVANCE : true;  -- mc reset advances the epoch instead of clearing it
+  LISTED_WAIT   : true;  -- a listed pick short of a block waits while far from the head
+  NEAR_SLOTS    : 1;     -- window slots from the head within which it is served
 
 -- ----------------------------------------------------------------------------
 -- Faults explored
@@ -223,6 +225,39 @@ begin
     endif;
   endfor;
   return WINDOW;
+end;
+
+-- A grant to q would be appended to its list: the queue holds its one place
+-- in the cluster or a list, or waits for a POP response
+function listed(c : cluster_t; q : queue_t) : boolean;
+begin
+  return cluster[c].current[q].valid | cluster[c].list_length[q] > 0 | cluster[c].pop_pending[q];
+end;
+
+-- Cells that the fetch policy gives the first uncovered departure's queue,
+-- below the last block under the share
+function block_cells(c : cluster_t; q : queue_t) : fill_t;
+var d : depth_t;
+begin
+  d := cluster[c].deficit[q];
+  if cluster[c].held * 2 < SHARE | d >= CELLS then
+    return minimum(CELLS, d + cluster[c].avail[q]);
+  else
+    return minimum(d, CELLS);
+  endif;
+end;
+
+-- The first uncovered departure's queue is listed, its block would be short
+-- of a whole block, and the departure is far enough from the head to wait
+-- for more entries of its queue
+function listed_wait(c : cluster_t) : boolean;
+var q : queue_t;
+begin
+  if !LISTED_WAIT | first_uncovered(c) >= WINDOW then
+    return false;
+  endif;
+  q := cluster[c].window[first_uncovered(c)].queue;
+  return listed(c, q) & block_cells(c, q) < CELLS & first_uncovered(c) >= NEAR_SLOTS;
 end;
 
 -- Requests of epoch e still out at the controller or in the FIFO
@@ -446,6 +481,7 @@ ruleset c : cluster_t do
     & cluster[c].op_depth < OPERATIONS
     & cluster[c].held < SHARE
     & (!HEAD_RESERVE | cluster[c].held + 1 < SHARE | first_uncovered(c) = 0)
+    & !listed_wait(c)
   ==>
   var q : queue_t;
       d : depth_t;
@@ -458,6 +494,8 @@ ruleset c : cluster_t do
       assert d > 0 "picked queue without deficit";
 
       -- fetch policy
+      cover "a listed pick near the head fetches less than a block"
+        SHARE < 4 | (listed(c, q) & k.held + 1 < SHARE & block_cells(c, q) < CELLS);
       if HEAD_RESERVE & k.held + 1 = SHARE then
         n := 1;
       elsif k.held * 2 < SHARE | d >= CELLS then
@@ -901,6 +939,12 @@ begin
   endfor;
   return count;
 end;
+
+cover "a listed pick waits for more entries of its queue"
+  SHARE < 4 | exists c : cluster_t do
+    listed_wait(c) & !cluster[c].outstanding & cluster[c].held + 1 < SHARE
+    & cluster[c].op_depth < OPERATIONS
+  end;
 
 invariant "a block is held by exactly one queue or is free"
   forall b : block_t do

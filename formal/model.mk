@@ -19,7 +19,7 @@ MODEL_CC      ?= cc
 FETCH_QUIET := TAG_ERRORS=false MC_RESETS=false
 FETCH_SMALL := QUEUES=2 WINDOW=2 NEIGHBOURS=0
 
-MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets pointer_pipeline pointer_one_place pointer_drain
+MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets fetch_listed pointer_pipeline pointer_one_place pointer_drain
 
 fetch_nominal_SOURCE    := formal/fetch_protocol.m
 fetch_nominal_SET       := $(FETCH_QUIET)
@@ -27,6 +27,14 @@ fetch_tag_errors_SOURCE := formal/fetch_protocol.m
 fetch_tag_errors_SET    := TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
 fetch_mc_resets_SOURCE  := formal/fetch_protocol.m
 fetch_mc_resets_SET     := TAG_ERRORS=false MC_RESETS=true $(FETCH_SMALL)
+
+# Below a share of four no listed pick is sized by the rule for listed
+# blocks, because half the share is already the last block, so that rule
+# runs at a share of four, two queues and no neighbour
+FETCH_LISTED := SHARE=4 NEIGHBOURS=0 QUEUES=2 NEAR_SLOTS=2 $(FETCH_QUIET)
+
+fetch_listed_SOURCE     := formal/fetch_protocol.m
+fetch_listed_SET        := $(FETCH_LISTED)
 pointer_pipeline_SOURCE := formal/pointer_pipeline.m
 pointer_pipeline_SET    :=
 
