@@ -689,3 +689,32 @@ the synchronous resets, clean pulses from the latch-based gate from the first
 edge after it opens, the enable paths against the early gate clock,
 ``scan_en`` held at 0 in the functional constraints, the cell count (64 gates,
 about 0.2%) and the IR drop, which only falls.
+
+9 Faults found at the ports of release 1.5
+==========================================
+
+Directed benches at the top's ports of release 1.5 found the following
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - Every port ready and one queue per cluster scheduled at full rate. A
+       cluster then holds more than half its share, so each new entry was
+       fetched exactly, one to three cells, and every such block of a queue
+       with both places taken cost an APPEND and a POP. The pointer pipeline
+       fell behind and POP answers missed their read slots: figure 725 to
+       746 with ``more`` = 3 or 0, on both tops and at 16 queues.
+     - serious
+     - A listed pick that would fetch fewer than four cells waits while its
+       first uncovered departure is 28 or more entries from the head, and
+       later picks wait behind it. Nearer the head the earlier rules apply.
+     - ``make read-slots`` (CI) and ``make read-slots-all``: 1,000 in every
+       single-queue run of run R26 but ``more`` = 0 at 200 cycles, 999.

@@ -163,9 +163,9 @@ field.
 ----------------
 
 The ranking finds, in two cycles, the earliest valid and uncovered entry
-counted from the head whose queue is not requested. The first cycle finds the
-earliest uncovered position of each queue and the second takes the minimum
-over queues. A queue is marked requested when the ranking picks it, and the
+counted from the head whose queue is not requested, and passes its queue and
+window slot to the fetch stage. The first cycle finds the earliest uncovered
+position of each queue and the second takes the minimum over queues. A queue is marked requested when the ranking picks it, and the
 mark is cleared when the pick reaches the fetch register, where its
 departures are covered, or when the fetch stage drops the pick. A queue with a
 long uncovered run can therefore be fetched again in the next few cycles.
@@ -174,7 +174,8 @@ long uncovered run can therefore be fetched again in the next few cycles.
 -----------------
 
 The fetch stage is one register. It decides the count of the pick (section
-6), covers the departures in the same cycle and pulses ``fetch_valid``. Up
+6), covers the departures in the same cycle and pulses ``fetch_valid``. It
+also holds the queue and slot of a listed pick that waits (section 6.2). Up
 to four requests per cluster may be outstanding, and the top answers them in
 order. A new request also needs room in the cluster's pointer-operation queue
 for one APPEND for every outstanding request and itself. The cluster counts
@@ -187,9 +188,10 @@ every outstanding request as a held block.
 
 For each queue the reader keeps the current block (valid, block, index), the
 next block (valid, block), the list length (blocks in the top's list) and the
-number of POP answers pending (0 to 2). For each bank-local block it keeps
-the number of cells fetched into it (1 to 4), and for each bank-local cell an
-arrived bit. A grant is loaded into the queue's own flops or appended as
+number of POP answers pending (0 to 2), and it registers for the fetch
+policy which queues have both places taken. For each bank-local block it
+keeps the number of cells fetched into it (1 to 4), and for each bank-local
+cell an arrived bit. A grant is loaded into the queue's own flops or appended as
 section 8 states.
 
 At each ``read_slot`` the reader starts a read in the next cycle when the
@@ -313,7 +315,9 @@ they are subtracted. Each new entry replaces avail with the freshest count.
 The fetch stage takes the pick of queue q with d = deficit[q]. If d is 0 the
 pick is dropped. Otherwise, with h the cluster's held count plus its
 outstanding requests and s its share, the
-count n follows from the first rule that applies.
+count n follows from the first rule that applies. A pick is listed when its
+grant would go into the top's list, that is when both places of q (section
+8) are taken, counting the requests of q that the reader has not yet taken.
 
 ================================ ===========================================
 Condition                        Action
@@ -321,13 +325,19 @@ Condition                        Action
 h >= s                           wait, no fetch
 h = s - 1 (last block)           count 1 if the pick is the window head,
                                  otherwise no fetch
+listed, n < 4 by the next two    wait, no fetch
+rules, first uncovered departure
+28 entries or more from the head
 2h < s, or d >= 4                n = min(4, d + avail[q]) (whole block)
 otherwise                        n = min(4, d) (exact)
 ================================ ===========================================
 
 When no fetch is allowed, nothing is sent and the pick is evaluated again in
 the next cycle, so a pick that becomes the head or sees a block released is
-served without delay.
+served without delay. While a listed pick waits, every pick whose first
+uncovered departure is later waits behind it, so requests leave in the order
+of their first uncovered departures. The hold ends when its queue is picked
+and no longer waits, or when its departure is covered.
 When the request leaves, the first min(n, d) uncovered entries of q counted
 from the head are covered, deficit[q] falls by min(n, d), surplus[q] rises
 and avail[q] falls by n - min(n, d), and ``fetch_seq`` is seq[q], which then
@@ -335,8 +345,13 @@ advances by n.
 
 A request never asks for more cells than the departures and the ``more``
 field have shown to exist, so the memory controller returns every requested
-cell. Whole blocks keep the pointer pipeline within its budget, and exact
-fetches keep a cluster near its share from filling blocks with spare cells.
+cell. A listed block costs an APPEND and a POP, so listed blocks are whole
+except near the head (section 15.2). A queue scheduled at full rate fills
+its block in the three entry times in which its first uncovered departure
+moves from the window's tail to 28 entries from the head, and a lone
+departure is fetched by the exact rule once it is 27 entries from the head.
+Exact fetches keep a cluster near its share from filling blocks with spare
+cells.
 
 6.3 Shares and head reserve
 ---------------------------
@@ -979,27 +994,35 @@ Pool reads                   8 words                          8 (a column each)
 Pool writes                  8 words                          8 (4 free columns per bank)
 Return FIFO, each side       1 entry                          1
 Grants                       0.25 with whole blocks           1
-Head SRAM accesses           0.5 with whole blocks in lists   1
-Tail SRAM accesses           0.5 with whole blocks in lists   1
-Pointer operations           0.5 with whole blocks in lists   1 (0.5 when each stalls)
+Head SRAM accesses           0.5 with listed blocks whole     1
+Tail SRAM accesses           0.5 with listed blocks whole     1
+Pointer operations           0.5 with listed blocks whole     1 (0.5 when each stalls)
 Pointer operations           0.75 in round robin over 32      1
                              queues (FREE only, bypass)
 Fetch requests               0.25 to 1                        1
 ============================ ================================ =============
 
-With whole blocks and queues that hold lists, each block costs an APPEND and a
-POP, two operations, at 0.25 blocks per cycle. The pointer pipeline is then
-half used. An operation stalls only behind one that writes the SRAM that it
-reads (section 8), so even a run of operations that all stall, at two cycles
-each, meets the need, and the 16-entry operation queue absorbs bursts. The
-tail SRAM serves a read and a write for each APPEND to a list and the head
-SRAM the same for each POP that leaves a block behind, 0.5 accesses per
-cycle each. In round robin over 32 queues the average request is about 1.3
-cells. Without the bypass each such grant would cost an APPEND and a FREE,
-1.5 operations at 0.75 grants per cycle. The bypass leaves one FREE per
-block, 0.75 operations per cycle. The lines for lists are upper bounds,
-because a queue that holds at most two blocks needs FREE only, and a longer
-queue lists only its blocks beyond the two places of section 8.
+A block is listed only while both places of its queue are taken (section 8),
+and each listed block costs an APPEND and a POP. The fetch policy makes a
+listed block whole unless its first departure is near the head (section
+6.2), so lists cost two operations per four cells, 0.5 per cycle, and the
+pointer pipeline is half used. An operation stalls only behind one that
+writes the SRAM that it reads (section 8), so even a run of operations that
+all stall, at two cycles each, meets the need, and the 16-entry operation
+queue absorbs bursts. The tail SRAM serves a read and a write for each
+APPEND to a list and the head SRAM the same for each POP that leaves a block
+behind, 0.5 accesses per cycle each. Listed blocks of one to three cells
+would cost up to two operations per cell, more than a pipeline of one
+operation a cycle can execute, and their POP answers would reach the reader
+after the read slots that need them. In round robin over 32 queues the
+average request is about 1.3 cells. Without the bypass each such grant
+would cost an APPEND and a FREE, 1.5 operations at 0.75 grants per cycle.
+The bypass leaves one FREE per block, 0.75 operations per cycle.
+
+In run R26, with one queue per cluster scheduled at full rate and the
+controller at 200 cycles, the pipeline executed 913 APPENDs and 912 POPs in
+4,000 cycles (0.46 per cycle) with 444 stall cycles, and the operation queue
+was never full. Two such queues per cluster took 0.53 operations per cycle.
 
 15.3 Fetch latency
 ------------------
@@ -1022,8 +1045,8 @@ Cycle   Stage
 
 The three spare cycles are for wire stages that the floorplan proves
 necessary. Contention (another cluster's grant, an earlier request of the
-same cluster, a waiting pick, a share at its limit or a reissue walk) can add
-cycles.
+same cluster, a waiting pick, a listed pick held at the window's tail
+(section 6.2), a share at its limit or a reissue walk) can add cycles.
 
 15.4 Return credit loop
 -----------------------
@@ -1068,9 +1091,30 @@ of section 17 removes this limit at its cause.
 The window holds 32 departures, which at one cell per cluster every 8 cycles
 is 256 cycles of look-ahead. After the 12-cycle fetch budget, about 10 cycles
 from the north input to ``arrive_valid`` and up to 8 cycles for the read slot,
-the window hides a controller latency of about 220 cycles at full rate.
-Longer latency lowers throughput, not correctness. The scheduler's 32
-credits match the window, so no correct scheduler overflows it.
+a departure fetched as it enters the window hides a controller latency of
+about 220 cycles at full rate. How much of that a cluster gets depends on
+how its departures share blocks.
+
+* Departures from few queues share whole blocks. A queue whose two places
+  are taken waits for four entries, so its block is requested at the latest
+  when its first uncovered departure is 28 entries from the head (section
+  6.2), 224 cycles before that departure's read slot. Less the fetch, the
+  arrival and the read slot, the window hides about 195 cycles.
+* Departures that each take a block of their own are limited by the share.
+  Of the default 16 blocks, the head reserve and the blocks of departures
+  already read but not yet released leave about 15 for the departures
+  ahead, which cover about 120 cycles at full rate. Less the fetch, the
+  arrival and the read slot, the window hides about 90 cycles.
+
+Run R26 measured the figure of section 15.1 with every port ready and the
+controller returning each cell after a fixed latency. With one queue per
+cluster it was 1,000 up to 200 cycles with ``more`` = 3 (982 at 210), and up
+to 190 cycles with ``more`` = 0 (999 at 200). With single cells of all 32
+queues of each cluster in turn it was 1,000 at 60, 80 and 90 cycles, 936 at
+100, 712 at 140 and 532 at 200, the same as release 1.5 at 60, 100, 140 and
+200 cycles. Longer latency lowers throughput, not correctness. The
+scheduler's 32 credits match the window, so no correct scheduler overflows
+it.
 
 The pool holds 512 cells, 128 blocks. The default share of 16 blocks gives a
 cluster 64 cells, two per window entry, and the four shares of a bank add up
@@ -1102,7 +1146,9 @@ The protocol model runs at the smallest size at which requests collide (2
 clusters, 3 queues, share 2) and checks that no departure is covered twice,
 that every requested cell exists and arrives once with its own data, that
 blocks are neither lost nor shared, and that no state deadlocks, across
-resets of each domain and tag errors.
+resets of each domain and tag errors. A further run at a share of four,
+where a listed pick can be short of a block, checks the same properties with
+the wait of section 6.2.
 
 The pointer-pipeline model follows the pipeline of section 8 cycle by cycle,
 with two clusters on one bank, two queues each and six blocks, and checks
