@@ -458,7 +458,7 @@ module cluster_reader
 
   // Places of each queue
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_places
-    wire [2:0] taken = places_taken[queue];
+    wire [2:0] taken = {2'b00, cur_valid_q[queue]} + {2'b00, nxt_valid_q[queue]} + {1'b0, pop_pending_q[queue]};
 
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) taken <= 3'd2);
     assert property (@(posedge clk) disable iff (!assertions_armed || rst_n !== 1'b1) !(nxt_valid_q[queue]) || (cur_valid_q[queue] || pop_pending_q[queue] == 2'd1));
