@@ -16,17 +16,20 @@ SLOTS_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv models/*.sv designs/*.json) tb/s
 # Levels, each with its own file list
 SLOTS_LEVELS := pbuf_top pbuf_top_2p
 
-# Runs as LEVEL/QUEUES/TRAFFIC_LATENCY[@FLOOR]. Traffic deep is case (a), one
-# queue per cluster with more = 3, written is case (b) with more = 0, pair
-# takes two queues with more = 0, and spread sends single cells of every
-# queue in turn. A run passes at a figure of 1,000, or at its floor where
-# departures each need a block of their own beyond the latency that such
-# blocks hide, and the floor is release 1.5's figure.
-SLOTS_CI_RUNS  := pbuf_top/32/deep_200 pbuf_top/32/written_100
-SLOTS_ALL_RUNS := $(foreach latency,40 100 150 200,pbuf_top/32/deep_$(latency) pbuf_top/32/written_$(latency)) \
-                  pbuf_top/32/pair_100 pbuf_top/32/pair_150 \
-                  pbuf_top_2p/32/deep_200 pbuf_top_2p/32/written_100 pbuf_top/16/deep_200 pbuf_top/16/written_100 \
-                  pbuf_top/32/spread_60 pbuf_top/32/spread_100@936 pbuf_top/32/spread_140@712 pbuf_top/32/spread_200@532
+# Runs as LEVEL/QUEUES/OFFSET/TRAFFIC_LATENCY[@FLOOR]. Cluster c schedules
+# queue 4c + OFFSET, so the four offsets together take every queue. Traffic
+# deep is case (a), one queue per cluster with more = 3, written is case (b)
+# with more = 0, pair takes two queues with more = 0, and spread sends single
+# cells of every queue in turn. A run passes at a figure of 1,000, or at its
+# floor where departures each need a block of their own beyond the latency
+# that such blocks hide, and the floor is release 1.5's figure.
+SLOTS_CI_RUNS  := pbuf_top/32/3/deep_200 pbuf_top/32/1/written_100
+SLOTS_ALL_RUNS := pbuf_top/32/0/deep_40 pbuf_top/32/1/deep_100 pbuf_top/32/2/deep_150 pbuf_top/32/3/deep_200 \
+                  pbuf_top/32/0/written_40 pbuf_top/32/1/written_100 pbuf_top/32/2/written_150 \
+                  pbuf_top/32/3/written_200 pbuf_top/32/0/pair_100 pbuf_top/32/2/pair_150 \
+                  pbuf_top_2p/32/1/deep_200 pbuf_top_2p/32/3/written_100 pbuf_top/16/0/deep_200 \
+                  pbuf_top/16/2/written_100 pbuf_top/32/0/spread_60 pbuf_top/32/0/spread_100@936 \
+                  pbuf_top/32/0/spread_140@712 pbuf_top/32/0/spread_200@532
 
 .PHONY: read-slots read-slots-all read-slots-broken
 
@@ -40,10 +43,12 @@ slots_verdict = verdict=$$(grep -v '^- ' $(1) | grep -v '^ ' | tail -n 1); \
 
 # $(call slots_run,SHELL VARIABLE HOLDING A RUN)
 slots_run = name=$${$(1)%@*}; floor=1000; case $$$(1) in *@*) floor=$${$(1)\#*@} ;; esac; \
-            level=$${name%%/*}; point=$${name\#\#*/}; queues=$${name\#*/}; queues=$${queues%%/*}; \
-            traffic=$${point%_*}; latency=$${point\#\#*_}; log=$(SLOTS_BUILD)/$$level/q$${queues}_$$point.log; \
+            level=$${name%%/*}; rest=$${name\#*/}; queues=$${rest%%/*}; rest=$${rest\#*/}; \
+            offset=$${rest%%/*}; point=$${rest\#*/}; traffic=$${point%_*}; latency=$${point\#\#*_}; \
+            log=$(SLOTS_BUILD)/$$level/q$${queues}_$${offset}_$$point.log; \
             $(call run_sim,$(SLOTS_BUILD)/$$level/read_slots.f,read_slots_tb,$(SLOTS_SEED),-GQUEUES=$$queues \
-              +traffic=$$traffic +latency=$$latency +min_figure=$$floor +seed=$(SLOTS_SEED)) > $$log 2>&1
+              +traffic=$$traffic +latency=$$latency +queue_offset=$$offset +min_figure=$$floor +seed=$(SLOTS_SEED)) \
+              > $$log 2>&1
 
 # $(call slots_runs,RUNS)
 slots_runs = @status=0; \
@@ -101,7 +106,7 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	! cmp -s $(SLOTS_FETCH) $(SLOTS_BROKEN)/cluster_fetch.sv \
 	  || { echo "read-slots-broken: fetch edit not applied"; exit 1; }
 	sed 's#^$(SLOTS_FETCH)$$#$(SLOTS_BROKEN)/cluster_fetch.sv#' $< > $(SLOTS_BROKEN)/read_slots.f
-	$(call run_sim,$(SLOTS_BROKEN)/read_slots.f,read_slots_tb,1,+traffic=deep +latency=200) \
+	$(call run_sim,$(SLOTS_BROKEN)/read_slots.f,read_slots_tb,1,+traffic=deep +latency=200 +queue_offset=3) \
 	  > $(SLOTS_BROKEN)/unlisted.log 2>&1; \
 	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/unlisted.log || ! grep -q 'read slot figure .* is below' $(SLOTS_BROKEN)/unlisted.log; then \
 	    echo "read-slots-broken: FAIL, the bench passed a fetch unit that lists small blocks"; exit 1; fi; \

@@ -38,6 +38,7 @@ module read_slots_tb;
   int    min_figure;
   bit    corrupt_data;
   int    busy_queues;
+  int    queue_offset;
   int    busy_queue [CLUSTERS];
 
   // ==========================================================================
@@ -460,6 +461,7 @@ module read_slots_tb;
     end
     latency        = 200;
     busy_queues    = 1;
+    queue_offset   = 0;
     warmup_cycles  = 1500;
     measure_cycles = 4000;
     min_figure     = 1000;
@@ -469,6 +471,7 @@ module read_slots_tb;
     void'($value$plusargs("cycles=%d", measure_cycles));
     void'($value$plusargs("min_figure=%d", min_figure));
     void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("queue_offset=%d", queue_offset));
     corrupt_data = $test$plusargs("corrupt_data");
     if (traffic == "pair") begin
       busy_queues = 2;
@@ -478,7 +481,7 @@ module read_slots_tb;
     end
     seed(seed_value);
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
-      busy_queue[cluster]  = (5 * cluster + 3) % QUEUES;
+      busy_queue[cluster]  = (4 * cluster + queue_offset) % QUEUES;
       sched_rate[cluster]  = 100;
       ready_mode[cluster]  = 0;
       share[cluster]       = SHARE_RESET;
@@ -486,8 +489,8 @@ module read_slots_tb;
     mc_latency_min = latency;
     mc_latency_max = latency;
     clear_blocks();
-    $display("- %s traffic, %0d busy queues, controller latency %0d, QUEUES %0d, warm-up %0d, measured %0d core cycles",
-             traffic, busy_queues, latency, QUEUES, warmup_cycles, measure_cycles);
+    $display("- %s traffic, %0d busy queues from queue %0d, controller latency %0d, QUEUES %0d, warm-up %0d, measured %0d core cycles",
+             traffic, busy_queues, queue_offset, latency, QUEUES, warmup_cycles, measure_cycles);
 
     release_resets();
     repeat (20) @(posedge core_clk);
