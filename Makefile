@@ -7,6 +7,7 @@ include tb/sim.mk
 include tests/cases/notice_fill.mk
 include tests/cases/scan_exit.mk
 include tests/cases/return_port.mk
+include tests/cases/read_slots.mk
 include formal/model.mk
 include formal/fetch_seq/fetch_seq.mk
 include formal/return_repeat/return_repeat.mk
@@ -170,11 +171,12 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 # The parts share no files, so they run side by side. The proofs of the fetch
 # unit, of the derivative's return read side and notice queues, of the top's
 # reset clears and of the APB response, the notice queue fill bench, the scan
-# exit bench and the return port benches run before them.
+# exit bench, the return port benches and the read slot runs with busy queues
+# run before them.
 ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold formal-notice-hold-broken \
     formal-pool-gating formal-pool-gating-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
     formal-apb-response-broken notice-fill notice-fill-coverage notice-fill-broken return-port return-port-broken \
-    scan-exit scan-exit-broken
+    scan-exit scan-exit-broken read-slots read-slots-broken
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-top-function:

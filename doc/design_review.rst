@@ -693,11 +693,11 @@ about 0.2%) and the IR drop, which only falls.
 9 Faults found at the ports of release 1.5
 ==========================================
 
-Release 1.5 was verified at the top's ports on both tops, and three of the
-faults found lie in the return path's credit loop, the epoch's joint reset
-and the APB crossing. Their mends change no port and no register, and were
-reviewed on the specification, the interface description and the RTL of
-both tops by working the failing cases through them.
+Directed benches and proofs at the top's ports of release 1.5 found the
+following faults. The mends of the return path, the epoch's joint reset and
+the APB crossing change no port and no register, and were reviewed on the
+specification, the interface description and the RTL of both tops by
+working the failing cases through them.
 
 .. list-table::
    :header-rows: 1
@@ -708,6 +708,19 @@ both tops by working the failing cases through them.
      - Severity
      - Fix
      - Cover
+   * - F1
+     - Every port ready and one queue per cluster scheduled at full rate. A
+       cluster then holds more than half its share, so each new entry was
+       fetched exactly, one to three cells, and every such block of a queue
+       with both places taken cost an APPEND and a POP. The pointer pipeline
+       fell behind and POP answers missed their read slots: figure 725 to
+       746 with ``more`` = 3 or 0, on both tops and at 16 queues.
+     - serious
+     - A listed pick that would fetch fewer than four cells waits while its
+       first uncovered departure is 28 or more entries from the head, and
+       later picks wait behind it. Nearer the head the earlier rules apply.
+     - ``make read-slots`` (CI) and ``make read-slots-all``: 1,000 in every
+       single-queue run of run R26 but ``more`` = 0 at 200 cycles, 999.
    * - F2
      - ``core_clk`` and ``mc_clk`` at 1.0 GHz with coinciding edges, the
        backlog returned one cell a cycle. A cell taken by the input register
