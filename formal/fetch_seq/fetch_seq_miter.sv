@@ -49,6 +49,11 @@ module fetch_seq_miter
   logic                requests_match;
   logic                state_match;
   logic                next_seq_field_ok;
+  logic [4:0]          revised_first;
+  logic [2:0]          revised_take;
+  logic [OUT_BITS-1:0] reference_view;
+  logic [OUT_BITS-1:0] revised_view;
+  logic                cover_field_match;
 
   fetch_seq_clock u_clock (
     .clk (clk)
@@ -147,12 +152,31 @@ module fetch_seq_miter
     .fetch_seq_next   (revised_out[65:50]),
     .fetch_take       (revised_out[68:66]),
     .fetch_extra      (revised_out[70:69]),
-    .cover_enable     (revised_out[74:71]),
-    .cover_tags       (revised_out[94:75]),
+    .cover_first      (revised_first),
     .requested_valid  (revised_out[95]),
     .requested_queue  (revised_out[100:96]),
     .pick_open        (revised_out[101])
   );
+
+  // The revised unit carries the first cover tag and the take, and the window
+  // covers the take's entries from that tag. The reference's four tags and
+  // enables are formed from them, and a tag counts only where its enable is set.
+  assign revised_take        = revised_out[68:66];
+  assign revised_out[74:71]  = {revised_take >= 3'd4, revised_take >= 3'd3, revised_take >= 3'd2, revised_take >= 3'd1};
+  assign revised_out[94:75]  = {revised_first + 5'd3, revised_first + 5'd2, revised_first + 5'd1, revised_first};
+
+  always_comb begin
+    reference_view = reference_out;
+    revised_view   = revised_out;
+    for (int target = 0; target < 4; target++) begin
+      if (!reference_out[71 + target]) begin
+        reference_view[75 + 5*target +: 5] = '0;
+      end
+      if (!revised_out[71 + target]) begin
+        revised_view[75 + 5*target +: 5] = '0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Register correspondence
@@ -177,8 +201,22 @@ module fetch_seq_miter
                      & (u_reference.write_ptr_q == u_revised.write_ptr_q)
                      & (u_reference.grant_ptr_q == u_revised.grant_ptr_q)
                      & (u_reference.take_ptr_q == u_revised.take_ptr_q)
-                     & (u_reference.field_q[52:0] == u_revised.field_q)
+                     & (u_reference.field_q[12:0] == u_revised.field_q[12:0])
+                     & (u_reference.field_q[52:37] == u_revised.field_q[33:18])
+                     & cover_field_match
                      & (u_reference.u_field_gate.u_icg.enable_latch == u_revised.u_field_gate.u_icg.enable_latch);
+
+  // The reference's enables follow its take, and each enabled tag is the
+  // revised unit's first tag plus its place
+  always_comb begin
+    cover_field_match = u_reference.field_q[16:13] == {u_reference.field_q[10:8] >= 3'd4, u_reference.field_q[10:8] >= 3'd3,
+                                                       u_reference.field_q[10:8] >= 3'd2, u_reference.field_q[10:8] >= 3'd1};
+    for (int target = 0; target < 4; target++) begin
+      if (u_reference.field_q[13 + target]) begin
+        cover_field_match &= u_reference.field_q[17 + 5*target +: 5] == u_revised.field_q[17:13] + 5'(target);
+      end
+    end
+  end
 
   // The claim behind the change: the old register always holds seq + count
   assign next_seq_field_ok = u_reference.field_q[68:53] == u_reference.field_q[52:37] + SEQ_BITS'(u_reference.field_q[7:5]);
@@ -213,7 +251,7 @@ module fetch_seq_miter
   always_comb begin
     if (armed) begin
       next_seq_equal   : assert (reference_out[65:50] == revised_out[65:50]);
-      outputs_equal    : assert (reference_out == revised_out);
+      outputs_equal    : assert (reference_view == revised_view);
       next_seq_field   : assert (next_seq_field_ok);
       registers_equal  : assert (state_match);
       no_hold          : assert (!u_revised.hold_valid_q);

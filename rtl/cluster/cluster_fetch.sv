@@ -63,8 +63,7 @@ module cluster_fetch
   output logic [SEQ_BITS-1:0]    fetch_seq_next,
   output logic [2:0]             fetch_take,
   output logic [1:0]             fetch_extra,
-  output logic [3:0]             cover_enable,
-  output logic [19:0]            cover_tags,
+  output logic [4:0]             cover_first,
 
   // Queue in the fetch register and share state, for the ranking
   output logic                   requested_valid,
@@ -72,8 +71,8 @@ module cluster_fetch
   output logic                   pick_open
 );
 
-  // Fields: seq, tags, enables, extra, take, count, queue
-  localparam int FIELD_BITS = SEQ_BITS + 20 + 4 + 2 + 3 + 3 + QUEUE_BITS;
+  // Fields: seq, first cover tag, extra, take, count, queue
+  localparam int FIELD_BITS = SEQ_BITS + 5 + 2 + 3 + 3 + QUEUE_BITS;
   localparam int REQUESTS   = 4;
 
   // A listed pick short of a whole block waits while its first uncovered
@@ -249,10 +248,7 @@ module cluster_fetch
     end
   end
 
-  assign field_d = {pick_seq,
-                    pick_cover + 5'd3, pick_cover + 5'd2, pick_cover + 5'd1, pick_cover,
-                    take >= 3'd4, take >= 3'd3, take >= 3'd2, take >= 3'd1,
-                    2'(count - take), take, count, pick_queue};
+  assign field_d = {pick_seq, pick_cover, 2'(count - take), take, count, pick_queue};
 
   assign field_load = accept | ~rst_n;
 
@@ -276,9 +272,8 @@ module cluster_fetch
   assign fetch_count    = field_q[7:5];
   assign fetch_take     = field_q[10:8];
   assign fetch_extra    = field_q[12:11];
-  assign cover_enable   = field_q[16:13];
-  assign cover_tags     = field_q[36:17];
-  assign fetch_seq      = field_q[52:37];
+  assign cover_first    = field_q[17:13];
+  assign fetch_seq      = field_q[33:18];
 
   // The queue's next sequence number is formed after the register, off the ranking path
   assign fetch_seq_next = fetch_seq + SEQ_BITS'(fetch_count);

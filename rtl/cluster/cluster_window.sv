@@ -34,8 +34,8 @@ module cluster_window
   // Covering by the fetch
   input  logic                          cover_valid,
   input  logic [QUEUE_BITS-1:0]         cover_queue,
-  input  logic [3:0]                    cover_enable,
-  input  logic [19:0]                   cover_tags,
+  input  logic [4:0]                    cover_first,
+  input  logic [2:0]                    cover_take,
 
   // Head entry
   output logic                          head_valid,
@@ -61,6 +61,7 @@ module cluster_window
   logic [WINDOW-1:0]       covered_q;
   logic [WINDOW-1:0]       load;
   logic [WINDOW-1:0]       leaving;
+  logic [4:0]              tag_offset [WINDOW];
   logic [WINDOW-1:0]       tag_match;
   logic [WINDOW-1:0]       cover_hit;
   logic [WINDOW-1:0]       slot_clk;
@@ -134,14 +135,13 @@ module cluster_window
   // Covering by the fetch
   // ==========================================================================
 
-  // Uncovered entries of one queue carry consecutive tags, so a fetch covers them by tag
+  // Uncovered entries of one queue carry consecutive tags, so a fetch covers
+  // the entries whose tag lies less than its take past its first tag
   always_comb begin
     for (int slot = 0; slot < WINDOW; slot++) begin
-      tag_match[slot] = 1'b0;
-      for (int target = 0; target < 4; target++) begin
-        tag_match[slot] = tag_match[slot] | (cover_enable[target] & (payload[slot][17:13] == cover_tags[target*5 +: 5]));
-      end
-      cover_hit[slot] = cover_valid & valid_q[slot] & ~covered_q[slot] & (payload[slot][4:0] == cover_queue) & tag_match[slot];
+      tag_offset[slot] = payload[slot][17:13] - cover_first;
+      tag_match[slot]  = tag_offset[slot] < {2'b00, cover_take};
+      cover_hit[slot]  = cover_valid & valid_q[slot] & ~covered_q[slot] & (payload[slot][4:0] == cover_queue) & tag_match[slot];
     end
   end
 

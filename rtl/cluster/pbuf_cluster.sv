@@ -96,8 +96,7 @@ module pbuf_cluster
   logic [SEQ_BITS-1:0]           fetch_seq_next;
   logic [2:0]                    fetch_take;
   logic [1:0]                    fetch_extra;
-  logic [3:0]                    cover_enable;
-  logic [19:0]                   cover_tags;
+  logic [4:0]                    cover_first;
   logic                          grant_pending;
   logic [QUEUE_BITS-1:0]         grant_queue;
   logic [2:0]                    grant_count;
@@ -149,8 +148,8 @@ module pbuf_cluster
     .head          (head),
     .cover_valid   (fetch_valid),
     .cover_queue   (fetch_queue),
-    .cover_enable  (cover_enable),
-    .cover_tags    (cover_tags),
+    .cover_first   (cover_first),
+    .cover_take    (fetch_take),
     .head_valid    (head_valid),
     .head_covered  (head_covered),
     .head_queue    (head_queue),
@@ -241,8 +240,7 @@ module pbuf_cluster
     .fetch_seq_next   (fetch_seq_next),
     .fetch_take       (fetch_take),
     .fetch_extra      (fetch_extra),
-    .cover_enable     (cover_enable),
-    .cover_tags       (cover_tags),
+    .cover_first      (cover_first),
     .requested_valid  (requested_valid),
     .requested_queue  (requested_queue),
     .pick_open        (pick_open)
