@@ -165,12 +165,13 @@ check macro_orientation [expr {[llength $bad_macros] == 0}] \
 
 set limits [read [open signoff/$level.limits.toml]]
 regexp {top_layer\s*=\s*"(\w+)"} $limits -> limit_layer
+regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> supply_limit_layer
 set top_signal [lindex [split $signal_layers -] 1]
 set top_clock  [lindex [split $clock_layers -] 1]
 check routing_layers [expr {$top_signal eq $limit_layer && $top_clock eq $limit_layer}] \
     "signals to $top_signal, clocks to $top_clock, the specification's top layer $limit_layer"
 
-set top_number [string range $limit_layer 1 end]
+set top_number [string range $supply_limit_layer 1 end]
 set high_shapes 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -182,7 +183,22 @@ foreach net [$block getNets] {
         }
     }
 }
-check grid_layers [expr {$high_shapes == 0}] "$high_shapes supply shapes above $limit_layer"
+set high_pins 0
+foreach port [$block getBTerms] {
+    if {[[$port getNet] getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
+                incr high_pins
+            }
+        }
+    }
+}
+check grid_layers [expr {$high_shapes == 0 && $high_pins == 0}] \
+    "$high_shapes supply shapes and $high_pins supply pin shapes above $supply_limit_layer"
 
 # ----------------------------------------------------------------------------
 # Scan chains
