@@ -16,7 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+# The M7 straps are the supply pins, as in the base top
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 
 # Cell rails and the kit's M5/M6 mesh. The rail segments at the tops of the
 # channels between the north partitions are cut to 9.5 um by the partitions'
@@ -31,18 +32,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # M7 feeds the partitions' M6 supply pins as in the base top
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
-# The bumps feed the grid from above through wide, dense M8 and M9 straps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays above M6 break the cut spacing, so the cut pitch is set
+# Default via arrays between M6 and M7 break the cut spacing, so the cut pitch is set
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
 # SRAM grids

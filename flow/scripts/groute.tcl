@@ -24,7 +24,7 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------------
 
-# M6 is the partition's top layer; M7 and above belong to the top
+# M6 is the partition's top layer and M7 the top's
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
