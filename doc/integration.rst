@@ -306,13 +306,14 @@ the latest (480.7 ps at SS).
 ==================
 
 The block has one supply, VDD at 0.63 V (SS) with VSS. The top's supply pins
-are its M9 straps, 1.6 um wide at a pitch of 10.8 um over the whole core. The
-grid below them has straps on M8 at 10.8 um and on M5 to M7 at 5.4 um, and
-the cell rails on M1 and M2. The partition's supply pins are its M6
-straps (0.288 um at 10.8 um), which the top's M7 straps join. The static
-IR-drop limit of 3% per rail is shared between the levels because their drops
-add. The following table gives each level's share and the drop that the
-sign-off runs of R21 read.
+are its M7 straps, 0.544 um wide, one of each supply every 5.4 um over the
+whole core, and the chip's grid lands on them from M8. The grid below them
+has straps on M5 and M6 at 5.4 um and the cell rails on M1 and M2. The
+partition's supply pins are its M6 straps (0.288 um at 10.8 um), which the
+top's M7 straps join. The static IR-drop limit of 3% per rail is shared
+between the levels because their drops add. The following table gives each
+level's share and the worst drop of either rail that sign-off read, for the
+partition in run R21 and for the tops on the M7 grid of commit b9dfcbe.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,7 @@ sign-off runs of R21 read.
 
    * - Level
      - Share
-     - Drop (R21)
+     - Drop
      - Supply pins
    * - ``pbuf_cluster``
      - 0.5%
@@ -328,20 +329,27 @@ sign-off runs of R21 read.
      - M6 straps
    * - ``pbuf_top``
      - 2.5%
-     - 2.25% (15.73 mV)
-     - M9 straps
+     - 1.64% (11.4 mV)
+     - M7 straps
+   * - ``pbuf_top_2p``
+     - 2.5%
+     - 1.22% (8.5 mV)
+     - M7 straps
 
 The two shares take the whole 3%, so any drop in the chip's grid above the
-top's M9 straps comes out of the margin that the measured drops leave (0.45%
-of the 3%). The top's drop was read with the supply applied over all of its
-M9 straps, and its power (157.4 mW at R21's workload, 130.9 mW
-of it in the SRAMs) rests on the SRAM powers that the specification gives.
+top's M7 straps comes out of the margin that the measured drops leave (1.06%
+of the 3% with the base top). The top's drop was read with the supply
+applied over the whole length of every M7 strap, so the chip's grid must
+join every strap at short intervals along its length. The top's power
+(157.1 mW at the workload, 130.9 mW of it in the SRAMs and partitions)
+rests on the SRAM powers that the specification gives.
 
 The partition's abstract obstructs M1 to M6 over its whole outline, and the
-top routes over it on M7 only. The top's abstract obstructs M1 to M9 over
-its whole outline, so the chip may route no signal and place no cell over
-the top. Its SRAMs keep a halo of 1.08 um at their sides and 0.54 um at their
-ends inside the top.
+top routes over it on M7 only. The top's abstract obstructs M1 to M7 over
+its whole outline, so the chip may place no cell and route nothing below M8
+over the top. M8 and the layers above it are the chip's. The top's SRAMs
+keep a halo of 1.08 um at their sides and 0.54 um at their ends inside the
+top.
 
 7 Test
 ======
@@ -460,7 +468,7 @@ missing or empty.
    * - ``LEVEL.gds``
      - layout; the top's holds the partitions merged, with the SRAMs as the kit's empty abstracts
    * - ``LEVEL.lef``
-     - abstract: the partition's pins on M5 and obstruction to M6, the top's pins on M4 and M5 and obstruction to M9
+     - abstract: the partition's pins on M5, supply pins on M6 and obstruction to M6, the top's pins on M4 and M5, supply pins on M7 and obstruction to M7
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing view at SS, TT and FF, functional mode, one corner a session; the top's reads the partitions' own views
    * - ``LEVEL.v``
@@ -574,5 +582,5 @@ Limit                     10%
 Its 43 macros are typical-only too. Its power at the workload, 225.1 mW
 (373.4 mW in release 1.4), takes the register files' typical view, in which
 a pool file now draws 0.87 to 0.93 mW because its clocks run only when it
-reads or writes. Its IR drop of 1.30% adds the specification's 2.5 mW to
-each pool file. Both are estimates.
+reads or writes. Its IR drop, 1.22% on the M7 grid of section 6, adds the
+specification's 2.5 mW to each pool file. Both are estimates.

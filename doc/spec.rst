@@ -24,6 +24,9 @@ Partition ``pbuf_cluster`` 8 (``u_cluster0`` to ``u_cluster7``)     3:2 (W:H) at
 Top       ``pbuf_top``     1                                       2:1 (W:H)            M1-M7
 ========= ================ ======================================= ==================== ======
 
+A level's layers hold its supply grid and supply pins too, so the chip keeps
+M8 and above over the top.
+
 Each partition is one cluster engine of 32 queues with its own window,
 ranking, staging buffer and egress FIFO. The top holds the shared resources:
 the pool, the allocator, the pointer SRAMs, the return FIFO and the
@@ -903,8 +906,11 @@ edge of a reset.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. The partition takes 0.5% and the top 2.5%, which at
-0.63 V is 3.2 mV and 15.8 mV per rail. The IR analysis uses the macro powers
-of the following table.
+0.63 V is 3.2 mV and 15.8 mV per rail. The partition's grid ends in M6
+straps, which are its supply pins. The top's grid ends in M7 straps, one of
+each supply every 5.4 um, which join the partitions' M6 straps and are the
+top's supply pins. Each level's drop is read with its supply pins held at the
+supply. The IR analysis uses the macro powers of the following table.
 
 ============================== ===== ======== ========
 Macro                          Count Power    Total
