@@ -8,7 +8,7 @@ endif
 
 SLOTS_BUILD   ?= build/read_slots
 SLOTS_SEED    ?= 1
-SLOTS_BENCH   := tests/cases/read_slots_tb.sv tests/cases/read_slots_count.sv
+SLOTS_BENCH   := tests/cases/read_slots_wait.sv tests/cases/read_slots_tb.sv tests/cases/read_slots_count.sv
 SLOTS_FETCH   := rtl/cluster/cluster_fetch.sv
 SLOTS_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv models/*.sv designs/*.json) tb/sim.mk \
                  tb/pbuf_ref_pkg.sv tb/pbuf_sched_model.sv tb/pbuf_mc_model.sv tb/pbuf_mac_model.sv
@@ -19,14 +19,18 @@ SLOTS_LEVELS := pbuf_top pbuf_top_2p
 # Runs as LEVEL/QUEUES/OFFSET/TRAFFIC_LATENCY[@FLOOR]. Cluster c schedules
 # queue 4c + OFFSET, so the four offsets together take every queue. Traffic
 # deep is case (a), one queue per cluster with more = 3, written is case (b)
-# with more = 0, pair takes two queues with more = 0, and spread sends single
-# cells of every queue in turn. A run passes at a figure of 1,000, or at its
-# floor where departures each need a block of their own beyond the latency
-# that such blocks hide, and the floor is release 1.5's figure.
-SLOTS_CI_RUNS  := pbuf_top/32/3/deep_200 pbuf_top/32/1/written_100
+# with more = 0, pair and trio take two and three queues with more = 0, and
+# spread sends single cells of every queue in turn. A run passes at a figure
+# of 1,000, or at its floor where departures each need a block of their own
+# beyond the latency that such blocks hide, and the floor is release 1.5's
+# figure. Every run also checks the fetch stage's wait and hold (section
+# 6.2) in each cluster, and fails when they never act: without spread, no
+# listed pick waited or no listed request left near the head, and with more
+# than one busy queue, no pick was held behind a waiting one.
+SLOTS_CI_RUNS  := pbuf_top/32/3/deep_200 pbuf_top/32/1/written_100 pbuf_top/32/1/pair_100
 SLOTS_ALL_RUNS := pbuf_top/32/0/deep_40 pbuf_top/32/1/deep_100 pbuf_top/32/2/deep_150 pbuf_top/32/3/deep_200 \
                   pbuf_top/32/0/written_40 pbuf_top/32/1/written_100 pbuf_top/32/2/written_150 \
-                  pbuf_top/32/3/written_200 pbuf_top/32/0/pair_100 pbuf_top/32/2/pair_150 \
+                  pbuf_top/32/3/written_200 pbuf_top/32/0/pair_100 pbuf_top/32/2/pair_150 pbuf_top/32/0/trio_100 \
                   pbuf_top_2p/32/1/deep_200 pbuf_top_2p/32/3/written_100 pbuf_top/16/0/deep_200 \
                   pbuf_top/16/2/written_100 pbuf_top/32/0/spread_60 pbuf_top/32/0/spread_100@936 \
                   pbuf_top/32/0/spread_140@712 pbuf_top/32/0/spread_200@532
@@ -92,8 +96,31 @@ read-slots-all: $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(level)/read_slo
 
 # Returned cells with one data bit flipped must fail the egress check. A fetch
 # unit that never sees a listed grant, and so fetches small listed blocks
-# again, must fail the figure.
+# again, must fail the figure. Four edits of the RTL, each a mutant that the
+# sign-off's mutant check drew on the partition and that the locked bench
+# passed, must each fail one check of the fetch stage: a hold taken only while
+# another is live, a whole block that never counts as whole, and queue 5's
+# places never both taken; a pick never found far from the head stands in
+# for the near rule.
 SLOTS_BROKEN := $(SLOTS_BUILD)/broken
+SLOTS_READER := rtl/cluster/cluster_reader.sv
+
+SLOTS_HOLD_LIVE  := s/^  assign hold_load     = pick_valid & (~hold_live/  assign hold_load     = pick_valid \& (hold_live/
+SLOTS_NEVER_WHOLE := s/^  assign whole_count   = (held_low | (deficit_use == 3.d4)) & whole_use;/  assign whole_count   = 0;/
+SLOTS_NEVER_FAR  := s/^  assign far           = .*;$$/  assign far           = 0;/
+SLOTS_PLACES     := s/^\(      places_taken\[queue\] = .*\);$$/\1 \& ((queue == 5) ? 5 : 7);/
+
+# $(call slots_broken_edit,NAME,FILE,SED EXPRESSION,PLUSARGS,EXPECTED LINE)
+define slots_broken_edit
+	sed '$(3)' $(2) > $(SLOTS_BROKEN)/$(1).sv
+	! cmp -s $(2) $(SLOTS_BROKEN)/$(1).sv || { echo "read-slots-broken: $(1) edit not applied"; exit 1; }
+	sed 's#^$(2)$$#$(SLOTS_BROKEN)/$(1).sv#' $< > $(SLOTS_BROKEN)/$(1).f
+	$(call run_sim,$(SLOTS_BROKEN)/$(1).f,read_slots_tb,1,$(4)) > $(SLOTS_BROKEN)/$(1).log 2>&1; \
+	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/$(1).log || ! grep -q '$(5)' $(SLOTS_BROKEN)/$(1).log; then \
+	    echo "read-slots-broken: FAIL, the bench passed the edit $(1)"; exit 1; fi; \
+	  echo "$(1): failed as expected: $$(grep -m1 '$(5)' $(SLOTS_BROKEN)/$(1).log)"
+
+endef
 
 read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	rm -rf $(SLOTS_BROKEN) && mkdir -p $(SLOTS_BROKEN)
@@ -111,3 +138,7 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/unlisted.log || ! grep -q 'read slot figure .* is below' $(SLOTS_BROKEN)/unlisted.log; then \
 	    echo "read-slots-broken: FAIL, the bench passed a fetch unit that lists small blocks"; exit 1; fi; \
 	  echo "small listed blocks: failed as expected: $$(grep -m1 'read slot figure' $(SLOTS_BROKEN)/unlisted.log)"
+	$(call slots_broken_edit,hold_live,$(SLOTS_FETCH),$(SLOTS_HOLD_LIVE),+traffic=pair +latency=100 +queue_offset=1,left while a listed pick)
+	$(call slots_broken_edit,never_whole,$(SLOTS_FETCH),$(SLOTS_NEVER_WHOLE),+traffic=deep +latency=200 +queue_offset=3,refused with no limit)
+	$(call slots_broken_edit,queue_places,$(SLOTS_READER),$(SLOTS_PLACES),+traffic=written +latency=100 +queue_offset=1,appended to the top)
+	$(call slots_broken_edit,never_far,$(SLOTS_FETCH),$(SLOTS_NEVER_FAR),+traffic=deep +latency=200 +queue_offset=3,listed request of queue .* left)

@@ -29,8 +29,8 @@ module read_slots_tb;
   localparam int      PLAN_AHEAD        = 64;
 
   // Traffic: one queue per cluster with more = 3 (deep) or more = 0 (just
-  // written), two queues with more = 0 (pair), or single cells of every
-  // queue of the cluster in turn (spread)
+  // written), two or three queues with more = 0 (pair, trio), or single
+  // cells of every queue of the cluster in turn (spread)
   string traffic;
   int    latency;
   int    warmup_cycles;
@@ -442,6 +442,18 @@ module read_slots_tb;
     $display("- pointer operations in %0d cycles: %0d APPEND, %0d POP, %0d FREE, %0d stall cycles, %0d cycles with the operation queue full",
              measure_cycles, dut.u_pointers.u_count.appends, dut.u_pointers.u_count.pops,
              dut.u_pointers.u_count.frees, dut.u_pointers.u_count.stalls, dut.u_pointers.u_count.full);
+    $display("- fetch waits: %0d listed picks waiting, %0d holds, %0d picks held behind one, %0d listed requests near the head, %0d of 4 cells",
+             read_slots_wait_pkg::waiting_picks, read_slots_wait_pkg::holds, read_slots_wait_pkg::held_picks,
+             read_slots_wait_pkg::listed_near, read_slots_wait_pkg::listed_whole);
+    $display("- fetch wait failures: %0d small listed requests far from the head, %0d requests past a waiting listed pick, %0d picks refused with no limit, %0d unlisted grants appended",
+             read_slots_wait_pkg::far_requests, read_slots_wait_pkg::hold_passes, read_slots_wait_pkg::bare_refusals,
+             read_slots_wait_pkg::unlisted_appends);
+    if (traffic != "spread" && (read_slots_wait_pkg::waiting_picks == 0 || read_slots_wait_pkg::listed_near == 0)) begin
+      fail("the fetch wait checks saw no listed pick waiting or no listed request near the head");
+    end
+    if (busy_queues > 1 && read_slots_wait_pkg::held_picks == 0) begin
+      fail("the fetch order check saw no pick held behind a waiting listed pick");
+    end
     $display("FIGURE cells_per_kcycle %0d", int'(figure));
     if (int'(figure) < min_figure) begin
       fail($sformatf("read slot figure %0d is below %0d (%s traffic, controller latency %0d)",
@@ -475,6 +487,8 @@ module read_slots_tb;
     corrupt_data = $test$plusargs("corrupt_data");
     if (traffic == "pair") begin
       busy_queues = 2;
+    end else if (traffic == "trio") begin
+      busy_queues = 3;
     end else if (traffic != "deep" && traffic != "written" && traffic != "spread") begin
       fail($sformatf("unknown traffic %s", traffic));
       finish_run();

@@ -1,0 +1,290 @@
+// ============================================================================
+// read_slots_wait.sv : fetch wait, hold and listing checks per cluster
+// ============================================================================
+
+package read_slots_wait_pkg;
+
+  // Events seen
+  int waiting_picks    = 0;
+  int holds            = 0;
+  int held_picks       = 0;
+  int listed_near      = 0;
+  int listed_whole     = 0;
+
+  // Failures
+  int far_requests     = 0;
+  int hold_passes      = 0;
+  int bare_refusals    = 0;
+  int unlisted_appends = 0;
+
+endpackage
+
+module read_slots_wait (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pick_valid,
+  input  logic [4:0]  pick_queue,
+  input  logic [2:0]  pick_deficit,
+  input  logic [1:0]  pick_avail,
+  input  logic [4:0]  pick_slot,
+  input  logic        entry_valid,
+  input  logic [4:0]  entry_queue,
+  input  logic        entry_covered,
+  input  logic [1:0]  entry_more,
+  input  logic [31:0] slot_valid,
+  input  logic [31:0] slot_covered,
+  input  logic [4:0]  head,
+  input  logic        head_valid,
+  input  logic        head_covered,
+  input  logic [4:0]  head_queue,
+  input  logic [31:0] places_full,
+  input  logic [3:0]  op_used,
+  input  logic [6:0]  grant_share,
+  input  logic        grant_taken,
+  input  logic        grant_appended,
+  input  logic        block_freed,
+  input  logic        fetch_valid,
+  input  logic [4:0]  fetch_queue,
+  input  logic [2:0]  fetch_count
+);
+
+  import pbuf_ref_pkg::fail;
+  import read_slots_wait_pkg::*;
+
+  localparam int NEAR_SLOTS = 28;
+  localparam int REQUESTS   = 4;
+  localparam int OP_DEPTH   = 8;
+
+  // Each check prints its first failure in this cluster and counts the rest
+  int far_requests_here     = 0;
+  int hold_passes_here      = 0;
+  int bare_refusals_here    = 0;
+  int unlisted_appends_here = 0;
+
+  // Requests not yet taken by the reader, with whether each was listed
+  int untaken_queue  [$];
+  bit untaken_listed [$];
+
+  // Blocks held or asked for, and the share
+  longint requests = 0;
+  longint freed    = 0;
+  int     share    = 0;
+
+  // The pick of the cycle before, as judged then
+  bit       last_valid    = 0;
+  bit [4:0] last_queue    = 0;
+  int       last_gap      = 0;
+  bit       last_listed   = 0;
+  bit       last_far      = 0;
+  bit       last_excused  = 0;
+  bit       last_behind   = 0;
+  bit [4:0] last_hold_q   = 0;
+  int       last_hold_gap = 0;
+
+  // The hold: the earliest listed pick that waits
+  bit       hold_valid = 0;
+  bit [4:0] hold_queue = 0;
+  bit [4:0] hold_slot  = 0;
+
+  // The cycle's values are sampled at the falling edge, where they are settled
+  always @(negedge clk) begin
+    bit late;
+    int deficit;
+    int avail;
+    int held;
+    int reserved;
+    int gap;
+    int hold_gap;
+    bit stale;
+    bit listed;
+    bit far;
+    bit whole;
+    bit waits;
+    bit behind;
+    bit excused;
+    bit accepted;
+    bit request_listed;
+
+    if (rst_n !== 1'b1) begin
+      untaken_queue.delete();
+      untaken_listed.delete();
+      requests   = 0;
+      freed      = 0;
+      last_valid = 0;
+      hold_valid = 0;
+    end else begin
+
+      // ======================================================================
+      // The pick of the cycle before, judged by its request
+      // ======================================================================
+
+      accepted       = last_valid && fetch_valid === 1'b1 && fetch_queue == last_queue;
+      request_listed = last_listed;
+
+      if (accepted && last_listed && last_far && fetch_count < 3'd4) begin
+        if (far_requests_here == 0) begin
+          fail($sformatf("%m: listed request of queue %0d for %0d cells left %0d entries from the window head",
+                         last_queue, fetch_count, last_gap));
+        end
+        far_requests_here++;
+        far_requests++;
+      end
+
+      if (accepted && last_behind) begin
+        if (hold_passes_here == 0) begin
+          fail($sformatf("%m: request of queue %0d, %0d entries from the head, left while a listed pick of queue %0d, %0d entries from the head, waits",
+                         last_queue, last_gap, last_hold_q, last_hold_gap));
+        end
+        hold_passes_here++;
+        hold_passes++;
+      end
+
+      if (last_valid && !accepted && !last_excused) begin
+        if (bare_refusals_here == 0) begin
+          fail($sformatf("%m: pick of queue %0d, %0d entries from the head, refused with no limit of its own",
+                         last_queue, last_gap));
+        end
+        bare_refusals_here++;
+        bare_refusals++;
+      end
+
+      listed_near  += (accepted && last_listed && !last_far) ? 1 : 0;
+      listed_whole += (accepted && last_listed && fetch_count == 3'd4) ? 1 : 0;
+
+      // ======================================================================
+      // This cycle's pick under the fetch count rules
+      // ======================================================================
+
+      // Every request not yet taken counts as a held block
+      requests += (fetch_valid === 1'b1) ? 1 : 0;
+      held      = int'(requests - freed);
+      reserved  = untaken_queue.size() + ((fetch_valid === 1'b1) ? 1 : 0);
+
+      // The hold ends once its departure is covered or has left
+      if (hold_valid && (slot_valid[hold_slot] !== 1'b1 || slot_covered[hold_slot] !== 1'b0)) begin
+        hold_valid = 0;
+      end
+      hold_gap = int'(5'(hold_slot - head));
+
+      // An entry of the queue written in this cycle counts, as the fetch stage counts it
+      late    = entry_valid === 1'b1 && entry_queue == pick_queue && entry_covered !== 1'b1;
+      deficit = late ? ((pick_deficit >= 3'd4) ? 4 : int'(pick_deficit) + 1) : int'(pick_deficit);
+      avail   = late ? int'(entry_more) : int'(pick_avail);
+
+      // Listed: both places taken, or a request of the queue not yet taken
+      listed = places_full[pick_queue] === 1'b1;
+      foreach (untaken_queue[index]) begin
+        listed = listed || untaken_queue[index] == int'(pick_queue);
+      end
+
+      stale  = fetch_valid === 1'b1 && fetch_queue == pick_queue;
+      gap    = int'(5'(pick_slot - head));
+      far    = gap >= NEAR_SLOTS;
+      whole  = (2 * held < share || deficit >= 4) && deficit + avail >= 4;
+      waits  = pick_valid === 1'b1 && !stale && deficit != 0 && listed && far && !whole;
+      behind = hold_valid && pick_queue != hold_queue && gap > hold_gap;
+
+      // Limits that may refuse a pick: the share, the last block kept for the
+      // head, the listed wait, the hold, four requests outstanding, and room
+      // in the operation queue for an APPEND of every request and a release
+      excused = held >= share
+             || (held == share - 1 && !(head_valid === 1'b1 && head_covered === 1'b0 && head_queue == pick_queue))
+             || waits
+             || behind
+             || reserved >= REQUESTS
+             || int'(op_used) + reserved + 2 > OP_DEPTH;
+
+      last_valid    = pick_valid === 1'b1 && !stale && deficit != 0;
+      last_queue    = pick_queue;
+      last_gap      = gap;
+      last_listed   = listed;
+      last_far      = far;
+      last_excused  = excused;
+      last_behind   = behind;
+      last_hold_q   = hold_queue;
+      last_hold_gap = hold_gap;
+
+      waiting_picks += waits ? 1 : 0;
+      held_picks    += (pick_valid === 1'b1 && behind) ? 1 : 0;
+
+      // ======================================================================
+      // Hold
+      // ======================================================================
+
+      // A waiting pick takes the hold unless it is later than the hold's. A
+      // pick of the hold's own queue moves the hold, or ends it when it no
+      // longer waits.
+      if (pick_valid === 1'b1) begin
+        if (!hold_valid || pick_queue == hold_queue) begin
+          holds     += (waits && !hold_valid) ? 1 : 0;
+          hold_valid = waits;
+          hold_queue = pick_queue;
+          hold_slot  = pick_slot;
+        end else if (waits && gap < hold_gap) begin
+          holds++;
+          hold_queue = pick_queue;
+          hold_slot  = pick_slot;
+        end
+      end
+
+      // ======================================================================
+      // Requests taken by the reader
+      // ======================================================================
+
+      // A place of the queue frees only after its request was judged, so a
+      // grant whose request was not listed never goes into the top's list
+      if (grant_taken === 1'b1 && untaken_queue.size() != 0) begin
+        if (grant_appended === 1'b1 && !untaken_listed[0]) begin
+          if (unlisted_appends_here == 0) begin
+            fail($sformatf("%m: grant of queue %0d appended to the top's list, its request not listed",
+                           untaken_queue[0]));
+          end
+          unlisted_appends_here++;
+          unlisted_appends++;
+        end
+        void'(untaken_queue.pop_front());
+        void'(untaken_listed.pop_front());
+      end
+
+      // The request in the fetch register was judged in the cycle before
+      if (fetch_valid === 1'b1) begin
+        untaken_queue.push_back(int'(fetch_queue));
+        untaken_listed.push_back(request_listed);
+      end
+
+      freed += (block_freed === 1'b1) ? 1 : 0;
+    end
+    share = int'(grant_share);
+  end
+
+endmodule
+
+// The reader's APPEND of a taken grant is the one signal from inside a unit
+bind pbuf_cluster read_slots_wait u_wait (
+  .clk            (core_clk),
+  .rst_n          (rst_n),
+  .pick_valid     (pick_valid),
+  .pick_queue     (pick_queue),
+  .pick_deficit   (pick_deficit),
+  .pick_avail     (pick_avail),
+  .pick_slot      (pick_slot),
+  .entry_valid    (entry_valid),
+  .entry_queue    (entry_queue),
+  .entry_covered  (entry_covered),
+  .entry_more     (entry_more),
+  .slot_valid     (slot_valid),
+  .slot_covered   (slot_covered),
+  .head           (head),
+  .head_valid     (head_valid),
+  .head_covered   (head_covered),
+  .head_queue     (head_queue),
+  .places_full    (places_full),
+  .op_used        (op_used),
+  .grant_share    (grant_share),
+  .grant_taken    (grant_taken),
+  .grant_appended (u_reader.push_append),
+  .block_freed    (block_freed),
+  .fetch_valid    (fetch_valid),
+  .fetch_queue    (fetch_queue),
+  .fetch_count    (fetch_count)
+);
