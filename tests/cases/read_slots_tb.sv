@@ -39,6 +39,7 @@ module read_slots_tb;
   bit    corrupt_data;
   int    busy_queues;
   int    queue_offset;
+  int    entry_rate;
   int    busy_queue [CLUSTERS];
 
   // ==========================================================================
@@ -474,6 +475,7 @@ module read_slots_tb;
     latency        = 200;
     busy_queues    = 1;
     queue_offset   = 0;
+    entry_rate     = 100;
     warmup_cycles  = 1500;
     measure_cycles = 4000;
     min_figure     = 1000;
@@ -484,6 +486,7 @@ module read_slots_tb;
     void'($value$plusargs("min_figure=%d", min_figure));
     void'($value$plusargs("seed=%d", seed_value));
     void'($value$plusargs("queue_offset=%d", queue_offset));
+    void'($value$plusargs("entry_rate=%d", entry_rate));
     corrupt_data = $test$plusargs("corrupt_data");
     if (traffic == "pair") begin
       busy_queues = 2;
@@ -496,7 +499,7 @@ module read_slots_tb;
     seed(seed_value);
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       busy_queue[cluster]  = (4 * cluster + queue_offset) % QUEUES;
-      sched_rate[cluster]  = 100;
+      sched_rate[cluster]  = entry_rate;
       ready_mode[cluster]  = 0;
       share[cluster]       = SHARE_RESET;
     end
