@@ -273,7 +273,10 @@ APB                 ``presetn``: PREADY low; core reset:            after ``pres
 
 The APB slave acts on the access phase (PSEL and PENABLE high). An access
 whose access phase begins while the slave is still in its own reset waits with
-PREADY low and completes normally when the slave leaves reset. An access
+PREADY low and completes normally when the slave leaves reset. An access that
+the slave takes after its own reset is answered as it then sees the core:
+with PSLVERR while the core is in reset, otherwise normally, with the
+registers' values after any core reset. An access
 caught by a core reset ends in one of two ways. If the core answered it and
 the ``pclk`` side sees the answer before it sees the core go into reset, the
 access completes normally with the register's value. Otherwise it ends with

@@ -345,9 +345,10 @@ otherwise                        n = min(4, d) (exact)
 When no fetch is allowed, nothing is sent and the pick is evaluated again in
 the next cycle, so a pick that becomes the head or sees a block released is
 served without delay. While a listed pick waits, every pick whose first
-uncovered departure is later waits behind it, so requests leave in the order
-of their first uncovered departures. The hold ends when its queue is picked
-and no longer waits, or when its departure is covered.
+uncovered departure is later waits behind it, so no request for a later
+departure leaves while it waits. A pick whose queue has a request in the
+fetch register sets no hold. The hold ends when its queue is picked and no
+longer waits, or when its departure is covered.
 When the request leaves, the first min(n, d) uncovered entries of q counted
 from the head are covered, deficit[q] falls by min(n, d), surplus[q] rises
 and avail[q] falls by n - min(n, d), and ``fetch_seq`` is seq[q], which then
