@@ -339,8 +339,10 @@ partition in run R21 and for the tops on the M7 grid of commit b9dfcbe.
 The two shares take the whole 3%, so any drop in the chip's grid above the
 top's M7 straps comes out of the margin that the measured drops leave (1.06%
 of the 3% with the base top). The top's drop was read with the supply
-applied over the whole length of every M7 strap, so the chip's grid must
-join every strap at short intervals along its length. The top's power
+applied over the whole length of every M7 strap. The chip's grid must join
+every strap at least every 10.8 um along its length. With the supply
+applied only at such points of the base top's straps, sign-off's ir check
+read 1.78% (12.4 mV) on VDD and 1.50% on VSS. The top's power
 (157.1 mW at the workload, 130.9 mW of it in the SRAMs and partitions)
 rests on the SRAM powers that the specification gives.
 
