@@ -8,7 +8,7 @@ endif
 
 SLOTS_BUILD   ?= build/read_slots
 SLOTS_SEED    ?= 1
-SLOTS_BENCH   := tests/cases/read_slots_wait.sv tests/cases/read_slots_tb.sv tests/cases/read_slots_count.sv
+SLOTS_BENCH   := tb/pbuf_apb_master.sv tests/cases/read_slots_wait.sv tests/cases/read_slots_tb.sv tests/cases/read_slots_count.sv
 SLOTS_FETCH   := rtl/cluster/cluster_fetch.sv
 SLOTS_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv models/*.sv designs/*.json) tb/sim.mk \
                  tb/pbuf_ref_pkg.sv tb/pbuf_sched_model.sv tb/pbuf_mc_model.sv tb/pbuf_mac_model.sv
@@ -16,7 +16,7 @@ SLOTS_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv models/*.sv designs/*.json) tb/s
 # Levels, each with its own file list
 SLOTS_LEVELS := pbuf_top pbuf_top_2p
 
-# Runs as LEVEL/QUEUES/OFFSET/TRAFFIC_LATENCY[:RATE][@FLOOR]. Cluster c schedules
+# Runs as LEVEL/QUEUES/OFFSET/TRAFFIC_LATENCY[:RATE][+SHARE][@FLOOR]. Cluster c schedules
 # queue 4c + OFFSET, so the four offsets together take every queue. Traffic
 # deep is case (a), one queue per cluster with more = 3, written is case (b)
 # with more = 0, pair and trio take two and three queues with more = 0, and
@@ -31,14 +31,21 @@ SLOTS_LEVELS := pbuf_top pbuf_top_2p
 # holds a credit (default 100). Below 100 entries no longer arrive in step
 # with the read slots, which lets a pick of another queue follow a cycle
 # without a pick while a listed pick waits.
-SLOTS_CI_RUNS  := pbuf_top/32/3/deep_200 pbuf_top/32/1/written_100 pbuf_top/32/1/trio_100:75
+#
+# SHARE is written to every SHARE[c] before traffic starts. At share 4 the
+# fetch waits pile up 17 or more uncovered departures of one queue, so a
+# window that covers a departure 16 tags past a fetch's first tag is seen,
+# and the share sets the pace, so the floor is release 1.5's figure. Such a
+# run does not need a pick held behind a waiting one.
+SLOTS_CI_RUNS  := pbuf_top/32/3/deep_200 pbuf_top/32/1/written_100 pbuf_top/32/1/trio_100:75 \
+                  pbuf_top/32/1/pair_200+4@293
 SLOTS_ALL_RUNS := pbuf_top/32/0/deep_40 pbuf_top/32/1/deep_100 pbuf_top/32/2/deep_150 pbuf_top/32/3/deep_200 \
                   pbuf_top/32/0/written_40 pbuf_top/32/1/written_100 pbuf_top/32/2/written_150 \
                   pbuf_top/32/3/written_200 pbuf_top/32/0/pair_100 pbuf_top/32/1/pair_100 pbuf_top/32/2/pair_150 \
                   pbuf_top/32/0/trio_100 pbuf_top/32/1/trio_100:75 \
                   pbuf_top_2p/32/1/deep_200 pbuf_top_2p/32/3/written_100 pbuf_top/16/0/deep_200 \
                   pbuf_top/16/2/written_100 pbuf_top/32/0/spread_60 pbuf_top/32/0/spread_100@936 \
-                  pbuf_top/32/0/spread_140@712 pbuf_top/32/0/spread_200@532
+                  pbuf_top/32/0/spread_140@712 pbuf_top/32/0/spread_200@532 pbuf_top/32/1/pair_200+4@293
 
 .PHONY: read-slots read-slots-all read-slots-broken
 
@@ -53,13 +60,16 @@ slots_verdict = verdict=$$(grep -v '^- ' $(1) | grep -v '^ ' | tail -n 1); \
 # $(call slots_run,SHELL VARIABLE HOLDING A RUN)
 slots_run = name=$${$(1)%@*}; floor=1000; case $$$(1) in *@*) floor=$${$(1)\#*@} ;; esac; \
             level=$${name%%/*}; rest=$${name\#*/}; queues=$${rest%%/*}; rest=$${rest\#*/}; \
-            offset=$${rest%%/*}; point=$${rest\#*/}; tag=$$point; rate=100; \
+            offset=$${rest%%/*}; point=$${rest\#*/}; share=0; \
+            case $$point in *+*) share=$${point\#*+}; point=$${point%+*} ;; esac; \
+            tag=$$point; rate=100; \
             case $$point in *:*) rate=$${point\#*:}; point=$${point%:*}; tag=$${point}_rate$$rate ;; esac; \
+            case $$share in 0) ;; *) tag=$${tag}_share$$share ;; esac; \
             traffic=$${point%_*}; latency=$${point\#\#*_}; \
             log=$(SLOTS_BUILD)/$$level/q$${queues}_$${offset}_$$tag.log; \
             $(call run_sim,$(SLOTS_BUILD)/$$level/read_slots.f,read_slots_tb,$(SLOTS_SEED),-GQUEUES=$$queues \
               +traffic=$$traffic +latency=$$latency +queue_offset=$$offset +entry_rate=$$rate +min_figure=$$floor \
-              +seed=$(SLOTS_SEED)) > $$log 2>&1
+              +share=$$share +seed=$(SLOTS_SEED)) > $$log 2>&1
 
 # $(call slots_runs,RUNS)
 slots_runs = @status=0; \
@@ -103,20 +113,32 @@ read-slots-all: $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(level)/read_slo
 
 # Returned cells with one data bit flipped must fail the egress check. A fetch
 # unit that never sees a listed grant, and so fetches small listed blocks
-# again, must fail the figure. Four edits of the RTL, each a mutant that the
-# sign-off's mutant check drew on the partition and that the locked bench
-# passed, must each fail one check of the fetch stage: a hold taken only while
-# none is live, a hold slot loaded in every cycle, a whole block that never
-# counts as whole, and queue 5's places never both taken. A pick never found
-# far from the head stands in for the near rule.
+# again, must fail the figure. A share run whose share is written at its reset
+# value must fail for lack of 17 uncovered departures of one queue. Four edits
+# of the RTL, each a mutant that the sign-off's mutant check drew on the
+# partition and that the locked bench passed, must each fail one check of the
+# fetch stage: a hold taken only while none is live, a hold slot loaded in
+# every cycle, a whole block that never counts as whole, and queue 5's places
+# never both taken. A pick never found far from the head stands in for the
+# near rule. A window tag offset with bit 4 stuck at 0 in one slot, also a
+# surviving mutant, covers a departure 16 tags past a fetch's first tag. With
+# two busy queues at share 4 that departure can reach the head before its cell
+# is requested, the head reserve does not serve a covered head, and the
+# cluster stalls. The mutant's bit 119 of the flattened offsets is slot 8 as
+# synthesis orders the array (slot 0 in the top bits), and slot 23 in the
+# opposite order, so both are run.
 SLOTS_BROKEN := $(SLOTS_BUILD)/broken
 SLOTS_READER := rtl/cluster/cluster_reader.sv
+SLOTS_WINDOW := rtl/cluster/cluster_window.sv
 
 SLOTS_HOLD_LIVE   := s/^  assign hold_load     = pick_valid & (~hold_live/  assign hold_load     = pick_valid \& (hold_live/
 SLOTS_NEVER_WHOLE := s/^  assign whole_count   = (held_low | (deficit_use == 3.d4)) & whole_use;/  assign whole_count   = 0;/
 SLOTS_NEVER_FAR   := s/^  assign far           = .*;$$/  assign far           = 0;/
 SLOTS_HOLD_SLOT   := s/^    end else if (hold_load) begin$$/    end else begin/;s/hold_valid_q <= hold_refusal;/hold_valid_q <= hold_load ? hold_refusal : hold_valid_q;/;s/hold_queue_q <= pick_queue;/hold_queue_q <= hold_load ? pick_queue : hold_queue_q;/
 SLOTS_PLACES      := s/^\(      places_taken\[queue\] = .*\);$$/\1 \& ((queue == 5) ? 5 : 7);/
+
+# $(call slots_offset_bit,SLOT)
+slots_offset_bit = s/^\(      tag_offset\[slot\] = .*;\)$$/\1\n      tag_offset[slot][4] = tag_offset[slot][4] \& (slot != $(1));/
 
 # $(call slots_broken_edit,NAME,FILE,SED EXPRESSION,PLUSARGS,EXPECTED LINE)
 define slots_broken_edit
@@ -146,8 +168,15 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/unlisted.log || ! grep -q 'read slot figure .* is below' $(SLOTS_BROKEN)/unlisted.log; then \
 	    echo "read-slots-broken: FAIL, the bench passed a fetch unit that lists small blocks"; exit 1; fi; \
 	  echo "small listed blocks: failed as expected: $$(grep -m1 'read slot figure' $(SLOTS_BROKEN)/unlisted.log)"
+	$(call run_sim,$<,read_slots_tb,1,+traffic=pair +latency=200 +queue_offset=1 +share=16 +cycles=1000) \
+	  > $(SLOTS_BROKEN)/share_reset.log 2>&1; \
+	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/share_reset.log || ! grep -q 'uncovered departures in a window, not 17' $(SLOTS_BROKEN)/share_reset.log; then \
+	    echo "read-slots-broken: FAIL, the bench passed a share run without 17 uncovered departures"; exit 1; fi; \
+	  echo "share at its reset value: failed as expected: $$(grep -m1 'uncovered departures in a window' $(SLOTS_BROKEN)/share_reset.log)"
 	$(call slots_broken_edit,hold_live,$(SLOTS_FETCH),$(SLOTS_HOLD_LIVE),+traffic=pair +latency=100 +queue_offset=1,left while a listed pick)
 	$(call slots_broken_edit,hold_slot,$(SLOTS_FETCH),$(SLOTS_HOLD_SLOT),+traffic=trio +latency=100 +queue_offset=1 +entry_rate=75,left while a listed pick)
 	$(call slots_broken_edit,never_whole,$(SLOTS_FETCH),$(SLOTS_NEVER_WHOLE),+traffic=deep +latency=200 +queue_offset=3,refused with no limit)
 	$(call slots_broken_edit,queue_places,$(SLOTS_READER),$(SLOTS_PLACES),+traffic=written +latency=100 +queue_offset=1,appended to the top)
 	$(call slots_broken_edit,never_far,$(SLOTS_FETCH),$(SLOTS_NEVER_FAR),+traffic=deep +latency=200 +queue_offset=3,listed request of queue .* left)
+	$(call slots_broken_edit,offset_bit_8,$(SLOTS_WINDOW),$(call slots_offset_bit,8),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
+	$(call slots_broken_edit,offset_bit_23,$(SLOTS_WINDOW),$(call slots_offset_bit,23),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)

@@ -40,6 +40,7 @@ module read_slots_tb;
   int    busy_queues;
   int    queue_offset;
   int    entry_rate;
+  int    share_limit;
   int    busy_queue [CLUSTERS];
 
   // ==========================================================================
@@ -107,6 +108,13 @@ module read_slots_tb;
   logic         fetch_valid;
   logic [47:0]  fetch_data;
 
+  logic [11:0]  apb_addr;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [31:0]  apb_wdata;
+  logic [3:0]   apb_strb;
+  logic [2:0]   apb_prot;
   logic [31:0]  apb_rdata;
   logic         apb_ready;
   logic         apb_slverr;
@@ -149,13 +157,13 @@ module read_slots_tb;
     .mcr_credit   (mcr_credit),
     .fetch_valid  (fetch_valid),
     .fetch_data   (fetch_data),
-    .apb_addr     (12'd0),
-    .apb_sel      (1'b0),
-    .apb_enable   (1'b0),
-    .apb_write    (1'b0),
-    .apb_wdata    (32'd0),
-    .apb_strb     (4'd0),
-    .apb_prot     (3'd0),
+    .apb_addr     (apb_addr),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_wdata    (apb_wdata),
+    .apb_strb     (apb_strb),
+    .apb_prot     (apb_prot),
     .apb_rdata    (apb_rdata),
     .apb_ready    (apb_ready),
     .apb_slverr   (apb_slverr),
@@ -189,6 +197,21 @@ module read_slots_tb;
     .mcr_data    (mcr_data),
     .mcr_tag     (mcr_tag),
     .mcr_credit  (mcr_credit)
+  );
+
+  pbuf_apb_master u_apb (
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_addr   (apb_addr),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_wdata  (apb_wdata),
+    .apb_strb   (apb_strb),
+    .apb_prot   (apb_prot),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr)
   );
 
   for (genvar port = 0; port < 8; port++) begin : g_mac
@@ -407,6 +430,21 @@ module read_slots_tb;
     join
   endtask
 
+  // A share lowered before traffic, while every cluster holds no block, lets
+  // the fetch wait pile up uncovered departures of one queue in the window
+  task automatic lower_shares();
+    logic [31:0] rdata;
+    bit          error;
+    int          cycles;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      u_apb.transfer(ADDR_SHARE + 12'(4 * cluster), 1, 32'(share_limit), 4'hF, rdata, error, cycles);
+      if (error) begin
+        fail($sformatf("SHARE[%0d] write of %0d ended with PSLVERR", cluster, share_limit));
+      end
+      share[cluster] = share_limit;
+    end
+  endtask
+
   function automatic bit drained();
     if (planned_total() != 0 || outstanding.size() != 0 || mc_credits != RETURN_CREDITS) begin
       return 0;
@@ -446,13 +484,19 @@ module read_slots_tb;
     $display("- fetch waits: %0d listed picks waiting, %0d holds, %0d picks held behind one, %0d listed requests near the head, %0d of 4 cells",
              read_slots_wait_pkg::waiting_picks, read_slots_wait_pkg::holds, read_slots_wait_pkg::held_picks,
              read_slots_wait_pkg::listed_near, read_slots_wait_pkg::listed_whole);
+    $display("- most uncovered departures of one queue in a window: %0d", read_slots_wait_pkg::most_uncovered);
     $display("- fetch wait failures: %0d small listed requests far from the head, %0d requests past a waiting listed pick, %0d picks refused with no limit, %0d unlisted grants appended",
              read_slots_wait_pkg::far_requests, read_slots_wait_pkg::hold_passes, read_slots_wait_pkg::bare_refusals,
              read_slots_wait_pkg::unlisted_appends);
     if (traffic != "spread" && (read_slots_wait_pkg::waiting_picks == 0 || read_slots_wait_pkg::listed_near == 0)) begin
       fail("the fetch wait checks saw no listed pick waiting or no listed request near the head");
     end
-    if (busy_queues > 1 && read_slots_wait_pkg::held_picks == 0) begin
+    if (share_limit > 0 && read_slots_wait_pkg::most_uncovered < 17) begin
+      fail($sformatf("with share %0d no queue had more than %0d uncovered departures in a window, not 17",
+                     share_limit, read_slots_wait_pkg::most_uncovered));
+    end
+    // A lowered share refuses far picks before a hold can form
+    if (busy_queues > 1 && share_limit == 0 && read_slots_wait_pkg::held_picks == 0) begin
       fail("the fetch order check saw no pick held behind a waiting listed pick");
     end
     $display("FIGURE cells_per_kcycle %0d", int'(figure));
@@ -476,6 +520,7 @@ module read_slots_tb;
     busy_queues    = 1;
     queue_offset   = 0;
     entry_rate     = 100;
+    share_limit    = 0;
     warmup_cycles  = 1500;
     measure_cycles = 4000;
     min_figure     = 1000;
@@ -487,6 +532,7 @@ module read_slots_tb;
     void'($value$plusargs("seed=%d", seed_value));
     void'($value$plusargs("queue_offset=%d", queue_offset));
     void'($value$plusargs("entry_rate=%d", entry_rate));
+    void'($value$plusargs("share=%d", share_limit));
     corrupt_data = $test$plusargs("corrupt_data");
     if (traffic == "pair") begin
       busy_queues = 2;
@@ -506,10 +552,14 @@ module read_slots_tb;
     mc_latency_min = latency;
     mc_latency_max = latency;
     clear_blocks();
-    $display("- %s traffic, %0d busy queues from queue %0d, controller latency %0d, QUEUES %0d, warm-up %0d, measured %0d core cycles",
-             traffic, busy_queues, queue_offset, latency, QUEUES, warmup_cycles, measure_cycles);
+    $display("- %s traffic, %0d busy queues from queue %0d, controller latency %0d, QUEUES %0d, share %0d, warm-up %0d, measured %0d core cycles",
+             traffic, busy_queues, queue_offset, latency, QUEUES, (share_limit > 0) ? share_limit : SHARE_RESET,
+             warmup_cycles, measure_cycles);
 
     release_resets();
+    if (share_limit > 0) begin
+      lower_shares();
+    end
     repeat (20) @(posedge core_clk);
 
     // Warm-up, measured window, then drain with every cell checked at egress

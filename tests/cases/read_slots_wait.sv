@@ -1,5 +1,5 @@
 // ============================================================================
-// read_slots_wait.sv : fetch wait, hold and listing checks per cluster
+// read_slots_wait.sv : fetch wait, hold, listing and uncovered count checks
 // ============================================================================
 
 package read_slots_wait_pkg;
@@ -10,6 +10,7 @@ package read_slots_wait_pkg;
   int held_picks       = 0;
   int listed_near      = 0;
   int listed_whole     = 0;
+  int most_uncovered   = 0;
 
   // Failures
   int far_requests     = 0;
@@ -287,4 +288,42 @@ bind pbuf_cluster read_slots_wait u_wait (
   .fetch_valid    (fetch_valid),
   .fetch_queue    (fetch_queue),
   .fetch_count    (fetch_count)
+);
+
+// Most uncovered departures of one queue in a window
+module read_slots_uncovered (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [31:0]  slot_valid,
+  input  logic [31:0]  slot_covered,
+  input  logic [159:0] slot_queue
+);
+
+  import read_slots_wait_pkg::*;
+
+  always @(negedge clk) begin
+    int count [32];
+    if (rst_n === 1'b1) begin
+      count = '{default: 0};
+      for (int slot = 0; slot < 32; slot++) begin
+        if (slot_valid[slot] === 1'b1 && slot_covered[slot] === 1'b0) begin
+          count[slot_queue[5*slot +: 5]]++;
+        end
+      end
+      foreach (count[queue]) begin
+        if (count[queue] > most_uncovered) begin
+          most_uncovered = count[queue];
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind pbuf_cluster read_slots_uncovered u_uncovered (
+  .clk          (core_clk),
+  .rst_n        (rst_n),
+  .slot_valid   (slot_valid),
+  .slot_covered (slot_covered),
+  .slot_queue   (slot_queue)
 );
