@@ -173,11 +173,28 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 # reset clears and of the APB response, the notice queue fill bench, the scan
 # exit bench, the return port benches and the read slot runs with busy queues
 # run before them.
-ci: doc formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold formal-notice-hold-broken \
-    formal-pool-gating formal-pool-gating-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
-    formal-apb-response-broken notice-fill notice-fill-coverage notice-fill-broken return-port return-port-broken \
-    scan-exit scan-exit-broken read-slots read-slots-broken
+CI_PROOFS_LONG := formal-pool-gating formal-pool-gating-broken
+CI_PROOFS      := formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold \
+                  formal-notice-hold-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
+                  formal-apb-response-broken
+CI_BENCHES     := doc notice-fill notice-fill-coverage notice-fill-broken return-port return-port-broken scan-exit \
+                  scan-exit-broken read-slots read-slots-broken
+
+.PHONY: ci-proofs-long ci-proofs ci-benches
+
+# The three groups share no files and run side by side, each in order
+ci:
+	$(MAKE) -j3 ci-proofs-long ci-proofs ci-benches
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
+
+ci-proofs-long:
+	$(MAKE) -j1 $(CI_PROOFS_LONG)
+
+ci-proofs:
+	$(MAKE) -j1 $(CI_PROOFS)
+
+ci-benches:
+	$(MAKE) -j1 $(CI_BENCHES)
 
 ci-top-function:
 	signoff run signoff/pbuf_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/pbuf_top_function
