@@ -182,13 +182,14 @@ CI_BENCHES     := doc notice-fill notice-fill-coverage notice-fill-broken return
 
 .PHONY: ci-proofs-long ci-proofs ci-benches
 
-# The three groups share no files and run side by side, each in order
+# The three groups share no files and run side by side. The pool proof's
+# tasks are independent and run four at a time, the rest in order.
 ci:
 	$(MAKE) -j3 ci-proofs-long ci-proofs ci-benches
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-proofs-long:
-	$(MAKE) -j1 $(CI_PROOFS_LONG)
+	$(MAKE) -j4 $(CI_PROOFS_LONG)
 
 ci-proofs:
 	$(MAKE) -j1 $(CI_PROOFS)
