@@ -108,10 +108,10 @@ registers. The chip must therefore deliver each clock so that the
 neighbour's registers on an interface see it at the block's mean arrival,
 which is the latency that the block expects at that clock port. The
 following table gives that latency from each clock port, as the sign-off
-runs of R21 measured it, but for the top's ``port_clk`` row, which comes from
+runs of R26 measured it, but for the top's ``port_clk`` row, which comes from
 R15. The core_clk tree of the top has at most 600 ps of insertion from the
 top's root and 100 ps of skew across both levels, and the project's own
-check read 425.1 ps and 49.7 ps at SS (R21).
+check read 437.5 ps and 63.3 ps at SS (R26).
 
 .. list-table::
    :header-rows: 1
@@ -125,27 +125,27 @@ check read 425.1 ps and 49.7 ps at SS (R21).
      - Counted at
    * - ``pbuf_top``
      - ``core_clk``
-     - 406.3
-     - 305.9
-     - 250.5
+     - 401.4
+     - 299.2
+     - 242.8
      - the top's core_clk registers
    * - ``pbuf_top``
      - ``mc_clk``
-     - 241.6
-     - 179.2
-     - 144.8
+     - 250.1
+     - 185.9
+     - 150.5
      - the return FIFO's write side
    * - ``pbuf_top``
      - ``pclk``
-     - 158.0
-     - 117.5
-     - 95.2
+     - 164.8
+     - 122.5
+     - 98.9
      - the APB slave
    * - ``pbuf_top``
      - ``scan_clk``
-     - 542.8
-     - 405.7
-     - 329.2
+     - 506.6
+     - 379.6
+     - 308.2
      - every top register, shift mode
    * - ``pbuf_top``
      - ``port_clk[i]``
@@ -155,15 +155,15 @@ check read 425.1 ps and 49.7 ps at SS (R21).
      - partition i's egress registers: the top's branch to the partition pin plus the partition's own insertion
    * - ``pbuf_cluster``
      - ``core_clk``
-     - 179.0
-     - 129.3
-     - 102.2
+     - 169.2
+     - 123.0
+     - 98.0
      - the partition's core_clk registers
    * - ``pbuf_cluster``
      - ``port_clk``
-     - 181.1
-     - 135.2
-     - 109.6
+     - 180.9
+     - 135.0
+     - 109.5
      - the egress registers
 
 The top's ``port_clk`` branches reach the partition pins in 40.5 to 63.5 ps
@@ -173,7 +173,7 @@ port_clk insertion to the middle of each partition's range.
 
 In shift mode the tester's ``scan_clk`` drives every tree at both levels,
 through the test clock mux at each root. The chip's scan clock must reach
-every neighbour's registers on an interface 542.8 ps (SS) and 329.2 ps (FF)
+every neighbour's registers on an interface 506.6 ps (SS) and 308.2 ps (FF)
 after the top's ``scan_clk`` port, so that the shift-mode port budgets hold
 at every clock root. Inside the top, each partition's ``port_clk`` pin
 receives ``scan_clk`` 20 to 80 ps after its ``core_clk`` pin, from its early
@@ -182,8 +182,8 @@ early one (run R15 read 48.7 to 72.4 ps at SS and 27.8 to 41.8 ps at FF). A
 chip that uses the partition elsewhere must keep that offset, which the
 partition's shift constraints hold as the source latency of
 ``scan_port_clk``. The partition's shift-mode latencies are those of its
-functional clocks, with 50 ps of that offset on ``port_clk`` (231.1 ps at SS,
-run R19).
+functional clocks, with 50 ps of that offset on ``port_clk`` (230.9 ps at SS,
+run R26).
 
 3 Resets
 ========
@@ -312,8 +312,8 @@ has straps on M5 and M6 at 5.4 um and the cell rails on M1 and M2. The
 partition's supply pins are its M6 straps (0.288 um at 10.8 um), which the
 top's M7 straps join. The static IR-drop limit of 3% per rail is shared
 between the levels because their drops add. The following table gives each
-level's share and the worst drop of either rail that sign-off read, for the
-partition in run R21 and for the tops on the M7 grid of commit b9dfcbe.
+level's share and the worst drop of either rail that sign-off read in run
+R26.
 
 .. list-table::
    :header-rows: 1
@@ -325,26 +325,26 @@ partition in run R21 and for the tops on the M7 grid of commit b9dfcbe.
      - Supply pins
    * - ``pbuf_cluster``
      - 0.5%
-     - 0.30% (2.09 mV)
+     - 0.31% (2.18 mV)
      - M6 straps
    * - ``pbuf_top``
      - 2.5%
-     - 1.64% (11.4 mV)
+     - 2.12% (14.8 mV)
      - M7 straps
    * - ``pbuf_top_2p``
      - 2.5%
-     - 1.22% (8.5 mV)
+     - 0.80% (5.6 mV)
      - M7 straps
 
 The two shares take the whole 3%, so any drop in the chip's grid above the
-top's M7 straps comes out of the margin that the measured drops leave (1.06%
+top's M7 straps comes out of the margin that the measured drops leave (0.57%
 of the 3% with the base top). The top's drop was read with the supply
 applied over the whole length of every M7 strap. The chip's grid must join
-every strap at least every 10.8 um along its length. With the supply
-applied only at such points of the base top's straps, sign-off's ir check
-read 1.78% (12.4 mV) on VDD and 1.50% on VSS. The top's power
-(157.1 mW at the workload, 130.9 mW of it in the SRAMs and partitions)
-rests on the SRAM powers that the specification gives.
+every strap at least every 10.8 um along its length. On a trial layout of
+the base top (run R26 section 4), supply applied only at such points raised
+the drop from 1.64% to 1.78% on VDD and from 1.45% to 1.50% on VSS. The
+top's power (158.2 mW at the workload in run R26) rests on the SRAM powers
+that the specification gives.
 
 The partition's abstract obstructs M1 to M6 over its whole outline, and the
 top routes over it on M7 only. The top's abstract obstructs M1 to M7 over
@@ -533,18 +533,18 @@ Domain crossing           launch and capture on the trees of different functiona
 Other                     every remaining path
 ========================= ===========================================================
 
-The following table gives the shares of standard-cell area on the release
-layouts of run R21, with the number of buffers in the totals.
+The following table gives the shares of standard-cell area on the layouts of
+run R26, with the number of buffers in the totals.
 
 ========================= ================ ================
 Cause                     ``pbuf_cluster`` ``pbuf_top``
 ========================= ================ ================
-Domain crossing           0.18%            0.00%
-Macro pin                 0.00%            1.46%
-Scan                      2.83%            0.01%
-Level or partition port   0.19%            1.44%
-Other                     0.59%            0.14%
-Total                     3.78% (1,663)    3.05% (3,012)
+Domain crossing           0.08%            0.00%
+Macro pin                 0.00%            1.26%
+Scan                      2.21%            0.00%
+Level or partition port   0.28%            1.34%
+Other                     0.59%            0.07%
+Total                     3.16% (1,370)    2.68% (2,709)
 Limit                     8%               10%
 ========================= ================ ================
 
@@ -556,7 +556,7 @@ Both levels are within their limits, so both checks pass.
 The kit's SRAMs have a typical-only timing model, which the constraints
 derate by 10% at every corner, and their power comes from the specification's
 figures. The following figures rest on that model and are estimates: the
-top's setup and hold slack on SRAM paths, its macro-pin hold buffers (1.46%),
+top's setup and hold slack on SRAM paths, its macro-pin hold buffers (1.26%),
 the early clocks of its SRAMs, its power and its IR drop. The partition holds
 no SRAM, so its figures are not affected.
 
@@ -571,22 +571,22 @@ never taken for the base's. Only one of the two tops goes into a chip. Its
 partitions are the released ``pbuf_cluster`` views. The pool's 64 register
 file clock pins are gated inside the level (specification, section 17.12),
 so nothing at its pins changes for them. The following table gives its hold
-buffers by cause on the release layout of run R25.
+buffers by cause on the layout of run R26.
 
 ========================= ==================
 Cause                     ``pbuf_top_2p``
 ========================= ==================
 Domain crossing           0.00%
-Macro pin                 0.21%
-Scan                      0.00%
-Level or partition port   1.26%
+Macro pin                 0.24%
+Scan                      0.01%
+Level or partition port   1.98%
 Other                     0.04%
-Total                     1.51% (1,615)
+Total                     2.26% (2,437)
 Limit                     10%
 ========================= ==================
 
 Its 43 macros are typical-only too. Its power at the workload, 225.1 mW
 (373.4 mW in release 1.4), takes the register files' typical view, in which
 a pool file now draws 0.87 to 0.93 mW because its clocks run only when it
-reads or writes. Its IR drop, 1.22% on the M7 grid of section 6, adds the
+reads or writes. Its IR drop, 0.80% on the M7 grid of section 6, adds the
 specification's 2.5 mW to each pool file. Both are estimates.

@@ -59,6 +59,10 @@ R24   pbuf_top_2p  de03b67  signoff      +42.8         0             +8.5       
 R25   pbuf_cluster 66e6c85  release      +53.1         0             +8.8       0     0        3,328 um2, 16,077
 R25   pbuf_top     66e6c85  release      +44.2         0             +4.4       0     0        7,354 um2
 R25   pbuf_top_2p  66e6c85  release      +42.8         0             +8.5       0     0        8,061 um2, 34,526
+R26   pbuf_cluster ddd50e2  signoff      +63.1         0             +7.2       0     0        3,292 um2, 15,812
+R26   pbuf_top     ddd50e2  signoff      +51.1         0             +8.0       0     0        7,519 um2, 30,215,
+                                                                                                clock slew miss
+R26   pbuf_top_2p  ddd50e2  signoff      +42.6         0             +11.6      0     0        8,037 um2, 34,541
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
@@ -72,9 +76,12 @@ B03   d99377e  overlapped pointer operations, next_last       844
 B04   df782be  staging slot released with its last word       958
 B05   57f33ee  figure counted per unblocked read slot         910
 B06   758756d  next block held per queue in the reader        1000
+B07   c3ec695  listed picks wait for whole blocks (R26)        1000
 ===== ======== ============================================== ======================
 
 B05 changed the figure's definition, not the design: from B05 on the figure
 counts reads per unblocked read slot (R11), and the RTL of B04 reads 910 on
-it. B06 is the one RTL change after the freeze (R12), and it reads 1000
-with seeds 1 to 12 in both simulators.
+it. B06 was the first RTL change after the freeze (R12), and it reads 1000
+with seeds 1 to 12 in both simulators. With one busy queue per cluster, a
+traffic that the locked workload does not send, the directed read slot
+bench read 726 to 734 on B06's fetch policy and 1,000 on B07's (R26).
