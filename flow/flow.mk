@@ -98,7 +98,7 @@ build/%/6_route.odb: build/%/6_1_groute.odb flow/scripts/route.tcl flow/scripts/
 	$(call run_layout,$*,flow/scripts/route.tcl,build/$*/logs/6_2_route.log)
 
 # Repair of the last misses on the extracted wires
-build/%/6_3_eco.odb: build/%/6_route.odb flow/scripts/eco.tcl flow/scripts/checks.tcl $$(call STAGE_SCRIPTS,$$*) \
+build/%/6_3_eco.odb: build/%/6_route.odb flow/scripts/eco.tcl flow/scripts/clock_wires.tcl flow/scripts/checks.tcl $$(call STAGE_SCRIPTS,$$*) \
 		$(LAYOUT_HOOKS) constraints/%.func.sdc constraints/%.shift.sdc
 	$(call run_layout,$*,flow/scripts/eco.tcl,build/$*/logs/6_3_eco.log)
 

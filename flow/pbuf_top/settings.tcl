@@ -151,6 +151,11 @@ set repair_case_ports 1
 set design_slew_margin 20.0
 set eco_slew_margin    10.0
 
+# A routed clock wire of 150 um or more whose load reads over nine tenths of the 100 ps clock-path limit at
+# the slow corner gets a repeater at the middle of its routed path, before the routed repair
+set clock_wire_length 150.0
+set clock_wire_target 90.0
+
 # Their values in each mode, as the constraints set them
 set case_port_values {
     func  {test_mode 0 scan_en 0}

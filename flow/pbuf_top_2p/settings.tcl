@@ -45,3 +45,11 @@ set gated_sram_detach   flow/pbuf_top_2p/pool_clocks_off.tcl
 set gated_sram_branches flow/pbuf_top_2p/pool_clock_tree.tcl
 set pool_branch_taps    3
 set pool_tried_nets     30
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# The level's routed clock wires meet the clock-path limit (82.0 ps at worst in run R26), so it keeps its
+# routed repair as it was and takes no repeaters on long clock wires
+unset clock_wire_length clock_wire_target

@@ -17,6 +17,12 @@ if {![llength [info procs repair_routed]]} {
     error "eco: no routed repair; the make include's hooks define it"
 }
 remove_fillers
+
+# A level may ask for repeaters on its long clock wires first
+if {[info exists clock_wire_target]} {
+    source flow/scripts/clock_wires.tcl
+}
+
 set cells [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
 unset_dont_use $cells
 set design_args [expr {[info exists repair_case_ports] ? "-case_ports" : ""}]
