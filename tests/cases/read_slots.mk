@@ -126,7 +126,11 @@ read-slots-all: $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(level)/read_slo
 # is requested, the head reserve does not serve a covered head, and the
 # cluster stalls. The mutant's bit 119 of the flattened offsets is slot 8 as
 # synthesis orders the array (slot 0 in the top bits), and slot 23 in the
-# opposite order, so both are run.
+# opposite order, so both are run. A hold compare that, while no hold is
+# live, refuses a pick of another queue no nearer the head than the pick
+# before it, a mutant that the sign-off's mutant check drew in cluster 7 of
+# both tops, must fail cluster 7's check of a pick refused with no limit of
+# its own. The edit acts in every cluster.
 SLOTS_BROKEN := $(SLOTS_BUILD)/broken
 SLOTS_READER := rtl/cluster/cluster_reader.sv
 SLOTS_WINDOW := rtl/cluster/cluster_window.sv
@@ -135,6 +139,7 @@ SLOTS_HOLD_LIVE   := s/^  assign hold_load     = pick_valid & (~hold_live/  assi
 SLOTS_NEVER_WHOLE := s/^  assign whole_count   = (held_low | (deficit_use == 3.d4)) & whole_use;/  assign whole_count   = 0;/
 SLOTS_NEVER_FAR   := s/^  assign far           = .*;$$/  assign far           = 0;/
 SLOTS_HOLD_SLOT   := s/^    end else if (hold_load) begin$$/    end else begin/;s/hold_valid_q <= hold_refusal;/hold_valid_q <= hold_load ? hold_refusal : hold_valid_q;/;s/hold_queue_q <= pick_queue;/hold_queue_q <= hold_load ? pick_queue : hold_queue_q;/
+SLOTS_HOLD_MATCH  := s/^  assign hold_match    = ~hold_live | /  assign hold_match    = /
 SLOTS_PLACES      := s/^\(      places_taken\[queue\] = .*\);$$/\1 \& ((queue == 5) ? 5 : 7);/
 
 # $(call slots_offset_bit,SLOT)
@@ -175,6 +180,7 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	  echo "share at its reset value: failed as expected: $$(grep -m1 'uncovered departures in a window' $(SLOTS_BROKEN)/share_reset.log)"
 	$(call slots_broken_edit,hold_live,$(SLOTS_FETCH),$(SLOTS_HOLD_LIVE),+traffic=pair +latency=100 +queue_offset=1,left while a listed pick)
 	$(call slots_broken_edit,hold_slot,$(SLOTS_FETCH),$(SLOTS_HOLD_SLOT),+traffic=trio +latency=100 +queue_offset=1 +entry_rate=75,left while a listed pick)
+	$(call slots_broken_edit,hold_match,$(SLOTS_FETCH),$(SLOTS_HOLD_MATCH),+traffic=trio +latency=100 +queue_offset=1 +entry_rate=75,u_cluster7.u_wait: pick .* refused with no limit)
 	$(call slots_broken_edit,never_whole,$(SLOTS_FETCH),$(SLOTS_NEVER_WHOLE),+traffic=deep +latency=200 +queue_offset=3,refused with no limit)
 	$(call slots_broken_edit,queue_places,$(SLOTS_READER),$(SLOTS_PLACES),+traffic=written +latency=100 +queue_offset=1,appended to the top)
 	$(call slots_broken_edit,never_far,$(SLOTS_FETCH),$(SLOTS_NEVER_FAR),+traffic=deep +latency=200 +queue_offset=3,listed request of queue .* left)
