@@ -465,9 +465,10 @@ Epoch change during a reissue walk
 
 Tag errors close together
   Each is dropped and counted. Only the first requests an epoch advance, and
-  the others merge into that request until the core sees it acknowledged, so
-  the epoch advances once. Specification section 9.3 gives the window in
-  ``mc_clk`` cycles.
+  the others merge into that request until the core sees it acknowledged.
+  Errors within the window of specification section 9.3 (6 ``mc_clk``
+  cycles, 7 at coinciding edges) advance the epoch once, and errors further
+  apart advance it once each.
 
 Tag error around an ``mc_clk`` reset
   An advance request that is outstanding when the ``mc_clk`` side is reset is

@@ -604,10 +604,9 @@ with its acknowledge and does not advance. During its own reset it keeps the
 acknowledge, so a request that is outstanding then is granted after the
 reset, and none is lost. The joint reset sets the acknowledge to the request
 that it sees, so a request made before the core reset is never granted after
-it. A burst of tag errors advances the epoch once. Two tag errors whose cells
-the input register takes up to 6 ``mc_clk`` cycles apart, or up to 7 when the
-``core_clk`` and ``mc_clk`` edges coincide, make one advance, and errors
-further apart make one each. These windows were measured on both tops at
+it. Tag errors whose cells the input register takes up to 6 ``mc_clk``
+cycles apart, or up to 7 when the ``core_clk`` and ``mc_clk`` edges
+coincide, make one advance, and errors further apart make one each. These windows were measured on both tops at
 ``mc_clk`` phases of 0 to 999 ps with the return port bench (``make
 return-merge-window``).
 

@@ -163,9 +163,8 @@ the wire down over the partition on M7 to the channel below it, west along
 that channel and up the channel beside the partition, about 184 um. On the
 placement estimate at the tree stage the worst clock network pin of the
 whole top read 83.5 ps, so no rule on estimated slews at the tree stage
-would have seen it. The miss is listed in ``signoff/checks/misses``. A
-repeater on the routed wire's midpoint, placed in an ECO stage on the
-routed database, was considered and not tried in this run.
+would have seen it. The miss was listed in ``signoff/checks/misses`` while
+the step of section 7 was tried, and taken off once it passed.
 
 The summary line of this run's own checks (``24 result lines pass, 0 N/A,
 0 fail``) is wrong: a run of the clock slew check at the tree stage, made
@@ -206,3 +205,24 @@ bench does not judge; the directed read slot bench kills four of them by
 its own checks and one by its watchdog (testbench notes section 8). At the
 tops a control mutant of the same logic survives (``hold_live`` held at 1
 in the hold's match).
+
+7 Repeaters on long routed clock wires
+======================================
+
+The routed-repair stage now extracts the routed design first and reads the
+slew at the slow corner at every load of each clock net with 150 um or more
+of wire. A load over 90 ps gets a clock buffer at the middle of the routed
+path from its driver, shared by the slow loads near it, and the edits are
+placed, routed and extracted before the routed repair runs
+(``flow/scripts/clock_wires.tcl``). The derivative, whose worst clock pin
+read 82.0 ps, keeps its routed repair as it was.
+
+On this run's routed base top the step found nine such nets, all trees of
+allocator block clock gates around partition 7, with loads from 97.96 to
+163.84 ps, and put one repeater on each. The routed repair that followed
+matched this run's (setup 54.0 ps over its margin against 58.7 ps, 543
+buffers against 575), and the project's clock slew check on the new final
+layout read 88.8 ps at worst (``clkbuf_2_0_0__13430_/A``, slow corner).
+Sign-off's slack, electrical, corners, parasitics and routing checks passed
+on it. The release run R27 lays the levels out again with the step and
+signs them off.
