@@ -886,6 +886,11 @@ the limit with 10% in hand by itself: each SRAM clock pin is fed through
 repeaters, one for each 60 um of wire, and the scan clock's trunk is routed
 as clock nets in spans of 60 um. The top's worst pin reads 83.3 ps after the
 tree stage and 82.7 ps after routing on the candidate layout (run R20).
+A gated tree whose leaves lie on both sides of a partition can route far
+around it, which the tree stage cannot foresee, so the routed-repair stage
+reads each load of every clock wire of 150 um or more on the extracted
+layout and gives a load over 90 ps a repeater at the middle of its routed
+path (run R26 section 7).
 The release 1.1 figures were measured on the final layouts of run R15 with
 the extracted parasitics (run R16).
 
