@@ -193,9 +193,11 @@ Open items and weaknesses, each with its reason:
   [tb/README.rst](tb/README.rst) section 4.1.
 
 The base's figures below come from run R26, the sign-off of the repaired
-RTL and the M7 grids on all three levels with the project's own checks,
-whose layouts the clean-checkout release run R27 reproduced. Figures that
-depend on the SRAMs rest on their typical-only model and are estimates.
+RTL and the M7 grids on all three levels with the project's own checks.
+The release candidate's partition and derivative layouts are byte-identical
+to R26's; its base top adds the clock wire repeaters (R26 section 7).
+Figures that depend on the SRAMs rest on their typical-only model and are
+estimates.
 
 | Target | Limit | Partition | Top | Met |
 |---|---|---|---|---|
