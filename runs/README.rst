@@ -63,6 +63,9 @@ R26   pbuf_cluster ddd50e2  signoff      +63.1         0             +7.2       
 R26   pbuf_top     ddd50e2  signoff      +51.1         0             +8.0       0     0        7,519 um2, 30,215,
                                                                                                 clock slew miss
 R26   pbuf_top_2p  ddd50e2  signoff      +42.6         0             +11.6      0     0        8,037 um2, 34,541
+R27   pbuf_cluster e6e957c  release      +63.1         0             +7.2       0     0        3,292 um2, 15,812
+R27   pbuf_top     e6e957c  release      +45.7         0             +7.9       0     0        7,520 um2, 30,215
+R27   pbuf_top_2p  e6e957c  release      +42.6         0             +11.6      0     0        8,037 um2, 34,541
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.

@@ -122,10 +122,8 @@ section 9):
   100 ps limit; nine repeaters took the worst clock pin to 88.8 ps (run R26
   section 7).
 
-The release candidate is commit e6e957c. Its clean-checkout sign-off, run
-R27, had passed the partition with the release bars when this was written,
-and the tops' runs were in progress; until the section "Release 1.6" below
-gives its verdict lines, release 1.5 stays the signed-off release.
+Release 1.6 is commit e6e957c, signed off by the clean-checkout run R27
+with the release bars on all three levels (section "Release 1.6" below).
 
 Open items and weaknesses, each with its reason:
 
@@ -180,8 +178,10 @@ Open items and weaknesses, each with its reason:
 - Column 7 of the derivative's pool led its registers by 29 to 30 ps at FF
   after routing in run R24, against the plan's 40 ps; the leads were not
   measured again on these layouts. Hold is met.
-- The base top's setup at SS, +51.1 ps, stays just under release 1.1's
-  +51.4 ps (best of four attempts in run R20 was +46.5 ps).
+- The base top's setup at SS, +45.7 ps, stays under release 1.1's
+  +51.4 ps (+51.1 ps before the clock wire repeaters in run R26), and its
+  core_clk skew rose from 63.3 to 73.4 ps with them, within the 100 ps
+  limit. Neither was traced path by path.
 - The derivative's own equivalence job ends without an answer, as
   [tools/README.rst](tools/README.rst) section 5 records; it is not a
   project check, and sign-off's equivalence checks pass.
@@ -192,23 +192,22 @@ Open items and weaknesses, each with its reason:
 - Mutants survive in the base top that no port check can catch, argued in
   [tb/README.rst](tb/README.rst) section 4.1.
 
-The base's figures below come from run R26, the sign-off of the repaired
-RTL and the M7 grids on all three levels with the project's own checks.
-The release candidate's partition and derivative layouts are byte-identical
-to R26's; its base top adds the clock wire repeaters (R26 section 7).
-Figures that depend on the SRAMs rest on their typical-only model and are
-estimates.
+The base's figures below come from the release run R27, the clean-checkout
+`make signoff SIGNOFF_ARGS=--release` of commit e6e957c, and from the
+project's own checks in the same run. Its partition and derivative layouts
+are byte-identical to those of run R26. Figures that depend on the SRAMs
+rest on their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Met |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +63.1 ps | +51.1 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +7.2 ps | +8.0 ps | yes |
-| Hold buffers, share of cell area (own check) | 8% / 10% | 3.16% | 2.68% | yes |
-| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 16.8 ps | 63.3 ps | yes |
-| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 181.0 ps | 437.5 ps | yes |
-| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 55.7 ps | 163.8 ps at one leaf buffer's input in R26; 88.8 ps with the clock wire repeaters (R26 section 7) | yes, on the candidate |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +63.1 ps | +45.7 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +7.2 ps | +7.9 ps | yes |
+| Hold buffers, share of cell area (own check) | 8% / 10% | 3.16% | 2.71% | yes |
+| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 16.8 ps | 73.4 ps | yes |
+| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 181.0 ps | 447.6 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 55.7 ps | 88.8 ps (163.8 ps before the clock wire repeaters, R26) | yes |
 | Flat timing across the hierarchy (own check) | >= 0 | +59.3 ps setup, +7.9 ps hold | +61.5 ps setup, +7.9 ps hold | yes |
-| SLVT share of cells | <= 25% | 0.26% | 7.14% | yes |
+| SLVT share of cells | <= 25% | 0.26% | 7.00% | yes |
 | Outline (die area goal of the limits) | frozen at RTL freeze | die 90.72 x 60.48 um, core 88.56 x 58.32 um | die 475.2 x 237.6 um, core 470.88 x 233.28 um | yes |
 | Partition utilization at floorplan (own check) | 58% +- 1 | 58.3% | | yes |
 | Routing layers, supply included | M6 / M7 | M6 | M7 | yes |
@@ -229,7 +228,7 @@ the project's own check in the same run:
 | Level | Crossing | Macro pin | Scan | Port | Other | Total | Limit |
 |---|---|---|---|---|---|---|---|
 | pbuf_cluster | 0.08% | 0.00% | 2.21% | 0.28% | 0.59% | 3.16% | 8% |
-| pbuf_top | 0.00% | 1.26% | 0.00% | 1.34% | 0.07% | 2.68% | 10% |
+| pbuf_top | 0.00% | 1.27% | 0.00% | 1.37% | 0.07% | 2.71% | 10% |
 
 The outlines were derived from the partition's synthesized area at 58% and
 3:2, and from the top's contents at 2:1, and stand from the RTL freeze on.
@@ -343,6 +342,29 @@ from a clean checkout of its commit with `make signoff`.
 | 1.3 | 140d910 | R21 | the top's port inputs and clock network at their causes |
 | 1.4 | 239e6f9 | R23 | the two-port pool derivative `pbuf_top_2p` beside the unchanged base |
 | 1.5 | 66e6c85 | R25 | the derivative's pool clocks gated at their port enables, 225.1 mW |
+| 1.6 | e6e957c | R27 | the faults found at the ports of 1.5 mended, the tops' supply on M7, repeaters on long routed clock wires |
+
+## Release 1.6
+
+Release 1.6 is commit e6e957c. Its design, constraints, scripts and
+testbench are those of the release run R27 in
+[runs/r27_release.rst](runs/r27_release.rst); later commits change
+documents only. From a clean checkout, with build/ linked to an empty
+folder, `make signoff SIGNOFF_ARGS=--release` laid out all three levels and
+signed them off. The partition's and the derivative's DEF are
+byte-identical to those of run R26, and the base top's to the trial of R26
+section 7. The verdict lines were:
+
+    SIGNOFF PASS pbuf_cluster: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pbuf_top_2p: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own-checks: 24 result lines pass, 0 N/A, 0 fail, 0 of them listed misses
+
+The make signoff of this run was started once with `--release --record`,
+which the sign-off command refused before any check; the same build, made
+from empty by that call, was then signed off with `--release` alone. `make
+ci` passed on commit e6e957c in 21 min 42 s with an empty home folder, while
+the release run signed off the partition beside it.
 
 ## Release 1.5
 
@@ -453,9 +475,8 @@ pool, the reset clears and the APB response words, each with its broken
 variants, and the directed benches: notice queue fill with its coverage
 check, return port (credit loop and joint resets), scan exit, and read
 slots with busy queues, each with its broken target.
-It took 22 min 23 s on this machine for commit 66e6c85, with an empty
-home folder, while the release run's hand-off ran beside it; the gated
-pool's proof takes about 6 minutes of that. Other targets:
+It took 21 min 42 s on this machine for commit e6e957c, with an empty
+home folder, while the release run's partition sign-off ran beside it. Other targets:
 
 | Target | Result |
 |---|---|
