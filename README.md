@@ -123,7 +123,9 @@ section 9):
   section 7).
 
 Release 1.6 is commit e6e957c, signed off by the clean-checkout run R27
-with the release bars on all three levels (section "Release 1.6" below).
+with the release bars on all three levels, with all 24 result lines of the
+project's own checks passing and none listed as a miss (section "Release
+1.6" below).
 
 Open items and weaknesses, each with its reason:
 
