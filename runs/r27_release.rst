@@ -22,7 +22,8 @@ SIGNOFF_ARGS=--release`` then found every layout up to date and ran the
 sign-off command with its release bars on the partition and then on both
 tops side by side, each with seven jobs, and then the project's own checks
 of all three levels, in 90 min 18 s, and ended without error. ``make
-handoff`` followed.
+handoff`` followed and wrote its 54 files in 4 min 15 s, after a first call
+that the refused run had started was stopped part way.
 
 The partition's and the derivative's final DEF are byte-identical to those
 of run R26, and the base top's to the trial of the clock wire repeaters in

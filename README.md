@@ -362,7 +362,9 @@ section 7. The verdict lines were:
     SIGNOFF PASS pbuf_top_2p: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     own-checks: 24 result lines pass, 0 N/A, 0 fail, 0 of them listed misses
 
-The make signoff of this run was started once with `--release --record`,
+`make handoff` then wrote its 54 files in build/handoff (4 min 15 s; a first
+call in the same checkout had been stopped part way). The make signoff of
+this run was started once with `--release --record`,
 which the sign-off command refused before any check; the same build, made
 from empty by that call, was then signed off with `--release` alone. `make
 ci` passed on commit e6e957c in 21 min 42 s with an empty home folder, while
