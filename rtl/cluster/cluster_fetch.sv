@@ -36,8 +36,11 @@ module cluster_fetch
   input  logic                   head_covered,
   input  logic [QUEUE_BITS-1:0]  head_queue,
 
-  // Queues whose next grant is listed
+  // Queues whose next grant is listed or that hold no block, and whether
+  // another cluster lists blocks
   input  logic [31:0]            places_full,
+  input  logic [31:0]            places_empty,
+  input  logic                   lists_elsewhere,
 
   // Pointer operation queue
   input  logic [OP_BITS-1:0]     op_used,
@@ -75,11 +78,15 @@ module cluster_fetch
   localparam int FIELD_BITS = SEQ_BITS + 5 + 2 + 3 + 3 + QUEUE_BITS;
   localparam int REQUESTS   = 4;
 
-  // A listed pick short of a whole block waits while its first uncovered
-  // departure is this many slots or more from the window head. A queue
-  // scheduled at full rate fills its block in the three entry times from the
-  // window's tail to this slot, which is read no sooner than 224 cycles later.
-  localparam int NEAR_SLOTS = 28;
+  // While another cluster lists blocks, a listed pick short of a whole block
+  // waits at the window's tail, where a queue scheduled at full rate fills
+  // its block in three entry times. Nearer than that it needs an allowance,
+  // earned once every 64 cycles and kept up to two, until it is near the
+  // head, where a departure is read 128 cycles later. Short listed blocks of
+  // all eight clusters then add at most a quarter of an operation a cycle.
+  localparam int TAIL_SLOTS       = 28;
+  localparam int NEAR_SLOTS       = 16;
+  localparam int ALLOWANCE_CYCLES = 64;
 
   logic                  fetch_valid_q;
   logic [SHARE_BITS-1:0] share_q;
@@ -109,8 +116,16 @@ module cluster_fetch
   logic                  whole_count;
   logic [3:0]            queued_same;
   logic                  listed;
+  logic                  unheld;
+  logic                  contended_q;
   logic [4:0]            pick_distance;
+  logic                  far_tail;
+  logic                  far_middle;
   logic                  far;
+  logic [5:0]            allowance_timer_q;
+  logic [1:0]            allowances_q;
+  logic                  allowance_earned;
+  logic                  allowance_used;
   logic                  listed_wait;
   logic                  hold_valid_q;
   logic [QUEUE_BITS-1:0] hold_queue_q;
@@ -134,12 +149,16 @@ module cluster_fetch
   logic                  field_load;
   logic                  field_clk;
 
-  // Cells to fetch and departures to cover, as {take, count}
+  // Cells to fetch and departures to cover, as {take, count}. A queue that
+  // holds no block takes one cell above half the share, because its
+  // departures can lie far apart and a block held for a far one keeps the
+  // share from a nearer one.
   function automatic logic [5:0] fetch_size(
     input logic [2:0] deficit,
     input logic [1:0] avail,
     input logic       low,
-    input logic       last_block
+    input logic       last_block,
+    input logic       single
   );
     logic [3:0] sum;
     logic [2:0] cells;
@@ -150,7 +169,7 @@ module cluster_fetch
     end else if (low || deficit == 3'd4) begin
       cells = (sum > 4'd4) ? 3'd4 : sum[2:0];
     end else begin
-      cells = deficit;
+      cells = single ? 3'd1 : deficit;
     end
     covers = (cells < deficit) ? cells : deficit;
     return {covers, cells};
@@ -175,8 +194,9 @@ module cluster_fetch
   assign deficit_use  = late ? deficit_late : pick_deficit;
   assign avail_use    = late ? entry_more : pick_avail;
   assign whole_use    = ({1'b0, deficit_use} + {2'b0, avail_use}) >= 4'd4;
-  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low, held_last);
-  assign size_late    = fetch_size(deficit_late, entry_more, held_low, held_last);
+  // A listed block costs the same two pointer operations at any size, so it is whole where the cells exist
+  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed, held_last, unheld);
+  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed, held_last, unheld);
   assign take         = late ? size_late[5:3] : size_early[5:3];
   assign count        = late ? size_late[2:0] : size_early[2:0];
 
@@ -191,14 +211,48 @@ module cluster_fetch
 
   assign listed = places_full[pick_queue] | (queued_same != 4'd0);
 
-  // A listed block costs an APPEND and a POP, so a listed pick that would
-  // fetch fewer than four cells waits for more entries of its queue until its
-  // first uncovered departure comes near the head. The last block under the
-  // share serves only the head, which is near.
+  // The queue holds no block and asks for none
+  assign unheld = places_empty[pick_queue] & (queued_same == 4'd0);
+
+  // A listed block costs an APPEND and a POP. The pointer pipeline that every
+  // cluster shares cannot take small listed blocks from all of them, so while
+  // another cluster lists blocks a listed pick that would fetch fewer than
+  // four cells waits for more entries of its queue until its first uncovered
+  // departure comes near the head. A cluster alone never waits here, since
+  // its own lists alone take at most a quarter of the pipeline. The last
+  // block under the share is near.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      contended_q <= 1'b0;
+    end else begin
+      contended_q <= lists_elsewhere;
+    end
+  end
+
   assign pick_distance = pick_slot - head;
-  assign far           = pick_distance >= 5'(NEAR_SLOTS);
-  assign whole_count   = (held_low | (deficit_use == 3'd4)) & whole_use;
-  assign listed_wait   = listed & far & ~whole_count;
+  assign far_tail      = pick_distance >= 5'(TAIL_SLOTS);
+  assign far_middle    = pick_distance >= 5'(NEAR_SLOTS);
+  assign far           = far_tail | (far_middle & (allowances_q == 2'd0));
+  assign whole_count   = (held_low | (deficit_use == 3'd4) | listed) & whole_use;
+  assign listed_wait   = contended_q & listed & far & ~whole_count;
+
+  // Allowances for short listed blocks away from the head
+  assign allowance_earned = allowance_timer_q == 6'(ALLOWANCE_CYCLES - 1);
+  assign allowance_used   = accept & contended_q & listed & far_middle & ~whole_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allowance_timer_q <= '0;
+      allowances_q      <= 2'd2;
+    end else begin
+      allowance_timer_q <= allowance_timer_q + 6'd1;
+      if (allowance_used && !allowance_earned) begin
+        allowances_q <= allowances_q - 2'd1;
+      end else if (allowance_earned && !allowance_used && allowances_q != 2'd2) begin
+        allowances_q <= allowances_q + 2'd1;
+      end
+    end
+  end
 
   // While a listed pick waits, picks of later departures wait behind it, so
   // that requests still leave in the order of their first uncovered

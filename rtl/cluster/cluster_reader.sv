@@ -56,8 +56,11 @@ module cluster_reader
   output logic [OP_BITS-1:0]    op_used,
   output logic                  block_freed,
 
-  // Queues whose next grant is listed
-  output logic [31:0]           places_full
+  // Queues whose next grant is listed or that hold no block, and whether
+  // any queue lists blocks in the top
+  output logic [31:0]           places_full,
+  output logic [31:0]           places_empty,
+  output logic                  lists_held
 );
 
   // Departure fields: [1:0] index, [7:2] block, [12:8] queue, [13] last cell, [21:14] frame
@@ -80,6 +83,9 @@ module cluster_reader
   logic [1:0]             pop_pending_q [QUEUES];
   logic [2:0]             places_taken [QUEUES];
   logic [QUEUES-1:0]      places_full_q;
+  logic [QUEUES-1:0]      places_empty_q;
+  logic [QUEUES-1:0]      listing;
+  logic                   lists_held_q;
   logic [1:0]             last_index_q [BANK_BLOCKS];
   logic [255:0]           arrived_q;
   logic                   near_ready_q;
@@ -329,15 +335,35 @@ module cluster_reader
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      places_full_q <= '0;
+      places_full_q  <= '0;
+      places_empty_q <= '0;
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        places_full_q[queue] <= (places_taken[queue] >= 3'd2) | ((places_taken[queue] == 3'd1) & granted[queue]);
+        places_full_q[queue]  <= (places_taken[queue] >= 3'd2) | ((places_taken[queue] == 3'd1) & granted[queue]);
+        places_empty_q[queue] <= (places_taken[queue] == 3'd0) & ~granted[queue];
       end
     end
   end
 
-  assign places_full = 32'(places_full_q);
+  assign places_full  = 32'(places_full_q);
+  assign places_empty = 32'(places_empty_q);
+
+  // Some queue lists blocks in the top, for the other clusters' fetch policy
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      listing[queue] = list_len[queue] != 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lists_held_q <= 1'b0;
+    end else begin
+      lists_held_q <= listing != '0;
+    end
+  end
+
+  assign lists_held = lists_held_q;
 
   // List lengths. A grant never meets a departure update, so at most one
   // list changes in a cycle and one adder serves every queue.

@@ -60,6 +60,10 @@ module pbuf_cluster
   input  logic                  egress_ready,
   output logic                  egress_drop,
 
+  // Listed blocks here and in the other clusters
+  output logic                  lists_held,
+  input  logic                  lists_elsewhere,
+
   // Register file
   output logic [6:0]            held_blocks
 );
@@ -106,6 +110,7 @@ module pbuf_cluster
   logic [OP_BITS-1:0]            op_used;
   logic                          block_freed;
   logic [31:0]                   places_full;
+  logic [31:0]                   places_empty;
   logic [7:0]                    read_frame;
   logic                          staging_room;
   logic                          port_down;
@@ -221,6 +226,8 @@ module pbuf_cluster
     .head_covered     (head_covered),
     .head_queue       (head_queue),
     .places_full      (places_full),
+    .places_empty     (places_empty),
+    .lists_elsewhere  (lists_elsewhere),
     .op_used          (op_used),
     .grant_valid      (grant_valid),
     .grant_block      (grant_block),
@@ -286,7 +293,9 @@ module pbuf_cluster
     .next_resp_block (next_resp_block),
     .op_used         (op_used),
     .block_freed     (block_freed),
-    .places_full     (places_full)
+    .places_full     (places_full),
+    .places_empty    (places_empty),
+    .lists_held      (lists_held)
   );
 
   cluster_staging u_staging (

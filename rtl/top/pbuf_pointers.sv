@@ -24,7 +24,11 @@ module pbuf_pointers (
   // Block release to the allocator
   output logic        release_valid,
   output logic [2:0]  release_cluster,
-  output logic [5:0]  release_block
+  output logic [5:0]  release_block,
+
+  // Clusters with listed blocks, and for each whether another one has some
+  input  logic [7:0]  lists_held,
+  output logic [7:0]  lists_elsewhere
 );
 
   import pbuf_pkg::*;
@@ -378,6 +382,26 @@ module pbuf_pointers (
 
   logic unused_pointer_bits;
   assign unused_pointer_bits = ^{head_rdata[31:7], tail_rdata[31:7]};
+
+  // ==========================================================================
+  // Listed blocks elsewhere
+  // ==========================================================================
+
+  // Small listed blocks cost this pipeline two operations per cell, which it
+  // can take from one or two clusters but not from all eight
+  logic [7:0] lists_elsewhere_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lists_elsewhere_q <= '0;
+    end else begin
+      for (int cluster = 0; cluster < 8; cluster++) begin
+        lists_elsewhere_q[cluster] <= (lists_held & ~(8'd1 << cluster)) != 8'd0;
+      end
+    end
+  end
+
+  assign lists_elsewhere = lists_elsewhere_q;
 
   // ==========================================================================
   // Assertions

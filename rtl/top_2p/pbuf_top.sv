@@ -313,6 +313,9 @@ module pbuf_top #(
   logic [4:0]  cluster_next_resp_queue;
   logic [5:0]  cluster_next_resp_block;
 
+  logic [7:0] cluster_lists_held;
+  logic [7:0] cluster_lists_elsewhere;
+
   pbuf_pointers u_pointers (
     .clk             (core_clk_root),
     .rst_n           (core_reset_n),
@@ -329,7 +332,9 @@ module pbuf_top #(
     .next_resp_block (cluster_next_resp_block),
     .release_valid   (release_valid),
     .release_cluster (release_cluster),
-    .release_block   (release_block)
+    .release_block   (release_block),
+    .lists_held      (cluster_lists_held),
+    .lists_elsewhere (cluster_lists_elsewhere)
   );
 
   // ==========================================================================
@@ -508,6 +513,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[2:0]),
     .egress_ready    (egress_ready[0]),
     .egress_drop     (cluster_egress_drop[0]),
+    .lists_held      (cluster_lists_held[0]),
+    .lists_elsewhere (cluster_lists_elsewhere[0]),
     .held_blocks     (cluster_held_blocks[6:0])
   );
 
@@ -554,6 +561,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[5:3]),
     .egress_ready    (egress_ready[1]),
     .egress_drop     (cluster_egress_drop[1]),
+    .lists_held      (cluster_lists_held[1]),
+    .lists_elsewhere (cluster_lists_elsewhere[1]),
     .held_blocks     (cluster_held_blocks[13:7])
   );
 
@@ -600,6 +609,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[8:6]),
     .egress_ready    (egress_ready[2]),
     .egress_drop     (cluster_egress_drop[2]),
+    .lists_held      (cluster_lists_held[2]),
+    .lists_elsewhere (cluster_lists_elsewhere[2]),
     .held_blocks     (cluster_held_blocks[20:14])
   );
 
@@ -646,6 +657,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[11:9]),
     .egress_ready    (egress_ready[3]),
     .egress_drop     (cluster_egress_drop[3]),
+    .lists_held      (cluster_lists_held[3]),
+    .lists_elsewhere (cluster_lists_elsewhere[3]),
     .held_blocks     (cluster_held_blocks[27:21])
   );
 
@@ -692,6 +705,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[14:12]),
     .egress_ready    (egress_ready[4]),
     .egress_drop     (cluster_egress_drop[4]),
+    .lists_held      (cluster_lists_held[4]),
+    .lists_elsewhere (cluster_lists_elsewhere[4]),
     .held_blocks     (cluster_held_blocks[34:28])
   );
 
@@ -738,6 +753,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[17:15]),
     .egress_ready    (egress_ready[5]),
     .egress_drop     (cluster_egress_drop[5]),
+    .lists_held      (cluster_lists_held[5]),
+    .lists_elsewhere (cluster_lists_elsewhere[5]),
     .held_blocks     (cluster_held_blocks[41:35])
   );
 
@@ -784,6 +801,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[20:18]),
     .egress_ready    (egress_ready[6]),
     .egress_drop     (cluster_egress_drop[6]),
+    .lists_held      (cluster_lists_held[6]),
+    .lists_elsewhere (cluster_lists_elsewhere[6]),
     .held_blocks     (cluster_held_blocks[48:42])
   );
 
@@ -830,6 +849,8 @@ module pbuf_top #(
     .egress_empty    (egress_empty[23:21]),
     .egress_ready    (egress_ready[7]),
     .egress_drop     (cluster_egress_drop[7]),
+    .lists_held      (cluster_lists_held[7]),
+    .lists_elsewhere (cluster_lists_elsewhere[7]),
     .held_blocks     (cluster_held_blocks[55:49])
   );
 

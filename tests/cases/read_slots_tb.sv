@@ -42,6 +42,10 @@ module read_slots_tb;
   int    entry_rate;
   int    share_limit;
   int    busy_queue [CLUSTERS];
+  int    latency_max;
+  int    busy_clusters;
+  int    turn_more;
+  bit    fetch_check;
 
   // ==========================================================================
   // Clocks
@@ -235,6 +239,30 @@ module read_slots_tb;
 
   bit refill = 0;
   int next_queue [CLUSTERS] = '{default: 0};
+  int packet_size [CLUSTERS][32];
+  int packet_index[CLUSTERS][32];
+
+  // One cell of the next queue in turn, continuing that queue's packet
+  function automatic void plan_turn(int cluster);
+    plan_t entry;
+    int    turn;
+    int    queue;
+    turn  = next_queue[cluster];
+    queue = (busy_queue[cluster] + 7 * turn) % QUEUES;
+    if (packet_index[cluster][turn] >= packet_size[cluster][turn]) begin
+      packet_size[cluster][turn]  = random_range(1, 8);
+      packet_index[cluster][turn] = 0;
+    end
+    entry.queue = queue;
+    entry.sop   = packet_index[cluster][turn] == 0;
+    entry.eop   = packet_index[cluster][turn] == packet_size[cluster][turn] - 1;
+    entry.last  = entry.eop ? 3'(random_range(0, 7)) : 3'd7;
+    entry.empty = entry.eop ? 3'(random_range(0, 7)) : 3'd0;
+    plan[cluster].push_back(entry);
+    stock[cluster * 32 + queue] += 1;
+    packet_index[cluster][turn]++;
+    next_queue[cluster] = (turn + 1) % busy_queues;
+  endfunction
 
   function automatic bit queue_planned(int cluster, int queue);
     foreach (plan[cluster][index]) begin
@@ -250,9 +278,11 @@ module read_slots_tb;
   // exists in memory from the cycle of its entry only.
   always @(negedge core_clk) begin
     int gqueue;
-    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+    for (int cluster = 0; cluster < busy_clusters; cluster++) begin
       while (refill && plan[cluster].size() < PLAN_AHEAD) begin
-        if (traffic == "spread") begin
+        if (traffic == "turn") begin
+          plan_turn(cluster);
+        end else if (traffic == "spread") begin
           plan_packet(cluster, next_queue[cluster], 1);
           next_queue[cluster] = (next_queue[cluster] + 1) % QUEUES;
         end else begin
@@ -260,7 +290,7 @@ module read_slots_tb;
                       random_range(1, 8));
         end
       end
-      for (int busy = 0; traffic != "deep" && traffic != "spread" && busy < busy_queues; busy++) begin
+      for (int busy = 0; traffic != "deep" && traffic != "spread" && !(traffic == "turn" && turn_more != 0) && busy < busy_queues; busy++) begin
         gqueue        = cluster * 32 + (busy_queue[cluster] + 7 * busy) % QUEUES;
         stock[gqueue] = sched_seq[gqueue] + (queue_planned(cluster, gqueue % 32) ? 1 : 0);
       end
@@ -372,8 +402,73 @@ module read_slots_tb;
     int more;
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       more = int'(sched_entry[16*cluster+13 +: 2]);
-      if (measuring && traffic != "spread" && sched_valid[cluster] === 1'b1 && more != ((traffic == "deep") ? 3 : 0)) begin
+      if (measuring && traffic != "spread" && !(traffic == "turn" && turn_more != 0) && sched_valid[cluster] === 1'b1
+          && more != ((traffic == "deep") ? 3 : 0)) begin
         fail($sformatf("cluster %0d: entry with more = %0d in %s traffic", cluster, more, traffic));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fetch latency without contention (requirements, known risks)
+  // ==========================================================================
+
+  // A cell requested more than LATENCY_LIMIT cycles after its schedule entry
+  // fails unless its cluster held its share, or all but the last block of it,
+  // in some cycle in between. Blocks asked for count as held.
+  int     latency_cells      = 0;
+  int     latency_worst_seen = 0;
+  int     latency_excused    = 0;
+  int     latency_late       = 0;
+  longint limit_cycle [CLUSTERS] = '{default: -1};
+  logic [CLUSTERS-1:0] share_limited;
+
+  assign share_limited[0] = dut.u_cluster0.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster0.u_fetch.share_q;
+  assign share_limited[1] = dut.u_cluster1.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster1.u_fetch.share_q;
+  assign share_limited[2] = dut.u_cluster2.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster2.u_fetch.share_q;
+  assign share_limited[3] = dut.u_cluster3.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster3.u_fetch.share_q;
+  assign share_limited[4] = dut.u_cluster4.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster4.u_fetch.share_q;
+  assign share_limited[5] = dut.u_cluster5.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster5.u_fetch.share_q;
+  assign share_limited[6] = dut.u_cluster6.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster6.u_fetch.share_q;
+  assign share_limited[7] = dut.u_cluster7.u_fetch.held_plus_q + 7'd1 >= dut.u_cluster7.u_fetch.share_q;
+
+  always @(posedge core_clk) begin
+    int     gqueue;
+    int     count;
+    int     seq;
+    int     cluster;
+    int     key;
+    int     cycles;
+    for (int index = 0; index < CLUSTERS; index++) begin
+      if (share_limited[index] === 1'b1) begin
+        limit_cycle[index] = core_cycle;
+      end
+    end
+    if (fetch_check && measuring && fetch_valid === 1'b1) begin
+      gqueue  = int'(fetch_data[16:9]);
+      count   = int'(fetch_data[22:21]) + 1;
+      seq     = int'(fetch_data[38:23]);
+      cluster = gqueue / 32;
+      for (int index = 0; index < count; index++) begin
+        key = cell_key(generation, gqueue, seq + index);
+        if (entry_cycle_of.exists(key)) begin
+          cycles = int'(core_cycle - entry_cycle_of[key]);
+          latency_cells++;
+          if (cycles > latency_worst_seen) begin
+            latency_worst_seen = cycles;
+          end
+          if (cycles > LATENCY_LIMIT) begin
+            if (limit_cycle[cluster] >= entry_cycle_of[key]) begin
+              latency_excused++;
+            end else begin
+              if (latency_late == 0) begin
+                fail($sformatf("fetch of queue %0d seq %0d left %0d core cycles after its schedule entry, share not at its limit",
+                               gqueue, seq + index, cycles));
+              end
+              latency_late++;
+            end
+          end
+        end
       end
     end
   end
@@ -469,11 +564,11 @@ module read_slots_tb;
   task automatic report_figure();
     real figure;
     figure = 0.0;
-    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+    for (int cluster = 0; cluster < busy_clusters; cluster++) begin
       if (slots_open[cluster] == 0) begin
         fail($sformatf("cluster %0d: no open read slot in the measured window", cluster));
       end else begin
-        figure += 125.0 * real'(slot_reads[cluster]) / real'(slots_open[cluster]);
+        figure += 1000.0 / real'(busy_clusters) * real'(slot_reads[cluster]) / real'(slots_open[cluster]);
       end
       $display("- cluster %0d: %0d reads in %0d open read slots, %0d blocked, %0d with staging full",
                cluster, slot_reads[cluster], slots_open[cluster], slots_blocked[cluster], full_slots[cluster]);
@@ -488,7 +583,9 @@ module read_slots_tb;
     $display("- fetch wait failures: %0d small listed requests far from the head, %0d requests past a waiting listed pick, %0d picks refused with no limit, %0d unlisted grants appended",
              read_slots_wait_pkg::far_requests, read_slots_wait_pkg::hold_passes, read_slots_wait_pkg::bare_refusals,
              read_slots_wait_pkg::unlisted_appends);
-    if (traffic != "spread" && (read_slots_wait_pkg::waiting_picks == 0 || read_slots_wait_pkg::listed_near == 0)) begin
+    // A listed pick waits only short of a block, which more = 3 never leaves it
+    if ((traffic == "written" || traffic == "pair" || traffic == "trio")
+        && (read_slots_wait_pkg::waiting_picks == 0 || read_slots_wait_pkg::listed_near == 0)) begin
       fail("the fetch wait checks saw no listed pick waiting or no listed request near the head");
     end
     if (share_limit > 0 && read_slots_wait_pkg::most_uncovered < 17) begin
@@ -496,8 +593,15 @@ module read_slots_tb;
                      share_limit, read_slots_wait_pkg::most_uncovered));
     end
     // A lowered share refuses far picks before a hold can form
-    if (busy_queues > 1 && share_limit == 0 && read_slots_wait_pkg::held_picks == 0) begin
+    if (busy_queues > 1 && traffic != "turn" && share_limit == 0 && read_slots_wait_pkg::held_picks == 0) begin
       fail("the fetch order check saw no pick held behind a waiting listed pick");
+    end
+    if (fetch_check) begin
+      $display("- fetch latency: %0d cells checked, worst %0d cycles, %0d later than %0d cycles with the share at its limit in between, %0d without",
+               latency_cells, latency_worst_seen, latency_excused, LATENCY_LIMIT, latency_late);
+      if (latency_cells == 0) begin
+        fail("fetch latency check saw no cell fetched after its schedule entry");
+      end
     end
     $display("FIGURE cells_per_kcycle %0d", int'(figure));
     if (int'(figure) < min_figure) begin
@@ -517,6 +621,9 @@ module read_slots_tb;
       traffic = "deep";
     end
     latency        = 200;
+    latency_max    = -1;
+    busy_clusters  = CLUSTERS;
+    turn_more      = 0;
     busy_queues    = 1;
     queue_offset   = 0;
     entry_rate     = 100;
@@ -533,8 +640,18 @@ module read_slots_tb;
     void'($value$plusargs("queue_offset=%d", queue_offset));
     void'($value$plusargs("entry_rate=%d", entry_rate));
     void'($value$plusargs("share=%d", share_limit));
+    void'($value$plusargs("latency_max=%d", latency_max));
+    void'($value$plusargs("clusters=%d", busy_clusters));
+    void'($value$plusargs("more=%d", turn_more));
+    void'($value$plusargs("turn=%d", busy_queues));
     corrupt_data = $test$plusargs("corrupt_data");
-    if (traffic == "pair") begin
+    fetch_check  = $test$plusargs("fetch_check");
+    if (traffic == "turn") begin
+      if (busy_queues < 1 || busy_queues > QUEUES) begin
+        fail($sformatf("turn of %0d queues at QUEUES %0d", busy_queues, QUEUES));
+        finish_run();
+      end
+    end else if (traffic == "pair") begin
       busy_queues = 2;
     end else if (traffic == "trio") begin
       busy_queues = 3;
@@ -550,11 +667,11 @@ module read_slots_tb;
       share[cluster]       = SHARE_RESET;
     end
     mc_latency_min = latency;
-    mc_latency_max = latency;
+    mc_latency_max = (latency_max >= latency) ? latency_max : latency;
     clear_blocks();
-    $display("- %s traffic, %0d busy queues from queue %0d, controller latency %0d, QUEUES %0d, share %0d, warm-up %0d, measured %0d core cycles",
-             traffic, busy_queues, queue_offset, latency, QUEUES, (share_limit > 0) ? share_limit : SHARE_RESET,
-             warmup_cycles, measure_cycles);
+    $display("- %s traffic, %0d busy queues from queue %0d in %0d clusters, controller latency %0d to %0d, QUEUES %0d, share %0d, warm-up %0d, measured %0d core cycles",
+             traffic, busy_queues, queue_offset, busy_clusters, mc_latency_min, mc_latency_max, QUEUES,
+             (share_limit > 0) ? share_limit : SHARE_RESET, warmup_cycles, measure_cycles);
 
     release_resets();
     if (share_limit > 0) begin

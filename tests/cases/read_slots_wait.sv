@@ -39,6 +39,8 @@ module read_slots_wait (
   input  logic        head_covered,
   input  logic [4:0]  head_queue,
   input  logic [31:0] places_full,
+  input  logic        lists_elsewhere,
+  input  logic [1:0]  allowances,
   input  logic [3:0]  op_used,
   input  logic [6:0]  grant_share,
   input  logic        grant_taken,
@@ -52,7 +54,8 @@ module read_slots_wait (
   import pbuf_ref_pkg::fail;
   import read_slots_wait_pkg::*;
 
-  localparam int NEAR_SLOTS = 28;
+  localparam int TAIL_SLOTS = 28;
+  localparam int NEAR_SLOTS = 16;
   localparam int REQUESTS   = 4;
   localparam int OP_DEPTH   = 8;
 
@@ -82,6 +85,9 @@ module read_slots_wait (
   bit [4:0] last_hold_q   = 0;
   int       last_hold_gap = 0;
 
+  // Another cluster's lists as the fetch stage sees them
+  bit       contended      = 0;
+
   // The hold: the earliest listed pick that waits
   bit       hold_valid = 0;
   bit [4:0] hold_queue = 0;
@@ -105,6 +111,7 @@ module read_slots_wait (
     bit excused;
     bit accepted;
     bit request_listed;
+    bit head_match;
 
     if (rst_n !== 1'b1) begin
       untaken_queue.delete();
@@ -113,6 +120,7 @@ module read_slots_wait (
       freed      = 0;
       last_valid = 0;
       hold_valid = 0;
+      contended  = 0;
     end else begin
 
       // ======================================================================
@@ -180,16 +188,19 @@ module read_slots_wait (
 
       stale  = fetch_valid === 1'b1 && fetch_queue == pick_queue;
       gap    = int'(5'(pick_slot - head));
-      far    = gap >= NEAR_SLOTS;
-      whole  = (2 * held < share || deficit >= 4) && deficit + avail >= 4;
+      far    = contended && (gap >= TAIL_SLOTS || (gap >= NEAR_SLOTS && allowances == 2'd0));
+      whole  = (2 * held < share || deficit >= 4 || listed) && deficit + avail >= 4;
       waits  = pick_valid === 1'b1 && !stale && deficit != 0 && listed && far && !whole;
+
+      head_match = head_valid === 1'b1 && head_covered === 1'b0 && head_queue == pick_queue;
       behind = hold_valid && pick_queue != hold_queue && gap > hold_gap;
 
       // Limits that may refuse a pick: the share, the last block kept for the
-      // head, the listed wait, the hold, four requests outstanding, and room
+      // head, the listed wait while another cluster lists, the hold, four
+      // requests outstanding, and room
       // in the operation queue for an APPEND of every request and a release
       excused = held >= share
-             || (held == share - 1 && !(head_valid === 1'b1 && head_covered === 1'b0 && head_queue == pick_queue))
+             || (held == share - 1 && !head_match)
              || waits
              || behind
              || reserved >= REQUESTS
@@ -254,13 +265,15 @@ module read_slots_wait (
       end
 
       freed += (block_freed === 1'b1) ? 1 : 0;
+      contended      = lists_elsewhere === 1'b1;
     end
     share = int'(grant_share);
   end
 
 endmodule
 
-// The reader's APPEND of a taken grant is the one signal from inside a unit
+// The reader's APPEND of a taken grant and the fetch stage's allowances are
+// the signals from inside a unit
 bind pbuf_cluster read_slots_wait u_wait (
   .clk            (core_clk),
   .rst_n          (rst_n),
@@ -280,6 +293,8 @@ bind pbuf_cluster read_slots_wait u_wait (
   .head_covered   (head_covered),
   .head_queue     (head_queue),
   .places_full    (places_full),
+  .lists_elsewhere (lists_elsewhere),
+  .allowances     (u_fetch.allowances_q),
   .op_used        (op_used),
   .grant_share    (grant_share),
   .grant_taken    (grant_taken),
