@@ -52,12 +52,12 @@ source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival core_clk]
 
-set core_inputs [get_ports {core_rst_n sched_valid sched_entry* grant_* next_ready next_resp_* \
+set core_inputs [get_ports {core_rst_n sched_valid sched_entry* grant_* next_ready next_resp_* lists_elsewhere \
                             arrive_* read_slot rdata_valid rdata* scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay  {*}$core_outside -max 400.0 $core_inputs
 set_input_delay  {*}$core_outside -min  20.0 $core_inputs
 
-set core_outputs [get_ports {sched_credit sched_drop fetch_* read_valid read_cell* egress_drop held_blocks* \
+set core_outputs [get_ports {sched_credit sched_drop fetch_* read_valid read_cell* egress_drop held_blocks* lists_held \
                              scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_outside -max 400.0 $core_outputs
 set_output_delay {*}$core_outside -min -30.0 $core_outputs

@@ -73,12 +73,12 @@ set_output_delay {*}$scan_outside -min -30.0 $scan_outputs
 
 # The neighbours' flops shift on scan_clk too, so the functional ports keep their functional budgets on it
 
-set core_inputs [get_ports {core_rst_n sched_valid sched_entry* grant_* next_ready next_resp_* \
+set core_inputs [get_ports {core_rst_n sched_valid sched_entry* grant_* next_ready next_resp_* lists_elsewhere \
                             arrive_* read_slot rdata_valid rdata*}]
 set_input_delay  {*}$scan_outside -max 400.0 $core_inputs
 set_input_delay  {*}$scan_outside -min  20.0 $core_inputs
 
-set core_outputs [get_ports {sched_credit sched_drop fetch_* read_valid read_cell* egress_drop held_blocks*}]
+set core_outputs [get_ports {sched_credit sched_drop fetch_* read_valid read_cell* egress_drop held_blocks* lists_held}]
 set_output_delay {*}$scan_outside -max 400.0 $core_outputs
 set_output_delay {*}$scan_outside -min -30.0 $core_outputs
 
