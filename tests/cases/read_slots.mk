@@ -47,7 +47,10 @@ SLOTS_ALL_RUNS := pbuf_top/32/0/deep_40 pbuf_top/32/1/deep_100 pbuf_top/32/2/dee
                   pbuf_top/16/2/written_100 pbuf_top/32/0/spread_60 pbuf_top/32/0/spread_100@936 \
                   pbuf_top/32/0/spread_140@712 pbuf_top/32/0/spread_200@532 pbuf_top/32/1/pair_200+4@293
 
-.PHONY: read-slots read-slots-all read-slots-broken
+# Runs with queues served in turn, one per line of the cases file
+TURNS_CASES := tests/cases/read_turns.txt
+
+.PHONY: read-slots read-slots-all read-slots-broken read-turns read-turns-broken
 
 # A run passes on its last line, BENCH PASS, and exit status 0, since a
 # failed assertion of the RTL may follow a bench verdict of its own
@@ -107,6 +110,20 @@ read-slots: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 read-slots-all: $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(level)/read_slots.f)
 	$(call slots_runs,$(SLOTS_ALL_RUNS))
 
+# Each run prints its figure, the pointer operations and, with the fetch
+# check, the fetch latencies
+read-turns: $(TURNS_CASES) $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(level)/read_slots.f)
+	@status=0; \
+	while read -r name level queues arguments; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  log=$(SLOTS_BUILD)/$$level/turns_$$name.log; \
+	  $(call run_sim,$(SLOTS_BUILD)/$$level/read_slots.f,read_slots_tb,$(SLOTS_SEED),-GQUEUES=$$queues $$arguments \
+	    +seed=$(SLOTS_SEED)) > $$log 2>&1; code=$$?; \
+	  grep -h '^- pointer operations\|^- fetch latency' $$log | sed 's/^- /    /'; \
+	  $(call slots_verdict,$$log,$$code) || status=1; \
+	done < $(TURNS_CASES); \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Bad inputs, each of which must fail
 # ----------------------------------------------------------------------------
@@ -136,7 +153,7 @@ SLOTS_READER := rtl/cluster/cluster_reader.sv
 SLOTS_WINDOW := rtl/cluster/cluster_window.sv
 
 SLOTS_HOLD_LIVE   := s/^  assign hold_load     = pick_valid & (~hold_live/  assign hold_load     = pick_valid \& (hold_live/
-SLOTS_NEVER_WHOLE := s/^  assign whole_count   = (held_low | (deficit_use == 3.d4)) & whole_use;/  assign whole_count   = 0;/
+SLOTS_NEVER_WHOLE := s/^  assign whole_count   = .*;$$/  assign whole_count   = 0;/
 SLOTS_NEVER_FAR   := s/^  assign far           = .*;$$/  assign far           = 0;/
 SLOTS_HOLD_SLOT   := s/^    end else if (hold_load) begin$$/    end else begin/;s/hold_valid_q <= hold_refusal;/hold_valid_q <= hold_load ? hold_refusal : hold_valid_q;/;s/hold_queue_q <= pick_queue;/hold_queue_q <= hold_load ? pick_queue : hold_queue_q;/
 SLOTS_HOLD_MATCH  := s/^  assign hold_match    = ~hold_live | /  assign hold_match    = /
@@ -186,3 +203,21 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	$(call slots_broken_edit,never_far,$(SLOTS_FETCH),$(SLOTS_NEVER_FAR),+traffic=deep +latency=200 +queue_offset=3,listed request of queue .* left)
 	$(call slots_broken_edit,offset_bit_8,$(SLOTS_WINDOW),$(call slots_offset_bit,8),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
 	$(call slots_broken_edit,offset_bit_23,$(SLOTS_WINDOW),$(call slots_offset_bit,23),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
+
+# Four edits of the fetch stage, each of which a turn run must fail: a wait
+# taken as if another cluster always listed, which holds a cluster alone
+# beyond 12 cycles; no wait for whole listed blocks and no limit on short
+# listed blocks away from the head, each of which overloads the pointer
+# pipeline with two queues in turn; and a queue that holds no block fetching
+# its exact deficit, whose blocks span departures 16 entries apart.
+TURNS_CONTENDED := s/^      contended_q <= lists_elsewhere;/      contended_q <= 1;/
+TURNS_NO_WAIT   := s/^  assign listed_wait   = .*;$$/  assign listed_wait   = 0;/
+TURNS_NO_LIMIT  := s/^  assign far           = .*;$$/  assign far           = far_tail;/
+TURNS_EXACT     := s/^      cells = single ? 3.d1 : deficit;/      cells = deficit;/
+
+read-turns-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
+	rm -rf $(SLOTS_BROKEN)/turns && mkdir -p $(SLOTS_BROKEN)/turns
+	$(call slots_broken_edit,turns/contended,$(SLOTS_FETCH),$(TURNS_CONTENDED),+traffic=turn +turn=1 +clusters=1 +latency=20 +latency_max=40 +fetch_check,share not at its limit)
+	$(call slots_broken_edit,turns/no_wait,$(SLOTS_FETCH),$(TURNS_NO_WAIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
+	$(call slots_broken_edit,turns/no_limit,$(SLOTS_FETCH),$(TURNS_NO_LIMIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
+	$(call slots_broken_edit,turns/exact,$(SLOTS_FETCH),$(TURNS_EXACT),+traffic=turn +turn=16 +latency=20 +latency_max=40,read slot figure .* is below)

@@ -583,8 +583,9 @@ module read_slots_tb;
     $display("- fetch wait failures: %0d small listed requests far from the head, %0d requests past a waiting listed pick, %0d picks refused with no limit, %0d unlisted grants appended",
              read_slots_wait_pkg::far_requests, read_slots_wait_pkg::hold_passes, read_slots_wait_pkg::bare_refusals,
              read_slots_wait_pkg::unlisted_appends);
-    // A listed pick waits only short of a block, which more = 3 never leaves it
-    if ((traffic == "written" || traffic == "pair" || traffic == "trio")
+    // A listed pick waits only short of a block, which more = 3 never leaves
+    // it, and only while another cluster lists
+    if ((traffic == "written" || traffic == "pair" || traffic == "trio") && busy_clusters > 1
         && (read_slots_wait_pkg::waiting_picks == 0 || read_slots_wait_pkg::listed_near == 0)) begin
       fail("the fetch wait checks saw no listed pick waiting or no listed request near the head");
     end
