@@ -178,7 +178,7 @@ CI_PROOFS      := formal-fetch formal-fetch-broken formal-repeat formal-repeat-b
                   formal-notice-hold-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
                   formal-apb-response-broken
 CI_BENCHES     := doc notice-fill notice-fill-coverage notice-fill-broken return-port return-port-broken scan-exit \
-                  scan-exit-broken read-slots read-slots-broken
+                  scan-exit-broken read-slots read-slots-broken read-turns read-turns-broken
 
 .PHONY: ci-proofs-long ci-proofs ci-benches
 

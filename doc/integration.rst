@@ -406,9 +406,10 @@ The egress scheduler must keep the following rules for each cluster c.
 4. The ``more`` field never overstates. It is at most the number of cells
    of the queue held in external memory beyond this cell and not yet
    scheduled, limited to 3. A smaller value is always safe. It lowers the
-   fetch size, and a queue that holds two blocks then waits for more of its
-   entries before its next block is requested, which shortens the
-   controller latency that the window hides (section 9).
+   fetch size, and while other clusters hold listed blocks a queue that
+   holds two blocks then waits for more of its entries before its next block
+   is requested, which shortens the controller latency that the window hides
+   (section 9).
 5. Every cell counted in a ``more`` field is scheduled later. The block may
    already have fetched it as a spare, and its block is freed only when the
    cell has been read.
@@ -442,11 +443,11 @@ The memory controller must keep the following rules.
 7. Its sequence numbering restarts at 0 with ``core_rst_n``.
 
 For full throughput the controller should present the next cell within 19
-cycles of receiving a credit. A requested cell should return within 190
-core cycles of its request when each cluster's departures come from few
-queues, and within 90 cycles when each departure comes from a different
-queue and takes a block of its own (specification section 15.5). Slower
-responses lower throughput but not correctness. A cell whose tag fails parity is dropped and credited, and the
+cycles of receiving a credit. A requested cell should return within 90 core
+cycles of its request for any mix of queues. With one busy queue per cluster
+the window hides about 190 cycles, and with two or three queues in turn about
+140 (specification section 15.5). Slower responses lower throughput but not
+correctness. A cell whose tag fails parity is dropped and credited, and the
 block then requests every pending cell again under a new epoch. Only a faulty
 controller sends a cell that was not requested, and such a cell is dropped
 and counted.

@@ -372,6 +372,8 @@ Port                  Dir Width Side Meaning
 ``egress_ready``      in  1     S    ``port_clk``
 ``egress_drop``       out 1     N    pulse per departure dropped during a port reset
 ``held_blocks``       out 7     N    blocks held by the cluster's own count
+``lists_held``        out 1     N    some queue of the cluster has blocks in the top's list
+``lists_elsewhere``   in  1     N    another cluster's ``lists_held`` is set, one cycle late
 ===================== === ===== ==== ================================================================
 
 The cluster's held count (grants minus blocks freed when POP or FREE is

@@ -178,9 +178,10 @@ long uncovered run can therefore be fetched again in the next few cycles.
 
 The fetch stage is one register. It decides the count of the pick (section
 6), covers the departures in the same cycle and pulses ``fetch_valid``. It
-also holds the queue and slot of a listed pick that waits (section 6.2). Up
-to four requests per cluster may be outstanding, and the top answers them in
-order. A new request also needs room in the cluster's pointer-operation queue
+also holds the queue and slot of a listed pick that waits and the cluster's
+allowances for short listed blocks (section 6.2), and registers
+``lists_elsewhere``. Up to four requests per cluster may be outstanding, and
+the top answers them in order. A new request also needs room in the cluster's pointer-operation queue
 for one APPEND for every outstanding request and itself. The cluster counts
 the blocks it holds (grants received minus blocks freed by POP or FREE) and
 takes its share from ``grant_share``. The fetch policy of section 6 counts
@@ -192,7 +193,9 @@ every outstanding request as a held block.
 For each queue the reader keeps the current block (valid, block, index), the
 next block (valid, block), the list length (blocks in the top's list) and the
 number of POP answers pending (0 to 2), and it registers for the fetch
-policy which queues have both places taken. For each bank-local block it
+policy which queues have both places taken and which have none. It drives
+``lists_held`` from a register that is set while some queue's list length is
+non-zero. For each bank-local block it
 keeps the number of cells fetched into it (1 to 4), and for each bank-local
 cell an arrived bit. A grant is loaded into the queue's own flops or appended as
 section 8 states.
@@ -276,7 +279,9 @@ number of its first cell. Grants pause while the ``mc_clk`` side is seen in
 reset and during a reissue walk (section 9.4). The reissue walker is part of
 this unit.
 
-``pbuf_pointers`` executes pointer operations (section 8).
+``pbuf_pointers`` executes pointer operations (section 8). It also registers,
+for each cluster, whether another cluster's ``lists_held`` is set, and drives
+that cluster's ``lists_elsewhere`` from the register.
 
 ``pbuf_return`` holds the return FIFO, its crossing, the credit return and
 the epoch (section 9).
@@ -324,10 +329,14 @@ they are subtracted. Each new entry replaces avail with the freshest count.
 
 The fetch stage takes the pick of queue q with d = deficit[q]. If d is 0 the
 pick is dropped. Otherwise, with h the cluster's held count plus its
-outstanding requests and s its share, the
-count n follows from the first rule that applies. A pick is listed when its
-grant would go into the top's list, that is when both places of q (section
-8) are taken, counting the requests of q that the reader has not yet taken.
+outstanding requests and s its share, the count n follows from the first rule
+of the following table that applies. A pick is listed when its grant would go
+into the top's list, that is when both places of q (section 8) are taken,
+counting the requests of q that the reader has not yet taken. The queue is
+unheld when none of its places is taken and it has no request outstanding. A
+listed pick is short when d + avail[q] < 4, and contended while another
+cluster holds listed blocks (``lists_elsewhere``). Distances are counted in
+entries from the window head to the pick's first uncovered departure.
 
 ================================ ===========================================
 Condition                        Action
@@ -335,34 +344,44 @@ Condition                        Action
 h >= s                           wait, no fetch
 h = s - 1 (last block)           count 1 if the pick is the window head,
                                  otherwise no fetch
-listed, n < 4 by the next two    wait, no fetch
-rules, first uncovered departure
-28 entries or more from the head
-2h < s, or d >= 4                n = min(4, d + avail[q]) (whole block)
+listed, short, contended,        wait, no fetch
+distance 28 or more
+listed, short, contended,        wait, no fetch
+distance 16 to 27, no allowance
+2h < s, listed, or d >= 4        n = min(4, d + avail[q]) (whole block)
+unheld                           n = 1
 otherwise                        n = min(4, d) (exact)
 ================================ ===========================================
 
-When no fetch is allowed, nothing is sent and the pick is evaluated again in
-the next cycle, so a pick that becomes the head or sees a block released is
-served without delay. While a listed pick waits, every pick whose first
-uncovered departure is later waits behind it, so no request for a later
-departure leaves while it waits. A pick whose queue has a request in the
-fetch register sets no hold. The hold ends when its queue is picked and no
-longer waits, or when its departure is covered.
-When the request leaves, the first min(n, d) uncovered entries of q counted
-from the head are covered, deficit[q] falls by min(n, d), surplus[q] rises
-and avail[q] falls by n - min(n, d), and ``fetch_seq`` is seq[q], which then
+A cluster keeps up to two allowances and earns one every 64 cycles. A listed,
+short and contended request that leaves 16 to 27 entries from the head uses
+one. When no fetch is allowed, nothing is sent and the pick is evaluated
+again in the next cycle, so a pick that becomes the head, sees a block
+released or earns an allowance is served without delay. While a listed pick
+waits, every pick whose first uncovered departure is later waits behind it,
+so no request for a later departure leaves while it waits. A pick whose queue
+has a request in the fetch register sets no hold. The hold ends when its
+queue is picked and no longer waits, or when its departure is covered. When
+the request leaves, the first min(n, d) uncovered entries of q counted from
+the head are covered, deficit[q] falls by min(n, d), surplus[q] rises and
+avail[q] falls by n - min(n, d), and ``fetch_seq`` is seq[q], which then
 advances by n.
 
 A request never asks for more cells than the departures and the ``more``
 field have shown to exist, so the memory controller returns every requested
-cell. A listed block costs an APPEND and a POP, so listed blocks are whole
-except near the head (section 15.2). A queue scheduled at full rate fills
-its block in the three entry times in which its first uncovered departure
-moves from the window's tail to 28 entries from the head, and a lone
-departure is fetched by the exact rule once it is 27 entries from the head.
-Exact fetches keep a cluster near its share from filling blocks with spare
-cells.
+cell. A listed block costs an APPEND and a POP whatever its size, so a listed
+pick fetches every cell that ``more`` shows, up to a block. Short listed
+blocks from every cluster would need more operations than the pointer
+pipeline executes (section 15.2), so while another cluster lists, a short
+listed pick waits at the window's tail, where a queue scheduled at full rate
+fills its block in three entry times, and away from the head it leaves only
+with an allowance, which limits each cluster to one such block per 64 cycles
+on average. A cluster alone never waits, because its own lists cost the
+pipeline at most two operations in 8 cycles. Above
+half the share an unheld queue takes one cell, because its uncovered
+departures may lie far apart in the window, and a block held until the last
+of them is read keeps the share from nearer departures. Exact fetches keep a
+cluster near its share from filling blocks with spare cells.
 
 6.3 Shares and head reserve
 ---------------------------
@@ -1053,26 +1072,42 @@ Fetch requests               0.25 to 1                        1
 ============================ ================================ =============
 
 A block is listed only while both places of its queue are taken (section 8),
-and each listed block costs an APPEND and a POP. The fetch policy makes a
-listed block whole unless its first departure is near the head (section
-6.2), so lists cost two operations per four cells, 0.5 per cycle, and the
-pointer pipeline is half used. An operation stalls only behind one that
-writes the SRAM that it reads (section 8), so even a run of operations that
-all stall, at two cycles each, meets the need, and the 16-entry operation
-queue absorbs bursts. The tail SRAM serves a read and a write for each
-APPEND to a list and the head SRAM the same for each POP that leaves a block
-behind, 0.5 accesses per cycle each. Listed blocks of one to three cells
-would cost up to two operations per cell, more than a pipeline of one
-operation a cycle can execute, and their POP answers would reach the reader
-after the read slots that need them. In round robin over 32 queues the
-average request is about 1.3 cells. Without the bypass each such grant
-would cost an APPEND and a FREE, 1.5 operations at 0.75 grants per cycle.
-The bypass leaves one FREE per block, 0.75 operations per cycle.
+and each listed block costs an APPEND and a POP. Whole listed blocks cost two
+operations per four cells, 0.5 per cycle at full rate. An operation stalls
+only behind one that writes the SRAM that it reads (section 8), so even a run
+of operations that all stall, at two cycles each, meets that need, and the
+16-entry operation queue absorbs bursts. The tail SRAM serves a read and a
+write for each APPEND to a list and the head SRAM the same for each POP that
+leaves a block behind. Listed blocks of one to three cells from every cluster
+would cost up to two operations per cell, more than the pipeline executes,
+and their POP answers would reach the reader after the read slots that need
+them. While another cluster lists, the fetch policy (section 6.2) therefore
+lets each cluster send at most one short listed block per 64 cycles on
+average, which adds at most 8 x 2 / 64 = 0.25 operations per cycle. In round
+robin over 32 queues the average request is about 1.3 cells. Without the
+bypass each such grant would cost an APPEND and a FREE, 1.5 operations at
+0.75 grants per cycle. The bypass leaves one FREE per block, 0.75 operations
+per cycle, and single-cell blocks of every queue cost one FREE per cycle,
+which never stalls.
 
-In run R26, with one queue per cluster scheduled at full rate and the
-controller at 200 cycles, the pipeline executed 913 APPENDs and 912 POPs in
-4,000 cycles (0.46 per cycle) with 444 stall cycles, and the operation queue
-was never full. Two such queues per cluster took 0.53 operations per cycle.
+Run R28 counted the operations in 4,000 cycles with every cluster busy and
+the controller at 20 to 40 cycles. The following table gives the counts.
+
+=================================== ====== ====== ====== ======
+Queues per cluster in turn          APPEND POP    FREE   Stalls
+=================================== ====== ====== ====== ======
+one, ``more`` = 3, 200 cycles       919    919    0      382
+two                                 1,091  1,091  0      1,020
+three                               1,056  1,058  0      410
+four                                839    838    335    276
+five                                841    841    570    238
+sixteen                             0      0      3,660  0
+=================================== ====== ====== ====== ======
+
+The operation queue was full in 8 cycles of the five-queue run and never in
+the others. Release 1.6, which waited at the tail only, took 1,327 APPENDs
+and 1,325 POPs with two queues, and its operation queue was full in 1,348
+cycles.
 
 15.3 Fetch latency
 ------------------
@@ -1094,9 +1129,20 @@ Cycle   Stage
 ======= ===============================================
 
 The three spare cycles are for wire stages that the floorplan proves
-necessary. Contention (another cluster's grant, an earlier request of the
-same cluster, a waiting pick, a listed pick held at the window's tail
-(section 6.2), a share at its limit or a reissue walk) can add cycles.
+necessary. Contention can add cycles. Contention is another cluster's grant,
+an earlier request of the same cluster, a share at its limit (the first two
+rules of section 6.2), a listed pick that waits while another cluster holds
+listed blocks, or a reissue walk. A cluster alone never waits for a listed
+block.
+
+A queue whose entries carry ``more`` = 0 shows one cell per entry. Scheduled
+alone at full rate, it can have every request leave within 12 cycles only
+with a block per departure, 32 blocks for the window against a share of 16,
+so the share then paces its requests. In run R28 a cluster alone took at most
+10 cycles with ``more`` = 3 (one, two or four queues in turn), and with
+``more`` = 0 it took up to 44 cycles with one queue and 52 with two, each
+request later than 12 cycles with the share at its limit in between
+(``make read-turns``).
 
 15.4 Return credit loop
 -----------------------
@@ -1159,32 +1205,57 @@ a departure fetched as it enters the window hides a controller latency of
 about 220 cycles at full rate. How much of that a cluster gets depends on
 how its departures share blocks.
 
-* Departures from few queues share whole blocks. A queue whose two places
-  are taken waits for four entries, so its block is requested at the latest
-  when its first uncovered departure is 28 entries from the head (section
-  6.2), 224 cycles before that departure's read slot. Less the fetch, the
-  arrival and the read slot, the window hides about 195 cycles.
+* Departures from one queue per cluster share whole blocks. A queue whose two
+  places are taken fills its block in the three entry times after its first
+  uncovered departure enters, so its block is requested when that departure
+  is 28 entries from the head (section 6.2), 224 cycles before its read
+  slot. Less the fetch, the arrival and the read slot, the window hides
+  about 195 cycles.
+* Departures from two to four queues in turn fill a block more slowly. While
+  other clusters list, a short listed block leaves away from the head only
+  with an allowance, and otherwise at 15 entries from the head at the latest,
+  120 cycles before its read slot. The window hides between that case and
+  the one above, the less the more queues share the cluster.
 * Departures that each take a block of their own are limited by the share.
   Of the default 16 blocks, the head reserve and the blocks of departures
   already read but not yet released leave about 15 for the departures
   ahead, which cover about 120 cycles at full rate. Less the fetch, the
-  arrival and the read slot, the window hides about 90 cycles.
+  arrival and the read slot, the window hides about 90 cycles. Sixteen
+  queues in turn have two departures each in the window, 16 entries apart,
+  and fall in this case because an unheld queue takes one cell.
 
-Run R26 measured the figure of section 15.1 with every port ready and the
-controller returning each cell after a fixed latency. With one queue per
-cluster it was 1,000 up to 200 cycles with ``more`` = 3 (982 at 210), and up
-to 190 cycles with ``more`` = 0 (999 at 200). With single cells of all 32
-queues of each cluster in turn it was 1,000 at 60, 80 and 90 cycles, 936 at
-100, 712 at 140 and 532 at 200, the same as release 1.5 at 60, 100, 140 and
-200 cycles. Longer latency lowers throughput, not correctness. The
-scheduler's 32 credits match the window, so no correct scheduler overflows
-it.
+Run R28 measured the figure of section 15.1 with every cluster busy, every
+port ready, packets of 1 to 8 cells and the controller returning each cell
+after a fixed latency, in steps of 10 cycles. The following table gives the
+longest latency at which the figure was 1,000 and the figure 10 cycles
+later.
+
+=============================== ============ ============ ==============
+Queues per cluster in turn      ``more``     Latency      10 cycles later
+=============================== ============ ============ ==============
+one                             3            210          999
+one                             0            200          988
+one, cluster alone              0            200          991
+two                             3            200          999
+two                             0            150          995
+three                           3            190          995
+three                           0            140          987
+four                            3            140          999
+four                            0            90           999
+sixteen                         3 or 0       90           982
+single cells of 32 queues       0            90           936
+=============================== ============ ============ ==============
+
+With four queues and ``more`` = 3 the figure was 1,000 again at 160 cycles
+and 996 to 999 from 150 to 200. Longer latency lowers throughput, not
+correctness. The scheduler's 32 credits match the window, so no correct
+scheduler overflows it.
 
 The pool holds 512 cells, 128 blocks. The default share of 16 blocks gives a
 cluster 64 cells, two per window entry, and the four shares of a bank add up
 to the bank's 64 blocks. A cluster fetches whole blocks until it holds 8
-blocks (half its share), which covers its whole window when its departures
-come from few queues. Pool storage is 512 x 512 bits, exactly sixteen
+blocks (half its share), and beyond that for queues that list, which covers
+its whole window when its departures come from few queues. Pool storage is 512 x 512 bits, exactly sixteen
 256 x 64 macros.
 
 The return FIFO holds 64 entries of 576 bits in nine 64 x 64 macros, two
