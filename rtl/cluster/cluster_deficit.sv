@@ -18,6 +18,7 @@ module cluster_deficit
   input  logic [1:0]            entry_more,
   output logic                  entry_covered,
   output logic [4:0]            entry_tag,
+  output logic                  entry_run,
 
   // Fetch in its output cycle
   input  logic                  fetch_valid,
@@ -31,7 +32,8 @@ module cluster_deficit
   output logic [2:0]            pick_deficit,
   output logic [1:0]            pick_avail,
   output logic [4:0]            pick_cover,
-  output logic [SEQ_BITS-1:0]   pick_seq
+  output logic [SEQ_BITS-1:0]   pick_seq,
+  output logic                  pick_run
 );
 
   // deficit: uncovered entries, first: tag of the first uncovered entry,
@@ -55,6 +57,9 @@ module cluster_deficit
   logic [QUEUES-1:0]   seq_load;
   logic [QUEUES-1:0]   seq_clk;
   logic                fetch_same;
+  logic                last_valid_q;
+  logic [QUEUE_BITS-1:0] last_queue_q;
+  logic [QUEUES-1:0]   run_q;
   logic                entry_same;
   logic                fetch_spare;
   logic                fetch_grow;
@@ -180,6 +185,26 @@ module cluster_deficit
   end
 
   // ==========================================================================
+  // Runs of entries
+  // ==========================================================================
+
+  // A queue is in a run while its latest entry came right after another of
+  // its own, as the cells of a packet do
+  assign entry_run = last_valid_q & (last_queue_q == entry_queue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid_q <= 1'b0;
+      last_queue_q <= '0;
+      run_q        <= '0;
+    end else if (entry_valid) begin
+      last_valid_q       <= 1'b1;
+      last_queue_q       <= entry_queue;
+      run_q[entry_queue] <= entry_run;
+    end
+  end
+
+  // ==========================================================================
   // Lookup for the ranked queue
   // ==========================================================================
 
@@ -193,6 +218,7 @@ module cluster_deficit
   assign pick_avail   = counts[pick_queue].avail;
   assign pick_cover   = counts[pick_queue].first;
   assign pick_seq     = seq[pick_queue];
+  assign pick_run     = run_q[pick_queue];
 
 `ifndef SYNTHESIS
   // A random start state leaves the reset unknown for up to three edges, and

@@ -21,6 +21,8 @@ module cluster_fetch
   input  logic [4:0]             pick_cover,
   input  logic [SEQ_BITS-1:0]    pick_seq,
   input  logic [4:0]             pick_slot,
+  input  logic                   pick_run,
+  input  logic                   entry_run,
 
   // Entry written in this cycle
   input  logic                   entry_valid,
@@ -108,6 +110,7 @@ module cluster_fetch
   logic                  held_full;
   logic                  held_last;
   logic                  held_low;
+  logic                  held_three;
   logic                  late;
   logic [2:0]            deficit_late;
   logic [2:0]            deficit_use;
@@ -117,6 +120,9 @@ module cluster_fetch
   logic [3:0]            queued_same;
   logic                  listed;
   logic                  unheld;
+  logic                  listed_whole;
+  logic                  single_early;
+  logic                  single_late;
   logic                  contended_q;
   logic [4:0]            pick_distance;
   logic                  far_tail;
@@ -184,9 +190,10 @@ module cluster_fetch
   end
 
   // Every request not yet taken counts as a held block
-  assign held_full = held_plus_q >= share_q;
-  assign held_last = (held_plus_q + SHARE_BITS'(1)) == share_q;
-  assign held_low  = {held_plus_q, 1'b0} < {1'b0, share_q};
+  assign held_full  = held_plus_q >= share_q;
+  assign held_last  = (held_plus_q + SHARE_BITS'(1)) == share_q;
+  assign held_low   = {held_plus_q, 1'b0} < {1'b0, share_q};
+  assign held_three = {held_plus_q, 2'b00} < ({1'b0, share_q, 1'b0} + {2'b00, share_q});
 
   // An uncovered entry of the same queue written in this cycle is not yet counted
   assign late         = entry_valid & (entry_queue == pick_queue) & ~entry_covered;
@@ -194,9 +201,19 @@ module cluster_fetch
   assign deficit_use  = late ? deficit_late : pick_deficit;
   assign avail_use    = late ? entry_more : pick_avail;
   assign whole_use    = ({1'b0, deficit_use} + {2'b0, avail_use}) >= 4'd4;
-  // A listed block costs the same two pointer operations at any size, so it is whole where the cells exist
-  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed, held_last, unheld);
-  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed, held_last, unheld);
+
+  // A listed block costs the same two pointer operations at any size, so
+  // below three quarters of the share it takes every cell that avail shows
+  assign listed_whole = listed & held_three;
+
+  // Above half the share a queue that holds no block takes one cell unless
+  // its departures came in a run, since they may lie far apart and a block
+  // held for a far one keeps the share from a nearer one
+  assign single_early = unheld & ~pick_run;
+  assign single_late  = unheld & ~entry_run;
+
+  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed_whole, held_last, single_early);
+  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed_whole, held_last, single_late);
   assign take         = late ? size_late[5:3] : size_early[5:3];
   assign count        = late ? size_late[2:0] : size_early[2:0];
 
@@ -233,7 +250,7 @@ module cluster_fetch
   assign far_tail      = pick_distance >= 5'(TAIL_SLOTS);
   assign far_middle    = pick_distance >= 5'(NEAR_SLOTS);
   assign far           = far_tail | (far_middle & (allowances_q == 2'd0));
-  assign whole_count   = (held_low | (deficit_use == 3'd4) | listed) & whole_use;
+  assign whole_count   = (held_low | (deficit_use == 3'd4) | listed_whole) & whole_use;
   assign listed_wait   = contended_q & listed & far & ~whole_count;
 
   // Allowances for short listed blocks away from the head

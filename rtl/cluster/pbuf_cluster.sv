@@ -97,6 +97,8 @@ module pbuf_cluster
   logic [4:0]                    pick_cover;
   logic [SEQ_BITS-1:0]           pick_seq;
   logic [4:0]                    pick_slot;
+  logic                          pick_run;
+  logic                          entry_run;
   logic [SEQ_BITS-1:0]           fetch_seq_next;
   logic [2:0]                    fetch_take;
   logic [1:0]                    fetch_extra;
@@ -174,6 +176,7 @@ module pbuf_cluster
     .entry_more     (entry_more),
     .entry_covered  (entry_covered),
     .entry_tag      (entry_tag),
+    .entry_run      (entry_run),
     .fetch_valid    (fetch_valid),
     .fetch_queue    (fetch_queue),
     .fetch_seq_next (fetch_seq_next),
@@ -183,7 +186,8 @@ module pbuf_cluster
     .pick_deficit   (pick_deficit),
     .pick_avail     (pick_avail),
     .pick_cover     (pick_cover),
-    .pick_seq       (pick_seq)
+    .pick_seq       (pick_seq),
+    .pick_run       (pick_run)
   );
 
   cluster_rank u_rank (
@@ -215,6 +219,8 @@ module pbuf_cluster
     .pick_cover       (pick_cover),
     .pick_seq         (pick_seq),
     .pick_slot        (pick_slot),
+    .pick_run         (pick_run),
+    .entry_run        (entry_run),
     .entry_valid      (entry_valid),
     .entry_queue      (entry_queue),
     .entry_covered    (entry_covered),

@@ -189,7 +189,7 @@ module read_slots_wait (
       stale  = fetch_valid === 1'b1 && fetch_queue == pick_queue;
       gap    = int'(5'(pick_slot - head));
       far    = contended && (gap >= TAIL_SLOTS || (gap >= NEAR_SLOTS && allowances == 2'd0));
-      whole  = (2 * held < share || deficit >= 4 || listed) && deficit + avail >= 4;
+      whole  = (2 * held < share || deficit >= 4 || (listed && 4 * held < 3 * share)) && deficit + avail >= 4;
       waits  = pick_valid === 1'b1 && !stale && deficit != 0 && listed && far && !whole;
 
       head_match = head_valid === 1'b1 && head_covered === 1'b0 && head_queue == pick_queue;
