@@ -719,6 +719,7 @@ working the failing cases through them.
      - A listed pick that would fetch fewer than four cells waits while its
        first uncovered departure is 28 or more entries from the head, and
        later picks wait behind it. Nearer the head the earlier rules apply.
+       G1 and G3 in section 10 changed this rule.
      - ``make read-slots`` (CI) and ``make read-slots-all``: 1,000 in every
        single-queue run of run R26 but ``more`` = 0 at 200 cycles, 999.
    * - F2
@@ -801,3 +802,72 @@ working the failing cases through them.
        the toggle early fail (formal notes, section 10). The unbounded run
        is not established. The bench's reset
        test keeps its longest access at 16 ``pclk`` cycles.
+
+10 Faults found at the ports of release 1.6
+===========================================
+
+Directed runs at the top's ports of release 1.6 found the following faults
+in the fetch policy. The mend adds one port pair to the partition
+(``lists_held`` and ``lists_elsewhere``) and changes the count rules of
+specification section 6.2. It was reviewed against the requirements and
+the specification by a reviewer who had no part in it, who worked the
+failing cases and further schedules through the read slot bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - All eight clusters busy, each serving two to four queues strictly in
+       turn, packets of 1 to 8 cells, controller at 20 to 40 cycles. A queue
+       that takes every second or fourth entry reaches 27 entries from the
+       head with one to three uncovered departures, and the exact rule
+       listed them as blocks of one to three cells, two pointer operations
+       each: the operation queue was full in 940 to 1,348 of 4,000 cycles
+       and the figure was 778 with two queues, 840 with three and 970 with
+       four.
+     - serious
+     - While another cluster lists, a short listed pick waits at 28 entries
+       or more and, from 16 to 27 entries, leaves only with an allowance
+       (at most two, one earned per 64 cycles), which caps short listed
+       blocks at 0.25 operations a cycle across the block. Below three
+       quarters of the share a listed pick takes every cell that ``more``
+       shows.
+     - ``make read-turns`` (CI): 1,000 with two to six queues in turn,
+       both values of ``more``, both tops and 16 queues.
+       ``read-turns-broken`` fails ``turn2`` without the wait (763) and
+       without the allowance limit (777).
+   * - G2
+     - Sixteen queues in turn, each with two departures 16 entries apart in
+       the window, one cluster or eight. Above half the share the exact
+       rule covered both departures with one block, held until the second
+       was read, so sixteen queues needed sixteen blocks and one queue at a
+       time was left to the head reserve: 756 with eight clusters, 828 with
+       one, 897 with the controller at 5 to 10 cycles, and 594 for single
+       cells of all 16 queues at 90 cycles.
+     - serious
+     - Above half the share a queue that holds no block takes one cell
+       unless its latest entry came right after another of its own, as a
+       packet's cells do. The deficit unit keeps that flag per queue.
+     - ``make read-turns``: 1,000 in every sixteen-queue run.
+       ``read-turns-broken`` fails ``turn16`` with exact counts (756).
+   * - G3
+     - One cluster alone with one queue at full rate. Release 1.6's wait held
+       every listed pick short of a block at the window's tail whatever the
+       load, so requests left up to 39 cycles after their entry (38 with
+       ``more`` = 3) with the share free, against the 12 cycles of the
+       requirements.
+     - serious
+     - The wait applies only while another cluster holds listed blocks, and
+       listed picks take the cells that ``more`` shows, so a cluster alone
+       never waits for a listed block.
+     - ``make read-turns``: the ``alone`` runs, whose every request must
+       leave within 12 cycles unless the share was at its limit in between:
+       10 cycles at most with ``more`` = 3. With ``more`` = 0 a queue alone
+       needs a block per departure, and the share paces it (section 15.3).
+       ``read-turns-broken`` fails ``alone1`` with contention always seen.

@@ -156,8 +156,9 @@ reset. Either way the cluster pulses ``sched_credit``.
 
 For each queue the unit keeps the deficit (uncovered departures, 0 to 32),
 the surplus (spare cells fetched and not yet matched to a departure), the
-avail count (cells known to exist in external memory beyond the spares) and
-the sequence number of the next cell to fetch. Section 6 gives the rules.
+avail count (cells known to exist in external memory beyond the spares), the
+sequence number of the next cell to fetch, and whether its latest entry came
+right after another of its own. Section 6 gives the rules.
 The surplus and avail counts never exceed 3, because a fetch adds to the
 surplus only what it takes from avail, and avail is at most the ``more``
 field.
@@ -333,10 +334,12 @@ outstanding requests and s its share, the count n follows from the first rule
 of the following table that applies. A pick is listed when its grant would go
 into the top's list, that is when both places of q (section 8) are taken,
 counting the requests of q that the reader has not yet taken. The queue is
-unheld when none of its places is taken and it has no request outstanding. A
-listed pick is short when d + avail[q] < 4, and contended while another
-cluster holds listed blocks (``lists_elsewhere``). Distances are counted in
-entries from the window head to the pick's first uncovered departure.
+unheld when none of its places is taken and it has no request outstanding,
+and in a run when its latest entry came right after another entry of q, as
+the cells of a packet do. A listed pick is short when d + avail[q] < 4, and
+contended while another cluster holds listed blocks (``lists_elsewhere``).
+Distances are counted in entries from the window head to the pick's first
+uncovered departure.
 
 ================================ ===========================================
 Condition                        Action
@@ -348,8 +351,9 @@ listed, short, contended,        wait, no fetch
 distance 28 or more
 listed, short, contended,        wait, no fetch
 distance 16 to 27, no allowance
-2h < s, listed, or d >= 4        n = min(4, d + avail[q]) (whole block)
-unheld                           n = 1
+2h < s, d >= 4, or listed        n = min(4, d + avail[q]) (whole block)
+with 4h < 3s
+unheld, not in a run             n = 1
 otherwise                        n = min(4, d) (exact)
 ================================ ===========================================
 
@@ -369,8 +373,9 @@ advances by n.
 
 A request never asks for more cells than the departures and the ``more``
 field have shown to exist, so the memory controller returns every requested
-cell. A listed block costs an APPEND and a POP whatever its size, so a listed
-pick fetches every cell that ``more`` shows, up to a block. Short listed
+cell. A listed block costs an APPEND and a POP whatever its size, so below
+three quarters of the share a listed pick fetches every cell that ``more``
+shows, up to a block. Short listed
 blocks from every cluster would need more operations than the pointer
 pipeline executes (section 15.2), so while another cluster lists, a short
 listed pick waits at the window's tail, where a queue scheduled at full rate
@@ -378,10 +383,10 @@ fills its block in three entry times, and away from the head it leaves only
 with an allowance, which limits each cluster to one such block per 64 cycles
 on average. A cluster alone never waits, because its own lists cost the
 pipeline at most two operations in 8 cycles. Above
-half the share an unheld queue takes one cell, because its uncovered
-departures may lie far apart in the window, and a block held until the last
-of them is read keeps the share from nearer departures. Exact fetches keep a
-cluster near its share from filling blocks with spare cells.
+half the share an unheld queue outside a run takes one cell, because its
+uncovered departures may lie far apart in the window, and a block held until
+the last of them is read keeps the share from nearer departures. Exact
+fetches keep a cluster near its share from filling blocks with spare cells.
 
 6.3 Shares and head reserve
 ---------------------------
@@ -1222,7 +1227,8 @@ how its departures share blocks.
   ahead, which cover about 120 cycles at full rate. Less the fetch, the
   arrival and the read slot, the window hides about 90 cycles. Sixteen
   queues in turn have two departures each in the window, 16 entries apart,
-  and fall in this case because an unheld queue takes one cell.
+  and fall in this case because an unheld queue outside a run takes one
+  cell.
 
 Run R28 measured the figure of section 15.1 with every cluster busy, every
 port ready, packets of 1 to 8 cells and the controller returning each cell
@@ -1254,8 +1260,9 @@ scheduler overflows it.
 The pool holds 512 cells, 128 blocks. The default share of 16 blocks gives a
 cluster 64 cells, two per window entry, and the four shares of a bank add up
 to the bank's 64 blocks. A cluster fetches whole blocks until it holds 8
-blocks (half its share), and beyond that for queues that list, which covers
-its whole window when its departures come from few queues. Pool storage is 512 x 512 bits, exactly sixteen
+blocks (half its share), and up to three quarters of it for queues that
+list, which covers its whole window when its departures come from few
+queues. Pool storage is 512 x 512 bits, exactly sixteen
 256 x 64 macros.
 
 The return FIFO holds 64 entries of 576 bits in nine 64 x 64 macros, two
