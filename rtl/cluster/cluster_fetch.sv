@@ -37,6 +37,7 @@ module cluster_fetch
   input  logic                   head_valid,
   input  logic                   head_covered,
   input  logic [QUEUE_BITS-1:0]  head_queue,
+  input  logic                   departed,
 
   // Queues whose next grant is listed or that hold no block, and whether
   // another cluster lists blocks
@@ -83,12 +84,12 @@ module cluster_fetch
   // While another cluster lists blocks, a listed pick short of a whole block
   // waits at the window's tail, where a queue scheduled at full rate fills
   // its block in three entry times. Nearer than that it needs an allowance,
-  // earned once every 64 cycles and kept up to two, until it is near the
-  // head, where a departure is read 128 cycles later. Short listed blocks of
-  // all eight clusters then add at most a quarter of an operation a cycle.
-  localparam int TAIL_SLOTS       = 28;
-  localparam int NEAR_SLOTS       = 16;
-  localparam int ALLOWANCE_CYCLES = 64;
+  // earned once every eight departures and kept up to two, until it is near
+  // the head, where a departure is read 128 cycles later. Short listed blocks
+  // of all eight clusters then add at most a quarter of an operation a cycle.
+  localparam int TAIL_SLOTS           = 28;
+  localparam int NEAR_SLOTS           = 16;
+  localparam int ALLOWANCE_DEPARTURES = 8;
 
   logic                  fetch_valid_q;
   logic [SHARE_BITS-1:0] share_q;
@@ -128,7 +129,7 @@ module cluster_fetch
   logic                  far_tail;
   logic                  far_middle;
   logic                  far;
-  logic [5:0]            allowance_timer_q;
+  logic [2:0]            departures_q;
   logic [1:0]            allowances_q;
   logic                  allowance_earned;
   logic                  allowance_used;
@@ -254,15 +255,15 @@ module cluster_fetch
   assign listed_wait   = contended_q & listed & far & ~whole_count;
 
   // Allowances for short listed blocks away from the head
-  assign allowance_earned = allowance_timer_q == 6'(ALLOWANCE_CYCLES - 1);
+  assign allowance_earned = departed & (departures_q == 3'(ALLOWANCE_DEPARTURES - 1));
   assign allowance_used   = accept & contended_q & listed & far_middle & ~whole_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      allowance_timer_q <= '0;
-      allowances_q      <= 2'd2;
+      departures_q <= '0;
+      allowances_q <= 2'd2;
     end else begin
-      allowance_timer_q <= allowance_timer_q + 6'd1;
+      departures_q <= departures_q + 3'(departed);
       if (allowance_used && !allowance_earned) begin
         allowances_q <= allowances_q - 2'd1;
       end else if (allowance_earned && !allowance_used && allowances_q != 2'd2) begin

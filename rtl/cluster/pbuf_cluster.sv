@@ -219,6 +219,7 @@ module pbuf_cluster
     .pick_cover       (pick_cover),
     .pick_seq         (pick_seq),
     .pick_slot        (pick_slot),
+    .departed         (leave),
     .pick_run         (pick_run),
     .entry_run        (entry_run),
     .entry_valid      (entry_valid),
