@@ -29,8 +29,12 @@ const
   ADVANCE_HOLD  : true;  -- one epoch advance request outstanding at a time
   DRAIN_BOUND   : true;  -- no epoch value is reused while requests of it are out
   RESET_ADVANCE : true;  -- mc reset advances the epoch instead of clearing it
-  LISTED_WAIT   : true;  -- a listed pick short of a block waits while far from the head
-  NEAR_SLOTS    : 1;     -- window slots from the head within which it is served
+  LISTED_WAIT   : true;  -- a listed pick short of a block waits under contention
+  LISTED_WHOLE  : true;  -- a listed pick takes a whole block where the cells exist
+  UNHELD_SINGLE : true;  -- a queue without a block or request takes one cell
+  WAIT_UNLISTED : false; -- the wait also applies to picks that are not listed
+  NEAR_SLOTS    : 1;     -- slots from the head in which no pick waits
+  TAIL_SLOTS    : 2;     -- slots from the head from which an allowance is no help
 
 -- ----------------------------------------------------------------------------
 -- Faults explored
@@ -38,6 +42,7 @@ const
 
   TAG_ERRORS    : false; -- the controller may corrupt a tag
   MC_RESETS     : false; -- mc_clk may be reset
+  CONTENTION    : false; -- other clusters may list blocks
 
   BLOCKS        : SHARES_FIT ? (CLUSTERS + NEIGHBOURS) * SHARE
                              : (CLUSTERS + NEIGHBOURS) * SHARE - 1;
@@ -196,6 +201,7 @@ var
 
   -- environment
   quiet        : boolean;
+  contended    : boolean;   -- another cluster lists blocks
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -234,30 +240,54 @@ begin
   return cluster[c].current[q].valid | cluster[c].list_length[q] > 0 | cluster[c].pop_pending[q];
 end;
 
+-- The queue holds no place and has no request outstanding
+function unheld(c : cluster_t; q : queue_t) : boolean;
+begin
+  if cluster[c].outstanding then
+    if cluster[c].request.queue = q then
+      return false;
+    endif;
+  endif;
+  return !listed(c, q);
+end;
+
+-- The cells of q that exist would not fill a block
+function short(c : cluster_t; q : queue_t) : boolean;
+begin
+  return cluster[c].deficit[q] + cluster[c].avail[q] < CELLS;
+end;
+
 -- Cells that the fetch policy gives the first uncovered departure's queue,
 -- below the last block under the share
 function block_cells(c : cluster_t; q : queue_t) : fill_t;
 var d : depth_t;
 begin
   d := cluster[c].deficit[q];
-  if cluster[c].held * 2 < SHARE | d >= CELLS then
+  if cluster[c].held * 2 < SHARE | (LISTED_WHOLE & listed(c, q)) | d >= CELLS then
     return minimum(CELLS, d + cluster[c].avail[q]);
+  elsif UNHELD_SINGLE & unheld(c, q) then
+    return 1;
   else
     return minimum(d, CELLS);
   endif;
 end;
 
--- The first uncovered departure's queue is listed, its block would be short
--- of a whole block, and the departure is far enough from the head to wait
--- for more entries of its queue
-function listed_wait(c : cluster_t) : boolean;
+-- While another cluster lists blocks, a listed pick short of a block waits
+-- for more entries of its queue at the tail, and in the middle band unless
+-- the cluster has an allowance
+function listed_wait(c : cluster_t; allowance : boolean) : boolean;
 var q : queue_t;
+    s : depth_t;
 begin
-  if !LISTED_WAIT | first_uncovered(c) >= WINDOW then
+  s := first_uncovered(c);
+  if !LISTED_WAIT | !contended | s >= WINDOW then
     return false;
   endif;
-  q := cluster[c].window[first_uncovered(c)].queue;
-  return listed(c, q) & block_cells(c, q) < CELLS & first_uncovered(c) >= NEAR_SLOTS;
+  q := cluster[c].window[s].queue;
+  if !(listed(c, q) | WAIT_UNLISTED) | !short(c, q) then
+    return false;
+  endif;
+  return s >= TAIL_SLOTS | (s >= NEAR_SLOTS & !allowance);
 end;
 
 -- Requests of epoch e still out at the controller or in the FIFO
@@ -425,6 +455,7 @@ begin
   mc_in_reset := false;
   core_sees_down := false;
   quiet := false;
+  contended := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -437,6 +468,15 @@ rule "quiet"
 ==>
 begin
   quiet := true;
+end;
+
+-- Another cluster starts or stops listing blocks, and keeps doing so for
+-- good once quiet
+rule "contention changes"
+  CONTENTION & !quiet
+==>
+begin
+  contended := !contended;
 end;
 
 ruleset c : cluster_t; q : queue_t; more : more_t do
@@ -475,34 +515,47 @@ endruleset;
 -- Cluster: fetch, grant, read and pop response
 -- ----------------------------------------------------------------------------
 
-ruleset c : cluster_t do
+-- An allowance may or may not be left in any step. The step that uses one
+-- is enabled only where the pick would wait without it.
+ruleset c : cluster_t; allowance : boolean do
   rule "fetch request"
     !cluster[c].outstanding & first_uncovered(c) < WINDOW
     & cluster[c].op_depth < OPERATIONS
     & cluster[c].held < SHARE
     & (!HEAD_RESERVE | cluster[c].held + 1 < SHARE | first_uncovered(c) = 0)
-    & !listed_wait(c)
+    & !listed_wait(c, allowance)
+    & (!allowance | listed_wait(c, false))
   ==>
   var q : queue_t;
       d : depth_t;
+      first : depth_t;
       n : count_t;
       taken : depth_t;
   begin
     alias k : cluster[c] do
-      q := k.window[first_uncovered(c)].queue;
+      first := first_uncovered(c);
+      q := k.window[first].queue;
       d := k.deficit[q];
       assert d > 0 "picked queue without deficit";
 
       -- fetch policy
-      cover "a listed pick near the head fetches less than a block"
-        SHARE < 4 | (listed(c, q) & k.held + 1 < SHARE & block_cells(c, q) < CELLS);
       if HEAD_RESERVE & k.held + 1 = SHARE then
         n := 1;
-      elsif k.held * 2 < SHARE | d >= CELLS then
-        n := minimum(CELLS, d + k.avail[q]);
       else
-        n := minimum(d, CELLS);
+        n := block_cells(c, q);
       endif;
+
+      -- reach checks of the listed and unheld rules
+      cover "a listed pick near the head fetches less than a block"
+        !CONTENTION | NEAR_SLOTS < 2 | (listed(c, q) & k.held + 1 < SHARE & n < CELLS & first < NEAR_SLOTS);
+      cover "a listed short pick at the tail is fetched without contention"
+        !CONTENTION | TAIL_SLOTS >= WINDOW | (!contended & listed(c, q) & k.held + 1 < SHARE & n < CELLS & first >= TAIL_SLOTS);
+      cover "a listed short pick in the middle band is fetched with an allowance"
+        !CONTENTION | NEAR_SLOTS >= TAIL_SLOTS | (contended & allowance & listed(c, q) & n < CELLS & first >= NEAR_SLOTS & first < TAIL_SLOTS);
+      cover "a listed pick takes a whole block from avail"
+        !CONTENTION | (listed(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = CELLS);
+      cover "an unheld pick is fetched as one cell"
+        !CONTENTION | (unheld(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = 1);
 
       -- cover the fetched departures
       taken := minimum(n, d);
@@ -527,7 +580,9 @@ ruleset c : cluster_t do
       allocator_in[c] := k.request;
     endalias;
   endrule;
+endruleset;
 
+ruleset c : cluster_t do
   rule "grant arrival"
     grant[c].valid
   ==>
@@ -941,8 +996,14 @@ begin
 end;
 
 cover "a listed pick waits for more entries of its queue"
-  SHARE < 4 | exists c : cluster_t do
-    listed_wait(c) & !cluster[c].outstanding & cluster[c].held + 1 < SHARE
+  !CONTENTION | exists c : cluster_t do
+    listed_wait(c, false) & !cluster[c].outstanding & cluster[c].held + 1 < SHARE
+    & cluster[c].op_depth < OPERATIONS
+  end;
+
+cover "a listed pick at the tail waits with an allowance left"
+  !CONTENTION | TAIL_SLOTS >= WINDOW | exists c : cluster_t do
+    listed_wait(c, true) & !cluster[c].outstanding & cluster[c].held + 1 < SHARE
     & cluster[c].op_depth < OPERATIONS
   end;
 

@@ -19,7 +19,7 @@ MODEL_CC      ?= cc
 FETCH_QUIET := TAG_ERRORS=false MC_RESETS=false
 FETCH_SMALL := QUEUES=2 WINDOW=2 NEIGHBOURS=0
 
-MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets fetch_listed pointer_pipeline pointer_one_place pointer_drain
+MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets fetch_listed fetch_listed_near pointer_pipeline pointer_one_place pointer_drain
 
 fetch_nominal_SOURCE    := formal/fetch_protocol.m
 fetch_nominal_SET       := $(FETCH_QUIET)
@@ -30,11 +30,14 @@ fetch_mc_resets_SET     := TAG_ERRORS=false MC_RESETS=true $(FETCH_SMALL)
 
 # Below a share of four no listed pick is sized by the rule for listed
 # blocks, because half the share is already the last block, so that rule
-# runs at a share of four, two queues and no neighbour
-FETCH_LISTED := SHARE=4 NEIGHBOURS=0 QUEUES=2 NEAR_SLOTS=2 $(FETCH_QUIET)
+# runs at a share of four, two queues and no neighbour, with other clusters
+# listing blocks at will
+FETCH_LISTED := SHARE=4 NEIGHBOURS=0 QUEUES=2 CONTENTION=true $(FETCH_QUIET)
 
 fetch_listed_SOURCE     := formal/fetch_protocol.m
 fetch_listed_SET        := $(FETCH_LISTED)
+fetch_listed_near_SOURCE := formal/fetch_protocol.m
+fetch_listed_near_SET    := $(FETCH_LISTED) NEAR_SLOTS=2 TAIL_SLOTS=3
 pointer_pipeline_SOURCE := formal/pointer_pipeline.m
 pointer_pipeline_SET    :=
 
@@ -54,14 +57,16 @@ POINTER_SHORT := CLUSTER_OPS=2 WAIT_LIMIT=3
 pointer_drain_SOURCE    := formal/pointer_pipeline.m
 pointer_drain_SET       := $(POINTER_SHORT) DRAIN_PROOF=true
 
-# Rule removed, or the specification's earlier rule restored: each must fail
+# Rule removed or widened, or the specification's earlier rule restored: each
+# must fail
 MODEL_BROKEN := fetch_no_head_reserve fetch_shares_overfull \
                 fetch_no_grant_bypass fetch_reset_clears_epoch \
                 fetch_no_advance_hold fetch_no_drain_bound \
                 pointer_no_stall pointer_direct_no_stall pointer_no_tail_read \
                 pointer_no_grant_bypass pointer_bypass_ignores_pop \
                 pointer_grant_ignores_update pointer_read_without_room pointer_fetch_room_one \
-                pointer_next_bypass_ignores_pop pointer_answer_to_next
+                pointer_next_bypass_ignores_pop pointer_answer_to_next \
+                fetch_wait_unlisted
 
 fetch_no_head_reserve_SOURCE         := formal/fetch_protocol.m
 fetch_no_head_reserve_SET            := HEAD_RESERVE=false $(FETCH_QUIET)
@@ -75,6 +80,8 @@ fetch_no_advance_hold_SOURCE         := formal/fetch_protocol.m
 fetch_no_advance_hold_SET            := ADVANCE_HOLD=false TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
 fetch_no_drain_bound_SOURCE          := formal/fetch_protocol.m
 fetch_no_drain_bound_SET             := DRAIN_BOUND=false TAG_ERRORS=true MC_RESETS=false $(FETCH_SMALL)
+fetch_wait_unlisted_SOURCE           := formal/fetch_protocol.m
+fetch_wait_unlisted_SET              := WAIT_UNLISTED=true NEAR_SLOTS=0 TAIL_SLOTS=0 $(FETCH_LISTED)
 pointer_no_stall_SOURCE              := formal/pointer_pipeline.m
 pointer_no_stall_SET                 := STALL=false $(POINTER_ONE)
 pointer_direct_no_stall_SOURCE       := formal/pointer_pipeline.m
