@@ -29,6 +29,8 @@ module fetch_seq_miter
   input  logic [WINDOW-1:0]      slot_covered,
   input  logic [4:0]             head,
   input  logic [31:0]            places_full,
+  input  logic [31:0]            places_empty,
+  input  logic                   lists_elsewhere,
   input  logic [OP_BITS-1:0]     op_used,
   input  logic                   grant_valid,
   input  logic [5:0]             grant_block,
@@ -54,6 +56,7 @@ module fetch_seq_miter
   logic [OUT_BITS-1:0] reference_view;
   logic [OUT_BITS-1:0] revised_view;
   logic                cover_field_match;
+  logic                unheld_rule;
 
   fetch_seq_clock u_clock (
     .clk (clk)
@@ -133,6 +136,8 @@ module fetch_seq_miter
     .head_covered     (head_covered),
     .head_queue       (head_queue),
     .places_full      (places_full),
+    .places_empty     (places_empty),
+    .lists_elsewhere  (lists_elsewhere),
     .op_used          (op_used),
     .grant_valid      (grant_valid),
     .grant_block      (grant_block),
@@ -239,13 +244,26 @@ module fetch_seq_miter
     end
   end
 
-  // The release has no rule for listed blocks, so the units are compared in
+  // The release has no rules for listed picks, so the units are compared in
   // steps in which the picked queue's grant would not be listed: its flag
   // from the reader is clear and no request of that queue waits for the
   // reader. This holds with or without a valid pick, because the field
-  // register also loads in reset.
+  // register also loads in reset and while scan_en is high.
   always_comb begin
     assume (!u_revised.listed);
+  end
+
+  // A request of a queue that holds no block is one cell where the release
+  // takes the exact deficit. That rule decides below the last block, at or
+  // above half the share and short of four departures, and the counts differ
+  // unless the deficit is one, so only such picks are left out, in every
+  // step for the same reason as above. Contention acts only through listed
+  // picks and stays free.
+  assign unheld_rule = u_revised.unheld & ~u_revised.held_last & ~u_revised.held_low
+                     & (u_revised.deficit_use != 3'd4);
+
+  always_comb begin
+    assume (!(unheld_rule && u_revised.deficit_use != 3'd1));
   end
 
   always_comb begin
@@ -258,12 +276,17 @@ module fetch_seq_miter
     end
   end
 
-  // Reach checks: a four-cell request whose next sequence number wraps, and
-  // a reset with a request in the register behind an earlier one
+  // Reach checks: a four-cell request whose next sequence number wraps, a
+  // reset with a request in the register behind an earlier one, requests of
+  // a queue that holds no block that are still compared, and a request far
+  // from the head under contention
   always_comb begin
     if (armed) begin
       wrap_reached  : cover (u_revised.fetch_valid_q && u_revised.fetch_count == 3'd4 && u_revised.fetch_seq_next < u_revised.fetch_seq);
       reset_reached : cover (!rst_n && u_revised.fetch_valid_q && u_revised.write_ptr_q != 3'd0);
+      unheld_single : cover (rst_n && u_revised.accept && unheld_rule && u_revised.deficit_use == 3'd1);
+      unheld_whole  : cover (rst_n && u_revised.accept && u_revised.unheld && u_revised.held_low && u_revised.count == 3'd4);
+      contended     : cover (rst_n && u_revised.accept && u_revised.contended_q && u_revised.pick_distance >= 5'd28);
     end
   end
 
