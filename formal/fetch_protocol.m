@@ -470,8 +470,8 @@ begin
   quiet := true;
 end;
 
--- Another cluster starts or stops listing blocks, and keeps doing so for
--- good once quiet
+-- Another cluster starts or stops listing blocks. Once quiet the bit keeps
+-- its value for good, so a wait that contention never ends is a stuck state.
 rule "contention changes"
   CONTENTION & !quiet
 ==>
