@@ -18,6 +18,7 @@ const
   SEQUENCES     : 2;     -- sequence numbers are kept modulo this
   MORE          : 1;     -- largest value of the entry's more field
   OPERATIONS    : 2;     -- depth of a cluster's pointer operation queue
+  PLACES        : 1;     -- blocks per queue in the cluster (current, next)
 
 -- ----------------------------------------------------------------------------
 -- Rules under test
@@ -65,6 +66,7 @@ type
   op_slot_t   : 0..OPERATIONS-1;
   list_t      : 0..SHARE;
   list_slot_t : 0..SHARE-1;
+  places_t    : 0..PLACES;
   fifo_slot_t : 0..CREDITS-1;
 
   entry_t : record
@@ -77,6 +79,11 @@ type
     valid : boolean;
     block : block_t;
     index : index_t;
+  end;
+
+  next_t : record
+    valid : boolean;
+    block : block_t;
   end;
 
   op_kind_t : enum { APPEND, POP, FREE };
@@ -154,7 +161,8 @@ type
     fill         : array [block_t] of fill_t;
     current      : array [queue_t] of current_t;
     list_length  : array [queue_t] of list_t;
-    pop_pending  : array [queue_t] of boolean;
+    next         : array [queue_t] of next_t;
+    pop_pending  : array [queue_t] of places_t;   -- POP answers on their way
     operations   : array [op_slot_t] of operation_t;
     op_depth     : op_depth_t;
     responses    : array [queue_t] of response_t;
@@ -233,11 +241,18 @@ begin
   return WINDOW;
 end;
 
--- A grant to q would be appended to its list: the queue holds its one place
--- in the cluster or a list, or waits for a POP response
+-- Places taken: the current block, the next block and the POP answers
+function places(c : cluster_t; q : queue_t) : 0..3;
+begin
+  return (cluster[c].current[q].valid ? 1 : 0) + (cluster[c].next[q].valid ? 1 : 0)
+         + cluster[c].pop_pending[q];
+end;
+
+-- A grant to q would be appended to its list: every place of the queue is
+-- taken, or it has a list
 function listed(c : cluster_t; q : queue_t) : boolean;
 begin
-  return cluster[c].current[q].valid | cluster[c].list_length[q] > 0 | cluster[c].pop_pending[q];
+  return places(c, q) >= PLACES | cluster[c].list_length[q] > 0;
 end;
 
 -- The queue holds no place and has no request outstanding
@@ -248,7 +263,7 @@ begin
       return false;
     endif;
   endif;
-  return !listed(c, q);
+  return places(c, q) = 0 & cluster[c].list_length[q] = 0;
 end;
 
 -- The cells of q that exist would not fill a block
@@ -407,7 +422,8 @@ begin
       cluster[c].fetch_seq[q] := 0;
       cluster[c].current[q].valid := false;
       cluster[c].list_length[q] := 0;
-      cluster[c].pop_pending[q] := false;
+      cluster[c].next[q].valid := false;
+      cluster[c].pop_pending[q] := 0;
     endfor;
     cluster[c].outstanding := false;
     cluster[c].held := 0;
@@ -556,6 +572,9 @@ ruleset c : cluster_t; allowance : boolean do
         !CONTENTION | (listed(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = CELLS);
       cover "an unheld pick is fetched as one cell"
         !CONTENTION | (unheld(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = 1);
+      cover "a pick with one of two places taken fetches exactly its deficit"
+        !CONTENTION | PLACES < 2 | (places(c, q) = 1 & !listed(c, q) & k.held * 2 >= SHARE
+                                    & k.held + 1 < SHARE & d < CELLS & n = d);
 
       -- cover the fetched departures
       taken := minimum(n, d);
@@ -601,10 +620,13 @@ ruleset c : cluster_t do
       grant[c].valid := false;
 
       -- bypass or append
-      if BYPASS & !k.current[q].valid & k.list_length[q] = 0 & !k.pop_pending[q] then
+      if BYPASS & k.list_length[q] = 0 & places(c, q) = 0 then
         k.current[q].valid := true;
         k.current[q].block := b;
         k.current[q].index := 0;
+      elsif PLACES > 1 & k.list_length[q] = 0 & places(c, q) = 1 then
+        k.next[q].valid := true;
+        k.next[q].block := b;
       else
         push_operation(c, APPEND, q, b);
         k.list_length[q] := k.list_length[q] + 1;
@@ -649,10 +671,17 @@ ruleset c : cluster_t do
         undefine k.fill[b];
         undefine k.current[q];
         k.current[q].valid := false;
+        if k.next[q].valid then
+          k.current[q].valid := true;
+          k.current[q].block := k.next[q].block;
+          k.current[q].index := 0;
+          undefine k.next[q];
+          k.next[q].valid := false;
+        endif;
         if k.list_length[q] > 0 then
           push_operation(c, POP, q, b);
           k.list_length[q] := k.list_length[q] - 1;
-          k.pop_pending[q] := true;
+          k.pop_pending[q] := k.pop_pending[q] + 1;
         else
           push_operation(c, FREE, q, b);
         endif;
@@ -669,11 +698,17 @@ ruleset c : cluster_t do
   begin
     alias k : cluster[c] do
       q := k.responses[0].queue;
-      assert k.pop_pending[q] & !k.current[q].valid "pop response not expected";
-      k.current[q].valid := true;
-      k.current[q].block := k.responses[0].block;
-      k.current[q].index := 0;
-      k.pop_pending[q] := false;
+      assert k.pop_pending[q] > 0 & !(k.current[q].valid & k.next[q].valid)
+             & (PLACES > 1 | !k.current[q].valid) "pop response not expected";
+      if !k.current[q].valid then
+        k.current[q].valid := true;
+        k.current[q].block := k.responses[0].block;
+        k.current[q].index := 0;
+      else
+        k.next[q].valid := true;
+        k.next[q].block := k.responses[0].block;
+      endif;
+      k.pop_pending[q] := k.pop_pending[q] - 1;
       for r : queue_t do
         if r + 1 < k.resp_depth then
           k.responses[r] := k.responses[r + 1];
@@ -953,6 +988,9 @@ begin
       if cluster[c].current[q].valid & cluster[c].current[q].block = b then
         count := count + 1;
       endif;
+      if cluster[c].next[q].valid & cluster[c].next[q].block = b then
+        count := count + 1;
+      endif;
       for l : list_slot_t do
         if l < lists[c][q].length & lists[c][q].blocks[l] = b then
           count := count + 1;
@@ -1011,6 +1049,13 @@ invariant "a block is held by exactly one queue or is free"
   forall b : block_t do
     (free[b] | neighbour[b]) ? block_references(b) = 0 & !owner[b].valid & !(free[b] & neighbour[b])
                              : block_references(b) = 1 & owner[b].valid
+  end;
+
+invariant "a queue lists blocks only while its places are taken"
+  forall c : cluster_t do
+    forall q : queue_t do
+      places(c, q) <= PLACES & (cluster[c].list_length[q] = 0 | places(c, q) = PLACES)
+    end
   end;
 
 invariant "free list and held counts agree"

@@ -19,7 +19,7 @@ MODEL_CC      ?= cc
 FETCH_QUIET := TAG_ERRORS=false MC_RESETS=false
 FETCH_SMALL := QUEUES=2 WINDOW=2 NEIGHBOURS=0
 
-MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets fetch_listed fetch_listed_near pointer_pipeline pointer_one_place pointer_drain
+MODEL_RUNS := fetch_nominal fetch_tag_errors fetch_mc_resets fetch_listed fetch_listed_near fetch_listed_places pointer_pipeline pointer_one_place pointer_drain
 
 fetch_nominal_SOURCE    := formal/fetch_protocol.m
 fetch_nominal_SET       := $(FETCH_QUIET)
@@ -31,13 +31,17 @@ fetch_mc_resets_SET     := TAG_ERRORS=false MC_RESETS=true $(FETCH_SMALL)
 # Below a share of four no listed pick is sized by the rule for listed
 # blocks, because half the share is already the last block, so that rule
 # runs at a share of four, two queues and no neighbour, with other clusters
-# listing blocks at will
+# listing blocks at will. A window of three places listed picks one or two
+# entries from the head with one place per queue and two entries with two,
+# so the bands of the wait are spread over three runs.
 FETCH_LISTED := SHARE=4 NEIGHBOURS=0 QUEUES=2 CONTENTION=true $(FETCH_QUIET)
 
 fetch_listed_SOURCE     := formal/fetch_protocol.m
 fetch_listed_SET        := $(FETCH_LISTED)
 fetch_listed_near_SOURCE := formal/fetch_protocol.m
 fetch_listed_near_SET    := $(FETCH_LISTED) NEAR_SLOTS=2 TAIL_SLOTS=3
+fetch_listed_places_SOURCE := formal/fetch_protocol.m
+fetch_listed_places_SET    := $(FETCH_LISTED) PLACES=2 TAIL_SLOTS=3
 pointer_pipeline_SOURCE := formal/pointer_pipeline.m
 pointer_pipeline_SET    :=
 
