@@ -18,6 +18,7 @@ const
   SEQUENCES     : 2;     -- sequence numbers are kept modulo this
   MORE          : 1;     -- largest value of the entry's more field
   OPERATIONS    : 2;     -- depth of a cluster's pointer operation queue
+  PLACES        : 1;     -- blocks per queue in the cluster (current, next)
 
 -- ----------------------------------------------------------------------------
 -- Rules under test
@@ -29,8 +30,12 @@ const
   ADVANCE_HOLD  : true;  -- one epoch advance request outstanding at a time
   DRAIN_BOUND   : true;  -- no epoch value is reused while requests of it are out
   RESET_ADVANCE : true;  -- mc reset advances the epoch instead of clearing it
-  LISTED_WAIT   : true;  -- a listed pick short of a block waits while far from the head
-  NEAR_SLOTS    : 1;     -- window slots from the head within which it is served
+  LISTED_WAIT   : true;  -- a listed pick short of a block waits under contention
+  LISTED_WHOLE  : true;  -- a listed pick takes a whole block where the cells exist
+  UNHELD_SINGLE : true;  -- a queue without a block or request takes one cell
+  WAIT_UNLISTED : false; -- the wait also applies to picks that are not listed
+  NEAR_SLOTS    : 1;     -- slots from the head in which no pick waits
+  TAIL_SLOTS    : 2;     -- slots from the head from which an allowance is no help
 
 -- ----------------------------------------------------------------------------
 -- Faults explored
@@ -38,6 +43,7 @@ const
 
   TAG_ERRORS    : false; -- the controller may corrupt a tag
   MC_RESETS     : false; -- mc_clk may be reset
+  CONTENTION    : false; -- other clusters may list blocks
 
   BLOCKS        : SHARES_FIT ? (CLUSTERS + NEIGHBOURS) * SHARE
                              : (CLUSTERS + NEIGHBOURS) * SHARE - 1;
@@ -60,6 +66,7 @@ type
   op_slot_t   : 0..OPERATIONS-1;
   list_t      : 0..SHARE;
   list_slot_t : 0..SHARE-1;
+  places_t    : 0..PLACES;
   fifo_slot_t : 0..CREDITS-1;
 
   entry_t : record
@@ -72,6 +79,11 @@ type
     valid : boolean;
     block : block_t;
     index : index_t;
+  end;
+
+  next_t : record
+    valid : boolean;
+    block : block_t;
   end;
 
   op_kind_t : enum { APPEND, POP, FREE };
@@ -149,7 +161,8 @@ type
     fill         : array [block_t] of fill_t;
     current      : array [queue_t] of current_t;
     list_length  : array [queue_t] of list_t;
-    pop_pending  : array [queue_t] of boolean;
+    next         : array [queue_t] of next_t;
+    pop_pending  : array [queue_t] of places_t;   -- POP answers on their way
     operations   : array [op_slot_t] of operation_t;
     op_depth     : op_depth_t;
     responses    : array [queue_t] of response_t;
@@ -196,6 +209,7 @@ var
 
   -- environment
   quiet        : boolean;
+  contended    : boolean;   -- another cluster lists blocks
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -227,11 +241,35 @@ begin
   return WINDOW;
 end;
 
--- A grant to q would be appended to its list: the queue holds its one place
--- in the cluster or a list, or waits for a POP response
+-- Places taken: the current block, the next block and the POP answers
+function places(c : cluster_t; q : queue_t) : 0..3;
+begin
+  return (cluster[c].current[q].valid ? 1 : 0) + (cluster[c].next[q].valid ? 1 : 0)
+         + cluster[c].pop_pending[q];
+end;
+
+-- A grant to q would be appended to its list: every place of the queue is
+-- taken, or it has a list
 function listed(c : cluster_t; q : queue_t) : boolean;
 begin
-  return cluster[c].current[q].valid | cluster[c].list_length[q] > 0 | cluster[c].pop_pending[q];
+  return places(c, q) >= PLACES | cluster[c].list_length[q] > 0;
+end;
+
+-- The queue holds no place and has no request outstanding
+function unheld(c : cluster_t; q : queue_t) : boolean;
+begin
+  if cluster[c].outstanding then
+    if cluster[c].request.queue = q then
+      return false;
+    endif;
+  endif;
+  return places(c, q) = 0 & cluster[c].list_length[q] = 0;
+end;
+
+-- The cells of q that exist would not fill a block
+function short(c : cluster_t; q : queue_t) : boolean;
+begin
+  return cluster[c].deficit[q] + cluster[c].avail[q] < CELLS;
 end;
 
 -- Cells that the fetch policy gives the first uncovered departure's queue,
@@ -240,24 +278,31 @@ function block_cells(c : cluster_t; q : queue_t) : fill_t;
 var d : depth_t;
 begin
   d := cluster[c].deficit[q];
-  if cluster[c].held * 2 < SHARE | d >= CELLS then
+  if cluster[c].held * 2 < SHARE | (LISTED_WHOLE & listed(c, q)) | d >= CELLS then
     return minimum(CELLS, d + cluster[c].avail[q]);
+  elsif UNHELD_SINGLE & unheld(c, q) then
+    return 1;
   else
     return minimum(d, CELLS);
   endif;
 end;
 
--- The first uncovered departure's queue is listed, its block would be short
--- of a whole block, and the departure is far enough from the head to wait
--- for more entries of its queue
-function listed_wait(c : cluster_t) : boolean;
+-- While another cluster lists blocks, a listed pick short of a block waits
+-- for more entries of its queue at the tail, and in the middle band unless
+-- the cluster has an allowance
+function listed_wait(c : cluster_t; allowance : boolean) : boolean;
 var q : queue_t;
+    s : depth_t;
 begin
-  if !LISTED_WAIT | first_uncovered(c) >= WINDOW then
+  s := first_uncovered(c);
+  if !LISTED_WAIT | !contended | s >= WINDOW then
     return false;
   endif;
-  q := cluster[c].window[first_uncovered(c)].queue;
-  return listed(c, q) & block_cells(c, q) < CELLS & first_uncovered(c) >= NEAR_SLOTS;
+  q := cluster[c].window[s].queue;
+  if !(listed(c, q) | WAIT_UNLISTED) | !short(c, q) then
+    return false;
+  endif;
+  return s >= TAIL_SLOTS | (s >= NEAR_SLOTS & !allowance);
 end;
 
 -- Requests of epoch e still out at the controller or in the FIFO
@@ -377,7 +422,8 @@ begin
       cluster[c].fetch_seq[q] := 0;
       cluster[c].current[q].valid := false;
       cluster[c].list_length[q] := 0;
-      cluster[c].pop_pending[q] := false;
+      cluster[c].next[q].valid := false;
+      cluster[c].pop_pending[q] := 0;
     endfor;
     cluster[c].outstanding := false;
     cluster[c].held := 0;
@@ -425,6 +471,7 @@ begin
   mc_in_reset := false;
   core_sees_down := false;
   quiet := false;
+  contended := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -437,6 +484,15 @@ rule "quiet"
 ==>
 begin
   quiet := true;
+end;
+
+-- Another cluster starts or stops listing blocks. Once quiet the bit keeps
+-- its value for good, so a wait that contention never ends is a stuck state.
+rule "contention changes"
+  CONTENTION & !quiet
+==>
+begin
+  contended := !contended;
 end;
 
 ruleset c : cluster_t; q : queue_t; more : more_t do
@@ -475,34 +531,50 @@ endruleset;
 -- Cluster: fetch, grant, read and pop response
 -- ----------------------------------------------------------------------------
 
-ruleset c : cluster_t do
+-- An allowance may or may not be left in any step. The step that uses one
+-- is enabled only where the pick would wait without it.
+ruleset c : cluster_t; allowance : boolean do
   rule "fetch request"
     !cluster[c].outstanding & first_uncovered(c) < WINDOW
     & cluster[c].op_depth < OPERATIONS
     & cluster[c].held < SHARE
     & (!HEAD_RESERVE | cluster[c].held + 1 < SHARE | first_uncovered(c) = 0)
-    & !listed_wait(c)
+    & !listed_wait(c, allowance)
+    & (!allowance | listed_wait(c, false))
   ==>
   var q : queue_t;
       d : depth_t;
+      first : depth_t;
       n : count_t;
       taken : depth_t;
   begin
     alias k : cluster[c] do
-      q := k.window[first_uncovered(c)].queue;
+      first := first_uncovered(c);
+      q := k.window[first].queue;
       d := k.deficit[q];
       assert d > 0 "picked queue without deficit";
 
       -- fetch policy
-      cover "a listed pick near the head fetches less than a block"
-        SHARE < 4 | (listed(c, q) & k.held + 1 < SHARE & block_cells(c, q) < CELLS);
       if HEAD_RESERVE & k.held + 1 = SHARE then
         n := 1;
-      elsif k.held * 2 < SHARE | d >= CELLS then
-        n := minimum(CELLS, d + k.avail[q]);
       else
-        n := minimum(d, CELLS);
+        n := block_cells(c, q);
       endif;
+
+      -- reach checks of the listed and unheld rules
+      cover "a listed pick near the head fetches less than a block"
+        !CONTENTION | NEAR_SLOTS < 2 | (listed(c, q) & k.held + 1 < SHARE & n < CELLS & first < NEAR_SLOTS);
+      cover "a listed short pick at the tail is fetched without contention"
+        !CONTENTION | TAIL_SLOTS >= WINDOW | (!contended & listed(c, q) & k.held + 1 < SHARE & n < CELLS & first >= TAIL_SLOTS);
+      cover "a listed short pick in the middle band is fetched with an allowance"
+        !CONTENTION | NEAR_SLOTS >= TAIL_SLOTS | (contended & allowance & listed(c, q) & n < CELLS & first >= NEAR_SLOTS & first < TAIL_SLOTS);
+      cover "a listed pick takes a whole block from avail"
+        !CONTENTION | (listed(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = CELLS);
+      cover "an unheld pick is fetched as one cell"
+        !CONTENTION | (unheld(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = 1);
+      cover "a pick with one of two places taken fetches exactly its deficit"
+        !CONTENTION | PLACES < 2 | (places(c, q) = 1 & !listed(c, q) & k.held * 2 >= SHARE
+                                    & k.held + 1 < SHARE & d < CELLS & n = d);
 
       -- cover the fetched departures
       taken := minimum(n, d);
@@ -527,7 +599,9 @@ ruleset c : cluster_t do
       allocator_in[c] := k.request;
     endalias;
   endrule;
+endruleset;
 
+ruleset c : cluster_t do
   rule "grant arrival"
     grant[c].valid
   ==>
@@ -546,10 +620,13 @@ ruleset c : cluster_t do
       grant[c].valid := false;
 
       -- bypass or append
-      if BYPASS & !k.current[q].valid & k.list_length[q] = 0 & !k.pop_pending[q] then
+      if BYPASS & k.list_length[q] = 0 & places(c, q) = 0 then
         k.current[q].valid := true;
         k.current[q].block := b;
         k.current[q].index := 0;
+      elsif PLACES > 1 & k.list_length[q] = 0 & places(c, q) = 1 then
+        k.next[q].valid := true;
+        k.next[q].block := b;
       else
         push_operation(c, APPEND, q, b);
         k.list_length[q] := k.list_length[q] + 1;
@@ -594,10 +671,17 @@ ruleset c : cluster_t do
         undefine k.fill[b];
         undefine k.current[q];
         k.current[q].valid := false;
+        if k.next[q].valid then
+          k.current[q].valid := true;
+          k.current[q].block := k.next[q].block;
+          k.current[q].index := 0;
+          undefine k.next[q];
+          k.next[q].valid := false;
+        endif;
         if k.list_length[q] > 0 then
           push_operation(c, POP, q, b);
           k.list_length[q] := k.list_length[q] - 1;
-          k.pop_pending[q] := true;
+          k.pop_pending[q] := k.pop_pending[q] + 1;
         else
           push_operation(c, FREE, q, b);
         endif;
@@ -614,11 +698,17 @@ ruleset c : cluster_t do
   begin
     alias k : cluster[c] do
       q := k.responses[0].queue;
-      assert k.pop_pending[q] & !k.current[q].valid "pop response not expected";
-      k.current[q].valid := true;
-      k.current[q].block := k.responses[0].block;
-      k.current[q].index := 0;
-      k.pop_pending[q] := false;
+      assert k.pop_pending[q] > 0 & !(k.current[q].valid & k.next[q].valid)
+             & (PLACES > 1 | !k.current[q].valid) "pop response not expected";
+      if !k.current[q].valid then
+        k.current[q].valid := true;
+        k.current[q].block := k.responses[0].block;
+        k.current[q].index := 0;
+      else
+        k.next[q].valid := true;
+        k.next[q].block := k.responses[0].block;
+      endif;
+      k.pop_pending[q] := k.pop_pending[q] - 1;
       for r : queue_t do
         if r + 1 < k.resp_depth then
           k.responses[r] := k.responses[r + 1];
@@ -898,6 +988,9 @@ begin
       if cluster[c].current[q].valid & cluster[c].current[q].block = b then
         count := count + 1;
       endif;
+      if cluster[c].next[q].valid & cluster[c].next[q].block = b then
+        count := count + 1;
+      endif;
       for l : list_slot_t do
         if l < lists[c][q].length & lists[c][q].blocks[l] = b then
           count := count + 1;
@@ -941,8 +1034,14 @@ begin
 end;
 
 cover "a listed pick waits for more entries of its queue"
-  SHARE < 4 | exists c : cluster_t do
-    listed_wait(c) & !cluster[c].outstanding & cluster[c].held + 1 < SHARE
+  !CONTENTION | exists c : cluster_t do
+    listed_wait(c, false) & !cluster[c].outstanding & cluster[c].held + 1 < SHARE
+    & cluster[c].op_depth < OPERATIONS
+  end;
+
+cover "a listed pick at the tail waits with an allowance left"
+  !CONTENTION | TAIL_SLOTS >= WINDOW | exists c : cluster_t do
+    listed_wait(c, true) & !cluster[c].outstanding & cluster[c].held + 1 < SHARE
     & cluster[c].op_depth < OPERATIONS
   end;
 
@@ -950,6 +1049,13 @@ invariant "a block is held by exactly one queue or is free"
   forall b : block_t do
     (free[b] | neighbour[b]) ? block_references(b) = 0 & !owner[b].valid & !(free[b] & neighbour[b])
                              : block_references(b) = 1 & owner[b].valid
+  end;
+
+invariant "a queue lists blocks only while its places are taken"
+  forall c : cluster_t do
+    forall q : queue_t do
+      places(c, q) <= PLACES & (cluster[c].list_length[q] = 0 | places(c, q) = PLACES)
+    end
   end;
 
 invariant "free list and held counts agree"
