@@ -18,6 +18,9 @@ module fetch_seq_miter
   input  logic [4:0]             pick_cover,
   input  logic [SEQ_BITS-1:0]    pick_seq,
   input  logic [4:0]             pick_slot,
+  input  logic                   pick_run,
+  input  logic                   entry_run,
+  input  logic                   departed,
   input  logic                   entry_valid,
   input  logic [QUEUE_BITS-1:0]  entry_queue,
   input  logic                   entry_covered,
@@ -125,6 +128,8 @@ module fetch_seq_miter
     .pick_cover       (pick_cover),
     .pick_seq         (pick_seq),
     .pick_slot        (pick_slot),
+    .pick_run         (pick_run),
+    .entry_run        (entry_run),
     .entry_valid      (entry_valid),
     .entry_queue      (entry_queue),
     .entry_covered    (entry_covered),
@@ -135,6 +140,7 @@ module fetch_seq_miter
     .head_valid       (head_valid),
     .head_covered     (head_covered),
     .head_queue       (head_queue),
+    .departed         (departed),
     .places_full      (places_full),
     .places_empty     (places_empty),
     .lists_elsewhere  (lists_elsewhere),
@@ -253,14 +259,15 @@ module fetch_seq_miter
     assume (!u_revised.listed);
   end
 
-  // A request of a queue that holds no block is one cell where the release
-  // takes the exact deficit. That rule decides below the last block, at or
-  // above half the share and short of four departures, and the counts differ
-  // unless the deficit is one, so only such picks are left out, in every
-  // step for the same reason as above. Contention acts only through listed
-  // picks and stays free.
-  assign unheld_rule = u_revised.unheld & ~u_revised.held_last & ~u_revised.held_low
-                     & (u_revised.deficit_use != 3'd4);
+  // A request of a queue that holds no block and is not in a run of its own
+  // entries is one cell where the release takes the exact deficit. That rule
+  // decides below the last block, at or above half the share and short of
+  // four departures, and the counts differ unless the deficit is one, so
+  // only such picks are left out, in every step for the same reason as
+  // above. Contention acts only through listed picks and stays free, and so
+  // do the run flags and the departures that earn allowances.
+  assign unheld_rule = (u_revised.late ? u_revised.single_late : u_revised.single_early)
+                     & ~u_revised.held_last & ~u_revised.held_low & (u_revised.deficit_use != 3'd4);
 
   always_comb begin
     assume (!(unheld_rule && u_revised.deficit_use != 3'd1));
