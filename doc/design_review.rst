@@ -834,8 +834,8 @@ failing cases and further schedules through the read slot bench.
      - serious
      - While another cluster lists, a short listed pick waits at 28 entries
        or more and, from 16 to 27 entries, leaves only with an allowance
-       (at most two, one earned per 64 cycles), which caps short listed
-       blocks at 0.25 operations a cycle across the block. Below three
+       (at most two, one earned per eight departures), which caps short
+       listed blocks at 0.25 operations a cycle across the block. Below three
        quarters of the share a listed pick takes every cell that ``more``
        shows.
      - ``make read-turns`` (CI): 1,000 with two to six queues in turn,

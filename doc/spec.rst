@@ -357,9 +357,9 @@ unheld, not in a run             n = 1
 otherwise                        n = min(4, d) (exact)
 ================================ ===========================================
 
-A cluster keeps up to two allowances and earns one every 64 cycles. A listed,
-short and contended request that leaves 16 to 27 entries from the head uses
-one. When no fetch is allowed, nothing is sent and the pick is evaluated
+A cluster keeps up to two allowances and earns one every eight departures
+that leave its window, every 64 cycles at full rate. A listed, short and
+contended request that leaves 16 to 27 entries from the head uses one. When no fetch is allowed, nothing is sent and the pick is evaluated
 again in the next cycle, so a pick that becomes the head, sees a block
 released or earns an allowance is served without delay. While a listed pick
 waits, every pick whose first uncovered departure is later waits behind it,
@@ -380,8 +380,9 @@ blocks from every cluster would need more operations than the pointer
 pipeline executes (section 15.2), so while another cluster lists, a short
 listed pick waits at the window's tail, where a queue scheduled at full rate
 fills its block in three entry times, and away from the head it leaves only
-with an allowance, which limits each cluster to one such block per 64 cycles
-on average. A cluster alone never waits, because its own lists cost the
+with an allowance, which limits each cluster to one such block per eight
+departures on average. Allowances follow each cluster's own departures, so
+the clusters do not earn them in the same cycle. A cluster alone never waits, because its own lists cost the
 pipeline at most two operations in 8 cycles. Above
 half the share an unheld queue outside a run takes one cell, because its
 uncovered departures may lie far apart in the window, and a block held until
@@ -1087,8 +1088,9 @@ leaves a block behind. Listed blocks of one to three cells from every cluster
 would cost up to two operations per cell, more than the pipeline executes,
 and their POP answers would reach the reader after the read slots that need
 them. While another cluster lists, the fetch policy (section 6.2) therefore
-lets each cluster send at most one short listed block per 64 cycles on
-average, which adds at most 8 x 2 / 64 = 0.25 operations per cycle. In round
+lets each cluster send at most one short listed block per eight departures
+on average, which at full rate adds at most 8 x 2 / 64 = 0.25 operations per
+cycle. In round
 robin over 32 queues the average request is about 1.3 cells. Without the
 bypass each such grant would cost an APPEND and a FREE, 1.5 operations at
 0.75 grants per cycle. The bypass leaves one FREE per block, 0.75 operations
@@ -1102,17 +1104,18 @@ the controller at 20 to 40 cycles. The following table gives the counts.
 Queues per cluster in turn          APPEND POP    FREE   Stalls
 =================================== ====== ====== ====== ======
 one, ``more`` = 3, 200 cycles       919    919    0      382
-two                                 1,091  1,091  0      1,020
-three                               1,056  1,058  0      410
-four                                839    838    335    276
-five                                841    841    570    238
+two                                 1,140  1,142  0      744
+three                               1,069  1,065  0      425
+four                                819    820    320    245
+five                                799    802    552    232
+six                                 616    616    979    107
 sixteen                             0      0      3,660  0
 =================================== ====== ====== ====== ======
 
-The operation queue was full in 8 cycles of the five-queue run and never in
-the others. Release 1.6, which waited at the tail only, took 1,327 APPENDs
-and 1,325 POPs with two queues, and its operation queue was full in 1,348
-cycles.
+The operation queue was never full, and the pipeline was busy in at most
+76% of the cycles (two queues). Release 1.6, which waited at the tail only,
+took 1,327 APPENDs and 1,325 POPs with two queues, and its operation queue
+was full in 1,348 cycles.
 
 15.3 Fetch latency
 ------------------
@@ -1243,19 +1246,47 @@ one                             3            210          999
 one                             0            200          988
 one, cluster alone              0            200          991
 two                             3            200          999
-two                             0            150          995
+two                             0            150          999
 three                           3            190          995
-three                           0            140          987
+three                           0            130          997
 four                            3            140          999
-four                            0            90           999
+four                            0            110          998
 sixteen                         3 or 0       90           982
 single cells of 32 queues       0            90           936
 =============================== ============ ============ ==============
 
 With four queues and ``more`` = 3 the figure was 1,000 again at 160 cycles
-and 996 to 999 from 150 to 200. Longer latency lowers throughput, not
-correctness. The scheduler's 32 credits match the window, so no correct
-scheduler overflows it.
+and 996 to 999 from 150 to 200. Between four and sixteen queues the window
+hides less. The following table gives the figure with ``more`` = 0 at a
+controller latency of 20 to 40 cycles (drawn per cell) and at 60 and 90
+cycles, on both tops.
+
+============= ================= ================= =================
+Queues        20 to 40 cycles   60 cycles         90 cycles
+in turn       base, derivative  base, derivative  base, derivative
+============= ================= ================= =================
+1 to 4        1000, 1000        1000, 1000        1000, 1000
+5             1000, 1000        997, 1000         974, 1000
+6             1000, 1000        998, 1000         963, 981
+7             996, 995          988, 999          989, 991
+8             1000, 1000        982, 996          980, 996
+9             1000, 1000        996, 998          949, 990
+10            999, 1000         999, 1000         978, 989
+11            994, 1000         997, 992          970, 985
+12            1000, 1000        996, 998          944, 974
+13            996, 1000         994, 998          942, 964
+14            990, 1000         989, 999          921, 936
+15 to 32      1000, 1000        1000, 1000        1000, 1000
+============= ================= ================= =================
+
+With five to fourteen queues a cluster runs near its share, and its
+requests leave in bursts as blocks are released. The memory controller
+returns one cell a cycle, so cells queue at its port, and with 7 queues at
+20 to 40 cycles some cells were sent up to 109 cycles after their request.
+On the base top the return path's backlog of section 15.4 adds to it, which
+the derivative removes. Longer latency lowers throughput, not correctness.
+The scheduler's 32 credits match the window, so no correct scheduler
+overflows it.
 
 The pool holds 512 cells, 128 blocks. The default share of 16 blocks gives a
 cluster 64 cells, two per window entry, and the four shares of a bank add up
@@ -1288,9 +1319,19 @@ The protocol model runs at the smallest size at which requests collide (2
 clusters, 3 queues, share 2) and checks that no departure is covered twice,
 that every requested cell exists and arrives once with its own data, that
 blocks are neither lost nor shared, and that no state deadlocks, across
-resets of each domain and tag errors. A further run at a share of four,
-where a listed pick can be short of a block, checks the same properties with
-the wait of section 6.2.
+resets of each domain and tag errors. Three further runs at a share of four,
+where a listed pick can be short of a block, check the same properties with
+the fetch count rules of section 6.2. Listed blocks in other clusters are a
+state bit that may change at any time until the scheduler stops, and whether
+an allowance is left is chosen freely in each step. The tail, middle and near
+bands are scaled to a window of three, and between them the runs reach every
+band. A listed pick is never the window head, and its wait ends once the
+departures ahead of it leave, with or without the near band, because each
+place of a listed queue holds a cell of such a departure. The near band bounds
+the latency that the wait costs. A wait widened to picks that are not listed,
+with no near band, stalls the window head. At two cells per block the
+single-cell and exact counts coincide, so the model reaches the single-cell
+rule but does not check the count that it gives.
 
 The pointer-pipeline model follows the pipeline of section 8 cycle by cycle,
 with two clusters on one bank, two queues each and six blocks, and checks
