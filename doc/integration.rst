@@ -297,7 +297,12 @@ The descriptor bus passes from ``desc_in`` on the west edge to ``desc_out``
 on the east edge through exactly two registers of 320 bits on ``core_clk``
 (``u_desc_pipe``, stages 1 and 2), with no reset and no enable. A word that
 enters on one edge leaves after the second edge. Each side has 440 ps of the
-period outside the block, in both modes. Its first stage lies near the end
+period outside the block, in both modes. The first stage stands in the
+channel east of the first partition column and the second east of the last,
+bits 0 to 159 in the lower half of the north partitions' height and bits 160
+to 319 in the upper half, so that the wires between the stages share the
+channel between the partition rows and the band above them. Its first stage
+lies near the end
 of the top's core_clk tree: it held the top's latest core_clk pin in run R13
 (462.0 ps at SS), and in run R15 an allocator register behind a clock gate was
 the latest (480.7 ps at SS).
@@ -444,10 +449,12 @@ The memory controller must keep the following rules.
 
 For full throughput the controller should present the next cell within 19
 cycles of receiving a credit. A requested cell should return within 90 core
-cycles of its request for any mix of queues. With one busy queue per cluster
-the window hides about 190 cycles, and with two or three queues in turn about
-140 (specification section 15.5). Slower responses lower throughput but not
-correctness. A cell whose tag fails parity is dropped and credited, and the
+cycles of its request when each cluster's departures come from one to four
+queues in turn or from fifteen or more, and within 20 to 40 cycles with five
+to fourteen queues in turn, where the base top still loses up to 1 slot in
+100 (specification section 15.5). With one busy queue per cluster the window
+hides about 190 cycles, and with two or three queues in turn 130 to 150.
+Slower responses lower throughput but not correctness. A cell whose tag fails parity is dropped and credited, and the
 block then requests every pending cell again under a new epoch. Only a faulty
 controller sends a cell that was not requested, and such a cell is dropped
 and counted.
