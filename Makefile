@@ -8,6 +8,7 @@ include tests/cases/notice_fill.mk
 include tests/cases/scan_exit.mk
 include tests/cases/return_port.mk
 include tests/cases/read_slots.mk
+include tests/cases/staging_discard.mk
 include formal/model.mk
 include formal/fetch_seq/fetch_seq.mk
 include formal/return_repeat/return_repeat.mk
@@ -178,7 +179,8 @@ CI_PROOFS      := formal-fetch formal-fetch-broken formal-repeat formal-repeat-b
                   formal-notice-hold-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
                   formal-apb-response-broken
 CI_BENCHES     := doc notice-fill notice-fill-coverage notice-fill-broken return-port return-port-broken scan-exit \
-                  scan-exit-broken read-slots read-slots-broken read-turns read-turns-broken
+                  scan-exit-broken read-slots read-slots-broken read-turns read-turns-broken \
+                  staging-discard staging-discard-broken
 
 .PHONY: ci-proofs-long ci-proofs ci-benches
 
