@@ -204,16 +204,21 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	$(call slots_broken_edit,offset_bit_8,$(SLOTS_WINDOW),$(call slots_offset_bit,8),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
 	$(call slots_broken_edit,offset_bit_23,$(SLOTS_WINDOW),$(call slots_offset_bit,23),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
 
-# Four edits of the fetch stage, each of which a turn run must fail: a wait
+# Six edits of the fetch stage, each of which a turn run must fail: a wait
 # taken as if another cluster always listed, which holds a cluster alone
 # beyond 12 cycles; no wait for whole listed blocks and no limit on short
 # listed blocks away from the head, each of which overloads the pointer
-# pipeline with two queues in turn; and a queue that holds no block fetching
-# its exact deficit, whose blocks span departures 16 entries apart.
+# pipeline with two queues in turn; a queue that holds no block fetching its
+# exact deficit, whose blocks span departures 16 entries apart; and, as two
+# control mutants that the sign-off's mutant check drew in one cluster each
+# of the tops, allowances never used and the middle band never seen, which
+# the monitor's own count of allowances tells apart.
 TURNS_CONTENDED := s/^      contended_q <= lists_elsewhere;/      contended_q <= 1;/
 TURNS_NO_WAIT   := s/^  assign listed_wait   = .*;$$/  assign listed_wait   = 0;/
 TURNS_NO_LIMIT  := s/^  assign far           = .*;$$/  assign far           = far_tail;/
 TURNS_EXACT     := s/^      cells = single ? 3.d1 : deficit;/      cells = deficit;/
+TURNS_NO_USE    := s/^      if (allowance_used \&\& !allowance_earned) begin/      if (allowance_used \&\& 0) begin/
+TURNS_NO_MIDDLE := s/^  assign far_middle    = .*;$$/  assign far_middle    = 0;/
 
 read-turns-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	rm -rf $(SLOTS_BROKEN)/turns && mkdir -p $(SLOTS_BROKEN)/turns
@@ -221,3 +226,5 @@ read-turns-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	$(call slots_broken_edit,turns/no_wait,$(SLOTS_FETCH),$(TURNS_NO_WAIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/no_limit,$(SLOTS_FETCH),$(TURNS_NO_LIMIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/exact,$(SLOTS_FETCH),$(TURNS_EXACT),+traffic=turn +turn=16 +latency=20 +latency_max=40,read slot figure .* is below)
+	$(call slots_broken_edit,turns/no_use,$(SLOTS_FETCH),$(TURNS_NO_USE),+traffic=turn +turn=2 +latency=20 +latency_max=40,allowances. not)
+	$(call slots_broken_edit,turns/no_middle,$(SLOTS_FETCH),$(TURNS_NO_MIDDLE),+traffic=turn +turn=2 +latency=20 +latency_max=40,allowances. not)

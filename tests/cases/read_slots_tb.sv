@@ -580,9 +580,9 @@ module read_slots_tb;
              read_slots_wait_pkg::waiting_picks, read_slots_wait_pkg::holds, read_slots_wait_pkg::held_picks,
              read_slots_wait_pkg::listed_near, read_slots_wait_pkg::listed_whole);
     $display("- most uncovered departures of one queue in a window: %0d", read_slots_wait_pkg::most_uncovered);
-    $display("- fetch wait failures: %0d small listed requests far from the head, %0d requests past a waiting listed pick, %0d picks refused with no limit, %0d unlisted grants appended",
+    $display("- fetch wait failures: %0d small listed requests far from the head, %0d requests past a waiting listed pick, %0d picks refused with no limit, %0d unlisted grants appended, %0d cycles with a wrong allowance count",
              read_slots_wait_pkg::far_requests, read_slots_wait_pkg::hold_passes, read_slots_wait_pkg::bare_refusals,
-             read_slots_wait_pkg::unlisted_appends);
+             read_slots_wait_pkg::unlisted_appends, read_slots_wait_pkg::allowance_errors);
     // A listed pick waits only short of a block, which more = 3 never leaves
     // it, and only while another cluster lists
     if ((traffic == "written" || traffic == "pair" || traffic == "trio") && busy_clusters > 1

@@ -17,6 +17,7 @@ package read_slots_wait_pkg;
   int hold_passes      = 0;
   int bare_refusals    = 0;
   int unlisted_appends = 0;
+  int allowance_errors = 0;
 
 endpackage
 
@@ -41,6 +42,7 @@ module read_slots_wait (
   input  logic [31:0] places_full,
   input  logic        lists_elsewhere,
   input  logic [1:0]  allowances,
+  input  logic        departed,
   input  logic [3:0]  op_used,
   input  logic [6:0]  grant_share,
   input  logic        grant_taken,
@@ -64,6 +66,7 @@ module read_slots_wait (
   int hold_passes_here      = 0;
   int bare_refusals_here    = 0;
   int unlisted_appends_here = 0;
+  int allowance_errors_here = 0;
 
   // Requests not yet taken by the reader, with whether each was listed
   int untaken_queue  [$];
@@ -80,6 +83,8 @@ module read_slots_wait (
   int       last_gap      = 0;
   bit       last_listed   = 0;
   bit       last_far      = 0;
+  bit       last_middle   = 0;
+  bit       last_whole    = 0;
   bit       last_excused  = 0;
   bit       last_behind   = 0;
   bit [4:0] last_hold_q   = 0;
@@ -87,6 +92,13 @@ module read_slots_wait (
 
   // Another cluster's lists as the fetch stage sees them
   bit       contended      = 0;
+
+  // The allowances as section 6.2 counts them: two at reset, one earned per
+  // eight departures, one used by each short listed request in the middle
+  // band while another cluster lists
+  int       allowance_count = 2;
+  int       departures_seen = 0;
+  bit       earned_before   = 0;
 
   // The hold: the earliest listed pick that waits
   bit       hold_valid = 0;
@@ -121,6 +133,9 @@ module read_slots_wait (
       last_valid = 0;
       hold_valid = 0;
       contended  = 0;
+      allowance_count = 2;
+      departures_seen = 0;
+      earned_before   = 0;
     end else begin
 
       // ======================================================================
@@ -157,6 +172,20 @@ module read_slots_wait (
         bare_refusals++;
       end
 
+      // The allowance count after the cycle before, against the stage's
+      if (accepted && last_listed && last_middle && !last_whole && !earned_before) begin
+        allowance_count--;
+      end else if (earned_before && !(accepted && last_listed && last_middle && !last_whole) && allowance_count != 2) begin
+        allowance_count++;
+      end
+      if (int'(allowances) != allowance_count) begin
+        if (allowance_errors_here == 0) begin
+          fail($sformatf("%m: the fetch stage holds %0d allowances, not %0d", allowances, allowance_count));
+        end
+        allowance_errors_here++;
+        allowance_errors++;
+      end
+
       listed_near  += (accepted && last_listed && !last_far) ? 1 : 0;
       listed_whole += (accepted && last_listed && fetch_count == 3'd4) ? 1 : 0;
 
@@ -188,7 +217,7 @@ module read_slots_wait (
 
       stale  = fetch_valid === 1'b1 && fetch_queue == pick_queue;
       gap    = int'(5'(pick_slot - head));
-      far    = contended && (gap >= TAIL_SLOTS || (gap >= NEAR_SLOTS && allowances == 2'd0));
+      far    = contended && (gap >= TAIL_SLOTS || (gap >= NEAR_SLOTS && allowance_count == 0));
       whole  = (2 * held < share || deficit >= 4 || (listed && 4 * held < 3 * share)) && deficit + avail >= 4;
       waits  = pick_valid === 1'b1 && !stale && deficit != 0 && listed && far && !whole;
 
@@ -211,6 +240,8 @@ module read_slots_wait (
       last_gap      = gap;
       last_listed   = listed;
       last_far      = far;
+      last_middle   = contended && gap >= NEAR_SLOTS && gap < TAIL_SLOTS;
+      last_whole    = whole;
       last_excused  = excused;
       last_behind   = behind;
       last_hold_q   = hold_queue;
@@ -266,6 +297,8 @@ module read_slots_wait (
 
       freed += (block_freed === 1'b1) ? 1 : 0;
       contended      = lists_elsewhere === 1'b1;
+      earned_before   = departed === 1'b1 && departures_seen == 7;
+      departures_seen = (departures_seen + ((departed === 1'b1) ? 1 : 0)) % 8;
     end
     share = int'(grant_share);
   end
@@ -295,6 +328,7 @@ bind pbuf_cluster read_slots_wait u_wait (
   .places_full    (places_full),
   .lists_elsewhere (lists_elsewhere),
   .allowances     (u_fetch.allowances_q),
+  .departed       (leave),
   .op_used        (op_used),
   .grant_share    (grant_share),
   .grant_taken    (grant_taken),
