@@ -193,8 +193,9 @@ every outstanding request as a held block.
 
 For each queue the reader keeps the current block (valid, block, index), the
 next block (valid, block), the list length (blocks in the top's list) and the
-number of POP answers pending (0 to 2), and it registers for the fetch
-policy which queues have both places taken and which have none. It drives
+number of POP answers pending (0 to 2). For the fetch policy it registers
+which queues have both places taken, and gives which have none from the
+place registers. It drives
 ``lists_held`` from a register that is set while some queue's list length is
 non-zero. For each bank-local block it
 keeps the number of cells fetched into it (1 to 4), and for each bank-local
@@ -1235,7 +1236,9 @@ how its departures share blocks.
 
 Run R28 measured the figure of section 15.1 with every cluster busy, every
 port ready, packets of 1 to 8 cells and the controller returning each cell
-after a fixed latency, in steps of 10 cycles. The following table gives the
+after a fixed latency, in steps of 10 cycles. The latency is the earliest
+return, and the controller's port sends one cell a cycle, so a cell that
+meets a burst of earlier ones leaves later. The following table gives the
 longest latency at which the figure was 1,000 and the figure 10 cycles
 later.
 
