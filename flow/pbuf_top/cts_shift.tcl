@@ -237,14 +237,6 @@ set trunk_nets [lmap net [$block getNets] {expr {[string match scan_clk_trunk_* 
     [string match *_shift_delay_* [$net getName]] || [string match *_port_clk_tap_net [$net getName]] ?
     [$net getName] : [continue]}}]
 lappend trunk_nets [$port_net getName]
-
-# The scan leg inside each port clock mux is a plain net in the functional mode too, and a repair buffer there
-# moved a partition's port_clk pin 20 ps out of its window in shift
-foreach inst [$block getInsts] {
-    if {[string match u_port_clock_mux*.u_nand_scan [$inst getName]]} {
-        lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
-    }
-}
 foreach name $trunk_nets {
     [$block findNet $name] setSigType CLOCK
 }
