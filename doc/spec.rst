@@ -193,9 +193,8 @@ every outstanding request as a held block.
 
 For each queue the reader keeps the current block (valid, block, index), the
 next block (valid, block), the list length (blocks in the top's list) and the
-number of POP answers pending (0 to 2). For the fetch policy it registers
-which queues have both places taken, and gives which have none from the
-place registers. It drives
+number of POP answers pending (0 to 2), and it registers for the fetch
+policy which queues have both places taken and which have none. It drives
 ``lists_held`` from a register that is set while some queue's list length is
 non-zero. For each bank-local block it
 keeps the number of cells fetched into it (1 to 4), and for each bank-local
