@@ -66,6 +66,15 @@ R26   pbuf_top_2p  ddd50e2  signoff      +42.6         0             +11.6      
 R27   pbuf_cluster e6e957c  release      +63.1         0             +7.2       0     0        3,292 um2, 15,812
 R27   pbuf_top     e6e957c  release      +45.7         0             +7.9       0     0        7,520 um2, 30,215
 R27   pbuf_top_2p  e6e957c  release      +42.6         0             +11.6      0     0        8,037 um2, 34,541
+R28   pbuf_top     d29e98d  6_1_groute   -             -             -          12897 -        descriptor stages beside
+                                                                                                the row channel
+R28   pbuf_top     scratch  7_final      -10.3 flow    -             -          0     0        stages in the upper half
+R28   pbuf_cluster 204a99b  signoff      +65.6         0             +7.0       0     0        3,333 um2, 16,024
+R28   pbuf_top     204a99b  signoff      +41.0         0             +9.7       0     0        7,450 um2, 30,179
+R28   pbuf_top_2p  204a99b  signoff      +48.0         0             +2.7       0     0        7,959 um2, 34,544
+R28   pbuf_top     5a4f3a3  7_final      -             -             -          0     -        shift window missed,
+                                                                                                partition 6 +87.6 ps
+R28   pbuf_top     25787e1  6_2_route    -             -             -          0     846      routing not closed
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
@@ -80,6 +89,7 @@ B04   df782be  staging slot released with its last word       958
 B05   57f33ee  figure counted per unblocked read slot         910
 B06   758756d  next block held per queue in the reader        1000
 B07   c3ec695  listed picks wait for whole blocks (R26)        1000
+B08   204a99b  waits only under contention, allowances (R28)  1000
 ===== ======== ============================================== ======================
 
 B05 changed the figure's definition, not the design: from B05 on the figure

@@ -163,8 +163,31 @@ filled 59.1% of its frozen core at floorplan against 58% +- 1 (R27 58.3%).
 The reader's registered flags of queues without a place were replaced by
 the same flags formed from its place registers, which removed 32 flops:
 synthesis 15,906 cells and 2,660 um2 against 16,024 and 2,681, floorplan
-58.6%. Every bench figure above is the same with it. The release run R29
-laid out and signed off that RTL from a clean checkout.
+58.6%, and every bench figure above the same (commit 5a4f3a3). Its
+clean-checkout build moved 253 partition pins again, and the base top's
+shift check stopped it: a slew repair buffer on the scan leg inside partition
+6's port clock mux put that partition's port_clk pin 71.1 to 87.6 ps after
+its core_clk pin in shift, against the window of 20 to 80 ps. With that net
+kept as built (commit 25787e1) the next build left 846 router violations at
+cluster 1's north edge (global route 143% at 201.8, 62.7 um). Both commits
+were reverted, the design went back to commit 204a99b's, and the
+utilization stays a listed miss of the project's check list. The
+record run's sign-off figures were:
+
+    SIGNOFF PASS pbuf_cluster: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pbuf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pbuf_top_2p: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================ ============ ============ ============
+Figure (sign-off)            Partition    Base top     Derivative
+============================ ============ ============ ============
+Setup at SS                  +65.6 ps     +41.0 ps     +48.0 ps
+Hold                         +7.0 ps      +9.7 ps      +2.7 ps
+Cells after synthesis        16,024       30,179       34,544
+Wire length                  100,953 um   949,147 um   958,713 um
+Power at the workload        4.08 mW      159.03 mW    225.97 mW
+Static IR drop, worst rail   0.32%        1.64%        1.01%
+============================ ============ ============ ============
 
 6 Not checked, and weaknesses
 =============================

@@ -16,7 +16,7 @@ derivative" below).
 The picture shows the top's placement without wiring: the eight partitions,
 the 27 SRAMs and the standard cells, each in its own colour and labelled. It
 is written by `make LEVEL=pbuf_top picture` from the final layout of run
-R26. `doc/layout_cluster.png` is the partition's.
+R28. `doc/layout_cluster.png` is the partition's.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -127,42 +127,83 @@ with the release bars on all three levels, with all 24 result lines of the
 project's own checks passing and none listed as a miss (section "Release
 1.6" below).
 
+Release 1.7 mends three faults of the fetch policy found at the ports of
+release 1.6, all three levels laid out again (run R28,
+[runs/r28_fetch_policy.rst](runs/r28_fetch_policy.rst), design review
+section 10, specification sections 6.2 and 15):
+
+- While another cluster holds listed blocks, a listed pick short of a block
+  waits at the window's tail, and 16 to 27 entries from the head leaves
+  only with an allowance, two at most, one earned per eight departures. A
+  cluster alone never waits for a listed block. With two to six queues in
+  turn on every cluster and the controller at 20 to 40 cycles, every open
+  slot is read (release 1.6: 778 with two queues, 840 with three, 970 with
+  four), on both tops and at 16 queues (`make read-turns`). The partition
+  reports whether it lists blocks (`lists_held`) and the pointer unit tells
+  each cluster whether another does (`lists_elsewhere`).
+- Above half the share a queue that holds no block takes one cell unless
+  its latest entry followed one of its own, so sixteen queues in turn read
+  every slot (release 1.6: 756 to 897, and 594 for single cells of sixteen
+  queues at 90 cycles).
+- Below three quarters of the share a listed pick takes every cell that
+  `more` shows. A cluster alone requests every cell within 10 cycles of its
+  entry with `more` = 3 (release 1.6: 38); with `more` = 0 a request is later
+  only while the share is at its limit (release 1.6: 39 cycles with the
+  share free).
+- The base top's descriptor stages hold their lower and upper 160 bits in
+  the lower and upper half of the north partitions' height, so that the
+  stage to stage wires share the channel between the rows and the band
+  above them (run R28 section 5).
+
+The new layout needs no earlier ECO script or metal patch; the routed-repair
+stage's clock wire repeaters are part of the flow.
+
 Open items and weaknesses, each with its reason:
 
+- With five to fourteen queues in turn on every cluster the figure stays
+  below 1,000 in some mixes: at 20 to 40 cycles 990 to 999 on the base top
+  with 7, 10, 11, 13 and 14 queues and 995 on the derivative with 7, and at
+  90 cycles 921 to 998 on the base and 936 to 996 on the derivative
+  (specification section 15.5 gives the table). Near its share a cluster's
+  requests leave in bursts as blocks are released, the controller's port
+  returns one cell a cycle, so cells queue there, and on the base the
+  return path's backlog of section 15.4 adds to it. Release 1.6 read 994 to
+  1,000 at 20 to 40 cycles in these mixes and 909 to 999 at 90 cycles. Not
+  mended; the integration notes ask the controller for 20 to 40 cycles in
+  these mixes.
 - With one busy queue per cluster and `more` = 0, a controller at 200
-  cycles gives a slot figure of 999, beyond the about 195 cycles that the
-  window hides for departures from few queues (specification section 15.5);
-  the run stays in `make read-slots-all` as a listed miss. The wait for a
-  whole block costs up to three entry times, so the window no longer hides
-  the 220 cycles that a fetch at entry would.
-- A listed pick's wait can hold a request beyond the 12-cycle fetch
-  budget, which specification section 15.3 counts as contention, like a
-  share at its limit. The locked latency run, without contention, still
-  measures 11 cycles.
+  cycles gives 999 in `make read-slots-all` (random packet lengths), a listed
+  miss that stays there; strict turns of one queue read 1,000 up to 200
+  cycles. The bench's controller latency is the earliest return: its port
+  sends one cell a cycle, so a cell can leave later than that.
+- A cluster alone whose queue shows one cell per entry (`more` = 0) at full
+  rate can meet the 12-cycle fetch budget only with a block per departure,
+  32 blocks for the window against a share of 16, so the share paces its
+  requests: up to 44 cycles with one queue and 52 with two, each with the
+  share at its limit in between, which specification section 15.3 counts as
+  contention. While other clusters list blocks, a listed pick's wait is
+  contention too. The locked latency run, without contention, measures
+  11 cycles.
 - The fetch unit's proof against release 1.1 compares the units only in
-  steps in which the pick is not listed. The wait and the hold are judged
-  by the read slot bench's monitor and the fetch protocol model.
+  steps in which the pick is not listed and the single-cell rule does not
+  decide at a deficit above one. The wait, its hold, the allowances and the
+  single-cell count are judged by the read slot bench's monitor and the
+  fetch protocol model, which chooses contention and allowances freely and
+  cannot tell the single-cell count from the exact one at its size.
 - In the partition the sign-off mutants check passes at 86.7% (26 of 30)
-  and 80% of control mutants, against 90% in release 1.5. Survivors 23, 30,
-  97, 106 and 107 lie in the new logic and are caught only by the directed
-  read slot bench, 30 by its watchdog in a run with the share lowered to 4
-  (testbench notes section 8); 19, 28 and 99 are argued there as before.
+  and 80% of control mutants. Survivors 23, 30, 99, 107 and 108 lie in the
+  fetch logic and 100 in the staging discard; each fails a directed bench
+  (read slots, read turns, staging discard; testbench notes section 8.3),
+  and 19 and 28 are argued in testbench notes section 4.1 as before. In both tops the control survivors
+  in one cluster's fetch stage (the middle band never seen, an allowance
+  never used, the hold's live flag) fail the read slot bench's monitor.
 - The APB response proof passes to depth 160 only; its unbounded run did
   not end within an hour. It assumes a core reset of at least 7 `pclk`
   edges at a `pclk` two to three times slower than `core_clk`; at the real
   ratio of 10 the margin is argued in specification section 10.3, not
   proved.
-- In the simulator, the locked bench's `corereset2` run with seed 1 fails
-  on the base its check that an old epoch's cell was dropped (0 drops in
-  the first pair), since the fetch wait moved which requests were
-  outstanding at the resets. Seeds 2 to 4 pass, Verilator passes with
-  seed 1, and sign-off's bench passes. Not traced further.
 - The read slot bench with the share lowered to 2 or 3 had not drained
-  after 6,000 cycles (figures 68 and 118) in probes; not compared with
-  release 1.5 and not traced.
-- The base's workload credit check now fails only seed 10 in the simulator
-  (9 stalls), from the unbalanced return order of specification section
-  15.4; the derivative passes every seed.
+  after 6,000 cycles (figures 49 and 118) in probes; not traced.
 - The derivative's routed wire length (1.035 M um) is below release 1.5's
   1.112 M um but above release 1.4's 1.011 M um; the 1.5 growth was never
   traced.
@@ -180,10 +221,12 @@ Open items and weaknesses, each with its reason:
 - Column 7 of the derivative's pool led its registers by 29 to 30 ps at FF
   after routing in run R24, against the plan's 40 ps; the leads were not
   measured again on these layouts. Hold is met.
-- The base top's setup at SS, +45.7 ps, stays under release 1.1's
-  +51.4 ps (+51.1 ps before the clock wire repeaters in run R26), and its
-  core_clk skew rose from 63.3 to 73.4 ps with them, within the 100 ps
-  limit. Neither was traced path by path.
+- The base top's setup at SS, +41.0 ps, stays under release 1.1's +51.4 ps,
+  and its core_clk skew rose from 63.3 ps (release 1.5) to 73.4 ps with the
+  clock wire repeaters of run R26 and to 82.9 ps in run R28, within the
+  100 ps limit. Neither was traced path by path.
+- The derivative's hold at FF reads +2.7 ps at sign-off (release 1.6
+  +11.6 ps), met with the 10 ps uncertainty included; not traced.
 - The derivative's own equivalence job ends without an answer, as
   [tools/README.rst](tools/README.rst) section 5 records; it is not a
   project check, and sign-off's equivalence checks pass.
@@ -194,32 +237,32 @@ Open items and weaknesses, each with its reason:
 - Mutants survive in the base top that no port check can catch, argued in
   [tb/README.rst](tb/README.rst) section 4.1.
 
-The base's figures below come from the release run R27, the clean-checkout
-`make signoff SIGNOFF_ARGS=--release` of commit e6e957c, and from the
-project's own checks in the same run. Its partition and derivative layouts
-are byte-identical to those of run R26. Figures that depend on the SRAMs
-rest on their typical-only model and are estimates.
+The base's figures below come from the release run R29, the clean-checkout
+`make signoff SIGNOFF_ARGS=--release` of commit 17b132a, and from the
+project's own checks in the same run. Figures that depend on the SRAMs rest
+on their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Met |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +63.1 ps | +45.7 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +7.2 ps | +7.9 ps | yes |
-| Hold buffers, share of cell area (own check) | 8% / 10% | 3.16% | 2.71% | yes |
-| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 16.8 ps | 73.4 ps | yes |
-| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 181.0 ps | 447.6 ps | yes |
-| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 55.7 ps | 88.8 ps (163.8 ps before the clock wire repeaters, R26) | yes |
-| Flat timing across the hierarchy (own check) | >= 0 | +59.3 ps setup, +7.9 ps hold | +61.5 ps setup, +7.9 ps hold | yes |
-| SLVT share of cells | <= 25% | 0.26% | 7.00% | yes |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +65.6 ps | +41.0 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +7.0 ps | +9.7 ps | yes |
+| Hold buffers, share of cell area (own check) | 8% / 10% | 2.94% | 3.06% | yes |
+| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 22.7 ps | 82.9 ps | yes |
+| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 184.0 ps | 425.3 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 49.5 ps | 85.7 ps | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +51.1 ps setup, +8.0 ps hold | +47.9 ps setup, +8.0 ps hold | yes |
+| SLVT share of cells | <= 25% | 0.38% | 10.22% | yes |
 | Outline (die area goal of the limits) | frozen at RTL freeze | die 90.72 x 60.48 um, core 88.56 x 58.32 um | die 475.2 x 237.6 um, core 470.88 x 233.28 um | yes |
-| Partition utilization at floorplan (own check) | 58% +- 1 | 58.3% | | yes |
+| Partition utilization at floorplan (own check) | 58% +- 1 | 59.1% | | no, listed miss |
 | Routing layers, supply included | M6 / M7 | M6 | M7 | yes |
-| Static IR drop | 0.5% / 2.5% | 0.31% | 2.12% | yes |
+| Static IR drop | 0.5% / 2.5% | 0.32% | 1.64% | yes |
 | Router violations, DRC, LVS | none | none | none | yes |
-| Fetch latency without contention | <= 12 cycles | 11 cycles | | yes |
+| Fetch latency without contention | <= 12 cycles | 11 cycles (locked bench); 10 cycles for a cluster alone with `more` = 3 | | yes |
 | One grant per cycle with share check | 1 per cycle | 64 grants in 64 cycles | | yes |
 | Throughput, locked workload (slot figure) | >= 1000 | 1000 | | yes |
-| Throughput, one busy queue per cluster (read slot bench) | >= 1000 | 1000 up to 200 cycles with `more` = 3, up to 190 with `more` = 0 (999 at 200) | | yes, one listed miss |
-| Cells after synthesis (estimate) | 22,000 / 17,640 | 15,812 | 30,215 | estimates corrected |
+| Throughput, one to four and fifteen or more queues in turn per cluster (read slot benches) | >= 1000 | 1000 at 20 to 40 cycles; one queue up to 200 cycles, two up to 150, three 130, four 110, sixteen 90 | | yes |
+| Throughput, five to fourteen queues in turn | >= 1000 | 990 to 1000 at 20 to 40 cycles | | no, open item |
+| Cells after synthesis (estimate) | 22,000 / 17,640 | 16,024 | 30,179 | estimates corrected |
 | Testbench, coverage (lines, branches) | pass | pass, 100%, 100% | pass, 99.7%, 99.8% | yes |
 | Mutants caught | 85% | 86.7% | 96.7% | yes, survivors caught by directed benches or argued |
 | Gate-level simulation, 3 random starts and all ones | pass | 24 of 24 | 24 of 24 | yes |
@@ -229,8 +272,8 @@ the project's own check in the same run:
 
 | Level | Crossing | Macro pin | Scan | Port | Other | Total | Limit |
 |---|---|---|---|---|---|---|---|
-| pbuf_cluster | 0.08% | 0.00% | 2.21% | 0.28% | 0.59% | 3.16% | 8% |
-| pbuf_top | 0.00% | 1.27% | 0.00% | 1.37% | 0.07% | 2.71% | 10% |
+| pbuf_cluster | 0.14% | 0.00% | 2.13% | 0.25% | 0.42% | 2.94% | 8% |
+| pbuf_top | 0.00% | 1.22% | 0.00% | 1.76% | 0.07% | 3.06% | 10% |
 
 The outlines were derived from the partition's synthesized area at 58% and
 3:2, and from the top's contents at 2:1, and stand from the RTL freeze on.
@@ -261,46 +304,46 @@ stand east of the column's return SRAM, and column 7 beyond the pointer
 SRAMs (run R22).
 
 The workload's credit check with seeds 1 to 12 reads as follows, from
-`make credit-loop` on the RTL of run R26 (table by seed in
+`make credit-loop` on the RTL of run R28 (table by seed in
 [tests/cases/credit_loop.rst](tests/cases/credit_loop.rst)). Stalls are the
 controller's cycles without a credit in the measured window, and the loop is
 the longest from a cell to its credit, in cycles.
 
 | Figure, seeds 1 to 12 | Base, Verilator | Base, simulator | Derivative, Verilator | Derivative, simulator |
 |---|---|---|---|---|
-| Seeds passing the credit check | 12 | 11 (10 fails) | 12 | 12 |
-| Stalls in the failing seeds | none | 9 | none | none |
-| Longest credit loop | 26 to 63 | 25 to 59 | 12 | 12 |
-| Largest notice queue (of 18 places) | | | 2 to 5 | 2 to 3 |
+| Seeds passing the credit check | 12 | 12 | 12 | 12 |
+| Stalls in the failing seeds | none | none | none | none |
+| Longest credit loop | 24 to 63 | 29 to 59 | 12 | 12 |
+| Largest notice queue (of 18 places) | | | 2 to 3 | 2 to 3 |
 
-The derivative's figures come from run R26 (sign-off and the project's own
+The derivative's figures come from run R29 (sign-off and the project's own
 checks), run R24 for the pool clock leads and the runs named in the table.
 Figures that depend on the macros rest on their typical-only models and are
 estimates.
 
 | Target | Limit | pbuf_top_2p | Met |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +42.6 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +11.6 ps | yes |
-| Hold buffers, share of cell area (own check) | 10% | 2.26% (macro pin 0.24%, port 1.98%) | yes |
-| core_clk skew, insertion (own check, SS) | 100 ps, 600 ps | 47.5 ps, 408.6 ps | yes |
-| Clock-path transition (own check, every corner and mode) | 100 ps | 82.0 ps | yes |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +48.0 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +2.7 ps | yes |
+| Hold buffers, share of cell area (own check) | 10% | 1.88% (macro pin 0.41%, port 1.41%) | yes |
+| core_clk skew, insertion (own check, SS) | 100 ps, 600 ps | 47.4 ps, 418.4 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 100 ps | 73.5 ps | yes |
 | Pool clock pins ahead of their registers at FF, gate included (run R24) | about 40 ps | 29.1 to 41.8 ps | yes |
-| Flat timing across the hierarchy (own check) | >= 0 | +51.1 ps setup, +7.9 ps hold | yes |
-| SLVT share of cells | <= 25% | 8.71% | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +49.1 ps setup, +6.9 ps hold | yes |
+| SLVT share of cells | <= 25% | 5.50% | yes |
 | Outline (die area goal) | 475.2 x 237.6 um | 475.2 x 237.6 um | yes |
 | Channels between facing register files (run R22) | <= 12 um | 11.84 um | yes |
 | Routing layers, supply included | M7 | M7 | yes |
-| Static IR drop | 2.5% | 0.80% | yes |
+| Static IR drop | 2.5% | 1.01% | yes |
 | Router violations, DRC, LVS | none | none | yes |
-| Cells after synthesis | 38,280 | 34,541 | yes |
-| Throughput, locked workload and read slot bench | >= 1000 | 1000 | yes |
+| Cells after synthesis | 38,280 | 34,544 | yes |
+| Throughput, locked workload and read slot benches | >= 1000 | 1000 but seven queues in turn at 20 to 40 cycles (995) | yes, one open item |
 | Credit check, seeds 1 to 12, both simulators | pass | pass | yes |
 | Testbench, coverage (lines, branches) | pass, 90% | pass, 99.7%, 99.6% | yes |
-| Mutants caught | 85% | 96.7% (29 of 30), 95% (19 of 20) | yes, survivors caught by directed benches |
+| Mutants caught | 85% | 96.7% (29 of 30), 85% (17 of 20) | yes, survivors caught by directed benches or argued |
 | Gate-level simulation, 3 random starts and all ones | pass | 24 of 24 | yes |
-| Pool files and gates at the workload (own check) | 40% of 176.6 mW | 29.2 mW, 16.5% | yes |
-| Block power at the workload (own check) | 100 mW below 373.4 mW | 225.1 mW | yes |
+| Pool files and gates at the workload (own check) | 40% of 176.6 mW | 28.9 mW, 16.4% | yes |
+| Block power at the workload (own check) | 100 mW below 373.4 mW | 226.0 mW | yes |
 | Scan shift, reset X simulation (own checks) | pass | 40 chains, 0 unknown | yes |
 
 The table below gives the block's power at the sign-off workload by group,
@@ -477,8 +520,9 @@ partition, and, before them, in three groups side by side, the proofs of
 the fetch unit, the derivative's repeat-cell check, its bank hold, its gated
 pool, the reset clears and the APB response words, each with its broken
 variants, and the directed benches: notice queue fill with its coverage
-check, return port (credit loop and joint resets), scan exit, and read
-slots with busy queues, each with its broken target.
+check, return port (credit loop and joint resets), scan exit, read slots
+with busy queues, read slots with queues in turn and a cluster alone, and
+the staging discard, each with its broken target.
 It took 21 min 42 s on this machine for commit e6e957c, with an empty
 home folder, while the release run's partition sign-off ran beside it. Other targets:
 
@@ -492,6 +536,8 @@ home folder, while the release run's partition sign-off ran beside it. Other tar
 | `make credit-loop` | the workload with seeds 1 to 12 on both tops in both simulators, and the credit table |
 | `make notice-fill` | the directed notice-queue bench on the derivative's return FIFO and pool, in both simulators |
 | `make read-slots`, `make read-slots-all` | the slot figure with busy queues at the top's ports, CI's runs or every run (the latter holds the listed miss) |
+| `make read-turns` | the slot figure with two to sixteen queues in turn, and a cluster alone under the fetch latency check (`tests/cases/read_turns.txt`) |
+| `make staging-discard` | the staging buffer's discard of a cell across the end of a port reset |
 | `make return-port` | the credit loop at six `mc_clk` phases and the joint resets, on both tops |
 | `make scan-exit` | test mode entry in mid-traffic, shift and exit, on both tops, with the RTL's assertions judged |
 | `make formal-reset-pulse`, `make formal-apb-response` | the proofs of the reset clears and of the APB response words (SymbiYosys), with `-broken` variants |
