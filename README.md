@@ -36,7 +36,8 @@ is formed after the request register. The equivalence checker proved release
 ended without an answer, is proven equal to release 1.1's fetch unit with
 SymbiYosys, by a bounded check, k-induction and property-directed
 reachability (`make formal-fetch`, formal notes section 5). The partition
-fills 58.5% of its core at floorplan.
+filled 58.5% of its core at floorplan then; release 1.7's fetch policy
+brings it to 59.1%, a listed miss (below).
 
 Both levels carry a clock-path transition limit in both modes' constraints,
 80 ps in the partition and 100 ps at the top (specification section 12.1),
@@ -171,6 +172,14 @@ Open items and weaknesses, each with its reason:
   1,000 at 20 to 40 cycles in these mixes and 909 to 999 at 90 cycles. Not
   mended; the integration notes ask the controller for 20 to 40 cycles in
   these mixes.
+- The partition fills 59.1% of its frozen core at floorplan against the
+  58% +- 1 of the project's utilization check, a listed miss
+  (`signoff/checks/misses`): the fetch policy's flags, allowances and ports
+  added 36 um2 of cells. Forming the flags of queues without a place from the
+  place registers brings it to 58.6% with the same bench figures (commit
+  5a4f3a3), but its layout moved the partition's pins, the base top then
+  missed its shift window and, with that mended, closed no detailed routing
+  (run R28 section 5). Both changes were taken back for this release.
 - With one busy queue per cluster and `more` = 0, a controller at 200
   cycles gives 999 in `make read-slots-all` (random packet lengths), a listed
   miss that stays there; strict turns of one queue read 1,000 up to 200
