@@ -75,6 +75,9 @@ R28   pbuf_top_2p  204a99b  signoff      +48.0         0             +2.7       
 R28   pbuf_top     5a4f3a3  7_final      -             -             -          0     -        shift window missed,
                                                                                                 partition 6 +87.6 ps
 R28   pbuf_top     25787e1  6_2_route    -             -             -          0     846      routing not closed
+R29   pbuf_cluster 17b132a  release      +65.6         0             +7.0       0     0        3,333 um2, 16,024
+R29   pbuf_top     17b132a  release      +41.0         0             +9.7       0     0        7,450 um2, 30,179
+R29   pbuf_top_2p  17b132a  release      +48.0         0             +2.7       0     0        7,959 um2, 34,544
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.

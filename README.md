@@ -159,6 +159,11 @@ section 10, specification sections 6.2 and 15):
 The new layout needs no earlier ECO script or metal patch; the routed-repair
 stage's clock wire repeaters are part of the flow.
 
+Release 1.7 is commit 17b132a, signed off by the clean-checkout run R29
+with the release bars on all three levels; the project's own checks pass
+but for the partition's utilization, a listed miss (section "Release 1.7"
+below).
+
 Open items and weaknesses, each with its reason:
 
 - With five to fourteen queues in turn on every cluster the figure stays
@@ -397,6 +402,26 @@ from a clean checkout of its commit with `make signoff`.
 | 1.4 | 239e6f9 | R23 | the two-port pool derivative `pbuf_top_2p` beside the unchanged base |
 | 1.5 | 66e6c85 | R25 | the derivative's pool clocks gated at their port enables, 225.1 mW |
 | 1.6 | e6e957c | R27 | the faults found at the ports of 1.5 mended, the tops' supply on M7, repeaters on long routed clock wires |
+| 1.7 | 17b132a | R29 | fetch policy for queues in turn: waits only under contention, allowances, single cells for unheld queues |
+
+## Release 1.7
+
+Release 1.7 is commit 17b132a. Its design, constraints, scripts and
+testbench are those of the release run R29 in
+[runs/r29_release.rst](runs/r29_release.rst); later commits change
+documents only. From a clean checkout, with build/ linked to an empty
+folder, `make signoff SIGNOFF_ARGS=--release` laid out all three levels and
+signed them off. All three final DEF are byte-identical to those of run
+R28's record run, whose figures the record checks compared. The verdict
+lines were:
+
+    SIGNOFF PASS pbuf_cluster: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pbuf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pbuf_top_2p: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own-checks: 23 result lines pass, 0 N/A, 1 fail, 1 of them listed misses
+
+`make ci` passed on commit 17b132a in 21 min 12 s with an empty home folder,
+beside the release run.
 
 ## Release 1.6
 
@@ -532,8 +557,8 @@ variants, and the directed benches: notice queue fill with its coverage
 check, return port (credit loop and joint resets), scan exit, read slots
 with busy queues, read slots with queues in turn and a cluster alone, and
 the staging discard, each with its broken target.
-It took 21 min 42 s on this machine for commit e6e957c, with an empty
-home folder, while the release run's partition sign-off ran beside it. Other targets:
+It took 21 min 12 s on this machine for commit 17b132a, with an empty
+home folder, while the release run laid out the levels beside it. Other targets:
 
 | Target | Result |
 |---|---|
