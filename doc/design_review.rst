@@ -810,8 +810,8 @@ Directed runs at the top's ports of release 1.6 found the following faults
 in the fetch policy. The mend adds one port pair to the partition
 (``lists_held`` and ``lists_elsewhere``) and changes the count rules of
 specification section 6.2. It was reviewed against the requirements and
-the specification by a reviewer who had no part in it, who worked the
-failing cases and further schedules through the read slot bench.
+the specification apart from its design, by working the failing cases and
+further schedules through the read slot bench.
 
 .. list-table::
    :header-rows: 1

@@ -116,7 +116,7 @@ turn        this run, 1.6          this run, 1.6          this run, 1.6
 =========== ====================== ====================== ======================
 
 Five to fourteen queues stay below 1,000 in some cells of the table on both
-releases. A review of the new rule with the reviewer's own monitors traced
+releases. A review of the new rule with monitors of its own traced
 them to requests that leave in bursts near the share (an excess of up to 69
 cells over one a cycle with seven queues) and queue at the controller's
 port, which sends one cell a cycle, so some cells left up to 109 cycles
