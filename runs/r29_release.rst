@@ -14,7 +14,8 @@ empty cache folder, and ``make signoff SIGNOFF_ARGS=--release`` laid out the
 partition and then both tops side by side, ran the sign-off command with its
 release bars on the partition and then on both tops side by side, each with
 seven jobs, and then the project's own checks of all three levels, in
-105 min 3 s. ``make ci`` passed on the same commit in 21 min 12 s with an empty
+105 min 3 s. ``make handoff`` followed and wrote its 54 files in 8 min 36 s.
+``make ci`` passed on the same commit in 21 min 12 s with an empty
 home folder, beside it.
 
 All three final DEF are byte-identical to those of the record run of

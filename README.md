@@ -420,7 +420,8 @@ lines were:
     SIGNOFF PASS pbuf_top_2p: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     own-checks: 23 result lines pass, 0 N/A, 1 fail, 1 of them listed misses
 
-`make ci` passed on commit 17b132a in 21 min 12 s with an empty home folder,
+`make handoff` then wrote its 54 files in build/handoff (8 min 36 s). `make
+ci` passed on commit 17b132a in 21 min 12 s with an empty home folder,
 beside the release run.
 
 ## Release 1.6
