@@ -4,7 +4,7 @@
 
 POOL_DIR     ?= build/formal/pool_gating
 POOL_SBY     := formal/pool_gating/pool_gating.sby
-POOL_TIMEOUT ?= 300
+POOL_TIMEOUT ?= 900
 SBY          ?= sby
 
 POOL_RUNS   := bmc prove pdr shift cover

@@ -39,11 +39,15 @@ bmc_check:   aigsmt z3
 pdr_check:   aigsmt z3
 
 # Signal correspondence first merges the registers that the two pools share
-# and that it proves equal, which leaves the engine only what differs
+# and that it proves equal, which leaves the engine only what differs. For
+# the bounded run a second, register-level pass and a rewrite of the logic
+# follow, and for pdr a rewrite before and after: in a run with eight tasks
+# side by side these took the bounded run from over 300 s to 140 s and pdr
+# from over 300 s to 204 s.
 [engines]
-bmc_check:   abc &get; &scorr -F 2; &put; bmc3
+bmc_check:   abc &get; &scorr -F 2; &put; scorr -F 2; dc2; bmc3
 prove_check: smtbmc z3
-pdr_check:   abc &get; &scorr -F 2; &put; pdr
+pdr_check:   abc &get; &dc2; &scorr -F 2; &dc2; &put; pdr
 cover:       smtbmc z3
 
 [script]
