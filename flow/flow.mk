@@ -68,7 +68,7 @@ build/%/1_synth.v: $$(SOURCES_$$*) constraints/%.func.sdc $(SYNTH_TCL)
 	$(call run_synth,$(or $(MODULE_$*),$*),$@,build/$*/reports,constraints/$*.func.sdc,$(call SYNTH_WORDS,$*),$(SOURCES_$*))
 
 build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan.tcl \
-		flow/%/floorplan.tcl $$(wildcard flow/$$*/pins.tcl) $$(call STAGE_SCRIPTS,$$*) $(LAYOUT_SETTINGS)
+		flow/%/floorplan.tcl $$(call STAGE_SCRIPTS,$$*) $(LAYOUT_SETTINGS)
 	$(call run_layout,$*,flow/scripts/floorplan.tcl,build/$*/logs/2_floorplan.log)
 
 build/%/3_pdn.odb build/%/3_pdn.def: build/%/2_floorplan.odb flow/scripts/pdn.tcl flow/%/pdn.tcl $$(call STAGE_SCRIPTS,$$*)

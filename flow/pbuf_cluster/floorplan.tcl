@@ -102,22 +102,4 @@ set_io_pin_constraint -pin_names port_clk -region [format "bottom:%.3f-%.3f" [ex
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $north_names core_clk] -region top:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south_names port_clk] -region bottom:*
 
-# With frozen_pins set, every signal pin takes the position that the file gives, and the pin placer, which
-# places for the netlist's own trial placement and so moves pins with any change inside, doesn't run. The file
-# must give a pin for each signal port, no more and no fewer.
-if {[info exists frozen_pins]} {
-    source $frozen_pins
-    set signal_ports [llength [concat $north_names $south_names]]
-    set placed 0
-    foreach bterm [$block getBTerms] {
-        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ne "NONE"} {
-            incr placed
-        }
-    }
-    if {$frozen_pin_count != $signal_ports || $placed != $signal_ports} {
-        error "floorplan: $frozen_pins gives $frozen_pin_count pins and placed $placed, for $signal_ports signal ports"
-    }
-    puts "floorplan: $placed signal pins placed from $frozen_pins"
-} else {
-    place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance $pin_corner_gap
-}
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance $pin_corner_gap

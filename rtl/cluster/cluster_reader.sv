@@ -83,7 +83,7 @@ module cluster_reader
   logic [1:0]             pop_pending_q [QUEUES];
   logic [2:0]             places_taken [QUEUES];
   logic [QUEUES-1:0]      places_full_q;
-  logic [QUEUES-1:0]      places_none;
+  logic [QUEUES-1:0]      places_empty_q;
   logic [QUEUES-1:0]      listing;
   logic                   lists_held_q;
   logic [1:0]             last_index_q [BANK_BLOCKS];
@@ -335,23 +335,18 @@ module cluster_reader
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      places_full_q <= '0;
+      places_full_q  <= '0;
+      places_empty_q <= '0;
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        places_full_q[queue] <= (places_taken[queue] >= 3'd2) | ((places_taken[queue] == 3'd1) & granted[queue]);
+        places_full_q[queue]  <= (places_taken[queue] >= 3'd2) | ((places_taken[queue] == 3'd1) & granted[queue]);
+        places_empty_q[queue] <= (places_taken[queue] == 3'd0) & ~granted[queue];
       end
     end
   end
 
-  // No place taken, from the registers alone, so a grant counts from the next cycle
-  always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      places_none[queue] = ~cur_valid_q[queue] & ~nxt_valid_q[queue] & (pop_pending_q[queue] == 2'd0);
-    end
-  end
-
   assign places_full  = 32'(places_full_q);
-  assign places_empty = 32'(places_none);
+  assign places_empty = 32'(places_empty_q);
 
   // Some queue lists blocks in the top, for the other clusters' fetch policy
   always_comb begin
