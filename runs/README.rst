@@ -78,6 +78,10 @@ R28   pbuf_top     25787e1  6_2_route    -             -             -          
 R29   pbuf_cluster 17b132a  release      +65.6         0             +7.0       0     0        3,333 um2, 16,024
 R29   pbuf_top     17b132a  release      +41.0         0             +9.7       0     0        7,450 um2, 30,179
 R29   pbuf_top_2p  17b132a  release      +48.0         0             +2.7       0     0        7,959 um2, 34,544
+R30   pbuf_cluster 3d62ecf  signoff      +67.9         0             +8.8       0     0        mutants 25 of 30,
+                                                                                                58.6% at floorplan
+R30   pbuf_top     3d62ecf  7_final      +51.1 flow    -             +5.1 flow  0     0        pins held, not signed
+R30   pbuf_top_2p  3d62ecf  7_final      +50.2 flow    -             +12.2 flow 0     0        pins held, not signed
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The testbench's throughput figure moved as follows. The goal is 1,000.

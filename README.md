@@ -164,6 +164,14 @@ with the release bars on all three levels; the project's own checks pass
 but for the partition's utilization, a listed miss (section "Release 1.7"
 below).
 
+Since release 1.7 only the gated pool proof has changed outside the
+documents. The project's CI run of commit 579c886 stopped its bounded check
+and its pdr run at their 300 s limit; a rewrite of the logic around signal
+correspondence took them to about 125 to 145 s and 200 s beside the other
+CI work, and each task now has 900 s (formal notes section 8.4). The design,
+constraints and flow at the head of `main` are release 1.7's: run R30's
+attempt at the partition's utilization was taken back (below).
+
 Open items and weaknesses, each with its reason:
 
 - With five to fourteen queues in turn on every cluster the figure stays
@@ -180,11 +188,18 @@ Open items and weaknesses, each with its reason:
 - The partition fills 59.1% of its frozen core at floorplan against the
   58% +- 1 of the project's utilization check, a listed miss
   (`signoff/checks/misses`): the fetch policy's flags, allowances and ports
-  added 36 um2 of cells. Forming the flags of queues without a place from the
-  place registers brings it to 58.6% with the same bench figures (commit
+  added 36 um2 of cells. Three attempts missed it, so it stays pending with
+  that figure. Forming the flags of queues without a place from the place
+  registers brings it to 58.6% with the same bench figures (commit
   5a4f3a3), but its layout moved the partition's pins, the base top then
   missed its shift window and, with that mended, closed no detailed routing
-  (run R28 section 5). Both changes were taken back for this release.
+  (run R28 section 5). With every pin held where release 1.7 has it (run
+  R30, commits 732b9c1 and 3d62ecf) all three levels routed clean and the
+  tops kept their shift windows, but the partition's sign-off failed its
+  mutants check, 25 of 30 against 26: two mutants drawn in the new flag
+  expression change only fetch counts above half the share, which the
+  locked bench, the only one counted at a release, does not judge. All
+  were taken back (commit c9320e1); the design is release 1.7's.
 - With one busy queue per cluster and `more` = 0, a controller at 200
   cycles gives 999 in `make read-slots-all` (random packet lengths), a listed
   miss that stays there; strict turns of one queue read 1,000 up to 200
@@ -267,7 +282,7 @@ on their typical-only model and are estimates.
 | Flat timing across the hierarchy (own check) | >= 0 | +51.1 ps setup, +8.0 ps hold | +47.9 ps setup, +8.0 ps hold | yes |
 | SLVT share of cells | <= 25% | 0.38% | 10.22% | yes |
 | Outline (die area goal of the limits) | frozen at RTL freeze | die 90.72 x 60.48 um, core 88.56 x 58.32 um | die 475.2 x 237.6 um, core 470.88 x 233.28 um | yes |
-| Partition utilization at floorplan (own check) | 58% +- 1 | 59.1% | | no, listed miss |
+| Partition utilization at floorplan (own check) | 58% +- 1 | 59.1% | | no, listed miss, pending after three attempts (R28, R30) |
 | Routing layers, supply included | M6 / M7 | M6 | M7 | yes |
 | Static IR drop | 0.5% / 2.5% | 0.32% | 1.64% | yes |
 | Router violations, DRC, LVS | none | none | none | yes |
