@@ -231,8 +231,14 @@ Open items and weaknesses, each with its reason:
   edges at a `pclk` two to three times slower than `core_clk`; at the real
   ratio of 10 the margin is argued in specification section 10.3, not
   proved.
-- The read slot bench with the share lowered to 2 or 3 had not drained
-  after 6,000 cycles (figures 49 and 118) in probes; not traced.
+- The read slot bench with the share lowered to 2 or 3 (two busy queues
+  per cluster, controller at 200 cycles) does not drain within its 6,000
+  cycles (figures 49 and 118). In a scratch copy of the bench with that
+  limit at 100,000 cycles, on release 1.7's RTL, both runs drained with
+  every departure delivered and checked at egress: share 2 in about 16,000
+  cycles and share 3 in about 7,900. These shares pace the traffic that
+  slowly but do not lock it; why the drain is slower than the measured rate
+  was not traced. The probes are not make targets.
 - The derivative's routed wire length (1.035 M um) is below release 1.5's
   1.112 M um but above release 1.4's 1.011 M um; the 1.5 growth was never
   traced.
