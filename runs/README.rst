@@ -11,7 +11,8 @@ Run records
 
 Each run that decided something has a record in this folder. The table
 gives the stage that each run reached and its main figures. Setup figures are
-at the slow corner and hold figures at the fast corner, in ps. Area is the
+at the slow corner and hold figures at the fast corner, in ps, unless the
+note below the table says otherwise. Area is the
 standard-cell area in um2. A dash means that the run did not measure it.
 
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
@@ -83,6 +84,10 @@ R30   pbuf_cluster 3d62ecf  signoff      +67.9         0             +8.8       
 R30   pbuf_top     3d62ecf  7_final      +51.1 flow    -             +5.1 flow  0     0        pins held, not signed
 R30   pbuf_top_2p  3d62ecf  7_final      +50.2 flow    -             +12.2 flow 0     0        pins held, not signed
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
+
+The Hold column gives the sign-off's worst hold over all corners and modes.
+For the derivative in R28 and R29 that is the slow corner's (+2.7 ps in
+func mode); its fast corner reads +5.7 ps.
 
 The testbench's throughput figure moved as follows. The goal is 1,000.
 

@@ -256,12 +256,35 @@ Open items and weaknesses, each with its reason:
 - Column 7 of the derivative's pool led its registers by 29 to 30 ps at FF
   after routing in run R24, against the plan's 40 ps; the leads were not
   measured again on these layouts. Hold is met.
-- The base top's setup at SS, +41.0 ps, stays under release 1.1's +51.4 ps,
-  and its core_clk skew rose from 63.3 ps (release 1.5) to 73.4 ps with the
-  clock wire repeaters of run R26 and to 82.9 ps in run R28, within the
-  100 ps limit. Neither was traced path by path.
-- The derivative's hold at FF reads +2.7 ps at sign-off (release 1.6
-  +11.6 ps), met with the 10 ps uncertainty included; not traced.
+- The base top's setup at SS, +41.0 ps, stays under release 1.1's +51.4 ps.
+  A read of run R29's sign-off and flow reports (no new run) traced it: the
+  70 worst endpoints are egress outputs, whose budget counts from the
+  partition's port_clk pin, so no skew enters, and 161 to 189 ps of their
+  191 to 211 ps of top path are delay cells and hold buffers. The routed
+  repair had padded 578 endpoints it judged narrow with 433 hold buffers,
+  371 of them on egress ports, which took the flow's setup from +51.8 to
+  +46.5 ps; the same endpoints keep +95 to +102 ps of hold at FF. Run R30's
+  layout of the same top netlist added no hold buffers there and read
+  +51.1 ps in the flow. The drop is repair variation on these outputs, not
+  a cause in the RTL, floorplan or clocking; why the repair judged them
+  narrow was not found.
+- The base top's core_clk skew rose from 63.3 ps (release 1.5) to 73.4 ps
+  with the clock wire repeaters of run R26 and to 82.9 ps in run R28,
+  within the 100 ps limit. The project's clock-tree report puts the
+  earliest sink in partition 7 (342.4 ps at SS) and the latest at an
+  allocator register of block 71 (425.3 ps), whose branch runs from that
+  block's clock gate above partition 7 through a clock wire repeater into
+  the channel between partitions 6 and 7; that repeater's input carries the
+  top's worst clock slew (85.7 ps). The rise itself was not traced.
+- The derivative's hold reads +2.7 ps at sign-off (release 1.6 +11.6 ps),
+  met with the 10 ps uncertainty included. It is the slow corner's func
+  figure (+5.7 ps at FF; this list said FF until the trace). A read of the
+  same reports traced it to memory-return inputs (`mcr_data` into the
+  return FIFO's input register beside return SRAM 7), whose input budget
+  counts from a reference register; 91 of the 512 such paths got no delay
+  cell in that layout and hold the 20 worst endpoints, where run R30's
+  layout gave 506 of them one. Layout variation in the routed hold repair,
+  whose aim is 5 ps; not mended.
 - The derivative's own equivalence job ends without an answer, as
   [tools/README.rst](tools/README.rst) section 5 records; it is not a
   project check, and sign-off's equivalence checks pass.
