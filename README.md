@@ -602,8 +602,9 @@ variants, and the directed benches: notice queue fill with its coverage
 check, return port (credit loop and joint resets), scan exit, read slots
 with busy queues, read slots with queues in turn and a cluster alone, and
 the staging discard, each with its broken target.
-It took 21 min 12 s on this machine for commit 17b132a, with an empty
-home folder, while the release run laid out the levels beside it. Other targets:
+It took 18 min 37 s on this machine for commit 5f64e99, from a clean
+checkout with an empty home folder (21 min 12 s for commit 17b132a, beside
+that release's run). Other targets:
 
 | Target | Result |
 |---|---|
