@@ -452,8 +452,11 @@ from a clean checkout of its commit with `make signoff`.
 
 Release 1.7 is commit 17b132a. Its design, constraints, scripts and
 testbench are those of the release run R29 in
-[runs/r29_release.rst](runs/r29_release.rst); later commits change
-documents only. From a clean checkout, with build/ linked to an empty
+[runs/r29_release.rst](runs/r29_release.rst). Later commits change
+documents, the gated pool proof's engines and time limit (formal notes
+section 8.4), and the partition's reader and pin placement of run R30,
+which commit c9320e1 took back; the design, constraints and flow at the
+head equal release 1.7's. From a clean checkout, with build/ linked to an empty
 folder, `make signoff SIGNOFF_ARGS=--release` laid out all three levels and
 signed them off. All three final DEF are byte-identical to those of run
 R28's record run, whose figures the record checks compared. The verdict
