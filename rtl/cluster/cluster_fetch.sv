@@ -120,7 +120,6 @@ module cluster_fetch
   logic                  whole_count;
   logic [3:0]            queued_same;
   logic                  listed;
-  logic                  unheld;
   logic                  listed_whole;
   logic                  single_early;
   logic                  single_late;
@@ -133,7 +132,10 @@ module cluster_fetch
   logic [1:0]            allowances_q;
   logic                  allowance_earned;
   logic                  allowance_used;
+  logic                  unheld;
   logic                  listed_wait;
+  logic                  run_use;
+  logic                  run_wait;
   logic                  hold_valid_q;
   logic [QUEUE_BITS-1:0] hold_queue_q;
   logic [4:0]            hold_slot_q;
@@ -156,16 +158,17 @@ module cluster_fetch
   logic                  field_load;
   logic                  field_clk;
 
-  // Cells to fetch and departures to cover, as {take, count}. A queue that
-  // holds no block takes one cell above half the share, because its
-  // departures can lie far apart and a block held for a far one keeps the
-  // share from a nearer one.
+  // Cells to fetch and departures to cover, as {take, count}. Above half
+  // the share a pick outside a run covers one departure, or two when it is
+  // listed, because its queue's departures lie apart and a block held for a
+  // far one keeps the share from nearer ones.
   function automatic logic [5:0] fetch_size(
     input logic [2:0] deficit,
     input logic [1:0] avail,
     input logic       low,
     input logic       last_block,
-    input logic       single
+    input logic       single,
+    input logic       pair
   );
     logic [3:0] sum;
     logic [2:0] cells;
@@ -176,7 +179,7 @@ module cluster_fetch
     end else if (low || deficit == 3'd4) begin
       cells = (sum > 4'd4) ? 3'd4 : sum[2:0];
     end else begin
-      cells = single ? 3'd1 : deficit;
+      cells = single ? 3'd1 : ((pair && deficit > 3'd2) ? 3'd2 : deficit);
     end
     covers = (cells < deficit) ? cells : deficit;
     return {covers, cells};
@@ -207,19 +210,26 @@ module cluster_fetch
   // below three quarters of the share it takes every cell that avail shows
   assign listed_whole = listed & held_three;
 
-  // Above half the share a queue that holds no block takes one cell unless
-  // its departures came in a run, since they may lie far apart and a block
-  // held for a far one keeps the share from a nearer one
-  assign single_early = unheld & ~pick_run;
-  assign single_late  = unheld & ~entry_run;
+  // A queue in a run, whose latest entry came right after another of its
+  // own, takes every cell that avail shows, up to a block, since the next
+  // entries are likely its own. Outside a run, above half the share, a pick
+  // that is not listed takes one cell and a listed one at most two: its
+  // departures may lie far apart, and a block held for a far one keeps the
+  // share from nearer ones.
+  assign run_use      = late ? entry_run : pick_run;
+  assign single_early = ~listed & ~pick_run;
+  assign single_late  = ~listed & ~entry_run;
 
-  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed_whole, held_last, single_early);
-  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed_whole, held_last, single_late);
+  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed_whole | pick_run, held_last,
+                                   single_early, listed);
+  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed_whole | entry_run, held_last,
+                                   single_late, listed);
   assign take         = late ? size_late[5:3] : size_early[5:3];
   assign count        = late ? size_late[2:0] : size_early[2:0];
 
-  // A grant is listed when both places of its queue are taken, counting the
-  // requests of the queue that the reader has not yet taken
+  // A pick is listed when both places of its queue are taken, counting the
+  // requests of the queue that the reader has not yet taken, or while the
+  // queue has such a request
   always_comb begin
     for (int index = 0; index < REQUESTS; index++) begin
       queued_same[index] = ({1'b0, 2'(index) - take_ptr_q[1:0]} < waiting)
@@ -254,6 +264,12 @@ module cluster_fetch
   assign whole_count   = (held_low | (deficit_use == 3'd4) | listed_whole) & whole_use;
   assign listed_wait   = contended_q & listed & far & ~whole_count;
 
+  // The same holds for a pick in a run whose grant would be its queue's
+  // next block. Its departures are read right after the current block's, so
+  // a short next block leaves the POP of a listed block behind it, issued
+  // when the current block finishes, one read slot less to be answered.
+  assign run_wait      = contended_q & run_use & ~listed & ~unheld & far_tail & ~whole_use;
+
   // Allowances for short listed blocks away from the head
   assign allowance_earned = departed & (departures_q == 3'(ALLOWANCE_DEPARTURES - 1));
   assign allowance_used   = accept & contended_q & listed & far_middle & ~whole_count;
@@ -272,7 +288,7 @@ module cluster_fetch
     end
   end
 
-  // While a listed pick waits, picks of later departures wait behind it, so
+  // While a pick waits, picks of later departures wait behind it, so
   // that requests still leave in the order of their first uncovered
   // departures. An earlier pick, such as one refused for room before, is
   // never held, since the window head may be waiting for it. The hold ends
@@ -282,7 +298,7 @@ module cluster_fetch
   assign hold_distance = hold_slot_q - head;
   assign hold_earlier  = pick_distance < hold_distance;
   assign hold_match    = ~hold_live | (pick_queue == hold_queue_q) | hold_earlier;
-  assign hold_refusal  = listed_wait & (deficit_use != 3'd0) & ~stale;
+  assign hold_refusal  = (listed_wait | run_wait) & (deficit_use != 3'd0) & ~stale;
   assign hold_load     = pick_valid & (~hold_live | (pick_queue == hold_queue_q) | (hold_earlier & hold_refusal));
 
   always_ff @(posedge clk) begin
@@ -299,7 +315,7 @@ module cluster_fetch
 
   // The last block under the share serves only the window head
   assign head_match = head_valid & ~head_covered & (head_queue == pick_queue);
-  assign policy_ok  = (deficit_use != 3'd0) & ~held_full & (~held_last | head_match) & ~listed_wait;
+  assign policy_ok  = (deficit_use != 3'd0) & ~held_full & (~held_last | head_match) & ~listed_wait & ~run_wait;
 
   // The counters of the queue in the fetch register change only at the end of this cycle
   assign stale = fetch_valid_q & (fetch_queue == pick_queue);
