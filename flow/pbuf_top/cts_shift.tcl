@@ -243,6 +243,13 @@ foreach name $trunk_nets {
 set_dont_touch [get_nets $trunk_nets]
 puts "cts: [llength $trunk_nets] scan_clk trunk, tap and balance nets kept as built"
 
+# The net from each port mux's scan NAND to its output NAND closes the balanced branch. Repair on the global
+# routes once buffered one of them after the branch was balanced, which moved that partition's port_clk pin
+# 23 ps later in shift, out of its window, so it is kept as built too. In the functional mode it is constant.
+set mux_nets [lmap iterm $port_mux_pins {[[[$iterm getInst] findITerm Y] getNet] getName}]
+set_dont_touch [get_nets $mux_nets]
+puts "cts: [llength $mux_nets] port mux scan nets kept as built"
+
 detailed_placement
 check_placement -verbose
 
