@@ -20,8 +20,9 @@ SLOTS_LEVELS := pbuf_top pbuf_top_2p
 # queue 4c + OFFSET, so the four offsets together take every queue. Traffic
 # deep is case (a), one queue per cluster with more = 3, written is case (b)
 # with more = 0, pair and trio take two and three queues with more = 0, and
-# spread sends single cells of every queue in turn. A run passes at a figure
-# of 1,000, or at its floor where departures each need a block of their own
+# spread sends single cells of every queue in turn. A run passes with a
+# read at every open slot (a figure of 1,000 that no rounding hides), or at
+# its floor where departures each need a block of their own
 # beyond the latency that such blocks hide, and the floor is release 1.5's
 # figure. Every run also checks the fetch stage's wait and hold (section
 # 6.2) in each cluster, and fails when they never act: without spread, no
@@ -37,7 +38,7 @@ SLOTS_LEVELS := pbuf_top pbuf_top_2p
 # window that covers a departure 16 tags past a fetch's first tag is seen,
 # and the share sets the pace, so the floor is release 1.5's figure. Such a
 # run does not need a pick held behind a waiting one.
-SLOTS_CI_RUNS  := pbuf_top/32/3/deep_200 pbuf_top/32/1/written_100 pbuf_top/32/1/trio_100:75 \
+SLOTS_CI_RUNS  := pbuf_top/32/3/deep_200 pbuf_top/32/1/written_100 pbuf_top/32/1/trio_100:75 pbuf_top/32/0/trio_100 \
                   pbuf_top/32/1/pair_200+4@293
 SLOTS_ALL_RUNS := pbuf_top/32/0/deep_40 pbuf_top/32/1/deep_100 pbuf_top/32/2/deep_150 pbuf_top/32/3/deep_200 \
                   pbuf_top/32/0/written_40 pbuf_top/32/1/written_100 pbuf_top/32/2/written_150 \
@@ -130,7 +131,8 @@ read-turns: $(TURNS_CASES) $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(leve
 
 # Returned cells with one data bit flipped must fail the egress check. A fetch
 # unit that never sees a listed grant, and so fetches small listed blocks
-# again, must fail the figure. A share run whose share is written at its reset
+# again, must fail the figure with two queues in turn (a run's blocks are
+# whole without the flag). A share run whose share is written at its reset
 # value must fail for lack of 17 uncovered departures of one queue. Four edits
 # of the RTL, each a mutant that the sign-off's mutant check drew on the
 # partition and that the locked bench passed, must each fail one check of the
@@ -148,6 +150,10 @@ read-turns: $(TURNS_CASES) $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(leve
 # before it, a mutant that the sign-off's mutant check drew in cluster 7 of
 # both tops, must fail cluster 7's check of a pick refused with no limit of
 # its own. The edit acts in every cluster.
+# Queue 22's count of pending POP answers written into queue 18's, a mutant
+# that the sign-off's mutant check drew on the partition and that the locked
+# bench passes, must fail the figure with three queues in turn, which list
+# blocks of queue 22.
 SLOTS_BROKEN := $(SLOTS_BUILD)/broken
 SLOTS_READER := rtl/cluster/cluster_reader.sv
 SLOTS_WINDOW := rtl/cluster/cluster_window.sv
@@ -158,6 +164,7 @@ SLOTS_NEVER_FAR   := s/^  assign far           = .*;$$/  assign far           = 
 SLOTS_HOLD_SLOT   := s/^    end else if (hold_load) begin$$/    end else begin/;s/hold_valid_q <= hold_refusal;/hold_valid_q <= hold_load ? hold_refusal : hold_valid_q;/;s/hold_queue_q <= pick_queue;/hold_queue_q <= hold_load ? pick_queue : hold_queue_q;/
 SLOTS_HOLD_MATCH  := s/^  assign hold_match    = ~hold_live | /  assign hold_match    = /
 SLOTS_PLACES      := s/^\(      places_taken\[queue\] = .*\);$$/\1 \& ((queue == 5) ? 5 : 7);/
+SLOTS_POP_PENDING := s/^        pop_pending_q\[queue\] <= pop_pending_q\[queue\]$$/        pop_pending_q[(queue == 22) ? 18 : queue] <= pop_pending_q[queue]/
 
 # $(call slots_offset_bit,SLOT)
 slots_offset_bit = s/^\(      tag_offset\[slot\] = .*;\)$$/\1\n      tag_offset[slot][4] = tag_offset[slot][4] \& (slot != $(1));/
@@ -185,7 +192,7 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	! cmp -s $(SLOTS_FETCH) $(SLOTS_BROKEN)/cluster_fetch.sv \
 	  || { echo "read-slots-broken: fetch edit not applied"; exit 1; }
 	sed 's#^$(SLOTS_FETCH)$$#$(SLOTS_BROKEN)/cluster_fetch.sv#' $< > $(SLOTS_BROKEN)/read_slots.f
-	$(call run_sim,$(SLOTS_BROKEN)/read_slots.f,read_slots_tb,1,+traffic=deep +latency=200 +queue_offset=3) \
+	$(call run_sim,$(SLOTS_BROKEN)/read_slots.f,read_slots_tb,1,+traffic=turn +turn=2 +more=3 +latency=200) \
 	  > $(SLOTS_BROKEN)/unlisted.log 2>&1; \
 	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/unlisted.log || ! grep -q 'read slot figure .* is below' $(SLOTS_BROKEN)/unlisted.log; then \
 	    echo "read-slots-broken: FAIL, the bench passed a fetch unit that lists small blocks"; exit 1; fi; \
@@ -195,28 +202,43 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	  if ! grep -q '^BENCH FAIL' $(SLOTS_BROKEN)/share_reset.log || ! grep -q 'uncovered departures in a window, not 17' $(SLOTS_BROKEN)/share_reset.log; then \
 	    echo "read-slots-broken: FAIL, the bench passed a share run without 17 uncovered departures"; exit 1; fi; \
 	  echo "share at its reset value: failed as expected: $$(grep -m1 'uncovered departures in a window' $(SLOTS_BROKEN)/share_reset.log)"
-	$(call slots_broken_edit,hold_live,$(SLOTS_FETCH),$(SLOTS_HOLD_LIVE),+traffic=pair +latency=100 +queue_offset=1,left while a listed pick)
-	$(call slots_broken_edit,hold_slot,$(SLOTS_FETCH),$(SLOTS_HOLD_SLOT),+traffic=trio +latency=100 +queue_offset=1 +entry_rate=75,left while a listed pick)
+	$(call slots_broken_edit,hold_live,$(SLOTS_FETCH),$(SLOTS_HOLD_LIVE),+traffic=pair +latency=100 +queue_offset=1,left while a pick)
+	$(call slots_broken_edit,hold_slot,$(SLOTS_FETCH),$(SLOTS_HOLD_SLOT),+traffic=trio +latency=100 +queue_offset=1 +entry_rate=75,left while a pick)
 	$(call slots_broken_edit,hold_match,$(SLOTS_FETCH),$(SLOTS_HOLD_MATCH),+traffic=trio +latency=100 +queue_offset=1 +entry_rate=75,u_cluster7.u_wait: pick .* refused with no limit)
 	$(call slots_broken_edit,never_whole,$(SLOTS_FETCH),$(SLOTS_NEVER_WHOLE),+traffic=deep +latency=200 +queue_offset=3,refused with no limit)
 	$(call slots_broken_edit,queue_places,$(SLOTS_READER),$(SLOTS_PLACES),+traffic=written +latency=100 +queue_offset=1,appended to the top)
+	$(call slots_broken_edit,pop_pending_22,$(SLOTS_READER),$(SLOTS_POP_PENDING),+traffic=trio +latency=100 +queue_offset=0,without a read: [1-9][0-9]* of)
 	$(call slots_broken_edit,never_far,$(SLOTS_FETCH),$(SLOTS_NEVER_FAR),+traffic=deep +latency=200 +queue_offset=3,listed request of queue .* left)
 	$(call slots_broken_edit,offset_bit_8,$(SLOTS_WINDOW),$(call slots_offset_bit,8),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
 	$(call slots_broken_edit,offset_bit_23,$(SLOTS_WINDOW),$(call slots_offset_bit,23),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
 
-# Six edits of the fetch stage, each of which a turn run must fail: a wait
-# taken as if another cluster always listed, which holds a cluster alone
-# beyond 12 cycles; no wait for whole listed blocks and no limit on short
-# listed blocks away from the head, each of which overloads the pointer
-# pipeline with two queues in turn; a queue that holds no block fetching its
-# exact deficit, whose blocks span departures 16 entries apart; and, as two
-# control mutants that the sign-off's mutant check drew in one cluster each
-# of the tops, allowances never used and the middle band never seen, which
-# the monitor's own count of allowances tells apart.
+# Eleven edits of the fetch stage, each of which a run must fail: a wait taken
+# as if another cluster always listed, which holds a cluster alone beyond 12
+# cycles; no wait for whole listed blocks and no limit on short listed
+# blocks away from the head, each of which overloads the pointer pipeline
+# with two queues in turn; every pick outside a run fetching its exact
+# deficit, whose blocks span departures 16 entries apart with sixteen
+# queues; one cell only for a queue that holds no block (release 1.7's
+# rule), and listed picks outside a run not limited to two cells, which lose
+# slots with fourteen and seven queues in turn; a run's exact deficit in
+# place of its whole block, and no wait for a run's short next block, which
+# lose slots behind a one-cell next block in the random runs and with three
+# queues; a listed pick outside a run taking one cell when picked before its
+# entry's cycle, a mutant that the sign-off's mutant check drew on the
+# partition and that the locked bench passes, which overloads the pointer
+# pipeline with six queues in turn; and, as two control mutants that the
+# sign-off's mutant check drew in one cluster each of the tops, allowances
+# never used and the middle band never seen, which the monitor's own count of
+# allowances tells apart.
 TURNS_CONTENDED := s/^      contended_q <= lists_elsewhere;/      contended_q <= 1;/
 TURNS_NO_WAIT   := s/^  assign listed_wait   = .*;$$/  assign listed_wait   = 0;/
 TURNS_NO_LIMIT  := s/^  assign far           = .*;$$/  assign far           = far_tail;/
-TURNS_EXACT     := s/^      cells = single ? 3.d1 : deficit;/      cells = deficit;/
+TURNS_EXACT     := s/^      cells = single ? 3.d1 : .*;$$/      cells = deficit;/
+TURNS_UNHELD    := s/^  assign single_early = ~listed \& ~pick_run;/  assign single_early = unheld \& ~pick_run;/;s/^  assign single_late  = ~listed \& ~entry_run;/  assign single_late  = unheld \& ~entry_run;/
+TURNS_NO_PAIR   := s/^      cells = single ? 3.d1 : .*;$$/      cells = single ? 3'"'"'d1 : deficit;/
+TURNS_RUN_EXACT := s/ | pick_run, held_last,/, held_last,/;s/ | entry_run, held_last,/, held_last,/
+TURNS_NO_RUN_WAIT := s/^  assign run_wait      = .*;$$/  assign run_wait      = 0;/
+TURNS_LISTED_ONE := s/^  assign single_early = ~listed \& ~pick_run;/  assign single_early = ~pick_run;/
 TURNS_NO_USE    := s/^      if (allowance_used \&\& !allowance_earned) begin/      if (allowance_used \&\& 0) begin/
 TURNS_NO_MIDDLE := s/^  assign far_middle    = .*;$$/  assign far_middle    = 0;/
 
@@ -226,5 +248,10 @@ read-turns-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	$(call slots_broken_edit,turns/no_wait,$(SLOTS_FETCH),$(TURNS_NO_WAIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/no_limit,$(SLOTS_FETCH),$(TURNS_NO_LIMIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/exact,$(SLOTS_FETCH),$(TURNS_EXACT),+traffic=turn +turn=16 +latency=20 +latency_max=40,read slot figure .* is below)
+	$(call slots_broken_edit,turns/unheld,$(SLOTS_FETCH),$(TURNS_UNHELD),+traffic=turn +turn=14 +latency=20 +latency_max=40,of [0-9]* open read slots)
+	$(call slots_broken_edit,turns/no_pair,$(SLOTS_FETCH),$(TURNS_NO_PAIR),+traffic=turn +turn=7 +latency=20 +latency_max=40,of [0-9]* open read slots)
+	$(call slots_broken_edit,turns/run_exact,$(SLOTS_FETCH),$(TURNS_RUN_EXACT),+traffic=random +latency=20 +latency_max=80 +cycles=16000 +seed=2,of [0-9]* open read slots)
+	$(call slots_broken_edit,turns/no_run_wait,$(SLOTS_FETCH),$(TURNS_NO_RUN_WAIT),+traffic=trio +latency=100 +queue_offset=0,of [0-9]* open read slots)
+	$(call slots_broken_edit,turns/listed_one,$(SLOTS_FETCH),$(TURNS_LISTED_ONE),+traffic=turn +turn=6 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/no_use,$(SLOTS_FETCH),$(TURNS_NO_USE),+traffic=turn +turn=2 +latency=20 +latency_max=40,allowances. not)
 	$(call slots_broken_edit,turns/no_middle,$(SLOTS_FETCH),$(TURNS_NO_MIDDLE),+traffic=turn +turn=2 +latency=20 +latency_max=40,allowances. not)

@@ -46,6 +46,9 @@ module read_slots_tb;
   int    busy_clusters;
   int    turn_more;
   bit    fetch_check;
+  int    run_favour;
+  int    run_longest;
+  bit    in_order;
 
   // ==========================================================================
   // Clocks
@@ -264,6 +267,53 @@ module read_slots_tb;
     next_queue[cluster] = (turn + 1) % busy_queues;
   endfunction
 
+  // Runs of one queue, each a few packets of 1 to 6 cells with short last
+  // cells, the queue drawn from all of the cluster's queues or, in favour
+  // percent of the runs, its busy queue. Each run's cells are written to
+  // memory 1 to 3 cells ahead of the scheduler.
+  int run_queue [CLUSTERS] = '{default: 0};
+  int run_left  [CLUSTERS] = '{default: 0};
+  int ahead     [256]      = '{default: 1};
+
+  function automatic void plan_random(int cluster);
+    plan_t entry;
+    int    cells;
+    if (run_left[cluster] <= 0) begin
+      run_queue[cluster] = chance(run_favour) ? busy_queue[cluster] : random_range(0, QUEUES - 1);
+      run_left[cluster]  = random_range(1, run_longest);
+      ahead[cluster * 32 + run_queue[cluster]] = random_range(1, 3);
+    end
+    cells = random_range(1, 6);
+    for (int index = 0; index < cells; index++) begin
+      entry.queue = run_queue[cluster];
+      entry.sop   = index == 0;
+      entry.eop   = index == cells - 1;
+      entry.last  = entry.eop ? 3'(random_range(0, 7)) : 3'd7;
+      entry.empty = entry.eop ? 3'(random_range(0, 7)) : 3'd0;
+      plan[cluster].push_back(entry);
+    end
+    run_left[cluster] -= cells;
+  endfunction
+
+  // Cells are in memory up to the queue's write-ahead beyond the scheduled
+  // ones, and never taken back
+  function automatic void write_ahead(int cluster);
+    int planned [32];
+    int gqueue;
+    int shown;
+    planned = '{default: 0};
+    foreach (plan[cluster][index]) begin
+      planned[plan[cluster][index].queue]++;
+    end
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      gqueue = cluster * 32 + queue;
+      shown  = sched_seq[gqueue] + ((planned[queue] < ahead[gqueue] + 1) ? planned[queue] : ahead[gqueue] + 1);
+      if (shown > stock[gqueue]) begin
+        stock[gqueue] = shown;
+      end
+    end
+  endfunction
+
   function automatic bit queue_planned(int cluster, int queue);
     foreach (plan[cluster][index]) begin
       if (plan[cluster][index].queue == queue) begin
@@ -282,6 +332,8 @@ module read_slots_tb;
       while (refill && plan[cluster].size() < PLAN_AHEAD) begin
         if (traffic == "turn") begin
           plan_turn(cluster);
+        end else if (traffic == "random") begin
+          plan_random(cluster);
         end else if (traffic == "spread") begin
           plan_packet(cluster, next_queue[cluster], 1);
           next_queue[cluster] = (next_queue[cluster] + 1) % QUEUES;
@@ -290,9 +342,47 @@ module read_slots_tb;
                       random_range(1, 8));
         end
       end
-      for (int busy = 0; traffic != "deep" && traffic != "spread" && !(traffic == "turn" && turn_more != 0) && busy < busy_queues; busy++) begin
+      if (traffic == "random") begin
+        write_ahead(cluster);
+      end
+      for (int busy = 0; traffic != "deep" && traffic != "spread" && traffic != "random" && !(traffic == "turn" && turn_more != 0) && busy < busy_queues; busy++) begin
         gqueue        = cluster * 32 + (busy_queue[cluster] + 7 * busy) % QUEUES;
         stock[gqueue] = sched_seq[gqueue] + (queue_planned(cluster, gqueue % 32) ? 1 : 0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Controller order
+  // ==========================================================================
+
+  // The controller model sends each cell when it is due, so cells of
+  // different requests pass each other. With in_order a cell is never due
+  // before the cells of earlier requests, so cells leave in request order,
+  // each still at least its drawn latency after its request.
+  bit      order_seen [int];
+  realtime order_due = 0.0;
+
+  always @(negedge core_clk) begin
+    return_t entry;
+    int      position;
+    if (in_order) begin
+      for (int index = 0; index < outstanding.size(); index++) begin
+        if (!order_seen.exists(outstanding[index].key)) begin
+          order_seen[outstanding[index].key] = 1;
+          entry = outstanding[index];
+          if (entry.due < order_due) begin
+            entry.due = order_due;
+          end
+          order_due = entry.due;
+          outstanding.delete(index);
+          position = outstanding.size();
+          while (position > 0 && outstanding[position-1].due > entry.due) begin
+            position--;
+          end
+          outstanding.insert(position, entry);
+          index = -1;
+        end
       end
     end
   end
@@ -402,7 +492,7 @@ module read_slots_tb;
     int more;
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
       more = int'(sched_entry[16*cluster+13 +: 2]);
-      if (measuring && traffic != "spread" && !(traffic == "turn" && turn_more != 0) && sched_valid[cluster] === 1'b1
+      if (measuring && traffic != "spread" && traffic != "random" && !(traffic == "turn" && turn_more != 0) && sched_valid[cluster] === 1'b1
           && more != ((traffic == "deep") ? 3 : 0)) begin
         fail($sformatf("cluster %0d: entry with more = %0d in %s traffic", cluster, more, traffic));
       end
@@ -562,7 +652,9 @@ module read_slots_tb;
   endtask
 
   task automatic report_figure();
-    real figure;
+    real    figure;
+    longint missed;
+    longint opened;
     figure = 0.0;
     for (int cluster = 0; cluster < busy_clusters; cluster++) begin
       if (slots_open[cluster] == 0) begin
@@ -576,18 +668,22 @@ module read_slots_tb;
     $display("- pointer operations in %0d cycles: %0d APPEND, %0d POP, %0d FREE, %0d stall cycles, %0d cycles with the operation queue full",
              measure_cycles, dut.u_pointers.u_count.appends, dut.u_pointers.u_count.pops,
              dut.u_pointers.u_count.frees, dut.u_pointers.u_count.stalls, dut.u_pointers.u_count.full);
-    $display("- fetch waits: %0d listed picks waiting, %0d holds, %0d picks held behind one, %0d listed requests near the head, %0d of 4 cells",
-             read_slots_wait_pkg::waiting_picks, read_slots_wait_pkg::holds, read_slots_wait_pkg::held_picks,
-             read_slots_wait_pkg::listed_near, read_slots_wait_pkg::listed_whole);
+    $display("- fetch waits: %0d picks waiting, %0d of them next blocks in a run, %0d holds, %0d picks held behind one, %0d listed requests near the head, %0d of 4 cells",
+             read_slots_wait_pkg::waiting_picks, read_slots_wait_pkg::run_waiting, read_slots_wait_pkg::holds,
+             read_slots_wait_pkg::held_picks, read_slots_wait_pkg::listed_near, read_slots_wait_pkg::listed_whole);
     $display("- most uncovered departures of one queue in a window: %0d", read_slots_wait_pkg::most_uncovered);
-    $display("- fetch wait failures: %0d small listed requests far from the head, %0d requests past a waiting listed pick, %0d picks refused with no limit, %0d unlisted grants appended, %0d cycles with a wrong allowance count",
-             read_slots_wait_pkg::far_requests, read_slots_wait_pkg::hold_passes, read_slots_wait_pkg::bare_refusals,
-             read_slots_wait_pkg::unlisted_appends, read_slots_wait_pkg::allowance_errors);
+    $display("- fetch wait failures: %0d small listed requests far from the head, %0d short next blocks of a run from the tail, %0d requests past a waiting pick, %0d picks refused with no limit, %0d unlisted grants appended, %0d cycles with a wrong allowance count",
+             read_slots_wait_pkg::far_requests, read_slots_wait_pkg::run_requests, read_slots_wait_pkg::hold_passes,
+             read_slots_wait_pkg::bare_refusals, read_slots_wait_pkg::unlisted_appends, read_slots_wait_pkg::allowance_errors);
     // A listed pick waits only short of a block, which more = 3 never leaves
     // it, and only while another cluster lists
     if ((traffic == "written" || traffic == "pair" || traffic == "trio") && busy_clusters > 1
         && (read_slots_wait_pkg::waiting_picks == 0 || read_slots_wait_pkg::listed_near == 0)) begin
       fail("the fetch wait checks saw no listed pick waiting or no listed request near the head");
+    end
+    // Runs of one queue over all queues start next blocks at the tail
+    if (traffic == "random" && busy_clusters > 1 && read_slots_wait_pkg::run_waiting == 0) begin
+      fail("the fetch wait checks saw no next block of a run waiting at the tail");
     end
     if (share_limit > 0 && read_slots_wait_pkg::most_uncovered < 17) begin
       fail($sformatf("with share %0d no queue had more than %0d uncovered departures in a window, not 17",
@@ -603,6 +699,19 @@ module read_slots_tb;
       if (latency_cells == 0) begin
         fail("fetch latency check saw no cell fetched after its schedule entry");
       end
+    end
+    // A floor of 1,000 asks for a read at every open slot, which the
+    // figure's rounding to a whole number would not show
+    missed = 0;
+    opened = 0;
+    for (int cluster = 0; cluster < busy_clusters; cluster++) begin
+      missed += slots_open[cluster] - slot_reads[cluster];
+      opened += slots_open[cluster];
+    end
+    $display("- open read slots without a read: %0d of %0d (figure %0.1f)", missed, opened, figure);
+    if (min_figure >= 1000 && missed != 0) begin
+      fail($sformatf("%0d of %0d open read slots without a read (%s traffic, controller latency %0d)",
+                     missed, opened, traffic, latency));
     end
     $display("FIGURE cells_per_kcycle %0d", int'(figure));
     if (int'(figure) < min_figure) begin
@@ -625,6 +734,8 @@ module read_slots_tb;
     latency_max    = -1;
     busy_clusters  = CLUSTERS;
     turn_more      = 0;
+    run_favour     = 0;
+    run_longest    = 21;
     busy_queues    = 1;
     queue_offset   = 0;
     entry_rate     = 100;
@@ -645,6 +756,9 @@ module read_slots_tb;
     void'($value$plusargs("clusters=%d", busy_clusters));
     void'($value$plusargs("more=%d", turn_more));
     void'($value$plusargs("turn=%d", busy_queues));
+    void'($value$plusargs("favour=%d", run_favour));
+    void'($value$plusargs("run=%d", run_longest));
+    in_order     = $test$plusargs("in_order");
     corrupt_data = $test$plusargs("corrupt_data");
     fetch_check  = $test$plusargs("fetch_check");
     if (traffic == "turn") begin
@@ -656,7 +770,7 @@ module read_slots_tb;
       busy_queues = 2;
     end else if (traffic == "trio") begin
       busy_queues = 3;
-    end else if (traffic != "deep" && traffic != "written" && traffic != "spread") begin
+    end else if (traffic != "deep" && traffic != "written" && traffic != "spread" && traffic != "random") begin
       fail($sformatf("unknown traffic %s", traffic));
       finish_run();
     end

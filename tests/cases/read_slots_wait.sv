@@ -10,6 +10,7 @@ package read_slots_wait_pkg;
   int held_picks       = 0;
   int listed_near      = 0;
   int listed_whole     = 0;
+  int run_waiting      = 0;
   int most_uncovered   = 0;
 
   // Failures
@@ -18,6 +19,7 @@ package read_slots_wait_pkg;
   int bare_refusals    = 0;
   int unlisted_appends = 0;
   int allowance_errors = 0;
+  int run_requests     = 0;
 
 endpackage
 
@@ -40,6 +42,9 @@ module read_slots_wait (
   input  logic        head_covered,
   input  logic [4:0]  head_queue,
   input  logic [31:0] places_full,
+  input  logic [31:0] places_empty,
+  input  logic        pick_run,
+  input  logic        entry_run,
   input  logic        lists_elsewhere,
   input  logic [1:0]  allowances,
   input  logic        departed,
@@ -67,6 +72,7 @@ module read_slots_wait (
   int bare_refusals_here    = 0;
   int unlisted_appends_here = 0;
   int allowance_errors_here = 0;
+  int run_requests_here     = 0;
 
   // Requests not yet taken by the reader, with whether each was listed
   int untaken_queue  [$];
@@ -83,6 +89,7 @@ module read_slots_wait (
   int       last_gap      = 0;
   bit       last_listed   = 0;
   bit       last_far      = 0;
+  bit       last_run_far  = 0;
   bit       last_middle   = 0;
   bit       last_whole    = 0;
   bit       last_excused  = 0;
@@ -100,7 +107,7 @@ module read_slots_wait (
   int       departures_seen = 0;
   bit       earned_before   = 0;
 
-  // The hold: the earliest listed pick that waits
+  // The hold: the earliest pick that waits
   bit       hold_valid = 0;
   bit [4:0] hold_queue = 0;
   bit [4:0] hold_slot  = 0;
@@ -116,6 +123,9 @@ module read_slots_wait (
     int hold_gap;
     bit stale;
     bit listed;
+    bit unheld;
+    bit run;
+    bit run_far;
     bit far;
     bit whole;
     bit waits;
@@ -145,6 +155,17 @@ module read_slots_wait (
       accepted       = last_valid && fetch_valid === 1'b1 && fetch_queue == last_queue;
       request_listed = last_listed;
 
+      // A pick in a run whose grant would be its queue's next block waits at
+      // the tail while short of a block and another cluster lists
+      if (accepted && last_run_far && fetch_count < 3'd4) begin
+        if (run_requests_here == 0) begin
+          fail($sformatf("%m: next block request in a run of queue %0d for %0d cells left %0d entries from the window head",
+                         last_queue, fetch_count, last_gap));
+        end
+        run_requests_here++;
+        run_requests++;
+      end
+
       if (accepted && last_listed && last_far && fetch_count < 3'd4) begin
         if (far_requests_here == 0) begin
           fail($sformatf("%m: listed request of queue %0d for %0d cells left %0d entries from the window head",
@@ -156,7 +177,7 @@ module read_slots_wait (
 
       if (accepted && last_behind) begin
         if (hold_passes_here == 0) begin
-          fail($sformatf("%m: request of queue %0d, %0d entries from the head, left while a listed pick of queue %0d, %0d entries from the head, waits",
+          fail($sformatf("%m: request of queue %0d, %0d entries from the head, left while a pick of queue %0d, %0d entries from the head, waits",
                          last_queue, last_gap, last_hold_q, last_hold_gap));
         end
         hold_passes_here++;
@@ -219,14 +240,20 @@ module read_slots_wait (
       gap    = int'(5'(pick_slot - head));
       far    = contended && (gap >= TAIL_SLOTS || (gap >= NEAR_SLOTS && allowance_count == 0));
       whole  = (2 * held < share || deficit >= 4 || (listed && 4 * held < 3 * share)) && deficit + avail >= 4;
-      waits  = pick_valid === 1'b1 && !stale && deficit != 0 && listed && far && !whole;
+      run    = late ? entry_run === 1'b1 : pick_run === 1'b1;
+      unheld = places_empty[pick_queue] === 1'b1;
+      foreach (untaken_queue[index]) begin
+        unheld = unheld && untaken_queue[index] != int'(pick_queue);
+      end
+      run_far = contended && run && !listed && !unheld && gap >= TAIL_SLOTS && deficit + avail < 4;
+      waits  = pick_valid === 1'b1 && !stale && deficit != 0 && ((listed && far && !whole) || run_far);
 
       head_match = head_valid === 1'b1 && head_covered === 1'b0 && head_queue == pick_queue;
       behind = hold_valid && pick_queue != hold_queue && gap > hold_gap;
 
       // Limits that may refuse a pick: the share, the last block kept for the
-      // head, the listed wait while another cluster lists, the hold, four
-      // requests outstanding, and room
+      // head, the listed wait and the wait of a run's next block while
+      // another cluster lists, the hold, four requests outstanding, and room
       // in the operation queue for an APPEND of every request and a release
       excused = held >= share
              || (held == share - 1 && !head_match)
@@ -240,6 +267,7 @@ module read_slots_wait (
       last_gap      = gap;
       last_listed   = listed;
       last_far      = far;
+      last_run_far  = run_far;
       last_middle   = contended && gap >= NEAR_SLOTS && gap < TAIL_SLOTS;
       last_whole    = whole;
       last_excused  = excused;
@@ -248,6 +276,7 @@ module read_slots_wait (
       last_hold_gap = hold_gap;
 
       waiting_picks += waits ? 1 : 0;
+      run_waiting   += (pick_valid === 1'b1 && !stale && deficit != 0 && run_far) ? 1 : 0;
       held_picks    += (pick_valid === 1'b1 && behind) ? 1 : 0;
 
       // ======================================================================
@@ -326,6 +355,9 @@ bind pbuf_cluster read_slots_wait u_wait (
   .head_covered   (head_covered),
   .head_queue     (head_queue),
   .places_full    (places_full),
+  .places_empty   (places_empty),
+  .pick_run       (pick_run),
+  .entry_run      (entry_run),
   .lists_elsewhere (lists_elsewhere),
   .allowances     (u_fetch.allowances_q),
   .departed       (leave),
