@@ -32,7 +32,7 @@ const
   RESET_ADVANCE : true;  -- mc reset advances the epoch instead of clearing it
   LISTED_WAIT   : true;  -- a listed pick short of a block waits under contention
   LISTED_WHOLE  : true;  -- a listed pick takes a whole block where the cells exist
-  UNHELD_SINGLE : true;  -- a queue without a block or request takes one cell
+  UNLISTED_SINGLE : true; -- above half the share a pick that is not listed takes one cell
   WAIT_UNLISTED : false; -- the wait also applies to picks that are not listed
   NEAR_SLOTS    : 1;     -- slots from the head in which no pick waits
   TAIL_SLOTS    : 2;     -- slots from the head from which an allowance is no help
@@ -280,7 +280,7 @@ begin
   d := cluster[c].deficit[q];
   if cluster[c].held * 2 < SHARE | (LISTED_WHOLE & listed(c, q)) | d >= CELLS then
     return minimum(CELLS, d + cluster[c].avail[q]);
-  elsif UNHELD_SINGLE & unheld(c, q) then
+  elsif UNLISTED_SINGLE & !listed(c, q) then
     return 1;
   else
     return minimum(d, CELLS);
@@ -561,7 +561,7 @@ ruleset c : cluster_t; allowance : boolean do
         n := block_cells(c, q);
       endif;
 
-      -- reach checks of the listed and unheld rules
+      -- reach checks of the listed and single-cell rules
       cover "a listed pick near the head fetches less than a block"
         !CONTENTION | NEAR_SLOTS < 2 | (listed(c, q) & k.held + 1 < SHARE & n < CELLS & first < NEAR_SLOTS);
       cover "a listed short pick at the tail is fetched without contention"
@@ -572,6 +572,8 @@ ruleset c : cluster_t; allowance : boolean do
         !CONTENTION | (listed(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = CELLS);
       cover "an unheld pick is fetched as one cell"
         !CONTENTION | (unheld(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & d < CELLS & n = 1);
+      cover "a pick of a queue with a place taken that is not listed is fetched as one cell"
+        !CONTENTION | PLACES < 2 | (places(c, q) > 0 & !listed(c, q) & k.held * 2 >= SHARE & k.held + 1 < SHARE & n = 1);
       cover "a pick with one of two places taken fetches exactly its deficit"
         !CONTENTION | PLACES < 2 | (places(c, q) = 1 & !listed(c, q) & k.held * 2 >= SHARE
                                     & k.held + 1 < SHARE & d < CELLS & n = d);

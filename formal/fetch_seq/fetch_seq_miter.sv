@@ -59,7 +59,8 @@ module fetch_seq_miter
   logic [OUT_BITS-1:0] reference_view;
   logic [OUT_BITS-1:0] revised_view;
   logic                cover_field_match;
-  logic                unheld_rule;
+  logic                single_rule;
+  logic                run_rule;
 
   fetch_seq_clock u_clock (
     .clk (clk)
@@ -259,18 +260,28 @@ module fetch_seq_miter
     assume (!u_revised.listed);
   end
 
-  // A request of a queue that holds no block and is not in a run of its own
+  // A request of a queue that is not listed and not in a run of its own
   // entries is one cell where the release takes the exact deficit. That rule
   // decides below the last block, at or above half the share and short of
   // four departures, and the counts differ unless the deficit is one, so
   // only such picks are left out, in every step for the same reason as
-  // above. Contention acts only through listed picks and stays free, and so
-  // do the run flags and the departures that earn allowances.
-  assign unheld_rule = (u_revised.late ? u_revised.single_late : u_revised.single_early)
+  // above. A queue in a run takes every cell that avail shows, up to four,
+  // where the release takes the exact deficit, so the same steps are left
+  // out where the two differ: avail not zero, or a deficit above four, which
+  // the free input allows. A run's pick that waits at the tail, which the
+  // release sends, is left out too. Contention acts only through these
+  // waits and listed picks and stays free, and so do the run flags and the
+  // departures that earn allowances.
+  assign single_rule = (u_revised.late ? u_revised.single_late : u_revised.single_early)
                      & ~u_revised.held_last & ~u_revised.held_low & (u_revised.deficit_use != 3'd4);
+  assign run_rule    = u_revised.run_use & ~u_revised.held_last & ~u_revised.held_low
+                     & (u_revised.deficit_use != 3'd4)
+                     & ((u_revised.avail_use != 2'd0) | (u_revised.deficit_use > 3'd4));
 
   always_comb begin
-    assume (!(unheld_rule && u_revised.deficit_use != 3'd1));
+    assume (!(single_rule && u_revised.deficit_use != 3'd1));
+    assume (!run_rule);
+    assume (!u_revised.run_wait);
   end
 
   always_comb begin
@@ -291,7 +302,7 @@ module fetch_seq_miter
     if (armed) begin
       wrap_reached  : cover (u_revised.fetch_valid_q && u_revised.fetch_count == 3'd4 && u_revised.fetch_seq_next < u_revised.fetch_seq);
       reset_reached : cover (!rst_n && u_revised.fetch_valid_q && u_revised.write_ptr_q != 3'd0);
-      unheld_single : cover (rst_n && u_revised.accept && unheld_rule && u_revised.deficit_use == 3'd1);
+      single_cell   : cover (rst_n && u_revised.accept && single_rule && u_revised.deficit_use == 3'd1);
       unheld_whole  : cover (rst_n && u_revised.accept && u_revised.unheld && u_revised.held_low && u_revised.count == 3'd4);
       contended     : cover (rst_n && u_revised.accept && u_revised.contended_q && u_revised.pick_distance >= 5'd28);
     end
