@@ -450,10 +450,10 @@ The memory controller must keep the following rules.
 For full throughput the controller should present the next cell within 19
 cycles of receiving a credit. A requested cell should return within 90 core
 cycles of its request when each cluster's departures come from one to four
-queues in turn or from fifteen or more, and within 20 to 40 cycles with five
-to fourteen queues in turn, where the base top still loses up to 1 slot in
-100 (specification section 15.5). With one busy queue per cluster the window
-hides about 190 cycles, and with two or three queues in turn 130 to 150.
+queues in turn or from ten or more, and within 60 cycles with five to nine
+queues in turn (specification section 15.5). With one busy queue per cluster
+the window hides about 190 cycles, and with two or three queues in turn 130
+to 150.
 Slower responses lower throughput but not correctness. A cell whose tag fails parity is dropped and credited, and the
 block then requests every pending cell again under a new epoch. Only a faulty
 controller sends a cell that was not requested, and such a cell is dropped

@@ -331,12 +331,12 @@ they are subtracted. Each new entry replaces avail with the freshest count.
 The fetch stage takes the pick of queue q with d = deficit[q]. If d is 0 the
 pick is dropped. Otherwise, with h the cluster's held count plus its
 outstanding requests and s its share, the count n follows from the first rule
-of the following table that applies. A pick is listed when its grant would go
-into the top's list, that is when both places of q (section 8) are taken,
-counting the requests of q that the reader has not yet taken. The queue is
+of the following table that applies. A pick is listed when both places of q
+(section 8) are taken, counting the requests of q that the reader has not yet
+taken, or while q has such a request. The queue is
 unheld when none of its places is taken and it has no request outstanding,
 and in a run when its latest entry came right after another entry of q, as
-the cells of a packet do. A listed pick is short when d + avail[q] < 4, and
+the cells of a packet do. A pick is short when d + avail[q] < 4, and
 contended while another cluster holds listed blocks (``lists_elsewhere``).
 Distances are counted in entries from the window head to the pick's first
 uncovered departure.
@@ -351,43 +351,56 @@ listed, short, contended,        wait, no fetch
 distance 28 or more
 listed, short, contended,        wait, no fetch
 distance 16 to 27, no allowance
-2h < s, d >= 4, or listed        n = min(4, d + avail[q]) (whole block)
-with 4h < 3s
-unheld, not in a run             n = 1
-otherwise                        n = min(4, d) (exact)
+in a run, neither listed nor     wait, no fetch
+unheld, short, contended,
+distance 28 or more
+2h < s, d >= 4, in a run, or     n = min(4, d + avail[q]) (whole block)
+listed with 4h < 3s
+not listed                       n = 1
+otherwise (listed)               n = min(2, d)
 ================================ ===========================================
 
 A cluster keeps up to two allowances and earns one every eight departures
 that leave its window, every 64 cycles at full rate. A listed, short and
-contended request that leaves 16 to 27 entries from the head uses one. When no fetch is allowed, nothing is sent and the pick is evaluated
-again in the next cycle, so a pick that becomes the head, sees a block
-released or earns an allowance is served without delay. While a listed pick
-waits, every pick whose first uncovered departure is later waits behind it,
-so no request for a later departure leaves while it waits. A pick whose queue
-has a request in the fetch register sets no hold. The hold ends when its
-queue is picked and no longer waits, or when its departure is covered. When
-the request leaves, the first min(n, d) uncovered entries of q counted from
-the head are covered, deficit[q] falls by min(n, d), surplus[q] rises and
-avail[q] falls by n - min(n, d), and ``fetch_seq`` is seq[q], which then
-advances by n.
+contended request that leaves 16 to 27 entries from the head uses one. When
+no fetch is allowed, nothing is sent and the pick is evaluated again in the
+next cycle, so a pick that becomes the head, sees a block released or earns
+an allowance is served without delay. While a pick waits, every pick whose
+first uncovered departure is later waits behind it, so no request for a
+later departure leaves while it waits. A pick whose queue has a request in
+the fetch register sets no hold. The hold ends when its queue is picked and
+no longer waits, or when its departure is covered. When the request leaves,
+the first min(n, d) uncovered entries of q counted from the head are
+covered, deficit[q] falls by min(n, d), surplus[q] rises and avail[q] falls
+by n - min(n, d), and ``fetch_seq`` is seq[q], which then advances by n.
 
 A request never asks for more cells than the departures and the ``more``
 field have shown to exist, so the memory controller returns every requested
 cell. A listed block costs an APPEND and a POP whatever its size, so below
 three quarters of the share a listed pick fetches every cell that ``more``
-shows, up to a block. Short listed
-blocks from every cluster would need more operations than the pointer
-pipeline executes (section 15.2), so while another cluster lists, a short
-listed pick waits at the window's tail, where a queue scheduled at full rate
-fills its block in three entry times, and away from the head it leaves only
-with an allowance, which limits each cluster to one such block per eight
-departures on average. Allowances follow each cluster's own departures, so
-the clusters do not earn them in the same cycle. A cluster alone never waits, because its own lists cost the
-pipeline at most two operations in 8 cycles. Above
-half the share an unheld queue outside a run takes one cell, because its
-uncovered departures may lie far apart in the window, and a block held until
-the last of them is read keeps the share from nearer departures. Exact
-fetches keep a cluster near its share from filling blocks with spare cells.
+shows, up to a block. Short listed blocks from every cluster would need more
+operations than the pointer pipeline executes (section 15.2), so while
+another cluster lists, a short listed pick waits at the window's tail, where
+a queue scheduled at full rate fills its block in three entry times, and
+away from the head it leaves only with an allowance, which limits each
+cluster to one such block per eight departures on average. Allowances follow
+each cluster's own departures, so the clusters do not earn them in the same
+cycle. A cluster alone never waits, because its own lists cost the pipeline
+at most two operations in 8 cycles.
+
+Above half the share a pick outside a run covers one departure, or at most
+two when it is listed. A queue whose entries alternate with other queues'
+has its departures apart in the window, and a block that covers several of
+them is held until the last is read, which keeps the share from nearer
+departures and sends their requests in bursts as blocks are freed. With one
+departure per block the requests follow the reads one for one. A queue in a
+run takes every cell that ``more`` shows, up to a block, because its next
+entries are likely its own. Its next block is read right after its current
+block, and the POP of a listed block behind a next block of one cell,
+issued when the current block finishes, would have one read slot's time
+(section 8). So while another cluster lists, a run's pick whose grant would
+be the queue's next block waits at the tail while it is short, until its
+block is whole or its departure is 27 entries from the head.
 
 6.3 Shares and head reserve
 ---------------------------
@@ -504,10 +517,17 @@ its read stage. The cluster registers it at its input and applies it after
 the same cycle's update of the queue. The block becomes the current block
 when the queue has none after that update, and the next block otherwise. The
 answer is needed only when the queue's current block is finished, at least 8
-cycles after the POP is issued. An answer that arrives after the current
-block has finished becomes the current block and is on the read path, two
-cycles later than an answer without the input register. This happens only
-when the answer is late behind a next block of one cell. A release returns the block to its bank's
+cycles after the POP is issued. Behind a next block of one cell those 8
+cycles, less the registers on the way, are all the pipeline has, and a few
+operations of other clusters queued ahead can take them. The fetch policy
+keeps a run's next block whole while another cluster lists (section 6.2), so
+a one-cell next block with a listed block right behind it remains only where
+the queue's ``more`` field showed no further cell when the next block was
+requested, and for a cluster alone, whose POP meets no other cluster's
+operations. An answer that arrives after the current block has finished
+becomes the current block and is on the read path, two cycles later than an
+answer without the input register. This happens only when the answer is
+late behind a next block of one cell. A release returns the block to its bank's
 free list and decrements the allocator's held count, at most one a cycle.
 
 The operations of one cluster are issued and executed in order, and the
@@ -1097,25 +1117,33 @@ bypass each such grant would cost an APPEND and a FREE, 1.5 operations at
 per cycle, and single-cell blocks of every queue cost one FREE per cycle,
 which never stalls.
 
-Run R28 counted the operations in 4,000 cycles with every cluster busy and
-the controller at 20 to 40 cycles. The following table gives the counts.
+Run R31 counted the operations in 4,000 cycles with every cluster busy and
+the controller at 20 to 40 cycles, ``more`` = 0 unless the row says
+otherwise. The following table gives the counts.
 
 =================================== ====== ====== ====== ======
 Queues per cluster in turn          APPEND POP    FREE   Stalls
 =================================== ====== ====== ====== ======
-one, ``more`` = 3, 200 cycles       919    919    0      382
+one, ``more`` = 3, 200 cycles       912    916    0      345
 two                                 1,140  1,142  0      744
 three                               1,069  1,065  0      425
-four                                819    820    320    245
-five                                799    802    552    232
-six                                 616    616    979    107
+four                                911    911    455    277
+five                                886    882    687    249
+six                                 1,130  1,127  1,125  389
+seven                               1,129  1,126  1,303  386
+eight                               476    476    2,587  25
+fourteen                            0      0      3,643  0
 sixteen                             0      0      3,660  0
 =================================== ====== ====== ====== ======
 
-The operation queue was never full, and the pipeline was busy in at most
-76% of the cycles (two queues). Release 1.6, which waited at the tail only,
-took 1,327 APPENDs and 1,325 POPs with two queues, and its operation queue
-was full in 1,348 cycles.
+Above half the share a pick outside a run takes one cell, or two when it is
+listed (section 6.2), so with six and seven queues in turn a block holds
+about 1.4 cells, and the operations with their stall cycles took 94% and 99%
+of the cycles. The operation queue was full in 30 cycles with seven queues
+and never otherwise. With eight or more queues each queue's departures in
+reach of the share fit its two places, and the lists fall away. Release 1.6,
+which waited at the tail only, took 1,327 APPENDs and 1,325 POPs with two
+queues, and its operation queue was full in 1,348 cycles.
 
 15.3 Fetch latency
 ------------------
@@ -1139,18 +1167,19 @@ Cycle   Stage
 The three spare cycles are for wire stages that the floorplan proves
 necessary. Contention can add cycles. Contention is another cluster's grant,
 an earlier request of the same cluster, a share at its limit (the first two
-rules of section 6.2), a listed pick that waits while another cluster holds
-listed blocks, or a reissue walk. A cluster alone never waits for a listed
-block.
+rules of section 6.2), a listed pick or a run's next block that waits while
+another cluster holds listed blocks, or a reissue walk. A cluster alone
+never waits for either.
 
 A queue whose entries carry ``more`` = 0 shows one cell per entry. Scheduled
 alone at full rate, it can have every request leave within 12 cycles only
 with a block per departure, 32 blocks for the window against a share of 16,
-so the share then paces its requests. In run R28 a cluster alone took at most
-10 cycles with ``more`` = 3 (one, two or four queues in turn), and with
-``more`` = 0 it took up to 44 cycles with one queue and 52 with two, each
-request later than 12 cycles with the share at its limit in between
-(``make read-turns``).
+so the share then paces its requests. In run R31 a cluster alone took at most
+10 cycles with ``more`` = 3 (one or four queues in turn), and with ``more`` =
+0 it took up to 44 cycles with one queue and 76 with two, each request later
+than 12 cycles with the share at its limit in between (``make read-turns``).
+Two queues in turn take one cell per departure above half the share, so the
+share reaches its limit sooner than with one.
 
 15.4 Return credit loop
 -----------------------
@@ -1228,12 +1257,13 @@ how its departures share blocks.
   Of the default 16 blocks, the head reserve and the blocks of departures
   already read but not yet released leave about 15 for the departures
   ahead, which cover about 120 cycles at full rate. Less the fetch, the
-  arrival and the read slot, the window hides about 90 cycles. Sixteen
-  queues in turn have two departures each in the window, 16 entries apart,
-  and fall in this case because an unheld queue outside a run takes one
-  cell.
+  arrival and the read slot, the window hides about 90 cycles. Five or more
+  queues in turn have departures 5 or more entries apart and fall in this
+  case, because above half the share a pick outside a run takes one cell, or
+  two when listed. With five to seven queues some of these blocks are listed
+  and cost POPs as well (section 15.2).
 
-Run R28 measured the figure of section 15.1 with every cluster busy, every
+Run R31 measured the figure of section 15.1 with every cluster busy, every
 port ready, packets of 1 to 8 cells and the controller returning each cell
 after a fixed latency, in steps of 10 cycles. The latency is the earliest
 return, and the controller's port sends one cell a cycle, so a cell that
@@ -1258,44 +1288,40 @@ single cells of 32 queues       0            90           936
 =============================== ============ ============ ==============
 
 With four queues and ``more`` = 3 the figure was 1,000 again at 160 cycles
-and 996 to 999 from 150 to 200. Between four and sixteen queues the window
-hides less. The following table gives the figure with ``more`` = 0 at a
-controller latency of 20 to 40 cycles (drawn per cell) and at 60 and 90
-cycles, on both tops.
+and 996 to 999 from 150 to 200. The figures are rounded: at 200 cycles with
+one queue and ``more`` = 0, and at 190 cycles with three queues and ``more``
+= 3, one open slot in about 3,400 was missed.
+The following table gives the figure with ``more`` = 0 at a controller
+latency of 20 to 40 cycles (drawn per cell) and at 60 and 90 cycles, on both
+tops, with one decimal where an open slot was missed.
 
 ============= ================= ================= =================
 Queues        20 to 40 cycles   60 cycles         90 cycles
 in turn       base, derivative  base, derivative  base, derivative
 ============= ================= ================= =================
 1 to 4        1000, 1000        1000, 1000        1000, 1000
-5             1000, 1000        997, 1000         974, 1000
-6             1000, 1000        998, 1000         963, 981
-7             996, 995          988, 999          989, 991
-8             1000, 1000        982, 996          980, 996
-9             1000, 1000        996, 998          949, 990
-10            999, 1000         999, 1000         978, 989
-11            994, 1000         997, 992          970, 985
-12            1000, 1000        996, 998          944, 974
-13            996, 1000         994, 998          942, 964
-14            990, 1000         989, 999          921, 936
-15 to 32      1000, 1000        1000, 1000        1000, 1000
+5             1000, 1000        1000, 1000        994.7, 999.7
+6             1000, 1000        1000, 1000        994.4, 999.7
+7             1000, 1000        1000, 1000        985.3, 997.6
+8             1000, 1000        1000, 1000        1000, 1000
+9             1000, 1000        1000, 1000        995.4, 1000
+10 to 32      1000, 1000        1000, 1000        1000, 1000
 ============= ================= ================= =================
 
-With five to fourteen queues a cluster runs near its share, and its
-requests leave in bursts as blocks are released. The memory controller
-returns one cell a cycle, so cells queue at its port, and with 7 queues at
-20 to 40 cycles some cells were sent up to 109 cycles after their request.
-On the base top the return path's backlog of section 15.4 adds to it, which
-the derivative removes. Longer latency lowers throughput, not correctness.
-The scheduler's 32 credits match the window, so no correct scheduler
-overflows it.
+Five to fourteen queues in turn also read every open slot at 20 to 40
+cycles with QUEUES = 16 and with seeds 1 and 2, and five to seven and
+fourteen queues with a controller that sends its cells in request order
+(``make read-turns`` holds a selection of these runs). At 90 cycles the base
+top's return path adds its backlog (section 15.4), which the derivative
+removes. Longer latency lowers throughput, not correctness. The scheduler's
+32 credits match the window, so no correct scheduler overflows it.
 
 The pool holds 512 cells, 128 blocks. The default share of 16 blocks gives a
 cluster 64 cells, two per window entry, and the four shares of a bank add up
 to the bank's 64 blocks. A cluster fetches whole blocks until it holds 8
-blocks (half its share), and up to three quarters of it for queues that
-list, which covers its whole window when its departures come from few
-queues. Pool storage is 512 x 512 bits, exactly sixteen
+blocks (half its share), up to three quarters of it for queues that list,
+and at any count for a queue in a run, which covers its whole window when
+its departures come from few queues. Pool storage is 512 x 512 bits, exactly sixteen
 256 x 64 macros.
 
 The return FIFO holds 64 entries of 576 bits in nine 64 x 64 macros, two
@@ -1333,7 +1359,11 @@ place of a listed queue holds a cell of such a departure. The near band bounds
 the latency that the wait costs. A wait widened to picks that are not listed,
 with no near band, stalls the window head. At two cells per block the
 single-cell and exact counts coincide, so the model reaches the single-cell
-rule but does not check the count that it gives.
+rule but does not check the count that it gives, and the limit of two cells
+for listed picks does not act. The model has no runs of entries and takes
+every pick as outside a run, so a run's whole block and the wait of a run's
+next block are not in it. The read slot runs check them (``make
+read-turns``, ``make read-slots``).
 
 The pointer-pipeline model follows the pipeline of section 8 cycle by cycle,
 with two clusters on one bank, two queues each and six blocks, and checks
