@@ -871,3 +871,71 @@ further schedules through the read slot bench.
        10 cycles at most with ``more`` = 3. With ``more`` = 0 a queue alone
        needs a block per departure, and the share paces it (section 15.3).
        ``read-turns-broken`` fails ``alone1`` with contention always seen.
+
+11 Faults found at the ports of release 1.7
+===========================================
+
+Directed runs at the top's ports of release 1.7 found two further causes of
+lost read slots in the fetch policy and one statement of the specification
+that the design does not follow. The mend changes the count rules of
+specification section 6.2 and adds one wait; the partition's ports are
+unchanged. It was reviewed against the requirements and the specification
+apart from its design, by working the failing cases and further schedules
+through the read slot bench (run R31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - All eight clusters busy, each serving five to fourteen queues
+       strictly in turn with ``more`` = 0, controller at 20 to 40 cycles.
+       Each queue holds the block of its next departure, so its picks took
+       the exact deficit and a block covered departures 7 to 14 entries
+       apart, held until the last was read. Near their shares the clusters'
+       requests left in bursts, cells queued at the controller's port and
+       came late: 970 to 999 on the base top, 995 to 998 on the derivative,
+       970 to 999 at 16 queues (run R31, seeds 1 and 2).
+     - serious
+     - Above half the share a pick outside a run takes one cell unless it is
+       listed, and a listed one at most two cells, so requests follow the
+       reads one for one.
+     - ``make read-turns`` (CI): seven to fourteen queues, both tops, 16
+       queues and the controller in request order read every open slot.
+       ``read-turns-broken`` fails ``turn14`` with the rule for queues that
+       hold no block only (990) and ``turn7`` without the two-cell limit.
+   * - H2
+     - The random workload of section 15.1 in runs of one queue of up to 21
+       entries, ``more`` showing 1 to 3 cells written ahead, controller at
+       20 to 80 cycles, 16,000 cycles; and three queues in turn at 100
+       cycles. At the start of a run a next block of one cell was followed
+       at once by a listed block, whose POP, issued when the current block
+       finished, had about 8 cycles to be answered and lost one read slot
+       when other clusters' operations were queued ahead: 1 to 4 open slots
+       of about 14,000 missed, and 1 of 3,374 with three queues.
+     - serious
+     - A queue in a run takes every cell that ``more`` shows, up to a block,
+       and while another cluster lists, a run's pick whose grant would be
+       the next block waits at the window's tail while it is short of a
+       block.
+     - ``make read-turns`` (CI): five runs of the random workload on both
+       tops and at 16 queues, and ``make read-slots``: three queues at 100
+       cycles, every open slot read. ``read-turns-broken`` fails the random
+       run with a run's exact deficit and three queues without the wait.
+   * - H3
+     - Specification section 6.2 counted a pick as listed only when its
+       grant would go into the top's list. The design counts it as listed
+       also while its queue has a request not yet taken by the reader, so
+       that request takes a place and the pick's grant the next.
+     - document
+     - Section 6.2 states the design's rule, and so does the comment above
+       the fetch stage's ``listed``. No data or slot is lost: the pick
+       fetches a block of spare cells, or waits a few cycles while another
+       cluster lists.
+     - None needed; the read slot runs' monitor counts a pick as listed the
+       same way.
