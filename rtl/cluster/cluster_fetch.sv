@@ -210,20 +210,16 @@ module cluster_fetch
   // below three quarters of the share it takes every cell that avail shows
   assign listed_whole = listed & held_three;
 
-  // A queue in a run, whose latest entry came right after another of its
-  // own, takes every cell that avail shows, up to a block, since the next
-  // entries are likely its own. Outside a run, above half the share, a pick
-  // that is not listed takes one cell and a listed one at most two: its
-  // departures may lie far apart, and a block held for a far one keeps the
-  // share from nearer ones.
+  // Above half the share a pick outside a run, whose queue's latest entry
+  // did not come right after another of its own, takes one cell unless it
+  // is listed, and a listed one at most two: its departures may lie far
+  // apart, and a block held for a far one keeps the share from nearer ones
   assign run_use      = late ? entry_run : pick_run;
   assign single_early = ~listed & ~pick_run;
   assign single_late  = ~listed & ~entry_run;
 
-  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed_whole | pick_run, held_last,
-                                   single_early, listed);
-  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed_whole | entry_run, held_last,
-                                   single_late, listed);
+  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed_whole, held_last, single_early, listed);
+  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed_whole, held_last, single_late, listed);
   assign take         = late ? size_late[5:3] : size_early[5:3];
   assign count        = late ? size_late[2:0] : size_early[2:0];
 
@@ -264,11 +260,12 @@ module cluster_fetch
   assign whole_count   = (held_low | (deficit_use == 3'd4) | listed_whole) & whole_use;
   assign listed_wait   = contended_q & listed & far & ~whole_count;
 
-  // The same holds for a pick in a run whose grant would be its queue's
-  // next block. Its departures are read right after the current block's, so
-  // a short next block leaves the POP of a listed block behind it, issued
-  // when the current block finishes, one read slot less to be answered.
-  assign run_wait      = contended_q & run_use & ~listed & ~unheld & far_tail & ~whole_use;
+  // A pick in a run whose grant would be its queue's next block waits at the
+  // tail too while it covers one departure, so that the next block covers
+  // two when its queue goes on. Its departures are read right after the
+  // current block's, and the POP of a listed block behind a one-cell next
+  // block, issued when the current block finishes, has one read slot's time.
+  assign run_wait      = contended_q & run_use & ~listed & ~unheld & far_tail & (deficit_use < 3'd2);
 
   // Allowances for short listed blocks away from the head
   assign allowance_earned = departed & (departures_q == 3'(ALLOWANCE_DEPARTURES - 1));

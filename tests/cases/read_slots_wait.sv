@@ -156,8 +156,8 @@ module read_slots_wait (
       request_listed = last_listed;
 
       // A pick in a run whose grant would be its queue's next block waits at
-      // the tail while short of a block and another cluster lists
-      if (accepted && last_run_far && fetch_count < 3'd4) begin
+      // the tail while it covers one departure and another cluster lists
+      if (accepted && last_run_far) begin
         if (run_requests_here == 0) begin
           fail($sformatf("%m: next block request in a run of queue %0d for %0d cells left %0d entries from the window head",
                          last_queue, fetch_count, last_gap));
@@ -245,7 +245,7 @@ module read_slots_wait (
       foreach (untaken_queue[index]) begin
         unheld = unheld && untaken_queue[index] != int'(pick_queue);
       end
-      run_far = contended && run && !listed && !unheld && gap >= TAIL_SLOTS && deficit + avail < 4;
+      run_far = contended && run && !listed && !unheld && gap >= TAIL_SLOTS && deficit < 2;
       waits  = pick_valid === 1'b1 && !stale && deficit != 0 && ((listed && far && !whole) || run_far);
 
       head_match = head_valid === 1'b1 && head_covered === 1'b0 && head_queue == pick_queue;
