@@ -218,8 +218,10 @@ module cluster_fetch
   assign single_early = ~listed & ~pick_run;
   assign single_late  = ~listed & ~entry_run;
 
-  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed_whole, held_last, single_early, listed);
-  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed_whole, held_last, single_late, listed);
+  assign size_early   = fetch_size(pick_deficit, pick_avail, held_low | listed_whole, held_last, single_early,
+                                   listed & ~pick_run);
+  assign size_late    = fetch_size(deficit_late, entry_more, held_low | listed_whole, held_last, single_late,
+                                   listed & ~entry_run);
   assign take         = late ? size_late[5:3] : size_early[5:3];
   assign count        = late ? size_late[2:0] : size_early[2:0];
 
