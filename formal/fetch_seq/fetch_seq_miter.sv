@@ -60,7 +60,6 @@ module fetch_seq_miter
   logic [OUT_BITS-1:0] revised_view;
   logic                cover_field_match;
   logic                single_rule;
-  logic                run_rule;
 
   fetch_seq_clock u_clock (
     .clk (clk)
@@ -265,22 +264,15 @@ module fetch_seq_miter
   // decides below the last block, at or above half the share and short of
   // four departures, and the counts differ unless the deficit is one, so
   // only such picks are left out, in every step for the same reason as
-  // above. A queue in a run takes every cell that avail shows, up to four,
-  // where the release takes the exact deficit, so the same steps are left
-  // out where the two differ: avail not zero, or a deficit above four, which
-  // the free input allows. A run's pick that waits at the tail, which the
-  // release sends, is left out too. Contention acts only through these
-  // waits and listed picks and stays free, and so do the run flags and the
-  // departures that earn allowances.
+  // above. A run's pick that waits at the tail, which the release sends, is
+  // left out too. Contention acts only through that wait and listed picks
+  // and stays free, and so do the run flags and the departures that earn
+  // allowances.
   assign single_rule = (u_revised.late ? u_revised.single_late : u_revised.single_early)
                      & ~u_revised.held_last & ~u_revised.held_low & (u_revised.deficit_use != 3'd4);
-  assign run_rule    = u_revised.run_use & ~u_revised.held_last & ~u_revised.held_low
-                     & (u_revised.deficit_use != 3'd4)
-                     & ((u_revised.avail_use != 2'd0) | (u_revised.deficit_use > 3'd4));
 
   always_comb begin
     assume (!(single_rule && u_revised.deficit_use != 3'd1));
-    assume (!run_rule);
     assume (!u_revised.run_wait);
   end
 

@@ -220,10 +220,10 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 # deficit, whose blocks span departures 16 entries apart with sixteen
 # queues; one cell only for a queue that holds no block (release 1.7's
 # rule), and listed picks outside a run not limited to two cells, which lose
-# slots with fourteen and seven queues in turn; a run's exact deficit in
-# place of its whole block, and no wait for a run's short next block, which
-# lose slots behind a one-cell next block in the random runs and with three
-# queues; a listed pick outside a run taking one cell when picked before its
+# slots with fourteen and seven queues in turn; a run's wait ended by
+# deficit plus avail, as the listed wait, and no wait for a run's next
+# block, each of which lets a one-cell next block leave ahead of a listed
+# block and loses slots in the random runs or with three queues; a listed pick outside a run taking one cell when picked before its
 # entry's cycle, a mutant that the sign-off's mutant check drew on the
 # partition and that the locked bench passes, which overloads the pointer
 # pipeline with six queues in turn; and, as two control mutants that the
@@ -236,7 +236,7 @@ TURNS_NO_LIMIT  := s/^  assign far           = .*;$$/  assign far           = fa
 TURNS_EXACT     := s/^      cells = single ? 3.d1 : .*;$$/      cells = deficit;/
 TURNS_UNHELD    := s/^  assign single_early = ~listed \& ~pick_run;/  assign single_early = unheld \& ~pick_run;/;s/^  assign single_late  = ~listed \& ~entry_run;/  assign single_late  = unheld \& ~entry_run;/
 TURNS_NO_PAIR   := s/^      cells = single ? 3.d1 : .*;$$/      cells = single ? 3'"'"'d1 : deficit;/
-TURNS_RUN_EXACT := s/ | pick_run, held_last,/, held_last,/;s/ | entry_run, held_last,/, held_last,/
+TURNS_RUN_AVAIL := s/ \& far_tail \& (deficit_use < 3.d2);/ \& far_tail \& ~whole_use;/
 TURNS_NO_RUN_WAIT := s/^  assign run_wait      = .*;$$/  assign run_wait      = 0;/
 TURNS_LISTED_ONE := s/^  assign single_early = ~listed \& ~pick_run;/  assign single_early = ~pick_run;/
 TURNS_NO_USE    := s/^      if (allowance_used \&\& !allowance_earned) begin/      if (allowance_used \&\& 0) begin/
@@ -248,10 +248,10 @@ read-turns-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	$(call slots_broken_edit,turns/no_wait,$(SLOTS_FETCH),$(TURNS_NO_WAIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/no_limit,$(SLOTS_FETCH),$(TURNS_NO_LIMIT),+traffic=turn +turn=2 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/exact,$(SLOTS_FETCH),$(TURNS_EXACT),+traffic=turn +turn=16 +latency=20 +latency_max=40,read slot figure .* is below)
-	$(call slots_broken_edit,turns/unheld,$(SLOTS_FETCH),$(TURNS_UNHELD),+traffic=turn +turn=14 +latency=20 +latency_max=40,of [0-9]* open read slots)
-	$(call slots_broken_edit,turns/no_pair,$(SLOTS_FETCH),$(TURNS_NO_PAIR),+traffic=turn +turn=7 +latency=20 +latency_max=40,of [0-9]* open read slots)
-	$(call slots_broken_edit,turns/run_exact,$(SLOTS_FETCH),$(TURNS_RUN_EXACT),+traffic=random +latency=20 +latency_max=80 +cycles=16000 +seed=2,of [0-9]* open read slots)
-	$(call slots_broken_edit,turns/no_run_wait,$(SLOTS_FETCH),$(TURNS_NO_RUN_WAIT),+traffic=trio +latency=100 +queue_offset=0,of [0-9]* open read slots)
+	$(call slots_broken_edit,turns/unheld,$(SLOTS_FETCH),$(TURNS_UNHELD),+traffic=turn +turn=14 +latency=20 +latency_max=40,without a read: [1-9][0-9]* of)
+	$(call slots_broken_edit,turns/no_pair,$(SLOTS_FETCH),$(TURNS_NO_PAIR),+traffic=turn +turn=7 +latency=20 +latency_max=40,without a read: [1-9][0-9]* of)
+	$(call slots_broken_edit,turns/run_avail,$(SLOTS_FETCH),$(TURNS_RUN_AVAIL),+traffic=random +latency=20 +latency_max=80 +cycles=16000 +seed=4,without a read: [1-9][0-9]* of)
+	$(call slots_broken_edit,turns/no_run_wait,$(SLOTS_FETCH),$(TURNS_NO_RUN_WAIT),+traffic=trio +latency=100 +queue_offset=0,without a read: [1-9][0-9]* of)
 	$(call slots_broken_edit,turns/listed_one,$(SLOTS_FETCH),$(TURNS_LISTED_ONE),+traffic=turn +turn=6 +latency=20 +latency_max=40,read slot figure .* is below)
 	$(call slots_broken_edit,turns/no_use,$(SLOTS_FETCH),$(TURNS_NO_USE),+traffic=turn +turn=2 +latency=20 +latency_max=40,allowances. not)
 	$(call slots_broken_edit,turns/no_middle,$(SLOTS_FETCH),$(TURNS_NO_MIDDLE),+traffic=turn +turn=2 +latency=20 +latency_max=40,allowances. not)
