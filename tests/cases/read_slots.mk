@@ -150,10 +150,12 @@ read-turns: $(TURNS_CASES) $(foreach level,$(SLOTS_LEVELS),$(SLOTS_BUILD)/$(leve
 # before it, a mutant that the sign-off's mutant check drew in cluster 7 of
 # both tops, must fail cluster 7's check of a pick refused with no limit of
 # its own. The edit acts in every cluster.
-# Queue 22's count of pending POP answers written into queue 18's, a mutant
-# that the sign-off's mutant check drew on the partition and that the locked
-# bench passes, must fail the figure with three queues in turn, which list
-# blocks of queue 22.
+# Two more mutants that the sign-off's mutant check drew on the partition
+# and that the locked bench passes must fail: the wait of a run's next block
+# taken by listed picks too, which refuses a listed pick of one busy queue
+# with no limit of its own, and queue 22's count of pending POP answers
+# written into queue 18's, which loses slots with three queues in turn, which
+# list blocks of queue 22.
 SLOTS_BROKEN := $(SLOTS_BUILD)/broken
 SLOTS_READER := rtl/cluster/cluster_reader.sv
 SLOTS_WINDOW := rtl/cluster/cluster_window.sv
@@ -164,6 +166,7 @@ SLOTS_NEVER_FAR   := s/^  assign far           = .*;$$/  assign far           = 
 SLOTS_HOLD_SLOT   := s/^    end else if (hold_load) begin$$/    end else begin/;s/hold_valid_q <= hold_refusal;/hold_valid_q <= hold_load ? hold_refusal : hold_valid_q;/;s/hold_queue_q <= pick_queue;/hold_queue_q <= hold_load ? pick_queue : hold_queue_q;/
 SLOTS_HOLD_MATCH  := s/^  assign hold_match    = ~hold_live | /  assign hold_match    = /
 SLOTS_PLACES      := s/^\(      places_taken\[queue\] = .*\);$$/\1 \& ((queue == 5) ? 5 : 7);/
+SLOTS_RUN_LISTED  := s/^  assign run_wait      = contended_q \& run_use \& ~listed \& /  assign run_wait      = contended_q \& run_use \& /
 SLOTS_POP_PENDING := s/^        pop_pending_q\[queue\] <= pop_pending_q\[queue\]$$/        pop_pending_q[(queue == 22) ? 18 : queue] <= pop_pending_q[queue]/
 
 # $(call slots_offset_bit,SLOT)
@@ -207,6 +210,7 @@ read-slots-broken: $(SLOTS_BUILD)/pbuf_top/read_slots.f
 	$(call slots_broken_edit,hold_match,$(SLOTS_FETCH),$(SLOTS_HOLD_MATCH),+traffic=trio +latency=100 +queue_offset=1 +entry_rate=75,u_cluster7.u_wait: pick .* refused with no limit)
 	$(call slots_broken_edit,never_whole,$(SLOTS_FETCH),$(SLOTS_NEVER_WHOLE),+traffic=deep +latency=200 +queue_offset=3,refused with no limit)
 	$(call slots_broken_edit,queue_places,$(SLOTS_READER),$(SLOTS_PLACES),+traffic=written +latency=100 +queue_offset=1,appended to the top)
+	$(call slots_broken_edit,run_listed,$(SLOTS_FETCH),$(SLOTS_RUN_LISTED),+traffic=deep +latency=200 +queue_offset=3,refused with no limit)
 	$(call slots_broken_edit,pop_pending_22,$(SLOTS_READER),$(SLOTS_POP_PENDING),+traffic=trio +latency=100 +queue_offset=0,without a read: [1-9][0-9]* of)
 	$(call slots_broken_edit,never_far,$(SLOTS_FETCH),$(SLOTS_NEVER_FAR),+traffic=deep +latency=200 +queue_offset=3,listed request of queue .* left)
 	$(call slots_broken_edit,offset_bit_8,$(SLOTS_WINDOW),$(call slots_offset_bit,8),+traffic=pair +latency=200 +queue_offset=1 +share=4,no progress for)
