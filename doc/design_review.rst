@@ -919,14 +919,16 @@ through the read slot bench (run R31).
        when other clusters' operations were queued ahead: 1 to 4 open slots
        of about 14,000 missed, and 1 of 3,374 with three queues.
      - serious
-     - A queue in a run takes every cell that ``more`` shows, up to a block,
-       and while another cluster lists, a run's pick whose grant would be
-       the next block waits at the window's tail while it is short of a
-       block.
+     - While another cluster lists, a run's pick whose grant would be the
+       next block waits at the window's tail while it covers one departure,
+       so the next block covers two when the run goes on. A run keeps the
+       exact deficit: whole blocks in a run held cells that ``more`` showed
+       far beyond the run and read the locked workload at 555.
      - ``make read-turns`` (CI): five runs of the random workload on both
        tops and at 16 queues, and ``make read-slots``: three queues at 100
        cycles, every open slot read. ``read-turns-broken`` fails the random
-       run with a run's exact deficit and three queues without the wait.
+       run with the wait ended by deficit plus avail, and three queues
+       without the wait.
    * - H3
      - Specification section 6.2 counted a pick as listed only when its
        grant would go into the top's list. The design counts it as listed

@@ -352,12 +352,13 @@ distance 28 or more
 listed, short, contended,        wait, no fetch
 distance 16 to 27, no allowance
 in a run, neither listed nor     wait, no fetch
-unheld, short, contended,
+unheld, d = 1, contended,
 distance 28 or more
-2h < s, d >= 4, in a run, or     n = min(4, d + avail[q]) (whole block)
-listed with 4h < 3s
-not listed                       n = 1
-otherwise (listed)               n = min(2, d)
+2h < s, d >= 4, or listed        n = min(4, d + avail[q]) (whole block)
+with 4h < 3s
+not listed, not in a run         n = 1
+listed, not in a run             n = min(2, d)
+otherwise                        n = min(4, d) (exact)
 ================================ ===========================================
 
 A cluster keeps up to two allowances and earns one every eight departures
@@ -394,13 +395,14 @@ has its departures apart in the window, and a block that covers several of
 them is held until the last is read, which keeps the share from nearer
 departures and sends their requests in bursts as blocks are freed. With one
 departure per block the requests follow the reads one for one. A queue in a
-run takes every cell that ``more`` shows, up to a block, because its next
-entries are likely its own. Its next block is read right after its current
-block, and the POP of a listed block behind a next block of one cell,
-issued when the current block finishes, would have one read slot's time
-(section 8). So while another cluster lists, a run's pick whose grant would
-be the queue's next block waits at the tail while it is short, until its
-block is whole or its departure is 27 entries from the head.
+run takes its exact deficit, since ``more`` may show cells far beyond the
+run, which a block would hold. A run's next block is read right after its
+current block, and the POP of a listed block behind a next block of one
+cell, issued when the current block finishes, would have one read slot's
+time (section 8). So while another cluster lists, a run's pick whose grant
+would be the queue's next block waits at the tail while it covers one
+departure, until it covers two or its departure is 27 entries from the
+head.
 
 6.3 Shares and head reserve
 ---------------------------
@@ -519,12 +521,13 @@ when the queue has none after that update, and the next block otherwise. The
 answer is needed only when the queue's current block is finished, at least 8
 cycles after the POP is issued. Behind a next block of one cell those 8
 cycles, less the registers on the way, are all the pipeline has, and a few
-operations of other clusters queued ahead can take them. The fetch policy
-keeps a run's next block whole while another cluster lists (section 6.2), so
-a one-cell next block with a listed block right behind it remains only where
-the queue's ``more`` field showed no further cell when the next block was
-requested, and for a cluster alone, whose POP meets no other cluster's
-operations. An answer that arrives after the current block has finished
+operations of other clusters queued ahead can take them. While another
+cluster lists, the fetch policy has a run's next block cover two departures
+when the run goes on (section 6.2), so a one-cell next block with a listed
+block right behind it remains only where the run's next entry reached the
+window after the next block was requested, as when the scheduler sends
+below full rate, and for a cluster alone, whose POP meets no other
+cluster's operations. An answer that arrives after the current block has finished
 becomes the current block and is on the read path, two cycles later than an
 answer without the input register. This happens only when the answer is
 late behind a next block of one cell. A release returns the block to its bank's
@@ -1319,9 +1322,9 @@ removes. Longer latency lowers throughput, not correctness. The scheduler's
 The pool holds 512 cells, 128 blocks. The default share of 16 blocks gives a
 cluster 64 cells, two per window entry, and the four shares of a bank add up
 to the bank's 64 blocks. A cluster fetches whole blocks until it holds 8
-blocks (half its share), up to three quarters of it for queues that list,
-and at any count for a queue in a run, which covers its whole window when
-its departures come from few queues. Pool storage is 512 x 512 bits, exactly sixteen
+blocks (half its share), and up to three quarters of it for queues that
+list, which covers its whole window when its departures come from few
+queues. Pool storage is 512 x 512 bits, exactly sixteen
 256 x 64 macros.
 
 The return FIFO holds 64 entries of 576 bits in nine 64 x 64 macros, two
@@ -1361,8 +1364,8 @@ with no near band, stalls the window head. At two cells per block the
 single-cell and exact counts coincide, so the model reaches the single-cell
 rule but does not check the count that it gives, and the limit of two cells
 for listed picks does not act. The model has no runs of entries and takes
-every pick as outside a run, so a run's whole block and the wait of a run's
-next block are not in it. The read slot runs check them (``make
+every pick as outside a run, so the wait of a run's next block is not in
+it. The read slot runs check them (``make
 read-turns``, ``make read-slots``).
 
 The pointer-pipeline model follows the pipeline of section 8 cycle by cycle,
