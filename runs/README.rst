@@ -83,6 +83,13 @@ R30   pbuf_cluster 3d62ecf  signoff      +67.9         0             +8.8       
                                                                                                 58.6% at floorplan
 R30   pbuf_top     3d62ecf  7_final      +51.1 flow    -             +5.1 flow  0     0        pins held, not signed
 R30   pbuf_top_2p  3d62ecf  7_final      +50.2 flow    -             +12.2 flow 0     0        pins held, not signed
+R31   pbuf_cluster 05cfebf  signoff      +65.1         0             +9.3       0     0        whole blocks in runs,
+                                                                                                workload 555, stopped
+R31   pbuf_cluster 2637d8d  signoff      +69.0         0             +8.3       0     0        3,325 um2, 15,957;
+                                                                                                mutants 24 of 30 open
+R31   pbuf_top     2637d8d  signoff      +44.8         0             +11.8      0     0        7,417 um2, 30,179
+R31   pbuf_top_2p  2637d8d  signoff      +48.1         0             +8.1       0     0        8,148 um2, 34,544;
+                                                                                                corereset2 open
 ===== ============ ======== ============ ============= ============= ========== ===== ======== ====================
 
 The Hold column gives the sign-off's worst hold over all corners and modes.
@@ -102,6 +109,9 @@ B05   57f33ee  figure counted per unblocked read slot         910
 B06   758756d  next block held per queue in the reader        1000
 B07   c3ec695  listed picks wait for whole blocks (R26)        1000
 B08   204a99b  waits only under contention, allowances (R28)  1000
+B09   05cfebf  whole blocks in a run (R31, replaced)          555
+B10   2637d8d  one cell outside runs, a run's next block      1000
+               waits for two departures (R31)
 ===== ======== ============================================== ======================
 
 B05 changed the figure's definition, not the design: from B05 on the figure

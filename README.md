@@ -16,7 +16,7 @@ derivative" below).
 The picture shows the top's placement without wiring: the eight partitions,
 the 27 SRAMs and the standard cells, each in its own colour and labelled. It
 is written by `make LEVEL=pbuf_top picture` from the final layout of run
-R28. `doc/layout_cluster.png` is the partition's.
+R31. `doc/layout_cluster.png` is the partition's.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -37,7 +37,8 @@ ended without an answer, is proven equal to release 1.1's fetch unit with
 SymbiYosys, by a bounded check, k-induction and property-directed
 reachability (`make formal-fetch`, formal notes section 5). The partition
 filled 58.5% of its core at floorplan then; release 1.7's fetch policy
-brings it to 59.1%, a listed miss (below).
+brought it to 59.1%, above the project's check's 58% +- 1, and the fetch
+rules of run R31 to 58.9%, within it.
 
 Both levels carry a clock-path transition limit in both modes' constraints,
 80 ps in the partition and 100 ps at the top (specification section 12.1),
@@ -164,42 +165,103 @@ with the release bars on all three levels; the project's own checks pass
 but for the partition's utilization, a listed miss (section "Release 1.7"
 below).
 
-Since release 1.7 only the gated pool proof has changed outside the
-documents. The project's CI run of commit 579c886 stopped its bounded check
-and its pdr run at their 300 s limit; a rewrite of the logic around signal
-correspondence took them to about 125 to 145 s and 200 s beside the other
-CI work, and each task now has 900 s (formal notes section 8.4). The design,
-constraints and flow at the head of `main` are release 1.7's: run R30's
-attempt at the partition's utilization was taken back (below).
+After release 1.7 the fetch policy mends two further causes of lost read
+slots found at the tops' ports, and all three levels are laid out again
+(run R31, [runs/r31_queues_in_turn.rst](runs/r31_queues_in_turn.rst),
+design review section 11, specification sections 6.2, 8 and 15):
+
+- Above half the share a pick outside a run takes one cell, or at most two
+  when it is listed (release 1.7: one cell only for a queue without a
+  place). With five to fourteen queues strictly in turn on every cluster
+  each queue holds its next departure's block, and the exact deficit had
+  made blocks span departures 7 to 14 entries apart, held until the last was
+  read, so requests left in bursts and cells queued at the controller.
+  Every open slot is now read at 20 to 40 and at 60 cycles, on both tops,
+  at 16 queues and with the controller in request order (release 1.7: 970
+  to 999; `make read-turns`).
+- While another cluster lists, a run's pick whose grant would be the next
+  block waits at the window's tail while it covers one departure, so the
+  next block covers two when the run goes on. A listed block right behind
+  a one-cell next block had about 8 cycles for its POP answer and lost a
+  slot when the pointer unit was busy: runs of one queue over all queues
+  and three queues in turn now read every open slot (release 1.7: 1 to 4
+  missed of about 14,000, and 1 of 3,374). The locked workload reads 1,000
+  on both tops; a first form of this mend, whole blocks in a run, read it at
+  555 and was replaced (run R31 section 3).
+- The read slot runs fail on any open slot without a read, which the
+  figure's rounding had hidden.
+- The base top's flow keeps each port mux's scan net as built with the
+  balanced shift branch: repair had buffered one and moved a partition's
+  port_clk pin out of its window.
+
+The partition's floorplan utilization reads 58.9% on this layout, within
+the 58% +- 1 that release 1.7 missed at 59.1% (own check).
+
+Two locked checks are not met on this layout, each listed in `tb/pending`:
+
+- The partition's mutant check catches 24 of 30 mutants with the locked
+  bench, against a bar of 26 (release 1.7: 26): two survivors change only
+  fetch sizes and waits, which the locked bench does not judge, and one
+  that release 1.7's draw caught now passes its runs. The project's read
+  slot runs fail on all three (testbench notes section 8.3), but only the
+  locked bench counts at a release.
+- On the derivative the locked run `corereset2` fails its own stimulus
+  check in Verilator: it wants at least one cell of an old epoch dropped
+  after its first pair of core resets, and with the new fetch rules one old
+  cell was still out at the second release and came back while the return
+  FIFO's sides did not yet see each other alive, so it was lost uncounted,
+  as specification section 10.2 specifies (probe of that run; no data,
+  credit or order check failed). The project's simulator gives 3 drops
+  there, and the base passes in both. The derivative's coverage, mutant and
+  netlist runs need every locked run to pass, so they are not judged on
+  this layout.
+
+So no release was cut, and release 1.7 stays the latest. Run R31's
+sign-off (`make signoff SIGNOFF_ARGS=--record` on a working build of commit
+c68a7b3, whose design, constraints and flow are those of 2637d8d and of the
+head) gave:
+
+    SIGNOFF OPEN pbuf_cluster (not signed off): 26 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN pbuf_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN pbuf_top_2p (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    own-checks: 24 result lines pass, 0 N/A, 0 fail, 0 of them listed misses
+
+The derivative's line is of its second sign-off on the same build, after
+its open rows were added (the first read `SIGNOFF FAIL` for the same run
+`corereset2`). `make own-checks` first gave 23 passes and one failure: the
+pool power check could not read the derivative's power run, which that
+second sign-off was writing; run again afterwards, it passed. The base
+top's only open item is the partition's verdict. The gated pool
+proof's tasks have 900 s each since commit fa0ce44 (formal notes section
+8.4).
 
 Open items and weaknesses, each with its reason:
 
-- With five to fourteen queues in turn on every cluster the figure stays
-  below 1,000 in some mixes: at 20 to 40 cycles 990 to 999 on the base top
-  with 7, 10, 11, 13 and 14 queues and 995 on the derivative with 7, and at
-  90 cycles 921 to 998 on the base and 936 to 996 on the derivative
-  (specification section 15.5 gives the table). Near its share a cluster's
-  requests leave in bursts as blocks are released, the controller's port
-  returns one cell a cycle, so cells queue there, and on the base the
-  return path's backlog of section 15.4 adds to it. Release 1.6 read 994 to
-  1,000 at 20 to 40 cycles in these mixes and 909 to 999 at 90 cycles. Not
-  mended; the integration notes ask the controller for 20 to 40 cycles in
-  these mixes.
-- The partition fills 59.1% of its frozen core at floorplan against the
-  58% +- 1 of the project's utilization check, a listed miss
-  (`signoff/checks/misses`): the fetch policy's flags, allowances and ports
-  added 36 um2 of cells. Three attempts missed it, so it stays pending with
-  that figure. Forming the flags of queues without a place from the place
-  registers brings it to 58.6% with the same bench figures (commit
-  5a4f3a3), but its layout moved the partition's pins, the base top then
-  missed its shift window and, with that mended, closed no detailed routing
-  (run R28 section 5). With every pin held where release 1.7 has it (run
-  R30, commits 732b9c1 and 3d62ecf) all three levels routed clean and the
-  tops kept their shift windows, but the partition's sign-off failed its
-  mutants check, 25 of 30 against 26: two mutants drawn in the new flag
-  expression change only fetch counts above half the share, which the
-  locked bench, the only one counted at a release, does not judge. All
-  were taken back (commit c9320e1); the design is release 1.7's.
+- The partition's mutant check is open (above): 24 of 30 caught by the
+  locked bench, 15 of 20 control mutants. Survivors 1, 14 and 28 fail the
+  read slot runs, 23, 100, 101 and 108 fail directed benches as before, 19
+  and 29 are argued in testbench notes section 4.1, 109 failed a read slot
+  run in run R28's draw, and 95 (a run flag after reset) is argued in
+  section 8.3 without a bench.
+- With six and seven queues in turn the pointer pipeline is busy in 94% and
+  99% of the cycles, and with seven its operation queue was full in 30 of
+  4,000 (specification section 15.2): above half the share most blocks
+  hold one or two cells. Every slot is read there at 20 to 40 and 60
+  cycles, but the margin is small.
+- At a controller latency of 90 cycles five, six, seven and nine queues in
+  turn read 985 to 995 on the base top; on the derivative seven queues read
+  997.6 and five and six miss one slot each (specification section 15.5).
+  The integration notes ask for 60 cycles in those mixes.
+- The derivative's locked run `corereset2` fails its stimulus check in
+  Verilator (above), so its coverage, mutants and netlist runs are not
+  judged on this layout. The base's pass: coverage 99.7% of lines and 99.8%
+  of branches, 29 of 30 mutants, 24 of 24 netlist runs.
+- On the base top the workload's return credit check fails in the
+  simulator with seed 10: the controller was out of credits in 1 cycle
+  (`make credit-loop`; the other 23 base runs pass). The base's return path
+  has no margin for an unbalanced return order at full rate (specification
+  section 15.4), which the derivative removes; release 1.7's RTL passed all
+  24. Not mended.
 - With one busy queue per cluster and `more` = 0, a controller at 200
   cycles gives 999 in `make read-slots-all` (random packet lengths), a listed
   miss that stays there; strict turns of one queue read 1,000 up to 200
@@ -208,24 +270,23 @@ Open items and weaknesses, each with its reason:
 - A cluster alone whose queue shows one cell per entry (`more` = 0) at full
   rate can meet the 12-cycle fetch budget only with a block per departure,
   32 blocks for the window against a share of 16, so the share paces its
-  requests: up to 44 cycles with one queue and 52 with two, each with the
-  share at its limit in between, which specification section 15.3 counts as
-  contention. While other clusters list blocks, a listed pick's wait is
+  requests: up to 44 cycles with one queue and 76 with two (release 1.7:
+  52, since two queues in turn now take a cell per departure above half
+  the share), each with the share at its limit in between, which
+  specification section 15.3 counts as contention. While other clusters list blocks, a listed pick's wait is
   contention too. The locked latency run, without contention, measures
   11 cycles.
 - The fetch unit's proof against release 1.1 compares the units only in
-  steps in which the pick is not listed and the single-cell rule does not
-  decide at a deficit above one. The wait, its hold, the allowances and the
-  single-cell count are judged by the read slot bench's monitor and the
-  fetch protocol model, which chooses contention and allowances freely and
-  cannot tell the single-cell count from the exact one at its size.
-- In the partition the sign-off mutants check passes at 86.7% (26 of 30)
-  and 80% of control mutants. Survivors 23, 30, 99, 107 and 108 lie in the
-  fetch logic and 100 in the staging discard; each fails a directed bench
-  (read slots, read turns, staging discard; testbench notes section 8.3),
-  and 19 and 28 are argued in testbench notes section 4.1 as before. In both tops the control survivors
-  in one cluster's fetch stage (the middle band never seen, an allowance
-  never used, the hold's live flag) fail the read slot bench's monitor.
+  steps in which the pick is not listed, the single-cell rule does not
+  decide at a deficit above one and no run's pick waits. The waits, the
+  hold, the allowances and the single-cell and two-cell counts are judged
+  by the read slot bench's monitor and the fetch protocol model, which
+  chooses contention and allowances freely, cannot tell these counts from
+  the exact one at its size, and has no runs.
+- In the base top the control survivors in one cluster's fetch stage (the
+  middle band never seen, an allowance never used, the hold's live flag)
+  fail the read slot bench's monitor, and survivor 9 (the return path's
+  last bank after reset) is argued in testbench notes section 4.1.
 - The APB response proof passes to depth 160 only; its unbounded run did
   not end within an hour. It assumes a core reset of at least 7 `pclk`
   edges at a `pclk` two to three times slower than `core_clk`; at the real
@@ -256,8 +317,9 @@ Open items and weaknesses, each with its reason:
 - Column 7 of the derivative's pool led its registers by 29 to 30 ps at FF
   after routing in run R24, against the plan's 40 ps; the leads were not
   measured again on these layouts. Hold is met.
-- The base top's setup at SS, +41.0 ps, stays under release 1.1's +51.4 ps.
-  A read of run R29's sign-off and flow reports (no new run) traced it: the
+- The base top's setup at SS, +44.8 ps in run R31 (release 1.7 +41.0 ps),
+  stays under release 1.1's +51.4 ps. A read of run R29's sign-off and flow
+  reports (no new run) traced release 1.7's figure: the
   70 worst endpoints are egress outputs, whose budget counts from the
   partition's port_clk pin, so no skew enters, and 161 to 189 ps of their
   191 to 211 ps of top path are delay cells and hold buffers. The routed
@@ -269,17 +331,19 @@ Open items and weaknesses, each with its reason:
   a cause in the RTL, floorplan or clocking; why the repair judged them
   narrow was not found.
 - The base top's core_clk skew rose from 63.3 ps (release 1.5) to 73.4 ps
-  with the clock wire repeaters of run R26 and to 82.9 ps in run R28,
-  within the 100 ps limit. The project's clock-tree report puts the
-  earliest sink in partition 7 (342.4 ps at SS) and the latest at an
+  with the clock wire repeaters of run R26, to 82.9 ps in run R28 and to
+  87.4 ps in run R31, within the 100 ps limit. For run R28's layout the
+  project's clock-tree report put the earliest sink in partition 7
+  (342.4 ps at SS) and the latest at an
   allocator register of block 71 (425.3 ps), whose branch runs from that
   block's clock gate above partition 7 through a clock wire repeater into
   the channel between partitions 6 and 7; that repeater's input carries the
-  top's worst clock slew (85.7 ps). The rise itself was not traced.
-- The derivative's hold reads +2.7 ps at sign-off (release 1.6 +11.6 ps),
-  met with the 10 ps uncertainty included. It is the slow corner's func
-  figure (+5.7 ps at FF; this list said FF until the trace). A read of the
-  same reports traced it to memory-return inputs (`mcr_data` into the
+  top's worst clock slew (85.7 ps). Run R31's sinks and the rise were not
+  traced.
+- The derivative's hold read +2.7 ps at release 1.7's sign-off (release 1.6
+  +11.6 ps; run R31 +8.1 ps), met with the 10 ps uncertainty included. It
+  was the slow corner's func figure (+5.7 ps at FF). A read of run R29's
+  reports traced it to memory-return inputs (`mcr_data` into the
   return FIFO's input register beside return SRAM 7), whose input budget
   counts from a reference register; 91 of the 512 such paths got no delay
   cell in that layout and hold the 20 worst endpoints, where run R30's
@@ -295,34 +359,34 @@ Open items and weaknesses, each with its reason:
 - Mutants survive in the base top that no port check can catch, argued in
   [tb/README.rst](tb/README.rst) section 4.1.
 
-The base's figures below come from the release run R29, the clean-checkout
-`make signoff SIGNOFF_ARGS=--release` of commit 17b132a, and from the
-project's own checks in the same run. Figures that depend on the SRAMs rest
+The base's figures below come from run R31's sign-off on the layout of
+commit 2637d8d (not a release; release 1.7's are in run R29's record) and
+from the project's own checks on the same build. Figures that depend on the SRAMs rest
 on their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Met |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +65.6 ps | +41.0 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +7.0 ps | +9.7 ps | yes |
-| Hold buffers, share of cell area (own check) | 8% / 10% | 2.94% | 3.06% | yes |
-| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 22.7 ps | 82.9 ps | yes |
-| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 184.0 ps | 425.3 ps | yes |
-| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 49.5 ps | 85.7 ps | yes |
-| Flat timing across the hierarchy (own check) | >= 0 | +51.1 ps setup, +8.0 ps hold | +47.9 ps setup, +8.0 ps hold | yes |
-| SLVT share of cells | <= 25% | 0.38% | 10.22% | yes |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +69.0 ps | +44.8 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +8.3 ps | +11.8 ps | yes |
+| Hold buffers, share of cell area (own check) | 8% / 10% | 3.11% | 3.00% | yes |
+| core_clk skew (own check, SS) | 80 ps / 100 ps across levels | 20.6 ps | 87.4 ps | yes |
+| core_clk insertion (own check, SS) | 350 ps / 600 ps from the root | 183.0 ps | 451.5 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 80 ps / 100 ps | 62.9 ps | 81.7 ps | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +63.5 ps setup, +8.4 ps hold | +53.5 ps setup, +8.4 ps hold | yes |
+| SLVT share of cells | <= 25% | 0.58% | 8.94% | yes |
 | Outline (die area goal of the limits) | frozen at RTL freeze | die 90.72 x 60.48 um, core 88.56 x 58.32 um | die 475.2 x 237.6 um, core 470.88 x 233.28 um | yes |
-| Partition utilization at floorplan (own check) | 58% +- 1 | 59.1% | | no, listed miss, pending after three attempts (R28, R30) |
+| Partition utilization at floorplan (own check) | 58% +- 1 | 58.9% | | yes |
 | Routing layers, supply included | M6 / M7 | M6 | M7 | yes |
-| Static IR drop | 0.5% / 2.5% | 0.32% | 1.64% | yes |
+| Static IR drop | 0.5% / 2.5% | 0.35% | 1.64% | yes |
 | Router violations, DRC, LVS | none | none | none | yes |
 | Fetch latency without contention | <= 12 cycles | 11 cycles (locked bench); 10 cycles for a cluster alone with `more` = 3 | | yes |
 | One grant per cycle with share check | 1 per cycle | 64 grants in 64 cycles | | yes |
 | Throughput, locked workload (slot figure) | >= 1000 | 1000 | | yes |
-| Throughput, one to four and fifteen or more queues in turn per cluster (read slot benches) | >= 1000 | 1000 at 20 to 40 cycles; one queue up to 200 cycles, two up to 150, three 130, four 110, sixteen 90 | | yes |
-| Throughput, five to fourteen queues in turn | >= 1000 | 990 to 1000 at 20 to 40 cycles | | no, open item |
-| Cells after synthesis (estimate) | 22,000 / 17,640 | 16,024 | 30,179 | estimates corrected |
+| Throughput, queues in turn per cluster (read slot benches, every open slot read) | >= 1000 | 1000 for any number of queues at 20 to 40 and 60 cycles; one queue up to 200 cycles, two up to 150, three 130, four 110, ten or more 90 | | yes |
+| Throughput, runs of one queue over all queues (random workload in runs) | >= 1000 | 1000, every open slot read | | yes |
+| Cells after synthesis (estimate) | 22,000 / 17,640 | 15,957 | 30,179 | estimates corrected |
 | Testbench, coverage (lines, branches) | pass | pass, 100%, 100% | pass, 99.7%, 99.8% | yes |
-| Mutants caught | 85% | 86.7% | 96.7% | yes, survivors caught by directed benches or argued |
+| Mutants caught | 85% | 80% (24 of 30), 75% (15 of 20) | 96.7%, 85% | no in the partition, open (`tb/pending`); the top's survivors caught by directed benches or argued |
 | Gate-level simulation, 3 random starts and all ones | pass | 24 of 24 | 24 of 24 | yes |
 
 Hold buffers by cause, as shares of each level's standard-cell area, from
@@ -330,8 +394,8 @@ the project's own check in the same run:
 
 | Level | Crossing | Macro pin | Scan | Port | Other | Total | Limit |
 |---|---|---|---|---|---|---|---|
-| pbuf_cluster | 0.14% | 0.00% | 2.13% | 0.25% | 0.42% | 2.94% | 8% |
-| pbuf_top | 0.00% | 1.22% | 0.00% | 1.76% | 0.07% | 3.06% | 10% |
+| pbuf_cluster | 0.08% | 0.00% | 2.25% | 0.15% | 0.62% | 3.11% | 8% |
+| pbuf_top | 0.00% | 1.56% | 0.01% | 1.34% | 0.09% | 3.00% | 10% |
 
 The outlines were derived from the partition's synthesized area at 58% and
 3:2, and from the top's contents at 2:1, and stand from the RTL freeze on.
@@ -362,46 +426,47 @@ stand east of the column's return SRAM, and column 7 beyond the pointer
 SRAMs (run R22).
 
 The workload's credit check with seeds 1 to 12 reads as follows, from
-`make credit-loop` on the RTL of run R28 (table by seed in
+`make credit-loop` on the RTL of run R31 (table by seed in
 [tests/cases/credit_loop.rst](tests/cases/credit_loop.rst)). Stalls are the
 controller's cycles without a credit in the measured window, and the loop is
 the longest from a cell to its credit, in cycles.
 
 | Figure, seeds 1 to 12 | Base, Verilator | Base, simulator | Derivative, Verilator | Derivative, simulator |
 |---|---|---|---|---|
-| Seeds passing the credit check | 12 | 12 | 12 | 12 |
-| Stalls in the failing seeds | none | none | none | none |
-| Longest credit loop | 24 to 63 | 29 to 59 | 12 | 12 |
-| Largest notice queue (of 18 places) | | | 2 to 3 | 2 to 3 |
+| Seeds passing the credit check | 12 | 11 (seed 10 fails) | 12 | 12 |
+| Stalls in the failing seeds | none | 1 | none | none |
+| Longest credit loop | 25 to 63 | 26 to 58 | 12 | 12 |
+| Largest notice queue (of 18 places) | | | 2 to 3 | 2 to 4 |
 
-The derivative's figures come from run R29 (sign-off and the project's own
-checks), run R24 for the pool clock leads and the runs named in the table.
+The derivative's figures come from run R31 (sign-off and the project's own
+checks on the layout of commit 2637d8d), run R24 for the pool clock leads
+and the runs named in the table.
 Figures that depend on the macros rest on their typical-only models and are
 estimates.
 
 | Target | Limit | pbuf_top_2p | Met |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, both modes | >= 0 | +48.0 ps | yes |
-| Hold at SS and FF, both modes | >= 0 | +2.7 ps | yes |
-| Hold buffers, share of cell area (own check) | 10% | 1.88% (macro pin 0.41%, port 1.41%) | yes |
-| core_clk skew, insertion (own check, SS) | 100 ps, 600 ps | 47.4 ps, 418.4 ps | yes |
-| Clock-path transition (own check, every corner and mode) | 100 ps | 73.5 ps | yes |
+| Setup at SS, 1.0 GHz, both modes | >= 0 | +48.1 ps | yes |
+| Hold at SS and FF, both modes | >= 0 | +8.1 ps | yes |
+| Hold buffers, share of cell area (own check) | 10% | 1.62% (macro pin 0.19%, port 1.36%) | yes |
+| core_clk skew, insertion (own check, SS) | 100 ps, 600 ps | 35.3 ps, 407.4 ps | yes |
+| Clock-path transition (own check, every corner and mode) | 100 ps | 81.7 ps | yes |
 | Pool clock pins ahead of their registers at FF, gate included (run R24) | about 40 ps | 29.1 to 41.8 ps | yes |
-| Flat timing across the hierarchy (own check) | >= 0 | +49.1 ps setup, +6.9 ps hold | yes |
-| SLVT share of cells | <= 25% | 5.50% | yes |
+| Flat timing across the hierarchy (own check) | >= 0 | +58.2 ps setup, +8.4 ps hold | yes |
+| SLVT share of cells | <= 25% | 7.86% | yes |
 | Outline (die area goal) | 475.2 x 237.6 um | 475.2 x 237.6 um | yes |
 | Channels between facing register files (run R22) | <= 12 um | 11.84 um | yes |
 | Routing layers, supply included | M7 | M7 | yes |
-| Static IR drop | 2.5% | 1.01% | yes |
+| Static IR drop | 2.5% | 1.06% | yes |
 | Router violations, DRC, LVS | none | none | yes |
 | Cells after synthesis | 38,280 | 34,544 | yes |
-| Throughput, locked workload and read slot benches | >= 1000 | 1000 but seven queues in turn at 20 to 40 cycles (995) | yes, one open item |
+| Throughput, locked workload and read slot benches | >= 1000 | 1000, every open slot read at 20 to 40 cycles for any number of queues in turn and in runs | yes |
 | Credit check, seeds 1 to 12, both simulators | pass | pass | yes |
-| Testbench, coverage (lines, branches) | pass, 90% | pass, 99.7%, 99.6% | yes |
-| Mutants caught | 85% | 96.7% (29 of 30), 85% (17 of 20) | yes, survivors caught by directed benches or argued |
-| Gate-level simulation, 3 random starts and all ones | pass | 24 of 24 | yes |
-| Pool files and gates at the workload (own check) | 40% of 176.6 mW | 28.9 mW, 16.4% | yes |
-| Block power at the workload (own check) | 100 mW below 373.4 mW | 226.0 mW | yes |
+| Testbench, coverage (lines, branches) | pass, 90% | 11 of 12 locked runs pass; `corereset2` fails its stimulus check, so coverage is not judged | no, open (`tb/pending`) |
+| Mutants caught | 85% | not judged while `corereset2` fails | no, open (`tb/pending`) |
+| Gate-level simulation, 3 random starts and all ones | pass | 22 of 24, `corereset2` on both netlists fails as in RTL | no, open (`tb/pending`) |
+| Pool files and gates at the workload (own check) | 40% of 176.6 mW | 29.0 mW, 16.4% | yes |
+| Block power at the workload (own check) | 100 mW below 373.4 mW | 226.5 mW | yes |
 | Scan shift, reset X simulation (own checks) | pass | 40 chains, 0 unknown | yes |
 
 The table below gives the block's power at the sign-off workload by group,
@@ -605,9 +670,9 @@ variants, and the directed benches: notice queue fill with its coverage
 check, return port (credit loop and joint resets), scan exit, read slots
 with busy queues, read slots with queues in turn and a cluster alone, and
 the staging discard, each with its broken target.
-It took 18 min 37 s on this machine for commit 5f64e99, from a clean
-checkout with an empty home folder (21 min 12 s for commit 17b132a, beside
-that release's run). Other targets:
+It took 19 min 40 s on this machine for commit 6c2d9a5, from a clean
+checkout with an empty home folder, while the project's own checks of run
+R31 ran beside it (18 min 37 s for commit 5f64e99 on an idle machine). Other targets:
 
 | Target | Result |
 |---|---|
@@ -619,7 +684,7 @@ that release's run). Other targets:
 | `make credit-loop` | the workload with seeds 1 to 12 on both tops in both simulators, and the credit table |
 | `make notice-fill` | the directed notice-queue bench on the derivative's return FIFO and pool, in both simulators |
 | `make read-slots`, `make read-slots-all` | the slot figure with busy queues at the top's ports, CI's runs or every run (the latter holds the listed miss) |
-| `make read-turns` | the slot figure with two to sixteen queues in turn, and a cluster alone under the fetch latency check (`tests/cases/read_turns.txt`) |
+| `make read-turns` | the slot figure with two to sixteen queues in turn, runs of one queue over all queues, and a cluster alone under the fetch latency check (`tests/cases/read_turns.txt`) |
 | `make staging-discard` | the staging buffer's discard of a cell across the end of a port reset |
 | `make return-port` | the credit loop at six `mc_clk` phases and the joint resets, on both tops |
 | `make scan-exit` | test mode entry in mid-traffic, shift and exit, on both tops, with the RTL's assertions judged |
