@@ -169,11 +169,13 @@ CI_PARTS := ci-top-function ci-cluster-function ci-cluster-flow ci-top-early ci-
 
 .PHONY: $(CI_PARTS)
 
-# The parts share no files, so they run side by side. The proofs of the fetch
-# unit, of the derivative's return read side and notice queues, of the top's
-# reset clears and of the APB response, the notice queue fill bench, the scan
-# exit bench, the return port benches and the read slot runs with busy queues
-# run before them.
+# The parts share no files, so they run side by side. The partition's mutant
+# runs are the longest part and take four cores, since the derivative's part
+# ends early while its locked run corereset2 is open (tb/pending). The proofs
+# of the fetch unit, of the derivative's return read side and notice queues,
+# of the top's reset clears and of the APB response, the notice queue fill
+# bench, the scan exit bench, the return port benches and the read slot runs
+# with busy queues run before them.
 CI_PROOFS_LONG := formal-pool-gating formal-pool-gating-broken
 CI_PROOFS      := formal-fetch formal-fetch-broken formal-repeat formal-repeat-broken formal-notice-hold \
                   formal-notice-hold-broken formal-reset-pulse formal-reset-pulse-broken formal-apb-response \
@@ -203,7 +205,7 @@ ci-top-function:
 	signoff run signoff/pbuf_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/pbuf_top_function
 
 ci-cluster-function:
-	signoff run signoff/pbuf_cluster.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/pbuf_cluster_function
+	signoff run signoff/pbuf_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/pbuf_cluster_function
 
 ci-cluster-flow:
 	$(MAKE) LEVEL=pbuf_cluster place check_floorplan
