@@ -670,9 +670,9 @@ variants, and the directed benches: notice queue fill with its coverage
 check, return port (credit loop and joint resets), scan exit, read slots
 with busy queues, read slots with queues in turn and a cluster alone, and
 the staging discard, each with its broken target.
-It took 19 min 40 s on this machine for commit 6c2d9a5, from a clean
-checkout with an empty home folder, while the project's own checks of run
-R31 ran beside it (18 min 37 s for commit 5f64e99 on an idle machine). Other targets:
+It took 15 min 13 s on this machine for commit ea10493, from a clean
+checkout with an empty home folder, with the partition's function checks
+on four cores (23 min 50 s for commit 5d430ae on two). Other targets:
 
 | Target | Result |
 |---|---|
